@@ -1,0 +1,495 @@
+Coupar-MER specification
+========================
+
+Coupar-MER is the coded-pulse multi-echo receiver of an eight-channel APD
+lidar. It takes two 12-bit ADC samples per channel and core cycle, removes
+the baseline and the AC-coupling tail, correlates the result against the
+shot's 16-chip pulse code, detects returns by cell-averaging CFAR, times
+their leading and trailing edges, corrects the range for walk, and reports
+up to eight echoes per channel and shot on a 64-bit valid/ready stream.
+
+The design is built as two hardened levels on IHP SG13G2. The partition
+``mer_part`` serves two channels (parameter ``CHANNELS``, accepted range 1 to
+2) and is placed four times as ``u_part0`` to ``u_part3``. The top ``mer_top``
+holds the shot sequencer, the report merge with its two report buffers, the
+report stream and the ring master. The chip's channel count is four times
+``CHANNELS``. Channel numbers 0 to 7 run west to east, and channel
+``2P + L`` is local channel ``L`` of ``u_partP``.
+
+Ports, registers and report words are given in the interface description
+(:doc:`interface`). This document gives the function exactly to the bit,
+the timing of a shot, the resets, the floorplan and the clocking.
+
+Clocks and modes
+----------------
+
+========== ========= =========== ==========================================
+SDC clock  port      period      use
+========== ========= =========== ==========================================
+core_clk   clk_core  7.5 ns      signal processing, sequencer, merge, stream
+ring_clk   clk_ring  40 ns       register ring, ring master, configuration
+========== ========= =========== ==========================================
+
+``clk_core`` is the ADC sample clock divided by two outside the design. The
+converters launch their sample pairs from that divided clock, so the ADC
+ports are timed against ``clk_core``. ``clk_ring`` is asynchronous to
+``clk_core``.
+
+The modes are ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift``
+(both high, both clocks at 40 ns, every clock gate open). Every clock gate is
+an ``sg13g2_slgcp_1`` behind the wrapper ``mer_clock_gate``, with its test
+enable driven by ``scan_en``. Scan chains hold flops of one clock domain
+each, at most about 1,500 flops, and none ends on a synchronizer's first
+stage.
+
+Cycle numbering
+---------------
+
+All core-domain timing below counts core cycles. A pair that is on a
+partition's ``adc_data`` pins in cycle ``t`` is called pair ``t``. Sample
+``2t`` is its low half and sample ``2t + 1`` its high half. Within a
+channel, ``x0(t)`` and ``x1(t)`` are the two unsigned 12-bit samples of
+pair ``t``. Signals named below as functions of ``t`` belong to pair ``t``,
+whatever cycle the hardware computes them in. Where a register's value in a
+cycle matters, ``R(c)`` is the register's value during cycle ``c``.
+
+Channel start
+-------------
+
+A channel runs while its shadow enable bit is set and the core domain is out
+of reset. The first pair of a run is ``t0``, the first pair on the pins in
+a cycle in which the channel runs. At the start of every run all channel
+state (baseline, undershoot, freeze, correlator, CFAR, edge and echo table
+state, but not the counters) is zero. The corrected samples ``y`` of pairs
+``t0`` and ``t0 + 1`` are zero, and the baseline is loaded from pair
+``t0``. While a channel does not run, its corrected samples are zero, it
+makes no detection, and its counters hold.
+
+Baseline estimator
+------------------
+
+The baseline ``B`` and the undershoot ``U`` are unsigned fixed-point values
+with 12 fractional bits. ``B`` has 25 bits (13 integer bits) and ``U`` has 23
+bits (11 integer bits). The shifts ``k`` and ``m`` are the channel's
+registers clamped to 2 to 12. The 12 fractional bits equal the largest
+``k`` and ``m``, so truncation leaves no offset.
+
+Corrected samples (13 bits, signed, saturating to -4096 and 4095), for
+``t >= t0 + 2``::
+
+    corr(t) = (B(t) - U(t) + 2048) >>> 12
+    y_i(t)  = sat13(x_i(t) - corr(t))            i = 0, 1
+
+``B`` and ``U`` are zero before the run. Load and update of the baseline,
+with ``sum(t) = x0(t) + x1(t)``::
+
+    B(t0 + 2) = sum(t0) << 11
+    B(t0 + 3) = B(t0 + 2)
+    B(c + 1)  = B(c)                                          if freeze(c - 3)
+    B(c + 1)  = B(c) + (((sum(c - 3) << 12) + 2 U(c) - 2 B(c)) >>> k)   otherwise
+
+for every cycle ``c >= t0 + 3``. ``>>>`` is an arithmetic shift (floor).
+Each pair therefore reaches ``B`` together with its own freeze decision, in
+the update at the end of cycle ``t + 3``, four cycles after it is on the
+partition's pins and within the limit of seven. Every update completes in
+one cycle, and ``B`` stays within 0 and 6143.999 without saturation, since
+each update moves it at most half way to ``sum/2 + U``.
+
+The update loop is the only path that cannot be pipelined. The loop
+register drives only the loop, and a second copy of ``B`` drives ``corr``.
+The loop uses parallel-prefix adders.
+
+Freeze flag
+-----------
+
+The freeze flag holds the baseline while a return is present. It is
+computed per pair from the corrected samples, with the channel's freeze
+level ``L`` (12 bits), hold-off ``H`` (8 bits, values below 8 act as 8) and
+maximum return length ``N`` (12 bits, 0 acts as 1). State ``active``,
+``hold``, ``length`` and ``lockout`` is zero at the start of a run. For each
+pair ``t >= t0 + 2`` in turn::
+
+    over = y0(t) > L or y1(t) > L
+    if lockout:
+        freeze(t) = 0
+        lockout = over
+    elif over or (active and hold > 0):
+        if not active:
+            length = 0
+        active = 1
+        hold = H if over else hold - 1
+        length = length + 1
+        freeze(t) = 1
+        if length > N:
+            active = 0
+            hold = 0
+            freeze(t) = 0
+            lockout = over
+    else:
+        active = 0
+        freeze(t) = 0
+
+``freeze(t)`` is 0 for ``t < t0 + 2``. A hold-off of eight pairs bridges the
+longest zero run of any code (15 samples), so one coded return gives one
+freeze interval. The length limit clears the flag after at most ``N`` frozen
+pairs, and the lockout keeps it clear while the residual stays above the
+level, so that the baseline follows a step instead of locking.
+
+Undershoot tracker
+------------------
+
+A strong pair has ``y0(t) > S`` or ``y1(t) > S``, with the channel's strong
+level ``S`` (12 bits). A strong pulse is a maximal run of strong pairs. Its
+area ``A`` is the sum over the run of ``max(0, y0(t) + y1(t))``, saturating
+at 1,048,575 (20 bits). For the first pair ``te`` after the run that is not
+strong, the term ``A * G`` is added to ``U``, with the channel's undershoot
+gain ``G`` (8 bits). ``U`` decays by its own ``m``-th part in every cycle
+and saturates at 8,388,607::
+
+    U(c)      = 0                                              c <= t0 + 2
+    U(c + 1)  = min(8388607, U(c) - (U(c) >> m) + add(c))      c >= t0 + 2
+    add(c)    = A * G   if c = te + 3 for a pulse that ends at te, else 0
+
+Pairs before ``t0 + 2`` are never strong.
+
+Waveform capture
+----------------
+
+The window of a shot is 256 pairs long. Window index ``w`` (0 to 255)
+belongs to pair ``tw + w``, where pair ``tw`` is on the pins in the cycle in
+which ``shot_window`` is high at the partition's pins. Each channel writes
+one 32-bit word per window index into its waveform memory, at address ``w``:
+
+======= ==========================
+bits    content
+======= ==========================
+11:0    ``x0``, raw
+23:12   ``x1``, raw
+24      ``freeze(t)``
+25      strong pair
+31:26   zero
+======= ==========================
+
+A channel that does not run writes zeros. The memory is read back only
+after the window (see the report port below).
+
+Correlator
+----------
+
+Sample ``s`` of a channel has the corrected value ``y(s)``, which is
+``y0(t)`` for ``s = 2t`` and ``y1(t)`` for ``s = 2t + 1``. Chip ``j`` (0 to
+15, 0 sent first) of the shot's code is bit ``15 - j``, and one chip lasts
+one sample. The correlation at sample ``s`` is::
+
+    c(s) = sum over j = 0 .. 15 of (y(s + j) if chip j is 1 else -y(s + j))
+
+``c`` is an 18-bit signed value. It is computed for every sample, two per
+cycle. ``c(2t)`` and ``c(2t + 1)`` use the code of the latest shot ``n``
+with ``T(n) <= t`` (see shot timing), so the code changes at a fixed sample
+whatever the depth of the pipeline. The window opens at least 18 cycles
+after the shot starts, so every correlation that a detection in the window
+depends on uses the shot's code.
+
+CFAR and peak picking
+---------------------
+
+The noise estimate at sample ``p`` is the mean absolute correlation over
+eight training cells on each side, behind two guard cells on each side::
+
+    noise(p)     = (sum over d = 3 .. 10 of |c(p - d)| + |c(p + d)|) >> 4
+    threshold(p) = ((alpha * noise(p)) >> 4) + offset
+
+with the channel's ``alpha`` (8 bits) and ``offset`` (16 bits). The mean of
+the absolute value is used, since the mean of the signed correlation is near
+zero at any noise level and would give no adaptation. Sample ``p`` is a
+detection when all of the following hold:
+
+* ``c(p) > threshold(p)``;
+* ``c(p) > c(p - j)`` for ``j`` = 1 to 8, and ``c(p) >= c(p + j)`` for
+  ``j`` = 1 to 8, so that of equal peaks the earliest wins;
+* the channel runs and ``p - 2t0 >= 40``, so that every cell of the
+  window was computed in the run.
+
+Detections are made continuously, inside and outside shot windows. Only
+those in the window enter the echo table. A detection at ``p`` lies in the
+window when ``2tw <= p <= 2tw + 511``. Its window position is ``p - 2tw``
+(9 bits).
+
+Edge interpolation
+------------------
+
+Every code starts with a one chip followed by at least three zero chips, so
+the first chip's pulse stands alone. The edge level ``E`` (12 bits) is the
+channel's. Positions are given in 1/16 sample from the start of the window,
+with sample ``s`` at position ``16 (s - 2tw)``.
+
+A rising crossing at ``s`` has ``y(s - 1) < E <= y(s)``. A falling crossing
+at ``s`` has ``y(s - 1) >= E > y(s)``. For a detection at ``p``:
+
+1. The leading edge sample ``sa`` is the lowest ``s`` in ``p - 8`` to
+   ``p + 8`` with a rising crossing. The search starts ahead of the peak,
+   because a widened return can move the correlation peak by up to eight
+   samples. The first crossing is taken, so a later chip's pulse is used only
+   when the first chip's pulse does not reach the level. Its position is::
+
+       lead = 16 (sa - 1 - 2tw) + ((16 (E - y(sa - 1))) / (y(sa) - y(sa - 1)))
+
+2. The trailing edge sample ``sb`` is the lowest ``s`` in ``sa + 1`` to
+   ``sa + 16`` with a falling crossing. Its position is::
+
+       trail = 16 (sb - 1 - 2tw) + ((16 (y(sb - 1) - E)) / (y(sb - 1) - y(sb)))
+
+3. The width is ``trail - lead``, limited to 255. Without a falling
+   crossing the width is 255.
+
+4. The walk entry ``walk[width]`` (16 bits, signed, in 1/16 sample) is read
+   from the channel's walk memory, and the range is ``lead + walk[width]``
+   (18 bits, signed).
+
+Divisions truncate toward zero, and both quotients lie in 0 to 16. Without a
+rising crossing in the search span the echo has no edge: its range is
+``16 (p - 2tw)``, its width is 0, no walk entry is read and its ``no_edge``
+flag is set.
+
+Echo table
+----------
+
+Each channel keeps a table of up to eight echoes of the current window,
+sorted by peak correlation ``c(p)``, strongest first. An echo holds its
+peak (16 bits, unsigned, since a detection has ``c(p) > 0``), window
+position, range, width and ``no_edge`` flag. Echoes are inserted in order
+of detection. A new echo goes behind every entry of equal or larger peak.
+At a full table, a new echo with a larger peak than the last entry's
+replaces it, and any other is dropped. The table is sent as reports after
+the window closes, and it is empty before the next window opens.
+
+Counters
+--------
+
+Each channel has two 24-bit wrapping counters. The detection counter counts
+every detection of a running channel. The rejected-pulse counter counts
+every freeze interval without a detection. A freeze interval is a maximal
+run of pairs ``ta`` to ``tb`` with ``freeze(t) = 1``. It holds a detection
+when some detection ``p`` lies in ``2ta - 8`` to ``2tb + 1``. The hardware
+judges each interval on the freeze flag delayed by its fixed detection
+latency, so that a detection and its own return are compared in the same
+cycle. Both counters are cleared only by ``rst_core_n``.
+
+Shot timing
+-----------
+
+The sequencer runs while its shadow run bit is set. Shot ``n`` starts in
+cycle ``T(n)``, in which ``tx_strobe`` is high at the top's output for one
+cycle. The first shot starts in the cycle after the run bit is set, and
+``T(n + 1) = T(n) + P`` with the shot period ``P`` (16 bits, values below
+640 act as 640).
+
+=========================================== =================================
+event (at the partitions' pins)             cycle
+=========================================== =================================
+``tx_strobe`` high, ``tx_code`` changes     ``T(n)``
+``shot_start``, ``shot_code``, readback     ``T(n) + 2``
+``shot_window`` high (``tw``)               ``T(n) + 2 + D``
+window closes after pair                    ``tw + 255``
+=========================================== =================================
+
+``D`` is the window offset register (8 bits, values below 16 act as 16).
+``tx_code`` and ``shot_code`` hold the shot's code for the whole shot.
+
+Each shot's code index is the low two bits of a 16-bit Fibonacci LFSR with
+the taps 16, 14, 13 and 11 (feedback ``l[15] ^ l[13] ^ l[12] ^ l[10]``,
+shifted in at bit 0). The LFSR is loaded with the seed register when the
+run starts (a seed of 0 loads 1), and advances once after each shot's code
+is chosen. The code sent is the chosen code register with bit 15 forced to
+1 and bits 14 to 12 forced to 0, so every code starts with a one chip
+followed by three zero chips. Shot numbers count from 0 at the start of a
+run and wrap at 16 bits.
+
+The minimum period leaves 384 cycles from a window's close to the next
+window's open. In that time each partition finishes its detections (at most
+48 cycles), the merge takes at most 68 echo and end words, and a readback
+takes 256 cycles, one memory read per cycle.
+
+Report path
+-----------
+
+Each partition sends one shot's words after the shot's window closes: the
+echo table of channel 0 in table order, then that of channel 1, then one end
+word, then the 128 waveform words of the readback channel if the shot
+carries a readback for one of its channels. A channel that does not run
+sends no echo words. Waveform word ``i`` holds window indices ``2i`` and
+``2i + 1``.
+
+The top allocates a report buffer for the shot when its window closes and
+writes the shot's header first. It then merges the partitions' words round
+robin, one per cycle, and writes each echo and waveform word after it. It
+passes waveform words only after every partition's end word, and it drops
+the end words. The shot is complete when all four end words have arrived
+and, for a readback, all 128 waveform words. The buffer is then queued for
+the report stream, and the shot's last word is sent with ``rpt_last``.
+
+There are two report buffers, one that fills and one that drains. A shot
+whose window closes while neither buffer is free is lost: its words are
+taken from the partitions and discarded, and the lost-shot count rises by
+one. The partitions are never held by the host. The next header that is
+written carries the lost-shot count (16 bits, saturating) and clears it.
+
+The report stream sends each queued shot in buffer order, one word per cycle
+while ``rpt_ready`` is high, with no gap between the words of a shot.
+
+Readback
+--------
+
+A ring write to the top's readback register arms a readback of one channel.
+The next shot that starts carries it: ``shot_readback`` goes to the
+channel's partition with ``shot_start``, together with the local channel in
+``shot_readback_channel``, and the arm is cleared. The shot's header names
+the channel. A readback of a channel that does not run returns the zeros
+that it wrote.
+
+Register ring
+-------------
+
+The ring carries one frame at a time in ``clk_ring`` from the master through
+the top's node and the partitions 0 to 3 back to the master. Each node
+registers the frame for one ring cycle, and may hold it longer while a
+crossing handshake completes. A frame holds ``valid``, ``write``, a 3-bit
+node field, an 8-bit address, an 8-bit data byte and an ``error`` bit.
+
+Every node decrements the node field of each frame that passes it, and the
+node that receives a field of 0 acts on it. The master sends the field as
+the host's node number (0 for the top, 1 to 4 for the partitions), so the
+identical partitions need no identity. A frame for node 5 to 7 reaches no
+node, and the master answers it with the error bit.
+
+Configuration sits in shift-loaded banks of 16 bytes. A write shifts its
+byte in at the head and drops the tail byte. A read returns the tail byte
+and rotates it back in at the head. The first byte written therefore ends up
+as the most significant byte of the bank's 128-bit value, and 16 reads
+return the bank from its most significant byte down and leave it unchanged.
+
+Counters snapshot on the first read. A read of a counter's low byte copies
+all 24 bits into a holding register in the ring domain, and reads of its
+other bytes return that copy. Walk memories are reached through an offset
+pointer, which a write to the pointer register clears and which each
+access of the entry's high byte increments.
+
+Crossing handshakes
+-------------------
+
+Applies, counter snapshots and walk-memory reads and writes cross from the
+ring domain to the core domain by one four-phase handshake per node. The
+ring side raises a request and holds the frame. The core side synchronizes
+the request, performs the operation within 8 core cycles and raises an
+acknowledge, which the ring side synchronizes before it releases the frame
+and lowers its request. The core side lowers its acknowledge when it sees
+the request low.
+
+The flops of both sides return to idle when either domain is reset, so a
+reset of one domain alone never starts or repeats an operation. Data that
+crosses is captured into a staging register and committed only when the
+source domain's synchronized reset state has stayed inactive for the two
+following cycles of the receiving clock. A reset that clears the source
+asynchronously near the capturing edge therefore never commits a mixture
+of old and cleared bits. An uncommitted operation is answered with the
+error bit.
+
+Each node holds a copy of the core domain's reset state, synchronized to
+``clk_ring``. While the core is in reset, the node answers apply, counter
+and walk accesses at once with the error bit, and releases a frame that it
+holds with the error bit, so the ring never waits on a domain in reset.
+
+An apply copies the node's banks into pending registers in the core domain.
+The pending registers move to the shadow registers that the logic uses at
+the next ``shot_start`` (in the partitions) or shot start (at the top), or
+at once while the channel is disabled or the sequencer is stopped. A second
+apply before that replaces the pending values. Writes to a bank after an
+apply change nothing until the next apply.
+
+Walk-memory accesses use memory cycles that no lookup needs. A lookup and
+a ring access never meet on one cycle, and a walk write takes effect for
+every lookup that starts after its acknowledge.
+
+Resets
+------
+
+Each clock has its own active-low reset, asserted asynchronously and
+released through a two-flop reset synchronizer (``mer_reset_sync``) in each
+level. In ``scan_mode`` the synchronizer is bypassed.
+
+============ ==================== ==========================================
+reset        minimum low time     what it clears
+============ ==================== ==========================================
+rst_core_n   120 ns (16 core,     every core-domain register: shadow and
+             3 ring cycles)       pending configuration (all channels
+                                  disabled, sequencer stopped), counters,
+                                  echo tables, report buffers' state, lost
+                                  count, shot number, report stream
+rst_ring_n   160 ns (4 ring       every ring-domain register: banks, holding
+             cycles)              registers, walk pointers, the ring master
+                                  and any frame in flight
+============ ==================== ==========================================
+
+A core reset alone leaves the banks, the walk memories' contents and the
+ring working. Accesses that need the core are answered with the error bit
+until the core is out of reset, and the host then applies the banks again.
+A ring reset alone leaves the core running on its shadow configuration, with
+its counters counting. A handshake under way is abandoned without effect on
+the core.
+
+No port accepts a transfer while the logic behind it is in reset.
+``ring_busy`` is high while the ring domain is in reset or its reset
+synchronizer has not released, ``rpt_valid`` is low while the core domain
+is, and a partition's ``rpt_valid`` and the top's ready to it are low while
+either side is. The memories keep their contents through both resets.
+
+The minimum lengths cover the reset trees and let the other domain see the
+reset for at least two of its cycles, so that its side of the handshake
+returns to idle.
+
+Floorplan
+---------
+
+The die is three times as wide as high. The partitions stand in a row along
+the south edge, each above its own converters, separated by plain channels
+of at most 30 um that carry only the ring links, the clock and reset trunks
+and scan. The top's strip runs along the north edge over all four
+partitions. The two report buffers sit flush with the north edge in its
+middle, pins facing south, with the output stage between them at the north
+pins. Each partition's report port has an input register in the strip right
+above it. The ring master is at the west end and the sequencer at the east
+end.
+
+Inside a partition, channel 0 takes the west half and channel 1 the mirrored
+east half. The ADC pins of each channel lie under it. The waveform memories
+sit flush with the north-west and north-east corners, pins facing south.
+The walk memories sit below them against the side edges, with at least
+40 um between the rows for pin access. The correlator and CFAR occupy the
+south and middle of each half.
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1. The top routes signals up to TopMetal1 and keeps TopMetal2
+for power. The 3% static IR-drop limit per rail is shared as 1.5% in a
+partition and 1.5% at the top.
+
+Clocking
+--------
+
+``clk_core`` enters in the middle channel at the south edge and runs north
+to an H-tree in the strip that feeds the four partitions' clock pins (north
+edge centre) at equal length. The top's tree delays its own registers to the
+mean arrival at the partitions' registers, so that flat timing across the
+boundary sees one clock, and the partition's constraints carry the top's
+latency to its clock pin as source latency. Rows for hold delay cells are
+reserved beside the ADC input registers and in each memory's pin channel.
+
+Sizes
+-----
+
+================ ================ ====================== ===============
+level            cells (planned)  macros                 locked ceiling
+================ ================ ====================== ===============
+``mer_part``     17,500           2 x 256x32, 2 x 256x16  35,000
+``mer_top`` own  12,000           2 x 256x64              24,000
+die              82,000           18
+================ ================ ====================== ===============
