@@ -15,7 +15,7 @@ port                       dir   width clock    meaning
 ``rst_core_n``             in    1              core reset, active low
 ``clk_ring``               in    1              ring clock, 40 ns
 ``rst_ring_n``             in    1              ring reset, active low
-``adc_data``               in    192   clk_core channel ``n`` in bits
+``adc_data``               in    96    clk_core channel ``n`` in bits
                                                 ``24n+23:24n``, first
                                                 sample in the low 12 bits
 ``rpt_valid``              out   1     clk_core a report word is offered
@@ -50,7 +50,10 @@ A report word is transferred in each ``clk_core`` cycle in which
 The host starts one ring access in each ``clk_ring`` cycle in which
 ``ring_req`` is high and ``ring_busy`` is low. ``ring_write``,
 ``ring_addr`` and ``ring_wdata`` are taken in that cycle. ``ring_busy`` is
-high from the next cycle until the cycle after ``ring_done``. Requests
+high from the next cycle through the cycle of ``ring_done``, so a new
+access can start in the cycle after ``ring_done``. An access to node 5 to 7
+sends no frame and ends in the next cycle with the error bit and read data
+0. A write returns its own byte in ``ring_rdata``. Requests
 while ``ring_busy`` is high are ignored.
 
 Partition ports
@@ -65,15 +68,16 @@ port                      dir   width clock    meaning
 ``clk_core``, ``clk_ring`` in   1              clocks
 ``rst_core_n``,           in    1              resets, from the top's pins
 ``rst_ring_n``
-``adc_data``              in    48    clk_core channel ``L`` in bits
-                                               ``24L+23:24L``
+``adc_data``              in    24    clk_core local channel ``L`` in
+                                               bits ``24L+23:24L``
 ``shot_start``            in    1     clk_core one cycle per shot
 ``shot_code``             in    16    clk_core the shot's code, valid with
                                                ``shot_start``
 ``shot_readback``         in    1     clk_core the shot reads back one of
                                                this partition's channels,
                                                valid with ``shot_start``
-``shot_readback_channel`` in    1     clk_core its local channel
+``shot_readback_channel`` in    1     clk_core its local channel (0
+                                               with one channel)
 ``shot_window``           in    1     clk_core one cycle, window index 0
 ``rpt_valid``             out   1     clk_core a word is offered
 ``rpt_data``              out   64    clk_core the word
@@ -94,8 +98,9 @@ A partition's word moves to the top in each cycle in which the partition's
 ``rpt_valid`` is high, and the top never refuses it. The partition raises
 ``rpt_valid`` only in cycles in which its registered copy of ``rpt_ready``
 is high. The top drives ``rpt_ready`` from a register and lowers it while
-its input buffer of four words for that partition has fewer than three free
-entries, so that no word is lost. The top passes each partition's words on
+its input buffer of four words for that partition, counting the word in its
+input register, would hold two or more words after the cycle's transfers.
+At most two more words then arrive, so no word is lost. The top passes each partition's words on
 in the order received.
 
 Report words
@@ -159,7 +164,8 @@ never seen on the top's stream.
 A shot's words on the stream are its header, then its echoes, then its
 waveform words in index order, with ``rpt_last`` on the last. Echoes of one
 channel come in rank order, and the echoes of channel ``2P`` come before
-those of ``2P + 1``. The order between partitions is free and depends on
+those of ``2P + 1`` when a partition has two channels. The order between
+partitions is free and depends on
 the round-robin merge, so a checker compares echoes per channel.
 
 Ring registers
@@ -206,7 +212,8 @@ address  access register                                             core
 0x02     w      apply the sequencer bank                             yes
 0x03     r/w    readback: a write of ``c`` arms a readback of        yes
                 channel ``c[2:0]``, a read returns bit 7 armed and
-                bits 2:0 the channel
+                bits 2:0 the channel; a channel number of four times
+                ``CHANNELS`` or more is answered with the error bit
 ======== ====== ==================================================== ======
 
 The readback arm is held in the core domain and is cleared when a shot

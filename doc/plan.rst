@@ -9,12 +9,18 @@ their leading and trailing edges, corrects the range for walk, and reports
 up to eight echoes per channel and shot on a 64-bit valid/ready stream.
 
 The design is built as two hardened levels on IHP SG13G2. The partition
-``mer_part`` serves two channels (parameter ``CHANNELS``, accepted range 1 to
-2) and is placed four times as ``u_part0`` to ``u_part3``. The top ``mer_top``
-holds the shot sequencer, the report merge with its two report buffers, the
-report stream and the ring master. The chip's channel count is four times
-``CHANNELS``. Channel numbers 0 to 7 run west to east, and channel
-``2P + L`` is local channel ``L`` of ``u_partP``.
+``mer_part`` serves ``CHANNELS`` channels (accepted range 1 to 2) and is
+placed four times as ``u_part0`` to ``u_part3``. The top ``mer_top`` holds
+the shot sequencer, the report merge with its two report buffers, the report
+stream and the ring master. The chip's channel count is four times
+``CHANNELS``. Channel numbers run west to east, and channel ``n =
+P * CHANNELS + L`` is local channel ``L`` of ``u_partP``.
+
+``CHANNELS`` is 1. The first synthesis counted 38,620 cells for a partition
+of two channels and 19,738 for one, against a planned 17,500, so one channel
+per partition comes nearest the plan, and the chip has four channels, four
+partition memories of each kind and ten memories in all. The sizes are
+given at the end of this document.
 
 Ports, registers and report words are given in the interface description
 (:doc:`interface`). This document gives the function exactly to the bit,
@@ -307,18 +313,18 @@ run and wrap at 16 bits.
 
 The minimum period leaves 384 cycles from a window's close to the next
 window's open. In that time each partition finishes its detections (at most
-48 cycles), the merge takes at most 68 echo and end words, and a readback
+48 cycles), the merge takes at most 36 echo and end words, and a readback
 takes 256 cycles, one memory read per cycle.
 
 Report path
 -----------
 
 Each partition sends one shot's words after the shot's window closes: the
-echo table of channel 0 in table order, then that of channel 1, then one end
-word, then the 128 waveform words of the readback channel if the shot
-carries a readback for one of its channels. A channel that does not run
-sends no echo words. Waveform word ``i`` holds window indices ``2i`` and
-``2i + 1``.
+echo table of local channel 0 in table order, then that of local channel 1
+if the partition has two, then one end word, then the 128 waveform words of
+the readback channel if the shot carries a readback for one of its channels.
+A channel that does not run sends no echo words. Waveform word ``i`` holds
+window indices ``2i`` and ``2i + 1``.
 
 The top allocates a report buffer for the shot when its window closes and
 writes the shot's header first. It then merges the partitions' words round
@@ -352,15 +358,17 @@ Register ring
 
 The ring carries one frame at a time in ``clk_ring`` from the master through
 the top's node and the partitions 0 to 3 back to the master. Each node
-registers the frame for one ring cycle, and may hold it longer while a
+registers the frame in an input and an output register, so a frame spends
+two ring cycles in each node, and a node may hold it longer while a
 crossing handshake completes. A frame holds ``valid``, ``write``, a 3-bit
 node field, an 8-bit address, an 8-bit data byte and an ``error`` bit.
 
-Every node decrements the node field of each frame that passes it, and the
-node that receives a field of 0 acts on it. The master sends the field as
-the host's node number (0 for the top, 1 to 4 for the partitions), so the
-identical partitions need no identity. A frame for node 5 to 7 reaches no
-node, and the master answers it with the error bit.
+Every node decrements the node field of each frame that passes it, the
+acting node too, and the node that receives a field of 0 acts on it. The
+master sends the field as the host's node number (0 for the top, 1 to 4 for
+the partitions), so the identical partitions need no identity. The master
+sends no frame for node 5 to 7 and answers such an access with the error
+bit.
 
 Configuration sits in shift-loaded banks of 16 bytes. A write shifts its
 byte in at the head and drops the tail byte. A read returns the tail byte
@@ -400,9 +408,13 @@ and walk accesses at once with the error bit, and releases a frame that it
 holds with the error bit, so the ring never waits on a domain in reset.
 
 An apply copies the node's banks into pending registers in the core domain.
-The pending registers move to the shadow registers that the logic uses at
-the next ``shot_start`` (in the partitions) or shot start (at the top), or
-at once while the channel is disabled or the sequencer is stopped. A second
+In a partition, a channel's pending registers move to the shadow registers
+that the logic uses at the end of the cycle after ``shot_start`` is on the
+pins, or at once while the channel's shadow enable is 0. At the top, the
+pending sequencer registers move to the shadow registers in the cycle in
+which the next shot is due, or at once while the sequencer is stopped. A
+channel that runs while the sequencer is stopped therefore keeps its
+configuration until the next shot. A second
 apply before that replaces the pending values. Writes to a bank after an
 apply change nothing until the next apply.
 
@@ -460,12 +472,13 @@ pins. Each partition's report port has an input register in the strip right
 above it. The ring master is at the west end and the sequencer at the east
 end.
 
-Inside a partition, channel 0 takes the west half and channel 1 the mirrored
-east half. The ADC pins of each channel lie under it. The waveform memories
-sit flush with the north-west and north-east corners, pins facing south.
-The walk memories sit below them against the side edges, with at least
-40 um between the rows for pin access. The correlator and CFAR occupy the
-south and middle of each half.
+Inside a partition, the ADC pins lie along the south edge under the
+channel. The waveform memory sits flush with the north-west corner, pins
+facing south, and the walk memory sits below it against the west edge, with
+at least 40 um between the rows for pin access. The correlator and CFAR
+occupy the south and middle. With two channels, channel 0 takes the west
+half and channel 1 the mirrored east half, with its memories in the
+north-east corner.
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 and TopMetal1. The top routes signals up to TopMetal1 and keeps TopMetal2
@@ -486,10 +499,18 @@ reserved beside the ADC input registers and in each memory's pin channel.
 Sizes
 -----
 
-================ ================ ====================== ===============
-level            cells (planned)  macros                 locked ceiling
-================ ================ ====================== ===============
-``mer_part``     17,500           2 x 256x32, 2 x 256x16  35,000
-``mer_top`` own  12,000           2 x 256x64              24,000
-die              82,000           18
-================ ================ ====================== ===============
+The plan's sizes assumed two channels per partition at about 8,750 cells
+each. A channel synthesizes to about 17,900 cells, so the planned size of a
+partition is corrected to that of one channel with its ring node, report
+port and configuration. The locked ceilings are unchanged.
+
+================ ================= ======================= ===============
+level            cells (corrected) macros                  locked ceiling
+================ ================= ======================= ===============
+``mer_part``     19,700            1 x 256x32, 1 x 256x16  35,000
+``mer_top`` own  6,600             2 x 256x64              24,000
+die              85,400            10
+================ ================= ======================= ===============
+
+The counts are those of the first synthesis, per module, in the run
+records.
