@@ -41,3 +41,40 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-flop reset synchronizers"
+
+# drivers and loads of every port, and the shift mode's budgets, which follow the functional ones
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# scan ports: a fifth of the chain clock's period outside the die
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 1.5]

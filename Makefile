@@ -1,0 +1,110 @@
+BLOCK ?= mer_part
+THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD_DIR ?= build/$(BLOCK)
+export BLOCK BUILD_DIR RTL_DIR THREADS
+
+SHELL := /bin/bash
+OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS ?= yosys
+export TMPDIR ?= /tmp
+
+TECH := flow/tech/sg13g2.tcl
+BLOCK_SETUP := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/geometry.tcl $(TECH) $(BLOCK_SETUP)
+SDC := constraints/$(BLOCK).func.sdc
+RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
+
+ifeq ($(BLOCK),mer_top)
+HARDENED_VIEWS := build/mer_part/views/mer_part.lef \
+    build/mer_part/views/mer_part_slow.lib build/mer_part/views/mer_part_fast.lib
+endif
+
+.PHONY: all tech synth scan floorplan macros grid global place clock views check check-bad ci-flow FORCE
+all: place
+
+# a stage is redone when the content of its inputs changes, not their dates: each stage
+# depends on a list of input checksums that is rewritten only when it differs
+define stage_inputs
+$(BUILD_DIR)/$(1).inputs: $(3) FORCE
+	@mkdir -p $(BUILD_DIR)/logs
+	@{ md5sum $(2) $(3) /dev/null; echo "$(4)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,synth,$(RTL) flow/lib/synth.tcl flow/lib/abc.script $(TECH) flow/$(BLOCK)/setup.tcl,,$(RTL_DIR)))
+$(eval $(call stage_inputs,2_scan_replace,$(FLOW_LIB) flow/lib/scan_replace.tcl,$(BUILD_DIR)/synth.v $(HARDENED_VIEWS)))
+$(eval $(call stage_inputs,3_floorplan,$(FLOW_LIB) $(SDC) flow/lib/floorplan.tcl,$(BUILD_DIR)/2_scan_replace.odb))
+$(eval $(call stage_inputs,4_macros_pins,$(FLOW_LIB) flow/lib/macros_pins.tcl,$(BUILD_DIR)/3_floorplan.odb))
+$(eval $(call stage_inputs,5_power_grid,$(FLOW_LIB) flow/lib/power_grid.tcl,$(BUILD_DIR)/4_macros_pins.odb))
+$(eval $(call stage_inputs,6_global_place,$(FLOW_LIB) $(SDC) flow/lib/global_place.tcl,$(BUILD_DIR)/5_power_grid.odb))
+$(eval $(call stage_inputs,7_detail_place,$(FLOW_LIB) $(SDC) flow/lib/detail_place.tcl,$(BUILD_DIR)/6_global_place.odb))
+
+$(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/$(BLOCK)/clock.tcl flow/lib/clock_tree.tcl,$(BUILD_DIR)/7_detail_place.odb))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
+	$(YOSYS) -c flow/lib/synth.tcl > $(BUILD_DIR)/logs/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }
+	@grep -A12 "design hierarchy" $(BUILD_DIR)/synth_stat.txt | head -14
+
+$(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
+	$(OPENROAD) flow/lib/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl > $(BUILD_DIR)/logs/$*.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/$*.log; exit 1; }
+
+# stages
+synth: $(BUILD_DIR)/synth.v
+scan: $(BUILD_DIR)/2_scan_replace.odb
+floorplan: $(BUILD_DIR)/3_floorplan.odb
+macros: $(BUILD_DIR)/4_macros_pins.odb
+grid: $(BUILD_DIR)/5_power_grid.odb
+global: $(BUILD_DIR)/6_global_place.odb
+place: $(BUILD_DIR)/7_detail_place.odb $(BUILD_DIR)/reports/placement.png
+	@cat $(BUILD_DIR)/reports/detail_place_timing.txt
+
+clock: $(BUILD_DIR)/8_clock_tree.odb
+	@cat $(BUILD_DIR)/reports/clock_tree_timing.txt
+
+# placement picture, drawn off screen
+IMAGE_RESOLUTION ?= 2
+$(eval $(call stage_inputs,image,$(FLOW_LIB) flow/lib/image.tcl,$(BUILD_DIR)/7_detail_place.odb))
+$(BUILD_DIR)/reports/placement.png: $(BUILD_DIR)/image.inputs
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	    $(OPENROAD) flow/lib/image.tcl > $(BUILD_DIR)/logs/image.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/image.log; exit 1; }
+
+# partition views for the top: an abstract and one timing model a corner, from the placed database
+VIEW_CORNERS := typ slow fast
+$(eval $(call stage_inputs,views,$(FLOW_LIB) $(SDC) flow/lib/views.tcl,$(BUILD_DIR)/7_detail_place.odb))
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).lib)
+$(BUILD_DIR)/views/$(BLOCK)_%.lib: $(BUILD_DIR)/views.inputs
+	VIEW_CORNER=$* $(OPENROAD) flow/lib/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }
+$(BUILD_DIR)/views/$(BLOCK).lef: $(BUILD_DIR)/views/$(BLOCK)_typ.lib
+
+ifeq ($(BLOCK),mer_top)
+$(HARDENED_VIEWS) &: FORCE
+	$(MAKE) views BLOCK=mer_part BUILD_DIR=build/mer_part
+endif
+
+# technology set-up from the installed kit
+tech:
+	tclsh flow/tech/generate.tcl $(TECH)
+
+# floorplan and scan targets: the starting utilization on the floorplan, the rest on the placement
+check: $(BUILD_DIR)/3_floorplan.odb $(BUILD_DIR)/7_detail_place.odb
+	CHECK_STAGE=3_floorplan $(OPENROAD) flow/lib/check_targets.tcl 2>&1 | tee $(BUILD_DIR)/reports/targets_floorplan.txt | grep -E "^(FAIL|chain|starting|placed|targets)"; test $${PIPESTATUS[0]} -eq 0
+	CHECK_STAGE=7_detail_place $(OPENROAD) flow/lib/check_targets.tcl 2>&1 | tee $(BUILD_DIR)/reports/targets_placed.txt | grep -E "^(FAIL|chain|starting|placed|targets)"; test $${PIPESTATUS[0]} -eq 0
+
+# the same check on a broken copy of the placement must fail, and for each planted fault
+BROKEN_CASE := tests/cases/broken_floorplan.tcl
+check-bad: $(BUILD_DIR)/7_detail_place.odb
+	CHECK_STAGE=7_detail_place CHECK_CASE=$(BROKEN_CASE) $(OPENROAD) flow/lib/check_targets.tcl > $(BUILD_DIR)/reports/targets_broken.txt 2>&1; \
+	    status=$$?; grep -E "^(FAIL|targets)" $(BUILD_DIR)/reports/targets_broken.txt; \
+	    test $$status -ne 0 \
+	    && grep -q "is MX, target" $(BUILD_DIR)/reports/targets_broken.txt \
+	    && grep -q "port adc_data\[0\] is on the west edge" $(BUILD_DIR)/reports/targets_broken.txt \
+	    && grep -q "does not reach scan_out" $(BUILD_DIR)/reports/targets_broken.txt \
+	    && grep -q "routes signals up to TopMetal1" $(BUILD_DIR)/reports/targets_broken.txt \
+	    && echo "check-bad: the target check failed on every planted fault"
+
+# the continuous-integration part: the main partition through placement and its checks
+ci-flow:
+	$(MAKE) place check check-bad BLOCK=mer_part BUILD_DIR=build/mer_part THREADS=$(THREADS)

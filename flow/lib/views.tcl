@@ -1,0 +1,17 @@
+source flow/lib/common.tcl
+
+# one corner a session: with several loaded, every view would get the slow clock-to-output
+set corner $::env(VIEW_CORNER)
+load_stage 7_detail_place [list $corner]
+
+# views are written without the ports' driving cells, which the top supplies itself
+set ::env(SDC_FOR_VIEWS) 1
+read_constraints
+estimate_parasitics -placement
+
+set views [file join $build_dir views]
+file mkdir $views
+write_timing_model -library_name ${block}_$corner -cell_name $block [file join $views ${block}_$corner.lib]
+if {$corner eq "typ"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views $block.lef]
+}

@@ -1,0 +1,50 @@
+set block_memories {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set block_hardened {}
+
+# synthesis
+set synth_parameters {}
+set synth_macros $block_memories
+set synth_hardened_blocks {}
+set synth_period_ns 7.5
+set synth_driver sg13g2_buf_4
+set synth_load 0.006
+set synth_flatten_modules {mer_prefix_adder mer_carry_save_adder mer_right_shifter}
+set synth_fast_modules {mer_baseline mer_undershoot mer_edge mer_divider}
+
+# scan: clock port and the scan port bits of its chains
+set scan_chains {clk_core {0 1 2 3 4 5 6} clk_ring {7}}
+set scan_max_length 1500
+
+# floorplan: the north gap is the stretch either side of clk_core that the waveform memories
+# leave free, and the converter pins take the middle of each channel's share of the south edge
+set floorplan_utilization 0.56
+set floorplan_core_margin {7.68 7.56}
+set floorplan_min_north_gap 80.0
+set floorplan_memory_channel 40.0
+set floorplan_adc_span 0.6
+
+# the die is three times as wide as high, with four partitions in a row and 30 um channels, and
+# the top's strip and margins above them are estimated here until the top is synthesized
+set floorplan_die_ratio 3.0
+set floorplan_partitions 4
+set floorplan_channel 30.0
+set floorplan_top_strip 170.0
+
+# routing
+set block_signal_layers {Metal2 Metal5}
+set block_clock_layers {Metal2 Metal5}
+set block_signal_rc_layers {Metal2 Metal3}
+set block_clock_rc_layers {Metal4 Metal5}
+set block_pin_layers {Metal4 Metal3}
+
+# power grid
+set grid_top_layer TopMetal1
+set grid_strap_width 2.2
+set grid_strap_pitch 75.6
+set grid_metal5_width 1.8
+set grid_memory_metal5_pitch 20.0
+
+# placement
+set place_density 0.62
+set place_port_buffer sg13g2_buf_4
+set place_repair_timing 1

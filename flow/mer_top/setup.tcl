@@ -1,0 +1,43 @@
+set block_memories {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_hardened {mer_part}
+
+# synthesis: the partitions are elaborated, then replaced by black boxes
+set synth_parameters {}
+set synth_macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set synth_hardened_blocks {mer_part}
+set synth_period_ns 7.5
+set synth_driver sg13g2_buf_4
+set synth_load 0.006
+set synth_flatten_modules {}
+set synth_fast_modules {}
+
+# scan: the top's own chains, since the partitions' chains pass straight to their ports
+set scan_chains {clk_core {32 33 34} clk_ring {35}}
+set scan_max_length 1500
+
+# floorplan
+set floorplan_utilization 0.56
+set floorplan_core_margin {7.68 7.56}
+set floorplan_die_ratio 3.0
+set floorplan_channel 30.0
+set floorplan_partition_margin 15.12
+set floorplan_buffer_gap 120.0
+
+# routing
+set block_signal_layers {Metal2 TopMetal1}
+set block_clock_layers {Metal2 TopMetal1}
+set block_signal_rc_layers {Metal2 Metal3}
+set block_clock_rc_layers {Metal4 Metal5}
+set block_pin_layers {Metal4 Metal3}
+
+# power grid
+set grid_top_layer TopMetal2
+set grid_strap_width 2.2
+set grid_strap_pitch 75.6
+set grid_metal5_width 1.8
+set grid_memory_metal5_pitch 20.0
+
+# placement
+set place_density 0.62
+set place_port_buffer sg13g2_buf_4
+set place_repair_timing 1
