@@ -9,6 +9,10 @@ gds = "build/mer_part/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the top's report buffers, in the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 

@@ -1,0 +1,2232 @@
+`timescale 1ns/1ps
+
+module mer_tb;
+
+    import mer_tb_pkg::*;
+
+    // channels per partition and on the chip
+    localparam int LOCAL_CHANNELS = 1;
+    localparam int CHANNEL_COUNT = 4 * LOCAL_CHANNELS;
+
+    // run options
+    string test_name;
+    string case_name;
+    string ready_name;
+    real core_period = 7.5;
+    int seed;
+
+    // ports
+    logic         clk_core;
+    logic         rst_core_n;
+    logic         clk_ring;
+    logic         rst_ring_n;
+    logic [24 * CHANNEL_COUNT - 1:0] adc_data;
+    wire          rpt_valid;
+    logic         rpt_ready;
+    wire  [63:0]  rpt_data;
+    wire          rpt_last;
+    wire          tx_strobe;
+    wire  [15:0]  tx_code;
+    logic         ring_req;
+    logic         ring_write;
+    logic [10:0]  ring_addr;
+    logic [7:0]   ring_wdata;
+    wire          ring_busy;
+    wire          ring_done;
+    wire  [7:0]   ring_rdata;
+    wire          ring_error;
+    logic         scan_en;
+    logic         scan_mode;
+    logic [35:0]  scan_in;
+    wire  [35:0]  scan_out;
+
+    mer_top dut (
+        .clk_core   (clk_core),
+        .rst_core_n (rst_core_n),
+        .clk_ring   (clk_ring),
+        .rst_ring_n (rst_ring_n),
+        .adc_data   (adc_data),
+        .rpt_valid  (rpt_valid),
+        .rpt_ready  (rpt_ready),
+        .rpt_data   (rpt_data),
+        .rpt_last   (rpt_last),
+        .tx_strobe  (tx_strobe),
+        .tx_code    (tx_code),
+        .ring_req   (ring_req),
+        .ring_write (ring_write),
+        .ring_addr  (ring_addr),
+        .ring_wdata (ring_wdata),
+        .ring_busy  (ring_busy),
+        .ring_done  (ring_done),
+        .ring_rdata (ring_rdata),
+        .ring_error (ring_error),
+        .scan_en    (scan_en),
+        .scan_mode  (scan_mode),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // minimum reset lengths
+    localparam real CORE_RESET_NS = 120.0;
+    localparam real RING_RESET_NS = 160.0;
+    localparam real RING_PERIOD = 40.0;
+
+    // ring cycles from a request to its ring_done
+    localparam int CORE_ACCESS_LIMIT = 20;
+
+    // failures
+    int errors = 0;
+    int error_prints = 0;
+
+    function automatic void fail(string text);
+        errors++;
+        if (error_prints < 40) begin
+            error_prints++;
+            $display("ERROR %t: %s", $realtime, text);
+        end
+    endfunction
+
+    // message formatted only on failure
+    `define CHECK(condition, text) if (!(condition)) fail(text)
+
+    // repeatable random numbers
+    logic [63:0] random_state;
+
+    function automatic int unsigned random_word();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 7;
+        random_state ^= random_state << 17;
+        return random_state[31:0];
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    // clocks, the ring clock at a random phase
+    real ring_phase = 0.0;
+
+    initial begin
+        clk_core = 1'b0;
+        #(1.0);
+        forever begin
+            #(core_period / 2.0);
+            clk_core = ~clk_core;
+        end
+    end
+
+    initial begin
+        clk_ring = 1'b0;
+        #(1.0);
+        #(ring_phase);
+        forever begin
+            #(RING_PERIOD / 2.0);
+            clk_ring = ~clk_ring;
+        end
+    end
+
+    // a reset asserted on a sampling edge is judged from the next edge, to avoid a race with the monitors
+    realtime core_reset_time = 0.0;
+    realtime ring_reset_time = 0.0;
+
+    // core side
+    localparam int STIMULUS_CONSTANT = 0;
+    localparam int STIMULUS_CASE = 1;
+    localparam int STIMULUS_PULSES = 2;
+    localparam int STIMULUS_NOISE = 3;
+
+    localparam int READY_ALWAYS = 0;
+    localparam int READY_STALLS = 1;
+    localparam int READY_RANDOM = 2;
+
+    localparam int SEQUENCER_FREE = 0;
+    localparam int SEQUENCER_STOPPED = 1;
+    localparam int SEQUENCER_RUNNING = 2;
+    localparam int SEQUENCER_EITHER = 3;
+
+    longint       core_cycle = 0;
+    int           stimulus_mode = 0;
+    logic [24 * CHANNEL_COUNT - 1:0] stimulus_constant = '0;
+    logic [24 * CHANNEL_COUNT - 1:0] stimulus_next = '0;
+    longint       stimulus_change_cycle = 0;
+    int           pulse_spacing = 0;
+    int           pulse_amplitude = 0;
+
+    int     ready_mode = 0;
+    int     ready_count = 0;
+    bit     ready_level = 0;
+    longint ready_low_cycles = 0;
+
+    // case files
+    logic [24 * CHANNEL_COUNT - 1:0] adc_lines[$];
+    logic [63:0]  expect_words[$];
+    int           expect_first[$];
+    logic [23:0]  expect_counters[$];
+    logic [19:0]  setup_lines[$];
+    bit           model_active = 0;
+    longint       case_t0 = 0;
+    bit           case_waiting_t0 = 0;
+    longint       traffic_end_cycle = 0;
+
+    // transmitter record of the run
+    int          sequencer_mode = 0;
+    logic [127:0] sequencer_bank_expected = '0;
+    logic [15:0] sequencer_lfsr = '0;
+    longint      strobe_cycles[$];
+    logic [15:0] strobe_codes[$];
+    int          strobe_indices[$];
+    bit          previous_strobe = 0;
+    logic [15:0] previous_code = '0;
+    bit          code_known = 0;
+    bit          core_reset_seen = 0;
+
+    // report stream record
+    bit          in_shot = 0;
+    logic [63:0] shot_words[$];
+    longint      shot_first_cycle = 0;
+    int          previous_shot = 0;
+    int          last_delivered_shot = 0;
+    int          delivered_shots = 0;
+    int          lost_total = 0;
+    int          burst_minimum = 0;
+    bit          allow_lost = 0;
+    bit          reports_forbidden = 0;
+    bit          previous_valid = 0;
+    bit          previous_ready = 0;
+    bit          previous_last = 0;
+    logic [63:0] previous_data = '0;
+    bit          previous_core_reset = 0;
+    int          readback_expected[int];
+
+    // shots kept for the scenario checks
+    bit          keep_shots = 0;
+    logic [63:0] kept_words[$];
+    int          kept_first[$];
+    int          kept_count[$];
+    int          kept_number[$];
+
+    function automatic logic [24 * CHANNEL_COUNT - 1:0] stimulus_value(longint cycle);
+        logic [24 * CHANNEL_COUNT - 1:0] value;
+        longint index;
+        int sample;
+        value = stimulus_constant;
+        if (stimulus_change_cycle >= 0 && cycle >= stimulus_change_cycle) begin
+            value = stimulus_next;
+        end
+        case (stimulus_mode)
+            STIMULUS_CASE: begin
+                if (case_t0 < 0) begin
+                    value = adc_lines[0];
+                end else begin
+                    index = cycle - case_t0;
+                    if (index >= adc_lines.size()) begin
+                        index = adc_lines.size() - 1;
+                    end
+                    value = adc_lines[index];
+                end
+            end
+            STIMULUS_PULSES: begin
+                for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+                    for (int half = 0; half < 2; half++) begin
+                        sample = int'((2 * cycle + half) % pulse_spacing);
+                        if (sample == 3 * channel % pulse_spacing) begin
+                            value[24 * channel + 12 * half +: 12] += 12'(pulse_amplitude);
+                        end
+                    end
+                end
+            end
+            STIMULUS_NOISE: begin
+                for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+                    for (int half = 0; half < 2; half++) begin
+                        sample = random_range(0, 99);
+                        if (sample < 2) begin
+                            value[24 * channel + 12 * half +: 12] += 12'(random_range(200, 1500));
+                        end else begin
+                            value[24 * channel + 12 * half +: 12] += 12'(random_range(0, 7));
+                        end
+                    end
+                end
+            end
+            default: begin
+            end
+        endcase
+        return value;
+    endfunction
+
+    function automatic bit ready_value();
+        case (ready_mode)
+            READY_STALLS: begin
+                if (ready_count == 0) begin
+                    ready_level = !ready_level;
+                    ready_count = ready_level ? random_range(20, 300) : random_range(100, 2500);
+                end
+                ready_count--;
+                return ready_level;
+            end
+            READY_RANDOM: begin
+                return random_range(0, 3) != 0;
+            end
+            default: begin
+                return 1'b1;
+            end
+        endcase
+    endfunction
+
+    // expected codes from the bench's copy of the sequencer
+    function automatic void sequencer_expect(int mode, logic [127:0] bank);
+        sequencer_mode = mode;
+        sequencer_bank_expected = bank;
+        sequencer_lfsr = bank_seed(bank);
+        strobe_cycles.delete();
+        strobe_codes.delete();
+        strobe_indices.delete();
+    endfunction
+
+    function automatic void observe_strobe();
+        int index;
+        logic [15:0] expected;
+        if (sequencer_mode == SEQUENCER_STOPPED) begin
+            fail($sformatf("tx_strobe in cycle %0d while the sequencer must be stopped", core_cycle));
+        end
+        index = -1;
+        if (sequencer_mode == SEQUENCER_EITHER) begin
+            sequencer_mode = SEQUENCER_RUNNING;
+        end
+        if (sequencer_mode == SEQUENCER_RUNNING) begin
+            index = int'(sequencer_lfsr[1:0]);
+            expected = code_sent(bank_code(sequencer_bank_expected, index));
+            sequencer_lfsr = lfsr_next(sequencer_lfsr);
+            if (tx_code !== expected) begin
+                fail($sformatf("shot %0d: tx_code %04x, expected %04x (index %0d)",
+                               strobe_codes.size(), tx_code, expected, index));
+            end
+            if (strobe_cycles.size() > 0 &&
+                core_cycle - strobe_cycles[$] != period_used(sequencer_bank_expected)) begin
+                fail($sformatf("shot %0d: period %0d cycles, expected %0d", strobe_codes.size(),
+                               core_cycle - strobe_cycles[$], period_used(sequencer_bank_expected)));
+            end
+        end
+        strobe_cycles.push_back(core_cycle);
+        strobe_codes.push_back(tx_code);
+        strobe_indices.push_back(index);
+    endfunction
+
+    function automatic void reset_report_record();
+        in_shot = 1'b0;
+        shot_words.delete();
+        previous_shot = -1;
+        last_delivered_shot = -1;
+        readback_expected.delete();
+    endfunction
+
+    // checks that hold for every shot
+    function automatic void check_shot_form(int shot, logic [63:0] words[$]);
+        int channel;
+        int rank[8];
+        int last_peak[8];
+        int last_channel[4];
+        bit echoes_done;
+        int wave_count;
+        int header_channel;
+        logic [63:0] header;
+        logic [63:0] word;
+        header = words[0];
+        for (int index = 0; index < 8; index++) begin
+            rank[index] = 0;
+            last_peak[index] = 65536;
+        end
+        for (int index = 0; index < 4; index++) begin
+            last_channel[index] = -1;
+        end
+        `CHECK(header[61:59] == 3'd0 && header[4:0] == 5'd0,
+               $sformatf("shot %0d: header zero fields set: %s", shot, describe_word(header)));
+        `CHECK(header[40] == 1'b1 && header[39:37] == 3'd0,
+               $sformatf("shot %0d: header code does not start with 1000: %s", shot, describe_word(header)));
+        `CHECK(header[7:5] < CHANNEL_COUNT, $sformatf("shot %0d: readback of channel %0d, which does not exist", shot,
+                                                      header[7:5]));
+        `CHECK(header[8] == 1'b1 || header[7:5] == 3'd0,
+               $sformatf("shot %0d: rbch set without rb: %s", shot, describe_word(header)));
+        if (shot < strobe_codes.size()) begin
+            `CHECK(header[40:25] == strobe_codes[shot],
+                   $sformatf("shot %0d: header code %04x, tx_code of that shot %04x", shot, header[40:25],
+                             strobe_codes[shot]));
+            if (strobe_indices[shot] >= 0) begin
+                `CHECK(int'(header[42:41]) == strobe_indices[shot],
+                       $sformatf("shot %0d: header index %0d, expected %0d", shot, header[42:41],
+                                 strobe_indices[shot]));
+            end
+        end
+        if (readback_expected.exists(shot)) begin
+            if (readback_expected[shot] < 0) begin
+                `CHECK(header[8] == 1'b0, $sformatf("shot %0d: readback not armed but rb is set", shot));
+            end else begin
+                `CHECK(header[8] == 1'b1 && int'(header[7:5]) == readback_expected[shot],
+                       $sformatf("shot %0d: readback of channel %0d expected: %s", shot,
+                                 readback_expected[shot], describe_word(header)));
+            end
+        end
+        echoes_done = 1'b0;
+        wave_count = 0;
+        header_channel = int'(header[7:5]);
+        for (int index = 1; index < words.size(); index++) begin
+            word = words[index];
+            channel = word_channel(word);
+            `CHECK(channel < CHANNEL_COUNT, $sformatf("shot %0d word %0d: channel %0d does not exist: %s", shot, index,
+                                                      channel, describe_word(word)));
+            case (word_type(word))
+                TYPE_ECHO: begin
+                    `CHECK(!echoes_done, $sformatf("shot %0d word %0d: echo after a waveform word", shot, index));
+                    `CHECK(int'(word[58:56]) == rank[channel],
+                           $sformatf("shot %0d word %0d: rank %0d, expected %0d: %s", shot, index, word[58:56],
+                                     rank[channel], describe_word(word)));
+                    `CHECK(int'(word[28:13]) <= last_peak[channel] && word[28:13] != 16'd0,
+                           $sformatf("shot %0d word %0d: echo table not sorted by peak: %s", shot, index,
+                                     describe_word(word)));
+                    `CHECK(word[3:0] == 4'd0, $sformatf("shot %0d word %0d: echo zero field set", shot, index));
+                    if (word[55]) begin
+                        `CHECK(word[36:29] == 8'd0 && $signed(word[54:37]) == 16 * int'(word[12:4]),
+                               $sformatf("shot %0d word %0d: no-edge echo with width or range: %s", shot,
+                                         index, describe_word(word)));
+                    end
+                    `CHECK(last_channel[channel / LOCAL_CHANNELS] <= channel,
+                           $sformatf("shot %0d word %0d: channel %0d after channel %0d of its partition",
+                                     shot, index, channel, last_channel[channel / LOCAL_CHANNELS]));
+                    `CHECK(rank[channel] < 8, $sformatf("shot %0d: more than eight echoes on channel %0d",
+                                                        shot, channel));
+                    last_channel[channel / LOCAL_CHANNELS] = channel;
+                    rank[channel]++;
+                    last_peak[channel] = int'(word[28:13]);
+                end
+                TYPE_WAVEFORM: begin
+                    echoes_done = 1'b1;
+                    `CHECK(header[8] == 1'b1 && channel == header_channel && int'(word[58:52]) == wave_count,
+                           $sformatf("shot %0d word %0d: waveform word %0d out of place: %s", shot, index,
+                                     wave_count, describe_word(word)));
+                    wave_count++;
+                end
+                default: begin
+                    fail($sformatf("shot %0d word %0d: unexpected word type: %s", shot, index,
+                                   describe_word(word)));
+                end
+            endcase
+        end
+        `CHECK(wave_count == (header[8] ? 128 : 0),
+               $sformatf("shot %0d: %0d waveform words, rb %0d", shot, wave_count, header[8]));
+    endfunction
+
+    // comparison with the reference model, per channel since the order between partitions is free
+    function automatic void check_shot_model(int shot, logic [63:0] words[$]);
+        logic [63:0] expected[$];
+        logic [63:0] got_echo[8][$];
+        logic [63:0] want_echo[8][$];
+        logic [63:0] got_wave[$];
+        logic [63:0] want_wave[$];
+        logic [63:0] header;
+        logic [63:0] want_header;
+        int first;
+        int last;
+        first = expect_first[shot];
+        last = (shot + 1 < expect_first.size()) ? expect_first[shot + 1] : expect_words.size();
+        for (int index = first; index < last; index++) begin
+            expected.push_back(expect_words[index]);
+        end
+        header = words[0];
+        want_header = expected[0];
+        if (allow_lost) begin
+            `CHECK(without_lost(header) == without_lost(want_header),
+                   $sformatf("shot %0d header: got %s, expected %s", shot, describe_word(header),
+                             describe_word(want_header)));
+        end else begin
+            `CHECK(header == want_header,
+                   $sformatf("shot %0d header: got %s, expected %s", shot, describe_word(header),
+                             describe_word(want_header)));
+        end
+        for (int index = 1; index < expected.size(); index++) begin
+            if (word_type(expected[index]) == TYPE_ECHO) begin
+                want_echo[word_channel(expected[index])].push_back(expected[index]);
+            end else begin
+                want_wave.push_back(expected[index]);
+            end
+        end
+        for (int index = 1; index < words.size(); index++) begin
+            if (word_type(words[index]) == TYPE_ECHO) begin
+                got_echo[word_channel(words[index])].push_back(words[index]);
+            end else if (word_type(words[index]) == TYPE_WAVEFORM) begin
+                got_wave.push_back(words[index]);
+            end
+        end
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            for (int index = 0; index < want_echo[channel].size() || index < got_echo[channel].size(); index++) begin
+                if (index >= got_echo[channel].size()) begin
+                    fail($sformatf("shot %0d channel %0d echo %0d missing, expected %s", shot, channel, index,
+                                   describe_word(want_echo[channel][index])));
+                end else if (index >= want_echo[channel].size()) begin
+                    fail($sformatf("shot %0d channel %0d echo %0d not expected, got %s", shot, channel, index,
+                                   describe_word(got_echo[channel][index])));
+                end else if (got_echo[channel][index] != want_echo[channel][index]) begin
+                    fail($sformatf("shot %0d channel %0d echo %0d: got %s, expected %s", shot, channel, index,
+                                   describe_word(got_echo[channel][index]),
+                                   describe_word(want_echo[channel][index])));
+                end
+            end
+        end
+        for (int index = 0; index < want_wave.size() || index < got_wave.size(); index++) begin
+            if (index >= got_wave.size()) begin
+                fail($sformatf("shot %0d waveform word %0d missing, expected %s", shot, index,
+                               describe_word(want_wave[index])));
+            end else if (index >= want_wave.size()) begin
+                fail($sformatf("shot %0d waveform word %0d not expected, got %s", shot, index,
+                               describe_word(got_wave[index])));
+            end else if (got_wave[index] != want_wave[index]) begin
+                fail($sformatf("shot %0d waveform word %0d: got %s, expected %s", shot, index,
+                               describe_word(got_wave[index]), describe_word(want_wave[index])));
+            end
+        end
+    endfunction
+
+    function automatic void finish_shot();
+        int shot;
+        int lost;
+        int gap;
+        int cycles;
+        shot = header_shot(shot_words[0]);
+        lost = header_lost(shot_words[0]);
+        gap = (shot - previous_shot - 1) & 16'hFFFF;
+        `CHECK(lost == gap, $sformatf("shot %0d: lost field %0d, but %0d shots missing since shot %0d",
+                                      shot, lost, gap, previous_shot));
+        if (!allow_lost) begin
+            `CHECK(gap == 0, $sformatf("shot %0d: %0d shots lost after shot %0d", shot, gap, previous_shot));
+        end
+        lost_total += gap;
+        if (allow_lost) begin
+            $display("shot %0d delivered in cycle %0d with %0d words, lost field %0d", shot, core_cycle,
+                     shot_words.size(), lost);
+        end
+        cycles = int'(core_cycle - shot_first_cycle + 1);
+        if (shot_words.size() * 100 / cycles < burst_minimum) begin
+            burst_minimum = shot_words.size() * 100 / cycles;
+        end
+        check_shot_form(shot, shot_words);
+        if (model_active && shot < expect_first.size()) begin
+            check_shot_model(shot, shot_words);
+        end
+        if (keep_shots) begin
+            kept_first.push_back(kept_words.size());
+            kept_count.push_back(shot_words.size());
+            kept_number.push_back(shot);
+            foreach (shot_words[index]) begin
+                kept_words.push_back(shot_words[index]);
+            end
+        end
+        previous_shot = shot;
+        last_delivered_shot = shot;
+        delivered_shots++;
+        shot_words.delete();
+        in_shot = 1'b0;
+    endfunction
+
+    always @(negedge clk_core) begin
+        bit ready;
+        core_cycle++;
+
+        // core domain in reset
+        if (!rst_core_n) begin
+            if ($realtime > core_reset_time) begin
+                `CHECK(!rpt_valid, $sformatf("rpt_valid high in cycle %0d while rst_core_n is low", core_cycle));
+                `CHECK(!tx_strobe, $sformatf("tx_strobe high in cycle %0d while rst_core_n is low", core_cycle));
+            end
+            if (!core_reset_seen) begin
+                reset_report_record();
+                if (sequencer_mode != SEQUENCER_FREE) begin
+                    sequencer_expect(SEQUENCER_STOPPED, '0);
+                end else begin
+                    strobe_cycles.delete();
+                    strobe_codes.delete();
+                    strobe_indices.delete();
+                end
+            end
+            core_reset_seen = 1'b1;
+            code_known = 1'b0;
+            previous_valid = 1'b0;
+            previous_core_reset = 1'b1;
+        end else begin
+            if (previous_core_reset) begin
+                `CHECK(!rpt_valid, $sformatf("rpt_valid high in cycle %0d, the first after rst_core_n rises",
+                                             core_cycle));
+            end
+            previous_core_reset = 1'b0;
+            core_reset_seen = 1'b0;
+
+            // transmitter
+            if (tx_strobe) begin
+                `CHECK(!previous_strobe, $sformatf("tx_strobe high for two cycles at cycle %0d", core_cycle));
+                if (case_waiting_t0) begin
+                    case_t0 = core_cycle;
+                    case_waiting_t0 = 1'b0;
+                end
+                observe_strobe();
+                code_known = 1'b1;
+            end else if (code_known) begin
+                `CHECK(tx_code == previous_code, $sformatf("tx_code changed without tx_strobe in cycle %0d",
+                                                           core_cycle));
+            end
+            previous_strobe = tx_strobe;
+            previous_code = tx_code;
+        end
+
+        // inputs of this cycle
+        adc_data = stimulus_value(core_cycle);
+        ready = ready_value();
+        if (ready_mode == READY_STALLS && !ready) begin
+            ready_low_cycles++;
+        end
+        rpt_ready = ready;
+
+        if (rst_core_n) begin
+            // stream holds while not taken
+            if (previous_valid && !previous_ready) begin
+                `CHECK(rpt_valid && rpt_data == previous_data && rpt_last == previous_last,
+                       $sformatf("cycle %0d: rpt_valid, rpt_data or rpt_last changed while not taken",
+                                 core_cycle));
+            end
+            if (in_shot) begin
+                `CHECK(rpt_valid, $sformatf("cycle %0d: gap in the words of a shot", core_cycle));
+            end
+            if (reports_forbidden) begin
+                `CHECK(!rpt_valid, $sformatf("cycle %0d: rpt_valid high while no shot can be sent", core_cycle));
+            end
+
+            // transfer
+            if (rpt_valid && ready) begin
+                if (!in_shot) begin
+                    if (word_type(rpt_data) != TYPE_HEADER) begin
+                        fail($sformatf("cycle %0d: shot does not begin with a header: %s", core_cycle,
+                                       describe_word(rpt_data)));
+                    end else begin
+                        in_shot = 1'b1;
+                        shot_first_cycle = core_cycle;
+                        shot_words.push_back(rpt_data);
+                    end
+                end else begin
+                    if (word_type(rpt_data) == TYPE_HEADER) begin
+                        fail($sformatf("cycle %0d: header inside shot %0d without rpt_last before it",
+                                       core_cycle, header_shot(shot_words[0])));
+                        shot_words.delete();
+                        shot_first_cycle = core_cycle;
+                    end
+                    shot_words.push_back(rpt_data);
+                end
+                if (in_shot && rpt_last) begin
+                    finish_shot();
+                end
+            end
+            previous_valid = rpt_valid;
+            previous_ready = ready;
+            previous_data = rpt_data;
+            previous_last = rpt_last;
+        end
+    end
+
+    // ring host
+    localparam int HOST_IDLE = 0;
+    localparam int HOST_WAIT = 1;
+
+    localparam int ACCESS_DONE = 0;
+    localparam int ACCESS_LOST = 1;
+    localparam int ACCESS_TIMEOUT = 2;
+
+    longint      ring_cycle = 0;
+    int          host_state = 0;
+    bit          host_pending = 0;
+    bit          host_hold = 0;
+    bit          host_complete = 0;
+    bit          request_write = 0;
+    logic [10:0] request_address = '0;
+    logic [7:0]  request_data = '0;
+    int          host_status = 0;
+    logic [7:0]  host_rdata = '0;
+    bit          host_error = 0;
+    longint      accept_cycle = 0;
+    longint      done_cycle = 0;
+    bit          busy_low_due = 0;
+    bit          previous_ring_reset = 0;
+    int          host_timeout = 0;
+    int          accepted_accesses = 0;
+
+    always @(negedge clk_ring) begin
+        ring_cycle++;
+        if (!rst_ring_n) begin
+            if ($realtime > ring_reset_time) begin
+                `CHECK(ring_busy, $sformatf("ring cycle %0d: ring_busy low while rst_ring_n is low", ring_cycle));
+                `CHECK(!ring_done, $sformatf("ring cycle %0d: ring_done high while rst_ring_n is low", ring_cycle));
+            end
+            if (host_state != HOST_IDLE) begin
+                host_status = ACCESS_LOST;
+                host_state = HOST_IDLE;
+                host_complete = 1'b1;
+            end
+            busy_low_due = 1'b0;
+            previous_ring_reset = 1'b1;
+            ring_req = host_pending && host_hold;
+            ring_write = request_write;
+            ring_addr = request_address;
+            ring_wdata = request_data;
+        end else begin
+            if (previous_ring_reset) begin
+                `CHECK(ring_busy, $sformatf("ring cycle %0d: ring_busy low in the first cycle after rst_ring_n rises",
+                                            ring_cycle));
+            end
+            previous_ring_reset = 1'b0;
+            case (host_state)
+                HOST_WAIT: begin
+                    ring_req = 1'b0;
+                    `CHECK(ring_busy, $sformatf("ring cycle %0d: ring_busy low while access %03x is under way",
+                                                ring_cycle, request_address));
+                    if (ring_done) begin
+                        host_rdata = ring_rdata;
+                        host_error = ring_error;
+                        done_cycle = ring_cycle;
+                        host_status = ACCESS_DONE;
+                        host_state = HOST_IDLE;
+                        busy_low_due = 1'b1;
+                        host_complete = 1'b1;
+                    end else if (ring_cycle - accept_cycle > host_timeout) begin
+                        fail($sformatf("access %0s %03x did not end within %0d ring cycles",
+                                       request_write ? "write" : "read", request_address, host_timeout));
+                        host_status = ACCESS_TIMEOUT;
+                        host_state = HOST_IDLE;
+                        host_complete = 1'b1;
+                    end
+                end
+                default: begin
+                    `CHECK(!ring_done, $sformatf("ring cycle %0d: ring_done without an access or longer than one cycle",
+                                                 ring_cycle));
+                    if (busy_low_due) begin
+                        `CHECK(!ring_busy, $sformatf("ring cycle %0d: ring_busy high in the cycle after ring_done",
+                                                     ring_cycle));
+                    end
+                    busy_low_due = 1'b0;
+                    if (host_pending && !ring_busy) begin
+                        ring_req = 1'b1;
+                        ring_write = request_write;
+                        ring_addr = request_address;
+                        ring_wdata = request_data;
+                        host_pending = 1'b0;
+                        host_state = HOST_WAIT;
+                        accept_cycle = ring_cycle;
+                        accepted_accesses++;
+                    end else if (host_pending && host_hold) begin
+                        ring_req = 1'b1;
+                        ring_write = request_write;
+                        ring_addr = request_address;
+                        ring_wdata = request_data;
+                    end else begin
+                        ring_req = 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ring accesses
+    logic [127:0] bank_model[5][2];
+
+    function automatic void clear_bank_model();
+        for (int node = 0; node < 5; node++) begin
+            bank_model[node][0] = '0;
+            bank_model[node][1] = '0;
+        end
+    endfunction
+
+    function automatic void bank_model_access(bit write, int node, logic [7:0] register, logic [7:0] data);
+        if (node > 4 || register > 8'h01 || (node == 0 && register != 8'h00)) begin
+            return;
+        end
+        if (write) begin
+            bank_model[node][register] = {bank_model[node][register][119:0], data};
+        end else begin
+            bank_model[node][register] = {bank_model[node][register][119:0], bank_model[node][register][127:120]};
+        end
+    endfunction
+
+    task automatic ring_access(input bit write, input int node, input logic [7:0] register, input logic [7:0] data,
+                               output logic [7:0] rdata, output bit error, output int status);
+        request_write = write;
+        request_address = {3'(node), register};
+        request_data = data;
+        host_complete = 1'b0;
+        host_pending = 1'b1;
+        wait (host_complete);
+        rdata = host_rdata;
+        error = host_error;
+        status = host_status;
+        if (status == ACCESS_DONE && !error) begin
+            bank_model_access(write, node, register, data);
+        end
+    endtask
+
+    task automatic ring_put(input int node, input logic [7:0] register, input logic [7:0] data);
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        ring_access(1'b1, node, register, data, rdata, error, status);
+        `CHECK(status == ACCESS_DONE && !error && rdata == data,
+               $sformatf("write node %0d register %02x data %02x: status %0d error %0d, read data %02x", node,
+                         register, data, status, error, rdata));
+    endtask
+
+    task automatic ring_read(input int node, input logic [7:0] register, output logic [7:0] rdata);
+        bit error;
+        int status;
+        ring_access(1'b0, node, register, 8'd0, rdata, error, status);
+        `CHECK(status == ACCESS_DONE && !error,
+               $sformatf("read node %0d register %02x: status %0d error %0d", node, register, status, error));
+    endtask
+
+    task automatic ring_read_expect(input int node, input logic [7:0] register, input logic [7:0] expected,
+                                    input string what);
+        logic [7:0] rdata;
+        ring_read(node, register, rdata);
+        `CHECK(rdata == expected, $sformatf("%s: node %0d register %02x read %02x, expected %02x", what, node,
+                                            register, rdata, expected));
+    endtask
+
+    task automatic write_bank(input int node, input int register, input logic [127:0] value);
+        for (int index = 15; index >= 0; index--) begin
+            ring_put(node, 8'(register), value[8 * index +: 8]);
+        end
+    endtask
+
+    task automatic check_bank(input int node, input int register, input string what);
+        logic [127:0] expected;
+        expected = bank_model[node][register];
+        for (int index = 15; index >= 0; index--) begin
+            ring_read_expect(node, 8'(register), expected[8 * index +: 8],
+                             $sformatf("%s, bank byte %0d", what, 15 - index));
+        end
+    endtask
+
+    task automatic apply(input int node);
+        ring_put(node, REGISTER_APPLY, 8'd0);
+    endtask
+
+    function automatic int node_of(int channel);
+        return channel / LOCAL_CHANNELS + 1;
+    endfunction
+
+    function automatic int local_of(int channel);
+        return channel % LOCAL_CHANNELS;
+    endfunction
+
+    function automatic int random_channel();
+        return random_range(0, CHANNEL_COUNT - 1);
+    endfunction
+
+    function automatic logic [7:0] counter_register(int channel, bit rejected);
+        return 8'(8'h10 + 8 * local_of(channel) + (rejected ? 3 : 0));
+    endfunction
+
+    task automatic read_counter(input int channel, input bit rejected, output logic [23:0] value);
+        logic [7:0] register;
+        register = counter_register(channel, rejected);
+        ring_read(node_of(channel), register, value[7:0]);
+        ring_read(node_of(channel), register + 8'd1, value[15:8]);
+        ring_read(node_of(channel), register + 8'd2, value[23:16]);
+    endtask
+
+    task automatic walk_write(input int channel, input logic [15:0] value);
+        ring_put(node_of(channel), 8'(REGISTER_WALK_LOW + 8 * local_of(channel)), value[7:0]);
+        ring_put(node_of(channel), 8'(REGISTER_WALK_HIGH + 8 * local_of(channel)), value[15:8]);
+    endtask
+
+    task automatic walk_read(input int channel, output logic [15:0] value);
+        ring_read(node_of(channel), 8'(REGISTER_WALK_LOW + 8 * local_of(channel)), value[7:0]);
+        ring_read(node_of(channel), 8'(REGISTER_WALK_HIGH + 8 * local_of(channel)), value[15:8]);
+    endtask
+
+    task automatic walk_pointer_clear(input int channel);
+        ring_put(node_of(channel), 8'(REGISTER_WALK_POINTER + 8 * local_of(channel)), 8'd0);
+    endtask
+
+    // walk entries from entry 0
+    task automatic check_walk(input int channel, input logic [15:0] expected[$], input string what);
+        logic [15:0] value;
+        walk_pointer_clear(channel);
+        foreach (expected[index]) begin
+            walk_read(channel, value);
+            `CHECK(value == expected[index], $sformatf("%s: channel %0d walk entry %0d read %04x, expected %04x",
+                                                       what, channel, index, value, expected[index]));
+        end
+    endtask
+
+    // waits
+    task automatic core_cycles(input int count);
+        repeat (count) @(negedge clk_core);
+    endtask
+
+    task automatic ring_cycles(input int count);
+        repeat (count) @(negedge clk_ring);
+    endtask
+
+    task automatic wait_strobe(input int limit, output longint cycle);
+        longint deadline;
+        int count;
+        deadline = core_cycle + limit;
+        count = strobe_cycles.size();
+        while (strobe_cycles.size() == count && core_cycle < deadline) begin
+            @(negedge clk_core);
+        end
+        `CHECK(strobe_cycles.size() > count, $sformatf("no tx_strobe within %0d cycles", limit));
+        cycle = core_cycle;
+    endtask
+
+    task automatic wait_cycle(input longint cycle);
+        while (core_cycle < cycle) begin
+            @(negedge clk_core);
+        end
+    endtask
+
+    task automatic wait_delivered(input int shot, input int limit);
+        longint deadline;
+        deadline = core_cycle + limit;
+        while (last_delivered_shot < shot && core_cycle < deadline) begin
+            @(negedge clk_core);
+        end
+        `CHECK(last_delivered_shot >= shot, $sformatf("shot %0d not delivered within %0d cycles (last %0d)",
+                                                      shot, limit, last_delivered_shot));
+    endtask
+
+    // resets
+    task automatic core_reset(input real length);
+        core_reset_time = $realtime;
+        rst_core_n = 1'b0;
+        #(length);
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic ring_reset(input real length);
+        ring_reset_time = $realtime;
+        rst_ring_n = 1'b0;
+        #(length);
+        rst_ring_n = 1'b1;
+        clear_bank_model();
+    endtask
+
+    task automatic both_reset(input real core_length, input real ring_length, input real ring_delay);
+        fork
+            core_reset(core_length);
+            begin
+                #(ring_delay);
+                ring_reset(ring_length);
+            end
+        join
+    endtask
+
+    localparam int RESET_CORE = 0;
+    localparam int RESET_RING = 1;
+    localparam int RESET_BOTH = 2;
+
+    // reset at a random time in ring cycle 'offset' of an access
+    task automatic access_with_reset(input int kind, input int offset, input bit write, input int node,
+                                     input logic [7:0] register, input logic [7:0] data,
+                                     output logic [7:0] rdata, output bit error, output int status);
+        int accepted_before;
+        accepted_before = accepted_accesses;
+        fork
+            begin
+                wait (accepted_accesses != accepted_before);
+                ring_cycles(offset);
+                #(random_range(1, 39));
+                case (kind)
+                    RESET_CORE: core_reset(CORE_RESET_NS);
+                    RESET_RING: ring_reset(RING_RESET_NS);
+                    default: both_reset(CORE_RESET_NS, RING_RESET_NS, random_range(0, 40));
+                endcase
+            end
+            ring_access(write, node, register, data, rdata, error, status);
+        join
+    endtask
+
+    task automatic power_up(input real core_length, input real ring_length);
+        rst_core_n = 1'b0;
+        rst_ring_n = 1'b0;
+        fork
+            begin
+                #(core_length);
+                rst_core_n = 1'b1;
+            end
+            begin
+                #(ring_length);
+                rst_ring_n = 1'b1;
+            end
+        join
+        clear_bank_model();
+        ring_cycles(4);
+    endtask
+
+    // first access after a ring reset, held while ring_busy is high
+    task automatic access_after_ring_reset(input int node, input logic [7:0] register, input logic [7:0] expected,
+                                           input string what);
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        int accepted_before;
+        accepted_before = accepted_accesses;
+        host_hold = 1'b1;
+        ring_access(1'b0, node, register, 8'd0, rdata, error, status);
+        host_hold = 1'b0;
+        `CHECK(status == ACCESS_DONE && !error && rdata == expected,
+               $sformatf("%s: first access after the ring reset: status %0d error %0d data %02x, expected %02x",
+                         what, status, error, rdata, expected));
+        `CHECK(accepted_accesses == accepted_before + 1, $sformatf("%s: held request started %0d accesses", what,
+                                                        accepted_accesses - accepted_before));
+    endtask
+
+    // case files
+    task automatic read_hex_lines(input string path, output string lines[$]);
+        int handle;
+        string line;
+        string trimmed;
+        lines.delete();
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            fail($sformatf("cannot open %s", path));
+            return;
+        end
+        while (!$feof(handle)) begin
+            line = "";
+            void'($fgets(line, handle));
+            trimmed = "";
+            for (int index = 0; index < line.len(); index++) begin
+                if (line[index] == "/" || line[index] == "#") begin
+                    break;
+                end
+                if (line[index] != " " && line[index] != "\n" && line[index] != "\r" && line[index] != "\t") begin
+                    trimmed = {trimmed, string'(line[index])};
+                end
+            end
+            if (trimmed.len() > 0) begin
+                lines.push_back(trimmed);
+            end
+        end
+        $fclose(handle);
+    endtask
+
+    task automatic load_case(input string name);
+        string lines[$];
+        string folder;
+        logic [24 * CHANNEL_COUNT - 1:0] wide;
+        logic [63:0] word;
+        folder = {"tests/cases/", name, "/"};
+        adc_lines.delete();
+        expect_words.delete();
+        expect_first.delete();
+        expect_counters.delete();
+        setup_lines.delete();
+        read_hex_lines({folder, "setup.hex"}, lines);
+        foreach (lines[index]) begin
+            void'($sscanf(lines[index], "%h", wide));
+            setup_lines.push_back(wide[19:0]);
+        end
+        read_hex_lines({folder, "adc.hex"}, lines);
+        foreach (lines[index]) begin
+            void'($sscanf(lines[index], "%h", wide));
+            adc_lines.push_back(wide);
+        end
+        read_hex_lines({folder, "expect.hex"}, lines);
+        foreach (lines[index]) begin
+            void'($sscanf(lines[index], "%h", word));
+            if (word_type(word) == TYPE_HEADER) begin
+                expect_first.push_back(expect_words.size());
+            end
+            expect_words.push_back(word);
+        end
+        read_hex_lines({folder, "counters.hex"}, lines);
+        foreach (lines[index]) begin
+            void'($sscanf(lines[index], "%h", wide));
+            expect_counters.push_back(wide[23:0]);
+        end
+        `CHECK(adc_lines.size() > 0 && expect_first.size() > 0 && expect_counters.size() == 2 * CHANNEL_COUNT &&
+               setup_lines.size() > 0,
+               $sformatf("case %s incomplete: %0d setup lines, %0d adc lines, %0d shots, %0d counters", name,
+                         setup_lines.size(), adc_lines.size(), expect_first.size(), expect_counters.size()));
+        $display("case %s: %0d setup writes, %0d adc lines, %0d shots, %0d words", name, setup_lines.size(),
+                 adc_lines.size(), expect_first.size(), expect_words.size());
+    endtask
+
+    // case setup, the last write starts the run
+    task automatic run_case_setup();
+        int node;
+        logic [7:0] register;
+        logic [7:0] data;
+        if (adc_lines.size() == 0 || expect_first.size() == 0) begin
+            return;
+        end
+        stimulus_mode = STIMULUS_CASE;
+        stimulus_change_cycle = -1;
+        case_t0 = -1;
+        case_waiting_t0 = 1'b0;
+        reset_report_record();
+        model_active = 1'b1;
+        sequencer_expect(SEQUENCER_STOPPED, '0);
+        foreach (setup_lines[index]) begin
+            node = int'(setup_lines[index][18:16]);
+            register = setup_lines[index][15:8];
+            data = setup_lines[index][7:0];
+            if (index == setup_lines.size() - 1) begin
+                `CHECK(node == 0 && register == REGISTER_APPLY, "last setup write is not the sequencer apply");
+                sequencer_expect(SEQUENCER_RUNNING, bank_model[0][0]);
+                case_waiting_t0 = 1'b1;
+            end
+            ring_put(node, register, data);
+            if (node == 0 && register == REGISTER_READBACK) begin
+                ring_read_expect(0, REGISTER_READBACK, {1'b1, 4'd0, data[2:0]}, "readback register after arm");
+                readback_expected[0] = int'(data[2:0]);
+            end
+        end
+    endtask
+
+    task automatic run_case_finish();
+        int shots;
+        logic [23:0] value;
+        shots = expect_first.size();
+        if (shots == 0) begin
+            return;
+        end
+        wait_delivered(shots - 1, 40 * 65536);
+        wait_cycle(case_t0 + adc_lines.size() + 200);
+        traffic_end_cycle = core_cycle;
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+                read_counter(channel, kind[0], value);
+                `CHECK(value == expect_counters[2 * channel + kind],
+                       $sformatf("channel %0d %0s counter %0d, expected %0d", channel,
+                                 kind ? "rejected" : "detection", value, expect_counters[2 * channel + kind]));
+            end
+        end
+    endtask
+
+    task automatic run_case(input string name);
+        load_case(name);
+        run_case_setup();
+        run_case_finish();
+    endtask
+
+    // banks of the bench's own scenarios
+    function automatic logic [127:0] own_channel_bank(bit enable, int k, int level, int maxlen, int alpha,
+                                                      int offset);
+        return channel_bank(enable, k, 12, level, 8, maxlen, 4095, 0, alpha, offset, 2048);
+    endfunction
+
+    function automatic logic [127:0] own_sequencer_bank(int period, int offset, logic [15:0] seed_value);
+        return sequencer_bank(1'b1, period, offset, 16'h8000, 16'h8000, 16'h8000, 16'h8000, seed_value);
+    endfunction
+
+    function automatic logic [24 * CHANNEL_COUNT - 1:0] constant_input(int level);
+        logic [24 * CHANNEL_COUNT - 1:0] value;
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            value[24 * channel +: 24] = {12'(level + 8 * channel), 12'(level + 8 * channel)};
+        end
+        return value;
+    endfunction
+
+    task automatic start_sequencer(input logic [127:0] bank);
+        write_bank(0, 0, bank);
+        sequencer_expect(SEQUENCER_RUNNING, bank);
+        apply(0);
+    endtask
+
+    task automatic stop_sequencer_by_core_reset();
+        core_reset(CORE_RESET_NS);
+        core_cycles(4);
+        sequencer_expect(SEQUENCER_STOPPED, '0);
+    endtask
+
+    // readback of the next shot
+    task automatic arm_readback(input int channel, input longint strobe_count);
+        ring_put(0, REGISTER_READBACK, 8'(channel));
+        readback_expected[int'(strobe_count)] = channel;
+    endtask
+
+    // kept shot words
+    function automatic int kept_index(int shot);
+        for (int index = kept_number.size() - 1; index >= 0; index--) begin
+            if (kept_number[index] == shot) begin
+                return index;
+            end
+        end
+        return -1;
+    endfunction
+
+    // workload
+    task automatic test_workload();
+        longint start_cycle;
+        power_up(200.0, 240.0);
+        run_case(case_name == "" ? "workload" : case_name);
+        start_cycle = case_t0;
+        $display("FIGURE report_burst_pct %0d", burst_minimum);
+        $display("FIGURE lost_reports %0d", lost_total);
+        $display("FIGURE traffic_start_ns %0d", longint'(start_cycle * core_period));
+        $display("FIGURE traffic_end_ns %0d", longint'(traffic_end_cycle * core_period));
+        `CHECK(burst_minimum == 100, $sformatf("report burst %0d%%, expected 100%%", burst_minimum));
+        `CHECK(lost_total == 0, $sformatf("%0d reports lost in the sustained workload", lost_total));
+    endtask
+
+    // long rpt_ready stalls with lost shots
+    task automatic test_backpressure();
+        power_up(200.0, 240.0);
+        allow_lost = 1'b1;
+        load_case(case_name == "" ? "noise" : case_name);
+        run_case_setup();
+        ready_mode = READY_STALLS;
+        run_case_finish();
+        $display("backpressure: %0d shots delivered, %0d lost, rpt_ready low in %0d cycles", delivered_shots,
+                 lost_total, ready_low_cycles);
+        `CHECK(lost_total > 0, "the stalls lost no shot, so the lost count was not exercised");
+    endtask
+
+    // model cases
+    task automatic test_case();
+        power_up(200.0, 240.0);
+        run_case(case_name == "" ? test_name : case_name);
+    endtask
+
+    // ring traffic
+    task automatic test_banks();
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        int nodes[$];
+        int count;
+
+        // banks written, rotated, shifted and read back
+        for (int node = 0; node < 5; node++) begin
+            for (int register = 0; register < (node == 0 ? 1 : LOCAL_CHANNELS); register++) begin
+                for (int index = 0; index < 16; index++) begin
+                    ring_put(node, 8'(register), 8'(random_word()));
+                end
+            end
+        end
+        for (int node = 0; node < 5; node++) begin
+            for (int register = 0; register < (node == 0 ? 1 : LOCAL_CHANNELS); register++) begin
+                count = random_range(1, 15);
+                for (int index = 0; index < count; index++) begin
+                    ring_read(node, 8'(register), rdata);
+                end
+                count = random_range(0, 3);
+                for (int index = 0; index < count; index++) begin
+                    ring_put(node, 8'(register), 8'(random_word()));
+                end
+            end
+        end
+        for (int node = 0; node < 5; node++) begin
+            for (int register = 0; register < (node == 0 ? 1 : LOCAL_CHANNELS); register++) begin
+                check_bank(node, register, "after writes, rotation and shift");
+            end
+        end
+
+        // unlisted registers
+        nodes = '{0, 1, 4};
+        foreach (nodes[index]) begin
+            logic [7:0] unlisted[$];
+            if (nodes[index] == 0) begin
+                unlisted = '{8'h01, 8'h04, 8'h10, 8'h20, 8'hFF};
+            end else if (LOCAL_CHANNELS == 1) begin
+                unlisted = '{8'h01, 8'h03, 8'h16, 8'h18, 8'h1D, 8'h23, 8'h28, 8'h2A, 8'h80};
+            end else begin
+                unlisted = '{8'h03, 8'h16, 8'h1E, 8'h23, 8'h2B, 8'h80};
+            end
+            foreach (unlisted[position]) begin
+                ring_access(1'b0, nodes[index], unlisted[position], 8'd0, rdata, error, status);
+                `CHECK(status == ACCESS_DONE && error && rdata == 8'd0,
+                       $sformatf("read of unlisted node %0d register %02x: status %0d error %0d data %02x",
+                                 nodes[index], unlisted[position], status, error, rdata));
+                ring_access(1'b1, nodes[index], unlisted[position], 8'h5A, rdata, error, status);
+                `CHECK(status == ACCESS_DONE && error,
+                       $sformatf("write of unlisted node %0d register %02x: status %0d error %0d", nodes[index],
+                                 unlisted[position], status, error));
+            end
+        end
+        // nodes 5 to 7 answer in the next cycle
+        for (int node = 5; node < 8; node++) begin
+            for (int write = 0; write < 2; write++) begin
+                ring_access(write[0], node, 8'h00, 8'h77, rdata, error, status);
+                `CHECK(status == ACCESS_DONE && error && rdata == 8'd0 && done_cycle == accept_cycle + 1,
+                       $sformatf("%0s node %0d: status %0d error %0d data %02x after %0d ring cycles",
+                                 write ? "write to" : "read of", node, status, error, rdata,
+                                 done_cycle - accept_cycle));
+            end
+        end
+
+        // write-only apply reads 0
+        for (int node = 0; node < 5; node++) begin
+            ring_access(1'b0, node, REGISTER_APPLY, 8'd0, rdata, error, status);
+            `CHECK(status == ACCESS_DONE && !error && rdata == 8'd0,
+                   $sformatf("read of apply, node %0d: error %0d data %02x", node, error, rdata));
+        end
+        for (int node = 0; node < 5; node++) begin
+            for (int register = 0; register < (node == 0 ? 1 : LOCAL_CHANNELS); register++) begin
+                ring_read_expect(node, 8'(register), bank_model[node][register][127:120],
+                                 "bank tail byte after unlisted accesses");
+            end
+        end
+    endtask
+
+    task automatic test_walk();
+        int channel;
+        logic [15:0] entries[$];
+        for (int partition = 0; partition < 4; partition++) begin
+            channel = partition * LOCAL_CHANNELS + partition % LOCAL_CHANNELS;
+            entries.delete();
+            walk_pointer_clear(channel);
+            for (int index = 0; index < 6; index++) begin
+                entries.push_back(16'(random_word()));
+                if (index == 2) begin
+                    // a second low byte replaces the held one
+                    ring_put(node_of(channel), 8'(REGISTER_WALK_LOW + 8 * local_of(channel)), 8'(random_word()));
+                end
+                walk_write(channel, entries[index]);
+            end
+            ring_read_expect(node_of(channel), 8'(REGISTER_WALK_POINTER + 8 * local_of(channel)), 8'd6,
+                             $sformatf("walk pointer of channel %0d after six writes", channel));
+            check_walk(channel, entries, "walk read back");
+            ring_read_expect(node_of(channel), 8'(REGISTER_WALK_POINTER + 8 * local_of(channel)), 8'd6,
+                             $sformatf("walk pointer of channel %0d after six reads", channel));
+        end
+    endtask
+
+    task automatic check_counters_equal(input logic [23:0] expected[2 * CHANNEL_COUNT], input string what);
+        logic [23:0] value;
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+                read_counter(channel, kind[0], value);
+                `CHECK(value == expected[2 * channel + kind],
+                       $sformatf("%s: channel %0d %0s counter %0d, expected %0d", what, channel,
+                                 kind ? "rejected" : "detection", value, expected[2 * channel + kind]));
+            end
+        end
+    endtask
+
+    // DR-3 enables on a constant input
+    task automatic test_enable_on_constant();
+        logic [127:0] sequence_bank;
+        logic [23:0] zeros[2 * CHANNEL_COUNT];
+        longint cycle;
+        int readback_channel;
+        int level;
+        int shot;
+        logic [63:0] word;
+        logic [23:0] pair;
+        logic [23:0] expected_pair;
+        bit running[8];
+        int apply_shot[5];
+
+        level = 2548;
+        stimulus_mode = STIMULUS_CONSTANT;
+        stimulus_constant = constant_input(level);
+        stimulus_change_cycle = -1;
+        keep_shots = 1'b1;
+        sequence_bank = own_sequencer_bank(800, 20, 16'(random_word()));
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            write_bank(node_of(channel), local_of(channel), own_channel_bank(1'b1, 2 + channel, 64, 100, 16, 200));
+        end
+        start_sequencer(sequence_bank);
+        if (strobe_cycles.size() == 0) begin
+            wait_strobe(200, cycle);
+        end
+        cycle = strobe_cycles[$];
+        for (int node = 1; node < 5; node++) begin
+            apply_shot[node] = -1;
+        end
+
+        // one partition apply per shot at a random cycle
+        for (int step = 0; step < 8; step++) begin
+            readback_channel = ((step + 1) % 4) * LOCAL_CHANNELS + step % LOCAL_CHANNELS;
+            arm_readback(readback_channel, strobe_cycles.size());
+            if (step < 4) begin
+                wait_cycle(cycle + random_range(20, 700));
+                apply(step + 1);
+                apply_shot[step + 1] = strobe_cycles.size() - 1;
+            end
+            wait_strobe(900, cycle);
+        end
+        wait_delivered(strobe_cycles.size() - 1, 2000);
+
+        // zeros until the channel runs, then the constant pair
+        for (int position = 0; position < kept_number.size(); position++) begin
+            shot = kept_number[position];
+            for (int offset = 1; offset < kept_count[position]; offset++) begin
+                word = kept_words[kept_first[position] + offset];
+                if (word_type(word) == TYPE_ECHO) begin
+                    fail($sformatf("shot %0d: echo on a constant input: %s", shot, describe_word(word)));
+                end
+            end
+            if (kept_count[position] < 129) begin
+                continue;
+            end
+            readback_channel = word_channel(kept_words[kept_first[position] + 1]);
+            expected_pair = {12'(level + 8 * readback_channel), 12'(level + 8 * readback_channel)};
+            running[readback_channel] = 1'b0;
+            for (int offset = 1; offset < kept_count[position]; offset++) begin
+                word = kept_words[kept_first[position] + offset];
+                for (int half = 0; half < 2; half++) begin
+                    pair = half ? word[49:26] : word[23:0];
+                    if (pair != 24'd0) begin
+                        running[readback_channel] = 1'b1;
+                    end
+                    `CHECK((half ? word[51:50] : word[25:24]) == 2'b00 &&
+                           (running[readback_channel] ? pair == expected_pair : pair == 24'd0),
+                           $sformatf("shot %0d channel %0d window index %0d: pair %06x flags %0d, expected %06x or zeros before the start",
+                                     shot, readback_channel, 2 * (offset - 1) + half, pair,
+                                     half ? word[51:50] : word[25:24], expected_pair));
+                end
+            end
+            if (apply_shot[node_of(readback_channel)] >= 0 && shot > apply_shot[node_of(readback_channel)]) begin
+                `CHECK(running[readback_channel], $sformatf("shot %0d: channel %0d captured zeros after its enable",
+                                                            shot, readback_channel));
+            end
+        end
+        zeros = '{default: '0};
+        check_counters_equal(zeros, "constant input after enables");
+        kept_words.delete();
+        kept_first.delete();
+        kept_count.delete();
+        kept_number.delete();
+    endtask
+
+    // DR-3 step of +500
+    task automatic test_step();
+        longint cycle;
+        longint window;
+        int shot;
+        int readback_channel;
+        int position;
+        int step_index;
+        int maxlen;
+        logic [63:0] word;
+        logic [1:0] flags;
+        logic [23:0] pair;
+        logic [23:0] low_pair;
+        logic [23:0] high_pair;
+        logic [23:0] value;
+
+        maxlen = 100;
+        step_index = 24;
+        readback_channel = random_channel();
+        keep_shots = 1'b1;
+        wait_strobe(900, cycle);
+        shot = strobe_cycles.size();
+        arm_readback(readback_channel, shot);
+        wait_strobe(900, cycle);
+        window = cycle + 2 + 20;
+        stimulus_next = constant_input(2548 + 500);
+        stimulus_change_cycle = window + step_index;
+        wait_cycle(stimulus_change_cycle + 2000);
+        stimulus_constant = stimulus_next;
+        stimulus_next = constant_input(2548);
+        stimulus_change_cycle = core_cycle + 2;
+        wait_cycle(stimulus_change_cycle + 1);
+        stimulus_constant = stimulus_next;
+        stimulus_change_cycle = -1;
+        wait_delivered(shot, 2000);
+
+        position = kept_index(shot);
+        if (position < 0 || kept_count[position] != 129) begin
+            fail($sformatf("step: shot %0d with the readback of channel %0d not kept", shot, readback_channel));
+        end else begin
+            low_pair = {12'(2548 + 8 * readback_channel), 12'(2548 + 8 * readback_channel)};
+            high_pair = {12'(3048 + 8 * readback_channel), 12'(3048 + 8 * readback_channel)};
+            for (int index = 0; index < 256; index++) begin
+                word = kept_words[kept_first[position] + 1 + index / 2];
+                flags = index % 2 ? word[51:50] : word[25:24];
+                pair = index % 2 ? word[49:26] : word[23:0];
+                `CHECK(pair == (index < step_index ? low_pair : high_pair),
+                       $sformatf("step: window index %0d pair %06x", index, pair));
+                `CHECK(flags == ((index >= step_index && index < step_index + maxlen) ? 2'b01 : 2'b00),
+                       $sformatf("step on channel %0d (k %0d): window index %0d flags %0d, expected freeze for pairs %0d to %0d",
+                                 readback_channel, 2 + readback_channel, index, flags, step_index,
+                                 step_index + maxlen - 1));
+            end
+        end
+
+        // one rejected pulse per channel
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            read_counter(channel, 1'b1, value);
+            `CHECK(value == 24'd1, $sformatf("step: channel %0d rejected counter %0d, expected 1", channel, value));
+        end
+        kept_words.delete();
+        kept_first.delete();
+        kept_count.delete();
+        kept_number.delete();
+    endtask
+
+    // counter snapshot
+    task automatic test_snapshot();
+        longint cycle;
+        int channel;
+        logic [7:0] low;
+        logic [7:0] middle;
+        logic [7:0] high;
+        logic [7:0] again;
+        logic [23:0] first;
+        logic [23:0] second;
+        logic [23:0] rejected;
+
+        for (int index = 0; index < CHANNEL_COUNT; index++) begin
+            write_bank(node_of(index), local_of(index), own_channel_bank(1'b1, 12, 4095, 100, 8, 100));
+        end
+        for (int node = 1; node < 5; node++) begin
+            apply(node);
+        end
+        wait_strobe(900, cycle);
+        core_cycles(20);
+        pulse_spacing = 16;
+        pulse_amplitude = 1500;
+        stimulus_constant = constant_input(1000);
+        stimulus_mode = STIMULUS_PULSES;
+        core_cycles(200);
+
+        channel = random_channel();
+        ring_read(node_of(channel), counter_register(channel, 1'b0), low);
+        ring_read(node_of(channel), counter_register(channel, 1'b0) + 8'd1, middle);
+        ring_read(node_of(channel), counter_register(channel, 1'b0) + 8'd2, high);
+        first = {high, middle, low};
+        core_cycles(4000);
+        ring_read(node_of(channel), counter_register(channel, 1'b0) + 8'd1, again);
+        `CHECK(again == middle, $sformatf("snapshot: channel %0d middle byte %02x changed to %02x without a low read",
+                                          channel, middle, again));
+        ring_read(node_of(channel), counter_register(channel, 1'b0) + 8'd2, again);
+        `CHECK(again == high, $sformatf("snapshot: channel %0d high byte %02x changed to %02x without a low read",
+                                        channel, high, again));
+        read_counter(channel, 1'b0, second);
+        `CHECK(second >= first + 24'd256,
+               $sformatf("snapshot: channel %0d counted %0d to %0d, too few detections to test the copy",
+                         channel, first, second));
+        for (int index = 0; index < CHANNEL_COUNT; index++) begin
+            read_counter(index, 1'b1, rejected);
+            `CHECK(rejected == 24'd1, $sformatf("pulses: channel %0d rejected counter %0d, expected 1 (no freeze)",
+                                                index, rejected));
+        end
+    endtask
+
+    // DR-8 deferral at a period of 4,000 cycles
+    task automatic test_deferral();
+        longint cycle;
+        longint start;
+        int channel;
+        int node;
+        int duration;
+        logic [23:0] value_a;
+        logic [23:0] value_b;
+        logic [23:0] value_c;
+        logic [23:0] value_d;
+        logic [23:0] value_e;
+        logic [127:0] long_bank;
+        logic [127:0] bank;
+        int count;
+
+        long_bank = own_sequencer_bank(4000, 20, 16'h1234);
+        sequencer_mode = SEQUENCER_FREE;
+        write_bank(0, 0, long_bank);
+        count = strobe_cycles.size();
+        apply(0);
+
+        // one shot start takes the applied period
+        while (strobe_cycles.size() < count + 2 || strobe_cycles[$] - strobe_cycles[$ - 1] != 4000) begin
+            wait_strobe(4100, cycle);
+            if (strobe_cycles.size() > count + 3) begin
+                break;
+            end
+        end
+        for (int index = count; index < strobe_cycles.size(); index++) begin
+            `CHECK(strobe_cycles[index] - strobe_cycles[index - 1] == (index + 1 < strobe_cycles.size() ? 800 : 4000),
+                   $sformatf("period %0d after the apply of a period of 4000: %0d", index - count,
+                             strobe_cycles[index] - strobe_cycles[index - 1]));
+        end
+        start = strobe_cycles[$];
+
+        // partition disable applied mid-shot, then rewritten
+        channel = random_channel();
+        node = node_of(channel);
+        wait_cycle(start + 100);
+        bank = own_channel_bank(1'b0, 12, 4095, 100, 8, 100);
+        write_bank(node, local_of(channel), bank);
+        ring_cycles(1);
+        cycle = ring_cycle;
+        apply(node);
+        duration = int'(done_cycle - accept_cycle + 1);
+        `CHECK(duration <= CORE_ACCESS_LIMIT, $sformatf("apply at a period of 4000 took %0d ring cycles", duration));
+        ring_read(node, counter_register(channel, 1'b0), value_a[7:0]);
+        duration = int'(done_cycle - accept_cycle + 1);
+        `CHECK(duration <= CORE_ACCESS_LIMIT,
+               $sformatf("counter read after an apply took %0d ring cycles", duration));
+        write_bank(node, local_of(channel), own_channel_bank(1'b1, 12, 4095, 100, 8, 100));
+        read_counter(channel, 1'b0, value_a);
+        wait_cycle(start + 2500);
+        read_counter(channel, 1'b0, value_b);
+        `CHECK(value_b > value_a, $sformatf("deferral: channel %0d stopped counting before the shot start (%0d, %0d)",
+                                            channel, value_a, value_b));
+        wait_strobe(4000, cycle);
+        core_cycles(200);
+        read_counter(channel, 1'b0, value_c);
+        core_cycles(1500);
+        read_counter(channel, 1'b0, value_d);
+        `CHECK(value_d == value_c,
+               $sformatf("deferral: channel %0d still counts after the shot start (%0d, %0d)", channel, value_c,
+                         value_d));
+        apply(node);
+        core_cycles(1500);
+        read_counter(channel, 1'b0, value_e);
+        `CHECK(value_e > value_d,
+               $sformatf("deferral: disabled channel %0d did not take the rewritten bank at once (%0d, %0d)", channel,
+                         value_d, value_e));
+
+        // sequencer period applied mid-shot, then rewritten
+        wait_strobe(4100, start);
+        wait_cycle(start + 100);
+        write_bank(0, 0, own_sequencer_bank(1000, 20, 16'h1234));
+        apply(0);
+        write_bank(0, 0, own_sequencer_bank(1200, 20, 16'h1234));
+        count = strobe_cycles.size();
+        while (strobe_cycles.size() < count + 3) begin
+            wait_strobe(5000, cycle);
+        end
+        `CHECK(strobe_cycles[count] - strobe_cycles[count - 1] == 4000 &&
+               strobe_cycles[count + 1] - strobe_cycles[count] == 1000 &&
+               strobe_cycles[count + 2] - strobe_cycles[count + 1] == 1000,
+               $sformatf("sequencer apply mid-shot: periods %0d %0d %0d, expected 4000 1000 1000",
+                         strobe_cycles[count] - strobe_cycles[count - 1],
+                         strobe_cycles[count + 1] - strobe_cycles[count],
+                         strobe_cycles[count + 2] - strobe_cycles[count + 1]));
+        apply(0);
+        count = strobe_cycles.size();
+        while (strobe_cycles.size() < count + 3) begin
+            wait_strobe(5000, cycle);
+        end
+        `CHECK(strobe_cycles[count + 1] - strobe_cycles[count] == 1200 &&
+               strobe_cycles[count + 2] - strobe_cycles[count + 1] == 1200,
+               $sformatf("second sequencer apply: periods %0d %0d, expected 1200 1200",
+                         strobe_cycles[count + 1] - strobe_cycles[count],
+                         strobe_cycles[count + 2] - strobe_cycles[count + 1]));
+    endtask
+
+    // readback armed twice
+    task automatic test_readback_register();
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        longint cycle;
+        int first;
+        int second;
+        int shot;
+        wait_strobe(1300, cycle);
+        first = random_channel();
+        second = (first + random_range(1, CHANNEL_COUNT - 1)) % CHANNEL_COUNT;
+        ring_put(0, REGISTER_READBACK, 8'(first));
+        ring_put(0, REGISTER_READBACK, 8'hF8 | 8'(second));
+        if (CHANNEL_COUNT < 8) begin
+            // a channel that does not exist is refused
+            ring_access(1'b1, 0, REGISTER_READBACK, 8'(CHANNEL_COUNT + first % (8 - CHANNEL_COUNT)), rdata, error,
+                        status);
+            `CHECK(status == ACCESS_DONE && error, $sformatf("readback of channel %0d: status %0d error %0d",
+                                                             CHANNEL_COUNT + first % (8 - CHANNEL_COUNT), status,
+                                                             error));
+        end
+        ring_read_expect(0, REGISTER_READBACK, {1'b1, 4'd0, 3'(second)}, "readback register armed twice");
+        shot = strobe_cycles.size();
+        readback_expected[shot] = second;
+        readback_expected[shot + 1] = -1;
+        wait_strobe(1300, cycle);
+        core_cycles(20);
+        ring_read(0, REGISTER_READBACK, rdata);
+        `CHECK(rdata[7] == 1'b0, $sformatf("readback register %02x after the shot took the arm", rdata));
+        wait_delivered(shot + 1, 3000);
+    endtask
+
+    task automatic test_ring();
+        logic [23:0] zeros[2 * CHANNEL_COUNT];
+        power_up(200.0, 240.0);
+        sequencer_expect(SEQUENCER_STOPPED, '0);
+        $display("ring: banks");
+        test_banks();
+        $display("ring: walk memories");
+        test_walk();
+        zeros = '{default: '0};
+        check_counters_equal(zeros, "after reset");
+        $display("ring: enables on a constant input");
+        test_enable_on_constant();
+        $display("ring: step");
+        test_step();
+        $display("ring: readback register");
+        test_readback_register();
+        $display("ring: counter snapshot");
+        test_snapshot();
+        $display("ring: apply deferral");
+        test_deferral();
+    endtask
+
+    // DR-8 at the long period
+    task automatic test_longperiod();
+        longint cycle;
+        int duration;
+        int count;
+        logic [7:0] rdata;
+        logic [127:0] original;
+        logic [127:0] next_bank;
+        power_up(200.0, 240.0);
+        load_case(case_name == "" ? "longperiod" : case_name);
+        run_case_setup();
+        if (expect_first.size() == 0) begin
+            return;
+        end
+        wait_delivered(0, 80000);
+        for (int node = 1; node < 5; node++) begin
+            apply(node);
+            duration = int'(done_cycle - accept_cycle + 1);
+            `CHECK(duration <= CORE_ACCESS_LIMIT,
+                   $sformatf("apply of node %0d at period %0d took %0d ring cycles", node,
+                             period_used(sequencer_bank_expected), duration));
+            ring_read(node, REGISTER_DETECTIONS, rdata);
+            duration = int'(done_cycle - accept_cycle + 1);
+            `CHECK(duration <= CORE_ACCESS_LIMIT,
+                   $sformatf("counter read of node %0d after an apply took %0d ring cycles", node, duration));
+            $display("node %0d: counter read after the apply took %0d ring cycles", node, duration);
+            original = bank_model[node][0];
+            next_bank = original;
+            next_bank[0] = 1'b0;
+            next_bank[95:80] = 16'hFFFF;
+            write_bank(node, 0, next_bank);
+        end
+        run_case_finish();
+
+        // sequencer bank applied and rewritten
+        next_bank = sequencer_bank_expected;
+        original = next_bank;
+        next_bank[31:16] = 16'd700;
+        sequencer_mode = SEQUENCER_FREE;
+        write_bank(0, 0, next_bank);
+        count = strobe_cycles.size();
+        apply(0);
+        next_bank[31:16] = 16'd900;
+        write_bank(0, 0, next_bank);
+        while (strobe_cycles.size() < count + 3) begin
+            wait_strobe(period_used(original) + 100, cycle);
+        end
+        `CHECK(strobe_cycles[count] - strobe_cycles[count - 1] == period_used(original) &&
+               strobe_cycles[count + 1] - strobe_cycles[count] == 700 &&
+               strobe_cycles[count + 2] - strobe_cycles[count + 1] == 700,
+               $sformatf("apply at the long period: periods %0d %0d %0d, expected %0d 700 700",
+                         strobe_cycles[count] - strobe_cycles[count - 1],
+                         strobe_cycles[count + 1] - strobe_cycles[count],
+                         strobe_cycles[count + 2] - strobe_cycles[count + 1], period_used(original)));
+    endtask
+
+    // walk entries 0 to 3, nonzero so that a replayed write of cleared data shows
+    logic [15:0] walk_model[8][$];
+
+    task automatic fill_walk(input int channel);
+        walk_model[channel].delete();
+        walk_pointer_clear(channel);
+        for (int index = 0; index < 4; index++) begin
+            walk_model[channel].push_back(16'(random_word() | 32'h0101));
+            walk_write(channel, walk_model[channel][index]);
+        end
+    endtask
+
+    // one entry old or new, the others unchanged
+    task automatic check_walk_outcome(input int channel, input int entry, input logic [15:0] old_value,
+                                      input logic [15:0] new_value, input bit must_be_new, input string what);
+        logic [15:0] value;
+        walk_pointer_clear(channel);
+        for (int index = 0; index < 4; index++) begin
+            walk_read(channel, value);
+            if (index == entry) begin
+                `CHECK(value == new_value || (!must_be_new && value == old_value),
+                       $sformatf("%s: channel %0d walk entry %0d %04x, expected %04x%0s", what, channel, entry,
+                                 value, new_value, must_be_new ? "" : $sformatf(" or %04x", old_value)));
+                walk_model[channel][entry] = value;
+            end else begin
+                `CHECK(value == walk_model[channel][index],
+                       $sformatf("%s: channel %0d walk entry %0d changed to %04x from %04x", what, channel, index,
+                                 value, walk_model[channel][index]));
+            end
+        end
+    endtask
+
+    function automatic string reset_name(int kind);
+        return kind == RESET_CORE ? "core reset" : kind == RESET_RING ? "ring reset" : "both resets";
+    endfunction
+
+    // access after a reset
+    task automatic access_after_reset(input int kind, input int node, input logic [7:0] register,
+                                      input logic [7:0] expected, input string what);
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        if (kind == RESET_CORE) begin
+            ring_access(1'b0, node, register, 8'd0, rdata, error, status);
+            `CHECK(status == ACCESS_DONE && (error || rdata == expected),
+                   $sformatf("%s: access right after the core reset: status %0d error %0d data %02x, expected %02x or the error bit",
+                             what, status, error, rdata, expected));
+        end else begin
+            access_after_ring_reset(node, register, expected, what);
+        end
+    endtask
+
+    // walk write with a reset
+    task automatic walk_write_with_reset(input int kind, input int channel, input int offset);
+        int entry;
+        int node;
+        logic [15:0] old_value;
+        logic [15:0] new_value;
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        string what;
+        what = $sformatf("%s in ring cycle %0d of a walk write", reset_name(kind), offset);
+        node = node_of(channel);
+        entry = offset % 4;
+        old_value = walk_model[channel][entry];
+        new_value = 16'(random_word() | 32'h0101);
+        walk_pointer_clear(channel);
+        for (int index = 0; index < entry; index++) begin
+            ring_read(node, 8'(REGISTER_WALK_HIGH + 8 * local_of(channel)), rdata);
+        end
+        ring_put(node, 8'(REGISTER_WALK_LOW + 8 * local_of(channel)), new_value[7:0]);
+        access_with_reset(kind, offset, 1'b1, node, 8'(REGISTER_WALK_HIGH + 8 * local_of(channel)), new_value[15:8],
+                          rdata, error, status);
+        `CHECK(status == ACCESS_DONE || (kind != RESET_CORE && status == ACCESS_LOST),
+               $sformatf("%s: status %0d", what, status));
+        if (kind == RESET_CORE) begin
+            access_after_reset(kind, node, counter_register(channel, 1'b0), 8'd0, what);
+        end else begin
+            access_after_reset(kind, node, 8'(REGISTER_WALK_POINTER + 8 * local_of(channel)), 8'd0, what);
+        end
+        core_cycles(40);
+        check_walk_outcome(channel, entry, old_value, new_value, status == ACCESS_DONE && !error, what);
+    endtask
+
+    // counter read with a reset
+    task automatic counter_read_with_reset(input int kind, input int offset);
+        int channel;
+        int node;
+        logic [7:0] counter_before;
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        string what;
+        what = $sformatf("%s in ring cycle %0d of a counter read", reset_name(kind), offset);
+        channel = random_channel();
+        node = node_of(channel);
+        ring_read(node, counter_register(channel, 1'b0), counter_before);
+        access_with_reset(kind, offset, 1'b0, node, counter_register(channel, 1'b0), 8'd0, rdata, error, status);
+        `CHECK(status == ACCESS_DONE || (kind != RESET_CORE && status == ACCESS_LOST),
+               $sformatf("%s: status %0d", what, status));
+        `CHECK(status != ACCESS_DONE || error || rdata == counter_before || (kind != RESET_RING && rdata == 8'd0),
+               $sformatf("%s: read %02x, counter was %02x", what, rdata, counter_before));
+        if (kind == RESET_CORE) begin
+            access_after_reset(kind, node, counter_register(channel, 1'b0), 8'd0, what);
+        end else begin
+            access_after_reset(kind, node, counter_register(channel, 1'b0) + 8'd1, 8'd0, what);
+        end
+        core_cycles(20);
+    endtask
+
+    // state after a ring reset
+    task automatic check_ring_reset_state(input string what);
+        int node;
+        int register;
+        for (int index = 0; index < 5; index++) begin
+            for (int bank = 0; bank < (index == 0 ? 1 : LOCAL_CHANNELS); bank++) begin
+                ring_read_expect(index, 8'(bank), 8'd0, {what, ", bank tail byte"});
+            end
+        end
+        node = random_range(0, 4);
+        register = node == 0 ? 0 : random_range(0, LOCAL_CHANNELS - 1);
+        check_bank(node, register, {what, ", whole bank"});
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            ring_read_expect(node_of(channel), 8'(REGISTER_WALK_POINTER + 8 * local_of(channel)), 8'd0,
+                             {what, ", walk pointer"});
+            ring_read_expect(node_of(channel), counter_register(channel, channel % 2 == 1) + 8'd2, 8'd0,
+                             {what, ", holding register"});
+        end
+    endtask
+
+    // state after a core reset
+    task automatic check_core_reset_state(input string what);
+        logic [23:0] value;
+        logic [7:0] rdata;
+        int channel;
+        reports_forbidden = 1'b1;
+        for (int index = 0; index < CHANNEL_COUNT; index++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+                ring_read_expect(node_of(index), counter_register(index, kind[0]), 8'd0, {what, ", counter low byte"});
+            end
+        end
+        channel = random_channel();
+        read_counter(channel, 1'b0, value);
+        `CHECK(value == 24'd0, $sformatf("%s: channel %0d detection counter %0d", what, channel, value));
+        read_counter(channel, 1'b1, value);
+        `CHECK(value == 24'd0, $sformatf("%s: channel %0d rejected counter %0d", what, channel, value));
+        ring_read(0, REGISTER_READBACK, rdata);
+        `CHECK(rdata[7] == 1'b0, $sformatf("%s: readback register %02x", what, rdata));
+        core_cycles(700);
+        reports_forbidden = 1'b0;
+    endtask
+
+    // sequencer apply with a ring reset, old or new bank but never a mixture
+    task automatic apply_with_ring_reset(input int offset, input logic [127:0] banks[2], inout int current);
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        int count;
+        int period;
+        int applied;
+        longint cycle;
+        string what;
+        what = $sformatf("ring reset in ring cycle %0d of a sequencer apply", offset);
+        applied = 1 - current;
+        write_bank(0, 0, banks[applied]);
+        access_with_reset(RESET_RING, offset, 1'b1, 0, REGISTER_APPLY, 8'd0, rdata, error, status);
+        access_after_ring_reset(0, 8'h00, 8'd0, what);
+        wait_strobe(1000, cycle);
+        count = strobe_cycles.size();
+        wait_strobe(1000, cycle);
+        period = int'(strobe_cycles[count] - strobe_cycles[count - 1]);
+        `CHECK(period == period_used(banks[0]) || period == period_used(banks[1]),
+               $sformatf("%s: period %0d, expected %0d or %0d", what, period, period_used(banks[0]),
+                         period_used(banks[1])));
+        current = period == period_used(banks[1]) ? 1 : 0;
+        `CHECK(strobe_codes[count] == code_sent(bank_code(banks[current], 0)) ||
+               strobe_codes[count] == code_sent(bank_code(banks[current], 1)) ||
+               strobe_codes[count] == code_sent(bank_code(banks[current], 2)) ||
+               strobe_codes[count] == code_sent(bank_code(banks[current], 3)),
+               $sformatf("%s: code %04x is not of the bank with period %0d", what, strobe_codes[count], period));
+        `CHECK(status != ACCESS_DONE || error || current == applied,
+               $sformatf("%s: apply answered without error but the old bank runs", what));
+    endtask
+
+    localparam int LAST_OFFSET = 20;
+
+    // ring reset alone
+    task automatic test_reset_ring();
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        int channel;
+        int current;
+        logic [127:0] banks[2];
+
+        power_up(200.0, 240.0);
+        load_case(case_name == "" ? "counters" : case_name);
+        run_case_setup();
+        if (expect_first.size() == 0) begin
+            return;
+        end
+
+        // mid-traffic counter read
+        wait_delivered(expect_first.size() / 2 - 1, 40000);
+        channel = random_channel();
+        access_with_reset(RESET_RING, random_range(0, LAST_OFFSET), 1'b0, node_of(channel),
+                          counter_register(channel, 1'b0), 8'd0, rdata, error, status);
+        access_after_ring_reset(1, 8'h00, 8'd0, "mid-traffic ring reset");
+        check_ring_reset_state("after a mid-traffic ring reset");
+        run_case_finish();
+
+        // DR-7 ring reset after walk writes
+        for (int writes = 1; writes <= 2; writes++) begin
+            channel = random_channel();
+            fill_walk(channel);
+            walk_pointer_clear(channel);
+            for (int index = 0; index < writes; index++) begin
+                walk_model[channel][index] = 16'(random_word() | 32'h0101);
+                walk_write(channel, walk_model[channel][index]);
+            end
+            ring_cycles(random_range(0, 3));
+            #(random_range(1, 39));
+            ring_reset(RING_RESET_NS);
+            access_after_ring_reset(node_of(channel), 8'(REGISTER_WALK_POINTER + 8 * local_of(channel)), 8'd0,
+                                    $sformatf("walk pointer after %0d writes and a ring reset", writes));
+            check_walk(channel, walk_model[channel], $sformatf("ring reset after %0d walk writes", writes));
+            core_cycles(300);
+            check_walk(channel, walk_model[channel], $sformatf("later, ring reset after %0d walk writes", writes));
+        end
+
+        // each ring cycle of a walk write and of a counter read
+        channel = random_channel();
+        fill_walk(channel);
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            walk_write_with_reset(RESET_RING, channel, offset);
+        end
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            counter_read_with_reset(RESET_RING, offset);
+        end
+
+        // each ring cycle of a sequencer apply
+        banks[0] = sequencer_bank(1'b1, 640, 30, 16'h8123, 16'h8456, 16'h8789, 16'h8ABC, 16'h2468);
+        banks[1] = sequencer_bank(1'b1, 700, 18, 16'h8FED, 16'h8CBA, 16'h8987, 16'h8654, 16'h1357);
+        sequencer_mode = SEQUENCER_FREE;
+        write_bank(0, 0, banks[0]);
+        apply(0);
+        current = 0;
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            apply_with_ring_reset(offset, banks, current);
+        end
+    endtask
+
+    // core reset alone
+    task automatic test_reset_core();
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        int channel;
+        int shot;
+        string name;
+
+        power_up(200.0, 240.0);
+        name = case_name == "" ? "counters" : case_name;
+        load_case(name);
+        run_case_setup();
+        if (expect_first.size() == 0) begin
+            return;
+        end
+
+        // mid-traffic, inside a shot
+        shot = expect_first.size() / 2;
+        while (!(in_shot && header_shot(shot_words[0]) >= shot && shot_words.size() > 1)) begin
+            @(negedge clk_core);
+            if (core_cycle > case_t0 + adc_lines.size() + 20000) begin
+                fail("reset_core: no shot in progress to reset");
+                break;
+            end
+        end
+        #(random_range(1, 6));
+        channel = random_channel();
+        fork
+            core_reset(1200.0);
+            begin
+                ring_cycles(3);
+                ring_access(1'b0, node_of(channel), counter_register(channel, 1'b0), 8'd0, rdata, error, status);
+                `CHECK(status == ACCESS_DONE && error,
+                       $sformatf("counter read during the core reset: status %0d error %0d", status, error));
+                ring_access(1'b0, 0, REGISTER_READBACK, 8'd0, rdata, error, status);
+                `CHECK(status == ACCESS_DONE && error,
+                       $sformatf("readback register read during the core reset: status %0d error %0d", status, error));
+                ring_read_expect(1, 8'(LOCAL_CHANNELS - 1), bank_model[1][LOCAL_CHANNELS - 1][127:120],
+                                 "partition bank during the core reset");
+                wait (rst_core_n);
+                access_after_reset(RESET_CORE, node_of(channel), counter_register(channel, 1'b0), 8'd0,
+                                   "mid-traffic core reset");
+            end
+        join
+        check_core_reset_state("after a mid-traffic core reset");
+        for (int node = 0; node < 5; node++) begin
+            ring_read_expect(node, 8'h00, bank_model[node][0][127:120], "bank tail after the core reset");
+        end
+        check_bank(random_range(1, 4), LOCAL_CHANNELS - 1, "bank after the core reset");
+
+        // the case again after new applies
+        $display("reset_core: case %s again", name);
+        run_case_setup();
+        run_case_finish();
+
+        // each ring cycle of a counter read and of a walk write
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            counter_read_with_reset(RESET_CORE, offset);
+        end
+        channel = random_channel();
+        fill_walk(channel);
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            walk_write_with_reset(RESET_CORE, channel, offset);
+        end
+    endtask
+
+    // random start state
+    task automatic random_traffic(input int cycles, input bit reads_only);
+        longint deadline;
+        int choice;
+        int channel;
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        deadline = core_cycle + cycles;
+        while (core_cycle < deadline) begin
+            choice = random_range(0, 7);
+            channel = random_channel();
+            // reads that move no pointer or holding register
+            if (reads_only && (choice == 0 || choice == 2)) begin
+                choice = 3;
+            end
+            case (choice)
+                0: ring_access(1'b0, node_of(channel), counter_register(channel, random_word() % 2), 8'd0, rdata,
+                               error, status);
+                1: ring_access(!reads_only, 0, REGISTER_READBACK, 8'(channel), rdata, error, status);
+                2: ring_access(1'b1, node_of(channel), 8'(REGISTER_WALK_HIGH + 8 * local_of(channel)),
+                               8'(random_word()), rdata, error, status);
+                3: ring_access(1'b0, node_of(channel), 8'(REGISTER_WALK_LOW + 8 * local_of(channel)), 8'd0, rdata,
+                               error, status);
+                4: ring_access(1'b0, node_of(channel), 8'(local_of(channel)), 8'd0, rdata, error, status);
+                default: core_cycles(random_range(10, 200));
+            endcase
+        end
+    endtask
+
+    task automatic random_configuration();
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            write_bank(node_of(channel), local_of(channel),
+                       channel_bank(random_range(0, 3) != 0, random_range(0, 15), random_range(0, 15),
+                                    random_range(20, 400), random_range(0, 20), random_range(0, 200),
+                                    random_range(300, 4095), random_range(0, 40), random_range(0, 64),
+                                    random_range(0, 400), random_range(100, 1500)));
+        end
+        for (int node = 1; node < 5; node++) begin
+            apply(node);
+        end
+        write_bank(0, 0, sequencer_bank(1'b1, random_range(0, 1100), random_range(0, 60), 16'(random_word()),
+                                        16'(random_word()), 16'(random_word()), 16'(random_word()),
+                                        16'(random_word())));
+        sequencer_expect(SEQUENCER_RUNNING, bank_model[0][0]);
+        apply(0);
+    endtask
+
+    // both resets at minimum length
+    task automatic test_reset_both();
+        int kind;
+        int channel;
+        logic [7:0] rdata;
+        bit error;
+        int status;
+
+        power_up(CORE_RESET_NS, RING_RESET_NS);
+        sequencer_expect(SEQUENCER_STOPPED, '0);
+        check_ring_reset_state("power-up");
+        check_core_reset_state("power-up");
+
+        // random state, then each kind of reset
+        ready_mode = READY_RANDOM;
+        stimulus_mode = STIMULUS_NOISE;
+        stimulus_constant = constant_input(600);
+        for (int round = 0; round < 3; round++) begin
+            kind = (round + seed) % 3;
+            random_configuration();
+            random_traffic(random_range(2000, 4000), 1'b0);
+            fork
+                begin
+                    #(random_range(1, 400));
+                    case (kind)
+                        RESET_CORE: core_reset(CORE_RESET_NS);
+                        RESET_RING: ring_reset(RING_RESET_NS);
+                        default: both_reset(CORE_RESET_NS, RING_RESET_NS, random_range(0, 100));
+                    endcase
+                end
+                random_traffic(100, 1'b1);
+            join
+            if (kind != RESET_CORE) begin
+                access_after_ring_reset(random_range(1, 4), 8'h00, 8'd0, "random state");
+                check_ring_reset_state($sformatf("%s from a random state", reset_name(kind)));
+            end else begin
+                check_bank(random_range(1, 4), random_range(0, LOCAL_CHANNELS - 1), "bank after a core reset alone");
+                check_bank(0, 0, "sequencer bank after a core reset alone");
+            end
+            if (kind != RESET_RING) begin
+                check_core_reset_state($sformatf("%s from a random state", reset_name(kind)));
+            end else begin
+                core_cycles(1000);
+                sequencer_mode = SEQUENCER_FREE;
+                stop_sequencer_by_core_reset();
+            end
+        end
+
+        // each ring cycle of a transfer
+        stimulus_mode = STIMULUS_CONSTANT;
+        ready_mode = READY_ALWAYS;
+        sequencer_expect(SEQUENCER_STOPPED, '0);
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            access_with_reset(RESET_BOTH, offset, 1'b1, 0, REGISTER_APPLY, 8'd0, rdata, error, status);
+            access_after_ring_reset(0, 8'h00, 8'd0, "both resets in an apply");
+            counter_read_with_reset(RESET_BOTH, offset);
+        end
+        channel = random_channel();
+        fill_walk(channel);
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            walk_write_with_reset(RESET_BOTH, channel, offset);
+        end
+        check_core_reset_state("after the transfers");
+    endtask
+
+    // watchdog
+    initial begin
+        string name;
+        int limit;
+        void'($value$plusargs("test=%s", name));
+        limit = name == "longperiod" ? 300000 : 50000;
+        void'($value$plusargs("watchdog_us=%d", limit));
+        #(1000.0 * limit);
+        fail($sformatf("watchdog: run did not end within %0d us", limit));
+        $display("FIGURE cycles %0d", core_cycle);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    initial begin
+        test_name = "workload";
+        case_name = "";
+        ready_name = "always";
+        core_period = 7.5;
+        seed = 1;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("ready=%s", ready_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", core_period));
+        random_state = 64'h9E3779B97F4A7C15 ^ 64'(seed);
+        void'(random_word());
+        ring_phase = (random_word() % 4000) / 100.0;
+        errors = 0;
+        error_prints = 0;
+        $timeformat(-9, 1, " ns", 12);
+        rst_core_n = 1'b0;
+        rst_ring_n = 1'b0;
+        scan_en = 1'b0;
+        scan_mode = 1'b0;
+        scan_in = '0;
+        ring_req = 1'b0;
+        ring_write = 1'b0;
+        ring_addr = '0;
+        ring_wdata = '0;
+        host_timeout = 100;
+        stimulus_mode = STIMULUS_CONSTANT;
+        stimulus_constant = constant_input(2048);
+        stimulus_change_cycle = -1;
+        adc_data = stimulus_constant;
+        rpt_ready = 1'b1;
+        ready_mode = ready_name == "stalls" ? READY_STALLS : ready_name == "random" ? READY_RANDOM : READY_ALWAYS;
+        ready_level = 1'b1;
+        sequencer_mode = SEQUENCER_FREE;
+        case_t0 = -1;
+        burst_minimum = 100;
+        reset_report_record();
+        $display("test %s case %s seed %0d core period %0.3f ns ring phase %0.2f ns", test_name, case_name, seed,
+                 core_period, ring_phase);
+
+        case (test_name)
+            "workload": test_workload();
+            "backpressure": test_backpressure();
+            "readback", "clipped", "baseline", "counters", "noise": test_case();
+            "longperiod": test_longperiod();
+            "ring": test_ring();
+            "reset_ring": test_reset_ring();
+            "reset_core": test_reset_core();
+            "reset_both": test_reset_both();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        core_cycles(10);
+        $display("test %s: %0d shots delivered, %0d lost, %0d ring accesses, %0d errors", test_name,
+                 delivered_shots, lost_total, accepted_accesses, errors);
+        $display("FIGURE cycles %0d", core_cycle);
+        $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+        $finish;
+    end
+
+endmodule
