@@ -108,3 +108,43 @@ check-bad: $(BUILD_DIR)/7_detail_place.odb
 # the continuous-integration part: the main partition through placement and its checks
 ci-flow:
 	$(MAKE) place check check-bad BLOCK=mer_part BUILD_DIR=build/mer_part THREADS=$(THREADS)
+
+# reference model and its cases: the generator rewrites tests/cases, which must equal the committed files
+cases:
+	python3 model/generate_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+cases-rebuilt: cases
+	git diff --exit-code --stat -- tests/cases
+
+# sign-off groups that need only the sources, and the early checks on each level's constraints
+SIGNOFF_JOBS ?= $(THREADS)
+bench-top:
+	signoff run signoff/mer_top.toml --only lock,design,bench,mutants --out build/ci/top_bench -j $(SIGNOFF_JOBS)
+
+bench-part:
+	signoff run signoff/mer_part.toml --only lock,design,bench --out build/ci/part_bench -j $(SIGNOFF_JOBS)
+
+early-part: build/mer_part/7_detail_place.odb
+	signoff run signoff/mer_part.toml --early build/mer_part/7_detail_place.odb --out build/ci/part_early -j $(SIGNOFF_JOBS)
+
+early-top:
+	$(MAKE) synth BLOCK=mer_top BUILD_DIR=build/mer_top
+	signoff run signoff/mer_top.toml --early build/mer_top/synth.v --out build/ci/top_early -j $(SIGNOFF_JOBS)
+
+# the test command of continuous integration: every step runs, and the last line counts them
+CI_STEPS := model-test cases-rebuilt bench-top bench-part ci-flow early-part early-top
+.PHONY: cases model-test cases-rebuilt bench-top bench-part early-part early-top ci
+ci:
+	@mkdir -p build/ci/logs; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > build/ci/logs/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step failed"; tail -25 build/ci/logs/$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

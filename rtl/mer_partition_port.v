@@ -39,13 +39,20 @@ module mer_partition_port #(
     end
 
     // report input register
+    // A partition sends zeros in bits 61:60, and in bit 59 with one channel.
+    // Those bits are not registered, so the top holds no flop that only a
+    // constant drives.
+    wire local_channel;
+
+    assign local_channel = (CHANNELS > 1) & part_data[59];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             link_valid <= 1'b0;
             link_data <= 64'd0;
         end else begin
             link_valid <= part_valid;
-            link_data <= part_data;
+            link_data <= {part_data[63:62], 2'b00, local_channel, part_data[58:0]};
         end
     end
 
