@@ -1,0 +1,14 @@
+Runs
+====
+
+=== ========= ====================== ======== ========= ====== ========= ===== =================
+run level     stage reached          WNS (ns) TNS (ns)  hold   overflow  DRC   area (cells, um2)
+=== ========= ====================== ======== ========= ====== ========= ===== =================
+r01 mer_part  synthesis              --       --        --     --        --    19,738 cells
+r02 mer_part  detailed placement     -0.143   -0.737    --     --        --    21,390, 389,250
+r03 mer_top   detailed placement     -0.106   -0.200    --     --        --    7,708, 219,608
+=== ========= ====================== ======== ========= ====== ========= ===== =================
+
+Timing is at the slow corner with 5% derates and 0.2 ns of setup
+uncertainty. A dash marks a figure that the run did not measure. Each run
+has its record beside this table.
