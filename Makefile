@@ -7,6 +7,7 @@ export BLOCK BUILD_DIR RTL_DIR THREADS
 SHELL := /bin/bash
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS ?= yosys
+PYTHON_EXE ?= python3
 export TMPDIR ?= /tmp
 
 TECH := flow/tech/sg13g2.tcl
@@ -20,7 +21,7 @@ HARDENED_VIEWS := build/mer_part/views/mer_part.lef \
     build/mer_part/views/mer_part_slow.lib build/mer_part/views/mer_part_fast.lib
 endif
 
-.PHONY: all tech synth scan floorplan macros grid global place clock views check check-bad ci-flow FORCE
+.PHONY: all tech synth scan floorplan macros grid global place clock globalroute route fill final views check check-bad ci-flow FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes, not their dates: each stage
@@ -41,6 +42,11 @@ $(eval $(call stage_inputs,6_global_place,$(FLOW_LIB) $(SDC) flow/lib/global_pla
 $(eval $(call stage_inputs,7_detail_place,$(FLOW_LIB) $(SDC) flow/lib/detail_place.tcl,$(BUILD_DIR)/6_global_place.odb))
 
 $(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/$(BLOCK)/clock.tcl flow/lib/clock_tree.tcl,$(BUILD_DIR)/7_detail_place.odb))
+$(eval $(call stage_inputs,9_global_route,$(FLOW_LIB) $(SDC) flow/lib/global_route.tcl,$(BUILD_DIR)/8_clock_tree.odb))
+$(eval $(call stage_inputs,10_detail_route,$(FLOW_LIB) $(SDC) flow/lib/detail_route.tcl,$(BUILD_DIR)/9_global_route.odb))
+$(eval $(call stage_inputs,11_fill,$(FLOW_LIB) flow/lib/fill.tcl,$(BUILD_DIR)/10_detail_route.odb))
+$(eval $(call stage_inputs,final,$(FLOW_LIB) flow/lib/final.tcl,$(BUILD_DIR)/11_fill.odb))
+$(eval $(call stage_inputs,final_gds,flow/lib/stream.py,$(BUILD_DIR)/final.odb))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	$(YOSYS) -c flow/lib/synth.tcl > $(BUILD_DIR)/logs/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }
@@ -63,6 +69,22 @@ place: $(BUILD_DIR)/7_detail_place.odb $(BUILD_DIR)/reports/placement.png
 clock: $(BUILD_DIR)/8_clock_tree.odb
 	@cat $(BUILD_DIR)/reports/clock_tree_timing.txt
 
+globalroute: $(BUILD_DIR)/9_global_route.odb
+	@cat $(BUILD_DIR)/reports/global_route_timing.txt
+
+route: $(BUILD_DIR)/10_detail_route.odb
+	@cat $(BUILD_DIR)/reports/detail_route_timing.txt
+
+fill: $(BUILD_DIR)/11_fill.odb
+
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+
+# the GDS is streamed by KLayout from the final DEF, with the kit's layer map and cell layouts
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.inputs
+	$(PYTHON_EXE) flow/lib/stream.py $(BLOCK) $(BUILD_DIR)/final.def $(BUILD_DIR)/final_layouts.txt $(KIT_LAYER_MAP) $@ \
+	    > $(BUILD_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/final_gds.log; exit 1; }
+
 # placement picture, drawn off screen
 IMAGE_RESOLUTION ?= 2
 $(eval $(call stage_inputs,image,$(FLOW_LIB) flow/lib/image.tcl,$(BUILD_DIR)/7_detail_place.odb))
@@ -70,12 +92,14 @@ $(BUILD_DIR)/reports/placement.png: $(BUILD_DIR)/image.inputs
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	    $(OPENROAD) flow/lib/image.tcl > $(BUILD_DIR)/logs/image.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/image.log; exit 1; }
 
-# partition views for the top: an abstract and one timing model a corner, from the placed database
+# partition views for the top: an abstract and one timing model a corner, from the final database
+# (VIEW_STAGE=7_detail_place writes them from the placement, so that the top can start earlier)
 VIEW_CORNERS := typ slow fast
-$(eval $(call stage_inputs,views,$(FLOW_LIB) $(SDC) flow/lib/views.tcl,$(BUILD_DIR)/7_detail_place.odb))
+VIEW_STAGE ?= final
+$(eval $(call stage_inputs,views,$(FLOW_LIB) $(SDC) flow/lib/views.tcl,$(BUILD_DIR)/$(VIEW_STAGE).odb))
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).lib)
 $(BUILD_DIR)/views/$(BLOCK)_%.lib: $(BUILD_DIR)/views.inputs
-	VIEW_CORNER=$* $(OPENROAD) flow/lib/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 \
+	VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/lib/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }
 $(BUILD_DIR)/views/$(BLOCK).lef: $(BUILD_DIR)/views/$(BLOCK)_typ.lib
 
@@ -122,10 +146,10 @@ cases-rebuilt: cases
 # sign-off groups that need only the sources, and the early checks on each level's constraints
 SIGNOFF_JOBS ?= $(THREADS)
 bench-top:
-	signoff run signoff/mer_top.toml --only lock,design,bench,mutants --out build/ci/top_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/mer_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench -j $(SIGNOFF_JOBS)
 
 bench-part:
-	signoff run signoff/mer_part.toml --only lock,design,bench --out build/ci/part_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/mer_part.toml --only lock,design,bench,coverage --out build/ci/part_bench -j $(SIGNOFF_JOBS)
 
 early-part: build/mer_part/7_detail_place.odb
 	signoff run signoff/mer_part.toml --early build/mer_part/7_detail_place.odb --out build/ci/part_early -j $(SIGNOFF_JOBS)

@@ -22,7 +22,8 @@ routing and the sign-off runs of both levels are the next work.
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | placed, `mer_part` WNS -0.143 ns, `mer_top` WNS -0.106 ns (estimate on unrouted partition views) | r02, r03, `ee88367` and later |
 | ring clock | 40 ns | placed, `mer_part` WNS +29.1 ns | r02 |
-| report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | bench, `signoff --only bench` |
+| report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | `signoff --only bench` |
+| coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.4% of branches | `signoff --only coverage` |
 | partition cells | 17,500 planned, 35,000 ceiling | 19,738 synthesized, 21,390 placed | r01, r02 |
 | top's own cells | 12,000 planned, 24,000 ceiling | 5,785 synthesized, 7,708 placed | r03 |
 | partition starting utilization | 56% | 55.8% | r02 |
@@ -56,8 +57,8 @@ GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 The test command is `make ci`. It runs the model's self-test, regenerates
 the cases and compares them with the committed ones, runs `signoff` on
-both levels for the lock, the design description, the bench and the mutant
-draw, places `mer_part` and holds the placement to the floorplan and scan
+both levels for the lock, the design description, the bench and its
+coverage, and on the top for the mutant draw, places `mer_part` and holds the placement to the floorplan and scan
 targets, shows that check failing on a broken floorplan, and runs
 `signoff run --early` on each level. Its last line counts the steps that
 passed and failed.
@@ -70,5 +71,5 @@ cases from the model.
 ## Open items
 
 The items that are not met yet stand in `signoff/pending` with their
-figures. Coverage, gate-level simulation and every layout, timing and deck
-check of the sign-off have not been run yet.
+figures. Gate-level simulation and every layout, timing and deck check of
+the sign-off have not been run yet.
