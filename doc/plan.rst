@@ -360,7 +360,9 @@ The ring carries one frame at a time in ``clk_ring`` from the master through
 the top's node and the partitions 0 to 3 back to the master. Each node
 registers the frame in an input and an output register, so a frame spends
 two ring cycles in each node, and a node may hold it longer while a
-crossing handshake completes. A frame holds ``valid``, ``write``, a 3-bit
+crossing handshake completes. The master registers a frame at the end of
+the cycle that accepts the access, and the top node's input register takes
+it one ring cycle later. A frame holds ``valid``, ``write``, a 3-bit
 node field, an 8-bit address, an 8-bit data byte and an ``error`` bit.
 
 Every node decrements the node field of each frame that passes it, the

@@ -634,11 +634,12 @@ def build_counters(channels):
 def build_noise(channels):
     sequencer = sequencer_config(seed=0x9E37, period=640, offset=32)
     shots = 8
-    case = Case("noise", "noise doubled on half of the channels", channels, sequencer, shots,
-                lines_for(sequencer, shots))
+    case = Case("noise", "noise doubled on half of the channels, none on channel 0", channels, sequencer,
+                shots, lines_for(sequencer, shots))
     disabled = channels - 1
     case.readback = disabled
     sigmas = [3.0 if channel < channels // 2 else 6.0 for channel in range(channels)]
+    sigmas[0] = 0.0
     targets = ((80.3, 40.0), (190.6, 150.0), (300.1, 600.0), (420.8, -1.5))
     for channel in range(channels):
         baseline = 560 + 12 * channel
@@ -651,12 +652,17 @@ def build_noise(channels):
                 returns.append(Return(case.window_sample(shot) + position, amplitude, case.code(shot)))
         case.set_channel(channel, baseline, returns, sigmas[channel], 8000 + channel,
                          noise_until=noise_end(case))
+    quiet_channels = "channel 1" if channels // 2 == 2 else f"channels 1 to {channels // 2 - 1}"
     case.purpose = [
-        f"Channels 0 to {channels // 2 - 1} carry noise of 3 LSB and channels {channels // 2} to "
-        f"{channels - 1} noise of 6 LSB,",
+        f"Channel 0 carries no noise, {quiet_channels} noise of 3 LSB and channels "
+        f"{channels // 2} to {channels - 1} noise of 6 LSB,",
         "with the same configuration (freeze level 24, alpha 40, offset 45) and the same",
         "four returns per shot (40, 150 and 600 LSB and 1.5 times clipping). The doubled",
-        f"noise raises the CFAR threshold, and few false echoes appear. Channel {disabled} is",
+        "noise raises the CFAR threshold, and few false echoes appear. On channel 0 the",
+        "corrected samples settle to zero after the tails, so between returns the CFAR",
+        "window sums fall to zero at times and rise again from it, and the threshold",
+        "drops to the offset alone.",
+        f"Channel {disabled} is",
         "disabled: it sends no echoes, its counters stay 0, and its readback (armed",
         "before the run, taken by shot 0) returns zero samples and flags.",
     ]
@@ -669,6 +675,7 @@ def build_noise(channels):
             for shot in case.result.shots:
                 quiet.extend(range(2 * shot.window + 2 * 256 + 64, 2 * shot.window + 2 * 256 + 400))
             threshold = float(np.mean(result.threshold[quiet]))
+            zero = 100.0 * float(np.mean(result.noise[quiet] == 0))
             false = 0
             found = 0
             for shot in range(shots):
@@ -678,7 +685,8 @@ def build_noise(channels):
                     else:
                         false += 1
             figures.append(f"  channel {channel} (noise {sigmas[channel]} LSB): mean threshold between windows "
-                           f"{threshold:.1f}, echoes of targets {found} of {4 * shots}, false echoes {false}")
+                           f"{threshold:.1f} (noise estimate 0 in {zero:.0f}% of those samples), "
+                           f"echoes of targets {found} of {4 * shots}, false echoes {false}")
         case.figures = figures
 
     case.report = report

@@ -1274,6 +1274,7 @@ module mer_tb;
 
     task automatic test_walk();
         int channel;
+        logic [7:0] rdata;
         logic [15:0] entries[$];
         for (int partition = 0; partition < 4; partition++) begin
             channel = partition * LOCAL_CHANNELS + partition % LOCAL_CHANNELS;
@@ -1292,6 +1293,13 @@ module mer_tb;
             check_walk(channel, entries, "walk read back");
             ring_read_expect(node_of(channel), 8'(REGISTER_WALK_POINTER + 8 * local_of(channel)), 8'd6,
                              $sformatf("walk pointer of channel %0d after six reads", channel));
+
+            // high-byte reads move the pointer past 64 and 128
+            for (int index = 6; index < 8'hC5; index++) begin
+                ring_read(node_of(channel), 8'(REGISTER_WALK_HIGH + 8 * local_of(channel)), rdata);
+            end
+            ring_read_expect(node_of(channel), 8'(REGISTER_WALK_POINTER + 8 * local_of(channel)), 8'hC5,
+                             $sformatf("walk pointer of channel %0d after 197 accesses", channel));
         end
     endtask
 
@@ -1773,6 +1781,34 @@ module mer_tb;
         end
     endtask
 
+    // top-node access accepted as the core leaves reset
+    // the frame reaches the top node one ring cycle after its acceptance, before the node's two-flop copy of the
+    // core reset state can show the release, so the answer carries the error bit
+    task automatic top_access_at_core_release(input bit write, input logic [7:0] register, input string what);
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        int accepted_before;
+        core_reset_time = $realtime;
+        rst_core_n = 1'b0;
+        #(CORE_RESET_NS);
+        ring_cycles(random_range(1, 3));
+        accepted_before = accepted_accesses;
+        fork
+            begin
+                wait (accepted_accesses != accepted_before);
+                @(posedge clk_ring);
+                #(random_range(1, 30));
+                rst_core_n = 1'b1;
+            end
+            ring_access(write, 0, register, 8'd0, rdata, error, status);
+        join
+        `CHECK(status == ACCESS_DONE && error,
+               $sformatf("%s: access accepted as rst_core_n rises: status %0d error %0d, expected the error bit",
+                         what, status, error));
+        core_cycles(40);
+    endtask
+
     // walk write with a reset
     task automatic walk_write_with_reset(input int kind, input int channel, input int offset);
         int entry;
@@ -2039,6 +2075,13 @@ module mer_tb;
         for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
             walk_write_with_reset(RESET_CORE, channel, offset);
         end
+
+        // top-node accesses in the ring cycle in which the core leaves reset
+        for (int round = 0; round < 4; round++) begin
+            top_access_at_core_release(round[0], round[0] ? REGISTER_APPLY : REGISTER_READBACK,
+                                       $sformatf("core release, round %0d", round));
+        end
+        check_core_reset_state("after the releases under a top-node access");
     endtask
 
     // random start state
