@@ -19,6 +19,8 @@ RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
 ifeq ($(BLOCK),mer_top)
 HARDENED_VIEWS := build/mer_part/views/mer_part.lef \
     build/mer_part/views/mer_part_slow.lib build/mer_part/views/mer_part_fast.lib
+HARDENED_CLOCK := flow/lib/hardened_antennas.tcl
+HARDENED_LAYOUTS := build/mer_part/views/mer_part.lef build/mer_part/final.gds
 endif
 
 .PHONY: all tech synth scan floorplan macros grid global place clock globalroute route fill final views check check-bad ci-flow FORCE
@@ -41,12 +43,12 @@ $(eval $(call stage_inputs,5_power_grid,$(FLOW_LIB) flow/lib/power_grid.tcl,$(BU
 $(eval $(call stage_inputs,6_global_place,$(FLOW_LIB) $(SDC) flow/lib/global_place.tcl,$(BUILD_DIR)/5_power_grid.odb))
 $(eval $(call stage_inputs,7_detail_place,$(FLOW_LIB) $(SDC) flow/lib/detail_place.tcl,$(BUILD_DIR)/6_global_place.odb))
 
-$(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/$(BLOCK)/clock.tcl flow/lib/clock_tree.tcl,$(BUILD_DIR)/7_detail_place.odb))
+$(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/$(BLOCK)/clock.tcl flow/lib/clock_tree.tcl $(HARDENED_CLOCK),$(BUILD_DIR)/7_detail_place.odb))
 $(eval $(call stage_inputs,9_global_route,$(FLOW_LIB) $(SDC) flow/lib/global_route.tcl,$(BUILD_DIR)/8_clock_tree.odb))
 $(eval $(call stage_inputs,10_detail_route,$(FLOW_LIB) $(SDC) flow/lib/detail_route.tcl,$(BUILD_DIR)/9_global_route.odb))
 $(eval $(call stage_inputs,11_fill,$(FLOW_LIB) flow/lib/fill.tcl,$(BUILD_DIR)/10_detail_route.odb))
 $(eval $(call stage_inputs,final,$(FLOW_LIB) flow/lib/final.tcl,$(BUILD_DIR)/11_fill.odb))
-$(eval $(call stage_inputs,final_gds,flow/lib/stream.py,$(BUILD_DIR)/final.odb))
+$(eval $(call stage_inputs,final_gds,flow/lib/stream.py $(HARDENED_LAYOUTS),$(BUILD_DIR)/final.odb))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	$(YOSYS) -c flow/lib/synth.tcl > $(BUILD_DIR)/logs/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }
@@ -81,8 +83,15 @@ final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 
 # the GDS is streamed by KLayout from the final DEF, with the kit's layer map and cell layouts
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.inputs
-	$(PYTHON_EXE) flow/lib/stream.py $(BLOCK) $(BUILD_DIR)/final.def $(BUILD_DIR)/final_layouts.txt $(KIT_LAYER_MAP) $@ \
+# a hardened block is streamed from its abstract and its own final GDS
+LAYOUTS := $(BUILD_DIR)/final_layouts.txt
+ifneq ($(HARDENED_LAYOUTS),)
+LAYOUTS := $(BUILD_DIR)/final_layouts_hardened.txt
+$(LAYOUTS): $(BUILD_DIR)/final_gds.inputs
+	{ cat $(BUILD_DIR)/final_layouts.txt; $(foreach file,$(HARDENED_LAYOUTS),echo "$(if $(filter %.lef,$(file)),lef,gds) $(abspath $(file))";) } > $@
+endif
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.inputs $(if $(HARDENED_LAYOUTS),$(LAYOUTS))
+	$(PYTHON_EXE) flow/lib/stream.py $(BLOCK) $(BUILD_DIR)/final.def $(LAYOUTS) $(KIT_LAYER_MAP) $@ \
 	    > $(BUILD_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/final_gds.log; exit 1; }
 
 # placement picture, drawn off screen
@@ -172,3 +181,61 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# scan shift and four-state reset simulations of a netlist; by default the netlists are written
+# from the placed databases, and NETLIST (with PART_NETLIST at the top) takes the final ones
+SCANCHK_DIR := build/scanchk
+NETLIST_STAGE ?= 7_detail_place
+PART_NETLIST ?= $(SCANCHK_DIR)/mer_part.v
+ifeq ($(origin NETLIST),undefined)
+NETLIST = $(SCANCHK_DIR)/$(BLOCK).v
+XSIM_NETLIST = $(SCANCHK_DIR)/mer_top.v
+else
+XSIM_NETLIST = $(NETLIST)
+endif
+ifeq ($(BLOCK),mer_top)
+SCAN_PARTITION := --partition-netlist $(PART_NETLIST) --partition-chains build/mer_part/reports/scan_chains.txt
+endif
+
+.PHONY: scan-sim scan-sim-bad xsim xsim-bad
+# a netlist is written again when its database is newer, but the database is never rebuilt
+# here, so that a simulation does not start a flow stage
+$(SCANCHK_DIR)/%.v: FORCE
+	@mkdir -p $(SCANCHK_DIR)
+	@test -f build/$*/$(NETLIST_STAGE).odb || { echo "FAIL: no database build/$*/$(NETLIST_STAGE).odb"; exit 1; }
+	@if test ! $@ -nt build/$*/$(NETLIST_STAGE).odb || test tests/scan/write_netlist.tcl -nt $@; then \
+	    echo "writing $@ from build/$*/$(NETLIST_STAGE).odb"; \
+	    NETLIST_DB=build/$*/$(NETLIST_STAGE).odb NETLIST_OUT=$@ $(OPENROAD) tests/scan/write_netlist.tcl \
+	        > $(SCANCHK_DIR)/$*_netlist.log 2>&1 || { tail -20 $(SCANCHK_DIR)/$*_netlist.log; rm -f $@; exit 1; }; \
+	fi
+
+scan-sim: $(NETLIST) $(if $(SCAN_PARTITION),$(PART_NETLIST))
+	$(PYTHON_EXE) tests/scan/scan_shift.py --block $(BLOCK) --netlist $(NETLIST) --chains $(BUILD_DIR)/reports/scan_chains.txt \
+	    $(SCAN_PARTITION) --work $(SCANCHK_DIR)/scan_$(BLOCK) --report $(BUILD_DIR)/reports/scan_sim.txt
+
+# the scan simulation of a copy with one link cut in chain 3 must fail on that chain alone
+scan-sim-bad: $(NETLIST) $(if $(SCAN_PARTITION),$(PART_NETLIST))
+	@mkdir -p $(SCANCHK_DIR)/bad
+	$(PYTHON_EXE) tests/cases/scan_cut_link.py $(if $(SCAN_PARTITION),$(PART_NETLIST),$(NETLIST)) $(SCANCHK_DIR)/bad/$(BLOCK)_cut.v 3 200
+	$(PYTHON_EXE) tests/scan/scan_shift.py --block $(BLOCK) --chains $(BUILD_DIR)/reports/scan_chains.txt \
+	    $(if $(SCAN_PARTITION),--netlist $(NETLIST) --partition-netlist $(SCANCHK_DIR)/bad/$(BLOCK)_cut.v \
+	    --partition-chains build/mer_part/reports/scan_chains.txt,--netlist $(SCANCHK_DIR)/bad/$(BLOCK)_cut.v) \
+	    --work $(SCANCHK_DIR)/scan_$(BLOCK)_bad --report $(BUILD_DIR)/reports/scan_sim_broken.txt; \
+	    status=$$?; test $$status -ne 0 \
+	    && test $$(grep -c "FAIL$$" $(BUILD_DIR)/reports/scan_sim_broken.txt) -eq $(if $(SCAN_PARTITION),4,1) \
+	    && grep -q "^3 .*FAIL$$" $(BUILD_DIR)/reports/scan_sim_broken.txt \
+	    && echo "scan-sim-bad: the scan simulation failed on the cut chain alone"
+
+xsim: $(XSIM_NETLIST) $(PART_NETLIST)
+	$(PYTHON_EXE) tests/scan/reset_xsim.py --netlist $(XSIM_NETLIST) --partition-netlist $(PART_NETLIST) \
+	    --work $(SCANCHK_DIR)/xsim --report build/mer_top/reports/xsim.txt
+
+# the reset simulation of a copy whose rpt_valid register has lost its reset must fail on rpt_valid
+xsim-bad: $(XSIM_NETLIST) $(PART_NETLIST)
+	@mkdir -p $(SCANCHK_DIR)/bad
+	$(PYTHON_EXE) tests/cases/xsim_lost_reset.py $(XSIM_NETLIST) $(SCANCHK_DIR)/bad/mer_top_lost_reset.v rpt_valid
+	$(PYTHON_EXE) tests/scan/reset_xsim.py --netlist $(SCANCHK_DIR)/bad/mer_top_lost_reset.v --partition-netlist $(PART_NETLIST) \
+	    --work $(SCANCHK_DIR)/xsim_bad --report build/mer_top/reports/xsim_broken.txt; \
+	    status=$$?; test $$status -ne 0 \
+	    && grep -q "^rpt_valid *[1-9]" build/mer_top/reports/xsim_broken.txt \
+	    && echo "xsim-bad: the reset simulation failed on the lost reset"

@@ -34,7 +34,14 @@ target              database or file             work
 ``place``           ``7_detail_place.odb``       port buffers, electrical and setup
                                                  repair, detailed placement, reports and
                                                  a picture
-``clock``           ``8_clock_tree.odb``         clock tree and hold repair
+``clock``           ``8_clock_tree.odb``         clock tree, electrical repair, setup and hold
+                                                 repair
+``globalroute``     ``9_global_route.odb``       global routing, repair on routed parasitics,
+                                                 antenna diodes
+``route``           ``10_detail_route.odb``      detailed routing, antenna repair rounds
+``fill``            ``11_fill.odb``              fill cells
+``final``           ``final.odb``, ``final.gds`` final database, DEF, netlists and the GDS
+                                                 streamed by KLayout
 ``views``           ``views/``                   abstract and timing models of a partition
 ``check``           reports                      floorplan and scan targets
 ``ci-flow``                                      ``mer_part`` through placement, ``check``
@@ -126,7 +133,12 @@ partition pin it feeds. ``clk_core`` and ``rst_core_n`` enter in the middle
 channel, ``rpt_*`` leave on the north edge between the report buffers
 (west one unmirrored, east one mirrored, both flush with the north edge),
 ``tx_*`` on the east edge beside the strip, and the ring, test, ring clock and
-ring reset on the west edge. Signals route on Metal2 to TopMetal1. The grid
+ring reset on the west edge. On the west edge, only the first partition's
+scan ports (bits 0 to 7) lie beside that partition. The other scan ports,
+``scan_en`` and ``scan_mode`` enter beside the strip with the ring, because
+the 15 um between the die's west edge and the first partition cannot carry
+them together with that partition's ring links. Signals route on Metal2 to
+TopMetal1. The grid
 is Metal1 rails, TopMetal1 straps and TopMetal2 straps and pins, Metal5
 straps over the report buffers, and vias alone from TopMetal2 to each
 partition's TopMetal1 straps.
@@ -201,6 +213,38 @@ H-tree reaches the farthest partition's clock pin after about 1.7 mm more,
 2.7 mm of buffered route at about 0.46 ns per mm (1.7 ns over 3.7 mm). It is
 to be replaced by the latency of the top's built tree.
 
+Partition clock tree and routing
+--------------------------------
+
+Repair loads the slow and the fast corner's Liberty from placement on, with
+the memories' views at both, so that slew, load, setup and hold are repaired
+at both corners. Placement first gives every constant input a tie cell of
+its own, since synthesis maps all constants of a module to one tie cell.
+
+The clock tree uses the kit's clock buffers with leaves of at most eight
+sinks, for the fanout limit of 8, and a buffer every 100 um on the trunks.
+After the tree the constraints are read again with ``::clock_tree_built``
+set, so that the port budgets count from the built tree's mean arrival, and
+the rows kept for hold delay cells are released. Hold is repaired with a
+margin of 0.05 ns, after the tree and again at global route.
+
+Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+Metal5 free for the detailed router. At global route, slew and load are
+repaired with a margin of 40%, which leaves room for antenna diodes and for
+the difference between the routed estimate and extraction, and then setup
+and hold. Antenna violations are repaired with ``sg13g2_antennanp`` diodes
+at global route and, after detailed routing, in up to five rounds of repair
+and a new detailed route. Fill is ``sg13g2_fill_1`` and ``sg13g2_fill_2``
+only. The rows end 2 um short of each memory, so the Metal1 rails stop
+before the memories' own Metal1.
+
+``make final`` writes ``final.odb``, ``final.def``, the netlist ``final.v``
+(and ``final_pg.v`` with supply pins) without the fill cells, and
+``final.gds``. The GDS is streamed by ``flow/lib/stream.py`` in KLayout's
+Python module from the final DEF, with the kit's layer map
+(``sg13g2.map``), and the kit's cell and memory layouts put in place of the
+LEF abstracts. The stream stops on a placed cell without a layout.
+
 Partition views
 ---------------
 
@@ -208,10 +252,54 @@ Partition views
 (``write_abstract_lef`` with occupied layers bloated) and one Liberty model
 for each of the typical, slow and fast corners, each in an OpenROAD session
 of its own with only that corner loaded, from the functional SDC without
-driving cells (``SDC_FOR_VIEWS``). They are written from the placed
-database with ideal clocks and placement parasitics, so every figure of the
-top that rests on them is an estimate until they are written again from the
-routed partition.
+driving cells (``SDC_FOR_VIEWS``). They are written from the final
+database with the built clock tree and parasitics estimated on its global
+routes. ``VIEW_STAGE=7_detail_place`` writes them from the placement
+instead, with ideal clocks and placement parasitics, so that the top can
+start before the partition is routed.
+
+Top clock tree and routing
+--------------------------
+
+Both clocks of the top have a trunk and an H-tree of the flow's own, built
+from ``sg13g2_buf_16`` buffers at most 480 um apart before the tree builder
+runs. ``clk_core`` has its first buffer beside its pin in the middle
+channel, and its trunk runs north to the root 75.6 um above the partitions'
+clock pins, midway between the second and third partition. The bar runs
+from the root to a hub midway between each pair of partitions, and each hub
+feeds a leaf buffer 18.9 um above each of its partitions' ``clk_core`` pins
+by an arm of the same length. Every pin is seven buffers from the port.
+``clk_ring`` runs from its west pin down the strip beside ``u_part0`` and
+east along the rows under the partitions to an H-tree of the same form,
+whose leaves stand in the channels 8 um west of the partitions' ``clk_ring``
+pins. Clock nets route on Metal4 and Metal5 only, so that the equal legs take
+the same layers.
+
+The top's own sinks of each clock (registers, clock gates and the report
+buffers) hang on a tap buffer, at the root for ``clk_core`` and after the
+trunk's first buffer for ``clk_ring``, whose registers lie at the strip's
+west end. The tree builder builds below each tap and behind each of the
+top's clock gates, with leaves of at most eight sinks within 60 um and a
+buffer every 150 um. A buffer that it leaves driving more than eight loads
+is split by position into groups behind copies of itself. ``sg13g2_buf_2``
+buffers are then added ahead of the tap, one at a time, until the mean
+arrival at the top's registers is within half a buffer's delay of the mean
+arrival at the partitions' registers at the slow corner. That arrival is
+the mean arrival at the partitions' clock pins plus the partition's own
+insertion delay, taken as the middle of the minimum and maximum clock tree
+paths in its slow timing view (1.390 ns for ``clk_core`` and 1.152 ns for
+``clk_ring``). Buffers make up the delay because the partition's insertion
+is made of buffers too, so that both scale alike between corners.
+
+Before the repair of the clock-tree stage, an ``sg13g2_antennanp`` diode is
+placed beside each input pin of a partition and beside each gate that a
+partition's output drives, since the partition's abstract carries no
+antenna values. ``scan_mode`` is held constant by case analysis, which
+repair leaves alone, so its net is repaired once with the case analysis
+lifted. Global routing keeps 55% of Metal2, 50% of Metal3 and 15% of Metal5
+and TopMetal1 free, and Metal4 whole.
+
+RESULTS_PLACEHOLDER
 
 First placement runs
 --------------------
@@ -236,12 +324,142 @@ scan chains (flops)             7 x 451 to 452,   780, 781, 781, 226
 WNS / TNS (ns)                  -0.143 / -0.737   -0.037 / -0.294
 =============================== ================= =====================
 
+Routed partition
+----------------
+
+The figures below come from the partition's first routed database (run C
+of the first routes) and its sign-off run. The flow's figures are at the
+slow corner for setup and at both corners for hold, with placement or
+global-route parasitics. The sign-off figures are extracted, with 5%
+derates, in both modes. Most of the flow's setup misses from placement to
+detailed route are ``SCE`` pins reached from ``scan_en``, which the flow
+times against ``core_clk`` and both sign-off modes hold constant.
+
+=============================== ===================== ==================
+stage                           setup WNS / TNS (ns)  worst hold (ns)
+=============================== ===================== ==================
+detailed placement              -0.061 / -0.539       ideal clocks
+clock tree                      -0.018 / -0.238       0.046
+global route                    -0.119 / -2.626       0.051
+detailed route                  -0.119 / -2.626       0.051
+sign-off, extracted             +0.440                +0.011 (fast)
+=============================== ===================== ==================
+
+=============================== ==========================================
+figure                          value
+=============================== ==========================================
+global-route overflow           0 (Metal2 59.7%, Metal3 52.4% used)
+router violations, DRC, LVS     0, 0 markers, clean
+antenna violations              0, with 26 diodes
+placed cells                    23,453 (433,288 um2), 63.7% of the core
+routed wire                     1,011 mm, 164,380 vias
+core clock arrival              2.747 ns at the slow corner, with the
+                                1.2 ns source latency
+power on the workload           18.18 mW, static IR drop 0.094%
+run time, scan netlist to GDS   13 minutes with six threads, 9 of them in
+                                detailed routing
+=============================== ==========================================
+
+The sign-off verdict is FAIL on three checks, which stand in the pending
+list: slew (three pins of one net in the edge unit at 1.035 ns against
+1.0 ns at the slow corner), the gate-level simulations, which fail from the
+third random start on the synthesized netlist as on the final one, and the
+mutant score (80% against 85%). Every layout, deck and timing check passed.
+
+Scan shift and reset simulations
+--------------------------------
+
+Two simulations of the project's own cover what the sign-off command does
+not. Both run in Icarus on a netlist with the kit's cell and memory models,
+print one PASS or FAIL line, write a report and exit non-zero on a failure.
+By default the netlists are written with ``write_verilog`` from each level's
+placed database into ``build/scanchk``. ``NETLIST`` (and ``PART_NETLIST``
+for the partitions at the top) names other netlists, such as the final ones.
+
+The kit's models cannot be read by Icarus as they stand, because of their
+edge-sensitive ``ifnone`` paths, so the scripts write a simulation view of
+them into the work folder at each run. The view leaves out the specify
+blocks, connects the timing-check nets to the pins, and gives every flop a
+clock-to-output delay of 0.1 ns. Without that delay a flop behind a clock
+gate or a clock buffer takes its neighbour's new value on the same edge.
+
+=================================== ================================================
+target                              work
+=================================== ================================================
+``scan-sim BLOCK=mer_part``         shifts a pattern through the partition's eight
+                                    chains
+``scan-sim BLOCK=mer_top``          the same through the top's 36 chains, with the
+                                    partitions' netlist in each ``u_partP``
+``xsim``                            four-state reset simulation of the top with its
+                                    partitions
+``scan-sim-bad``, ``xsim-bad``      the same checks on a broken copy of the netlist,
+                                    which must fail
+=================================== ================================================
+
+The scan simulation runs in shift mode (``scan_en`` and ``scan_mode`` high,
+both clocks at 40 ns, both resets inactive, every other input low). Each
+chain receives zeros for longer than the longest chain, then one walking
+one, then ``0011`` repeated over twice the longest chain's length. The one
+and the phase of the ``0011`` run differ from chain to chain, so crossed
+chains show. ``scan_in`` changes at the falling edge and ``scan_out`` is read
+1 ns before the rising edge. A chain passes when the walking one appears
+after exactly the length in the flow's ``scan_chains.txt`` and every bit read
+from that cycle on, unknown bits included, equals the bit shifted in that
+many cycles earlier. At the top, chain ``8P + i`` takes the length of the
+partition's chain ``i``. The report is ``build/BLOCK/reports/scan_sim.txt``.
+
+The reset simulation starts with every register and memory word unknown and
+holds ``rst_core_n`` low for 120 ns and ``rst_ring_n`` for 160 ns from time
+zero, the minimum lengths in the specification. ``clk_core`` runs at 7.5 ns
+and ``clk_ring`` at 40 ns from 13 ns on. Every ``adc_data`` sample is at
+mid-scale, ``rpt_ready`` is high and the ring host and scan inputs are low.
+Both resets act asynchronously, so the six control outputs (``rpt_valid``,
+``rpt_last``, ``tx_strobe``, ``ring_busy``, ``ring_done`` and
+``ring_error``) are read first at 1 ns, before any clock edge, where only
+the resets can have set them. They are then read at every falling edge of
+either clock until 300 ring cycles after the ring reset ends. Any unknown or
+floating value fails. The report is ``build/mer_top/reports/xsim.txt``.
+
+Each check was seen to fail on a broken input. ``tests/cases/scan_cut_link.py``
+ties the scan input of the 200th flop of chain 3 to 0 in a copy of the
+partition's netlist, and ``scan-sim-bad`` passes only when that chain alone
+fails (chains 3, 11, 19 and 27 at the top). ``tests/cases/xsim_lost_reset.py``
+ties high the reset of the register behind ``rpt_valid`` in a copy of the
+top's netlist, and ``xsim-bad`` passes only when ``rpt_valid`` is reported
+unknown.
+
+The results below come from netlists written from the placed databases
+(``7_detail_place.odb`` of ``mer_part`` and of ``mer_top``, before the clock
+tree) in one Icarus session each. Every chain returned its pattern after
+exactly its reported length, with no unknown bit.
+
+===================== ==================================== ========== ===========
+check                 chains and measured lengths          cycles     run time
+===================== ==================================== ========== ===========
+``mer_part`` scan     chains 0 to 5 451, chain 6 452,      2,332      15 s
+                      chain 7 266
+``mer_top`` scan      chains 8P to 8P + 7 as in the        3,985      2 min 42 s
+                      partition, 32 776, 33 777, 34 777,
+                      35 226
+``mer_top`` reset     no control output unknown in 25      300 ring   13 s
+                      samples with a reset held and 1,900  cycles
+                      after
+===================== ==================================== ========== ===========
+
+On the broken copies the partition's scan simulation failed on chain 3
+alone (walking one not seen, 461 mismatches), the top's on chains 3, 11, 19
+and 27 alone, and the reset simulation on ``rpt_valid`` alone, unknown at
+1 ns.
+
 Open items
 ----------
 
 The top's global placement stops on twelve unconstrained endpoints,
 ``u_portP/link_data[61:59]``, whose partition outputs ``rpt_data[61:59]``
 are constant inside the partition and so have no arc in its timing model.
-The clock-tree stage has been run once on the partition to prove its
-script, and its results are not yet judged. Routing, extraction and the RC
-correlation have not been run, and the source latency above is unmeasured.
+The partition is routed and its GDS passes DRC and LVS, but the flow's
+layer capacitances are not yet correlated with extraction: one net in the
+edge unit reads 94 fF after extraction, where the global-route estimate
+gives 50 fF, and breaks the slew limit that repair with a 40% margin
+passed. The RC correlation, the
+top's routing and the source latency above are still to be done.

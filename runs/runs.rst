@@ -7,8 +7,12 @@ run level     stage reached          WNS (ns) TNS (ns)  hold   overflow  DRC   a
 r01 mer_part  synthesis              --       --        --     --        --    19,738 cells
 r02 mer_part  detailed placement     -0.143   -0.737    --     --        --    21,390, 389,250
 r03 mer_top   detailed placement     -0.106   -0.200    --     --        --    7,708, 219,608
+r05 mer_part  detailed route         -0.119   -2.626    0.051  0         0     23,453, 433,288
+r06 mer_part  sign-off, extracted    0.440    0.000     0.011  --        0     23,453, 433,288
 === ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
-uncertainty. A dash marks a figure that the run did not measure. Each run
-has its record beside this table.
+uncertainty, and hold at the fast corner. Up to r05 it is the flow's own,
+with placement or global-route parasitics, and r06 is extracted. A dash
+marks a figure that the run did not measure. Each run has its record beside
+this table.

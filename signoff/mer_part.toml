@@ -30,11 +30,41 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
+# with one channel the local channel bit is always 0, and bits 61:60 are the top's to fill
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[59]", "rpt_data[60]", "rpt_data[61]"]
+reason = "channel field of the report words: a partition sends its local channel in bit 59, which is 0 with CHANNELS = 1, and zeros in bits 61:60, where the top puts the partition's number (interface description, Report words)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-flop reset synchronizers"
+
+# the ring node's four-phase handshake with the core: request and acknowledge pass two-flop
+# synchronizers, and the frame, banks and response are held stable while they are raised
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_handshake.request"]
+reason = "handshake request from the ring domain, synchronized in the core domain by mer_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_handshake.acknowledge"]
+reason = "handshake acknowledge from the core domain, synchronized in the ring domain by mer_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_addr", "u_ring_node.frame_write", "u_ring_node.frame_data", "u_ring_node.g_bank[*].u_bank.value", "u_ring_node.g_zone[*].low_value", "u_ring_node.g_zone[*].pointer_value"]
+to = ["u_config.u_handshake.staged_operation", "u_config.u_handshake.staged_data"]
+reason = "the ring node holds the frame and its banks while its request is high, and the core side captures them into its staging registers after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_handshake.response"]
+to = ["u_ring_node.u_handshake.response_staged"]
+reason = "the core side holds its response while its acknowledge is high, and the ring side captures it after the synchronized acknowledge"
 
 # port budgets derived from the top's (integration notes)
 [[timing.port]]

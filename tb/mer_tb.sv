@@ -947,7 +947,13 @@ module mer_tb;
         join
     endtask
 
+    // The resets rise for 1 ns before they are asserted. A reset that starts
+    // low from power-up has no falling edge, so a flop behind a closed clock
+    // gate would keep its start state in simulation.
     task automatic power_up(input real core_length, input real ring_length);
+        rst_core_n = 1'b1;
+        rst_ring_n = 1'b1;
+        #1.0;
         rst_core_n = 1'b0;
         rst_ring_n = 1'b0;
         fork

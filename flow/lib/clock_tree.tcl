@@ -10,6 +10,9 @@ set_propagated_clock [all_clocks]
 read_constraints
 estimate_parasitics -placement
 
+# the tree and its legalization move cells, so slew and load are repaired before timing
+repair_design
+
 # the rows kept for hold delay cells are released, and the delay cells allowed, for hold repair
 foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
@@ -17,7 +20,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 foreach cell $tech_hold_buffers {
     unset_dont_use [get_lib_cells */$cell]
 }
-repair_timing -setup -hold -hold_margin 0.03
+# hold is repaired with margin at the fast corner, since routing and extraction move it by tens of ps
+set hold_margin 0.05
+repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file clock_tree_check.txt]
 

@@ -30,6 +30,7 @@ proc read_libraries {{corners {slow fast}}} {
     }
 
     define_corners {*}$corners
+    set ::loaded_corners $corners
     foreach corner $corners {
         read_liberty -corner $corner [file join $::tech_liberty_dir sg13g2_stdcell_[dict get $::tech_corners $corner].lib]
         foreach macro $::block_memories {
@@ -118,10 +119,11 @@ proc check_constrained {stage} {
     }
 }
 
-proc report_stage_timing {stage} {
-    estimate_parasitics -placement
+proc report_stage_timing {stage {parasitics placement}} {
+    estimate_parasitics -$parasitics
     set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set cells 0
     set cell_area 0.0
     set macro_area 0.0
@@ -137,7 +139,8 @@ proc report_stage_timing {stage} {
     set core [[ord::get_db_block] getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set handle [open [report_file ${stage}_timing.txt] w]
-    puts $handle [format "%s slow corner: wns %.3f ns, tns %.3f ns" $stage [expr {min($wns, 0.0)}] $tns]
+    puts $handle [format "%s: setup wns %.3f ns, tns %.3f ns, worst hold slack %.3f ns ([join $::loaded_corners { and }] corners)" \
+        $stage [expr {min($wns, 0.0)}] $tns $hold]
     puts $handle [format "%s: %d cells, %.0f um2 of cells, %.0f um2 of macros, utilization %.1f%%" $stage $cells \
         $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
     close $handle

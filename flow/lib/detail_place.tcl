@@ -1,10 +1,18 @@
 source flow/lib/common.tcl
 
-load_stage 6_global_place {slow}
+load_stage 6_global_place {slow fast}
 read_constraints
-estimate_parasitics -placement
+
+# synthesis leaves one tie cell a module, which here drove 332 adder inputs across a channel, so
+# every constant input gets a tie cell of its own beside it
+foreach tie [list $tech_tie_high $tech_tie_low] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+}
 
 # ports and electrical repair
+estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 repair_design
 if {$place_repair_timing} {

@@ -2,12 +2,20 @@ source flow/lib/common.tcl
 
 # one corner a session: with several loaded, every view would get the slow clock-to-output
 set corner $::env(VIEW_CORNER)
-load_stage 7_detail_place [list $corner]
+set stage $::env(VIEW_STAGE)
+load_stage $stage [list $corner]
 
-# views are written without the ports' driving cells, which the top supplies itself
+# views are written without the ports' driving cells, which the top supplies itself; a routed
+# database is timed on its global routes, a placed one on its placement
 set ::env(SDC_FOR_VIEWS) 1
-read_constraints
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    set ::clock_tree_built 1
+    read_constraints
+    estimate_parasitics -global_routing
+} else {
+    read_constraints
+    estimate_parasitics -placement
+}
 
 set views [file join $build_dir views]
 file mkdir $views

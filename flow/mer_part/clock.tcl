@@ -4,5 +4,5 @@ proc block_clock_tree {} {
     set_wire_rc -clock -layers $::block_clock_rc_layers
     clock_tree_synthesis -root_buf $::tech_clock_root_buffer -buf_list $::tech_clock_buffers \
         -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-        -distance_between_buffers 100 -balance_levels
+        -distance_between_buffers 100
 }

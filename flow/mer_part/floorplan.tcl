@@ -88,6 +88,10 @@ proc block_macros {} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
     }
+
+    # rows end 2 um short of each memory: the Metal1 rails follow the rows, and over a memory they
+    # would short to its own Metal1
+    cut_rows -halo_width_x 2 -halo_width_y 2
 }
 
 proc compare_role {a b} {

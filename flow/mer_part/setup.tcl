@@ -48,3 +48,8 @@ set grid_memory_metal5_pitch 20.0
 set place_density 0.62
 set place_port_buffer sg13g2_buf_4
 set place_repair_timing 1
+
+# global routing: capacity kept free on each layer for the detailed router, most on Metal2,
+# which the cells' pins crowd, and least on Metal4 and Metal5
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_antenna_iterations 5

@@ -1,9 +1,314 @@
-# clock tree: the kit's clock buffers, leaves of at most eight sinks for the fanout limit of 8.
-# The partitions' clock pins are balanced with the top's own registers by the tree builder until
-# the top has an H-tree of its own
+source flow/lib/hardened_antennas.tcl
+
+# the trunk and H-tree buffers, a buffer every 480 um at most on the clock layers, where a
+# segment's wire delay stays below 10 ps
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_spacing 480.0
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# the H-tree's bar runs 75.6 um above the partitions and its arms 18.9 um above them
+set clock_bar_height 75.6
+set clock_arm_height 18.9
+
+# clock trees: each clock by its own trunk and H-tree to the partitions' pins, and the top's
+# registers by the tree builder from a tap, delayed to the partitions' mean register arrival
 proc block_clock_tree {} {
     set_wire_rc -clock -layers $::block_clock_rc_layers
+    set tap_nets [list [core_clock_trunk] [ring_clock_trunk]]
+    set tree_nets [concat $tap_nets [gated_clock_nets $tap_nets]]
     clock_tree_synthesis -root_buf $::tech_clock_root_buffer -buf_list $::tech_clock_buffers \
         -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-        -distance_between_buffers 150 -balance_levels
+        -distance_between_buffers 150 -clk_nets [join $tree_nets]
+    split_clock_fanout 8
+    set_propagated_clock [all_clocks]
+    balance_top_registers core_clk clk_core clkbuf_core_top_tap
+    balance_top_registers ring_clk clk_ring clkbuf_ring_top_tap
+    hardened_antennas
+
+    # scan_mode is held at 0 by case analysis, which repair leaves alone, but its slew still
+    # counts: the net to the partitions and reset muxes is repaired with the case analysis lifted
+    unset_case_analysis [get_ports scan_mode]
+    estimate_parasitics -placement
+    repair_design
+}
+
+proc clock_buffer {name x y} {
+    set db_block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_trunk_buffer]
+    set inst [odb::dbInst_create $db_block $master $name]
+    set dbu [$db_block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc clock_net {name} {
+    return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc buffer_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        if {[$iterm getIoType] eq $direction} {
+            return $iterm
+        }
+    }
+}
+
+# a straight run of buffers from a driven net towards a point, each buffer the same distance on,
+# the last one at the point; returns the last buffer's output net
+proc clock_run {name net from_x from_y to_x to_y} {
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {max(1, int(ceil($length / $::clock_trunk_spacing - 1e-9)))}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set x [expr {$from_x + ($to_x - $from_x) * $step / double($count)}]
+        set y [expr {$from_y + ($to_y - $from_y) * $step / double($count)}]
+        set inst [clock_buffer clkbuf_${name}_$step $x $y]
+        [buffer_pin $inst INPUT] connect $net
+        set net [clock_net clknet_${name}_$step]
+        [buffer_pin $inst OUTPUT] connect $net
+    }
+    return $net
+}
+
+# a clock's trunk from its port through the given points to the root of an H-tree: the bar
+# reaches a hub midway between each pair of partitions, and each hub feeds its two partitions'
+# pins by arms of equal length. The top's own sinks move to a tap net, fed at the root or after
+# the trunk's first buffer; returns the tap net's name.
+proc clock_h_tree {name port_name points bar_y arm_y pin_offset tap_at} {
+    set db_block [ord::get_db_block]
+    set port_net [$db_block findNet $port_name]
+    set partition_pins {}
+    set pin_xs {}
+    foreach inst [partitions] {
+        set iterm [$inst findITerm $port_name]
+        lappend partition_pins $iterm
+        lappend pin_xs [microns [lindex [$iterm getAvgXY] 1]]
+    }
+    set root_x [expr {([lindex $pin_xs 1] + [lindex $pin_xs 2]) / 2}]
+
+    set sinks {}
+    foreach iterm [$port_net getITerms] {
+        if {$iterm ni $partition_pins} {
+            lappend sinks $iterm
+        }
+    }
+
+    lassign [lindex $points 0] x y
+    set first [clock_buffer clkbuf_${name}_trunk_0 $x $y]
+    [buffer_pin $first INPUT] connect $port_net
+    set first_net [clock_net clknet_${name}_trunk_0]
+    [buffer_pin $first OUTPUT] connect $first_net
+    set net $first_net
+    set leg 0
+    foreach point [concat [lrange $points 1 end] [list [list $root_x $bar_y]]] {
+        lassign $point to_x to_y
+        set net [clock_run ${name}_trunk_[incr leg] $net $x $y $to_x $to_y]
+        lassign $point x y
+    }
+    set root_net $net
+
+    # the bar and arms, west half and east half alike
+    foreach side {west east} pair {{0 1} {2 3}} {
+        lassign $pair first_pin second_pin
+        set hub_x [expr {([lindex $pin_xs $first_pin] + [lindex $pin_xs $second_pin]) / 2}]
+        set hub_net [clock_run ${name}_bar_$side $root_net $root_x $bar_y $hub_x $bar_y]
+        foreach index $pair {
+            set leaf_x [expr {[lindex $pin_xs $index] + $pin_offset}]
+            set leaf_net [clock_run ${name}_arm_$index $hub_net $hub_x $bar_y $leaf_x $arm_y]
+            [lindex $partition_pins $index] disconnect
+            [lindex $partition_pins $index] connect $leaf_net
+        }
+    }
+
+    # the top's sinks behind a tap buffer, with delay buffers added ahead of it later
+    if {$tap_at eq "root"} {
+        set tap [clock_buffer clkbuf_${name}_top_tap $root_x [expr {$bar_y + $::tech_row_height}]]
+        [buffer_pin $tap INPUT] connect $root_net
+    } else {
+        lassign [lindex $points 0] x y
+        set tap [clock_buffer clkbuf_${name}_top_tap [expr {$x + 5}] $y]
+        [buffer_pin $tap INPUT] connect $first_net
+    }
+    set tap_net [clock_net clknet_${name}_top]
+    [buffer_pin $tap OUTPUT] connect $tap_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    return [$tap_net getName]
+}
+
+# clk_core from the south pin up the middle channel to the H-tree above the partitions, with the
+# top's registers tapped at the root
+proc core_clock_trunk {} {
+    set db_block [ord::get_db_block]
+    set pin_box [[lindex [[lindex [[$db_block findNet clk_core] getBTerms] 0] getBPins] 0] getBBox]
+    set port_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set start_y [microns [expr {[[$db_block getCoreArea] yMin] + 1}]]
+    set pin_y [microns [lindex [[[lindex [partitions] 0] findITerm clk_core] getAvgXY] 2]]
+    return [clock_h_tree core clk_core [list [list $port_x $start_y]] \
+        [expr {$pin_y + $::clock_bar_height}] [expr {$pin_y + $::clock_arm_height}] 0.0 root]
+}
+
+# clk_ring from the west pin down the strip beside the first partition and along the rows under
+# the partitions to an H-tree there, whose arms end in the channels beside the partitions' pins.
+# The top's ring registers sit at the strip's west end, so they are tapped after the first buffer.
+proc ring_clock_trunk {} {
+    set db_block [ord::get_db_block]
+    set core [$db_block getCoreArea]
+    set pin_box [[lindex [[lindex [[$db_block findNet clk_ring] getBTerms] 0] getBPins] 0] getBBox]
+    set port_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set west_x [expr {[microns [$core xMin]] + 4}]
+    set bar_y [expr {[microns [$core yMin]] + $::floorplan_partition_margin / 2}]
+    set pin_y [microns [lindex [[[lindex [partitions] 0] findITerm clk_ring] getAvgXY] 2]]
+    return [clock_h_tree ring clk_ring [list [list $west_x $port_y] [list $west_x $bar_y]] \
+        $bar_y $pin_y -8.0 first]
+}
+
+# the tree builder can leave a buffer driving more leaf buffers than the fanout limit allows
+# (16 on u_stream/out_clk in the first run): its loads are split by position into groups, each
+# behind a copy of that buffer at the group's centre
+proc split_clock_fanout {limit} {
+    set db_block [ord::get_db_block]
+    foreach inst [$db_block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [buffer_pin $inst OUTPUT]
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+            }
+        }
+        if {[llength $loads] <= $limit} continue
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set x 0
+            set y 0
+            foreach member $members {
+                lassign [[lindex $member 1] getAvgXY] -> load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            set copy [odb::dbInst_create $db_block [$inst getMaster] [$inst getName]_split_$group]
+            $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+            $copy setPlacementStatus PLACED
+            [buffer_pin $copy INPUT] connect $net
+            set group_net [clock_net [$net getName]_split_$group]
+            [buffer_pin $copy OUTPUT] connect $group_net
+            foreach member $members {
+                [lindex $member 1] disconnect
+                [lindex $member 1] connect $group_net
+            }
+        }
+        utl::report "[$net getName]: [llength $loads] loads split into $groups groups"
+    }
+}
+
+# nets behind clock gates below the given nets, which the tree builder only buffers when listed
+proc gated_clock_nets {root_names} {
+    set db_block [ord::get_db_block]
+    set queue {}
+    foreach name $root_names {
+        lappend queue [$db_block findNet $name]
+    }
+    set found {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ni $::clock_gate_cells || [$iterm getIoType] ne "INPUT"} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                    lappend found [[$output getNet] getName]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# the partition's own insertion delay: the middle of the clock tree paths in its timing view
+proc partition_insertion {port_name corner} {
+    set hardened [lindex $::block_hardened 0]
+    set handle [open [file join build $hardened views ${hardened}_$corner.lib]]
+    set text [read $handle]
+    close $handle
+    if {![regexp "pin\\(\"$port_name\"\\).*?min_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\"\\).*?max_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\"\\)" \
+            $text -> early late]} {
+        error "no clock tree path for $port_name in the $corner view of $hardened"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# a clock pin's rising arrival at one corner, midway between early and late, in ns
+proc clock_pin_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        error "no clock arrival at [get_full_name $pin] at the $corner corner"
+    }
+    return [expr {1e9 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc pin_mean_arrival {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_pin_arrival $pin $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# delay buffers ahead of the tap until the top's registers reach the partitions' registers
+# at the slow corner: the partitions' pins plus their own insertion, against the top's mean arrival
+proc balance_top_registers {clock port_name tap_name} {
+    set corner slow
+    set insertion [partition_insertion $port_name $corner]
+    set pins [get_pins u_part*/$port_name]
+    set db_block [ord::get_db_block]
+    set tap [$db_block findInst $tap_name]
+    lassign [$tap getLocation] x y
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set stage 0.1
+    set count 0
+    while {1} {
+        estimate_parasitics -placement
+        set target [expr {[pin_mean_arrival $pins $corner] + $insertion}]
+        set arrival [mean_clock_arrival $clock $corner]
+        utl::report [format "%s: top registers at %.3f ns, partitions' registers at %.3f ns (pins %.3f, insertion %.3f), %d delay buffers" \
+            $clock $arrival $target [expr {$target - $insertion}] $insertion $count]
+        if {$count} {
+            set stage [expr {max(0.02, $arrival - $previous)}]
+        }
+        if {$target - $arrival < $stage / 2 || $count >= 40} break
+        set previous $arrival
+        set input [buffer_pin $tap INPUT]
+        set net [$input getNet]
+        set delay [odb::dbInst_create $db_block $master ${tap_name}_delay_$count]
+        $delay setLocation $x [expr {$y + ($count % 2 ? 1 : -1) * [$master getHeight] * (1 + $count / 2)}]
+        $delay setPlacementStatus PLACED
+        [buffer_pin $delay INPUT] connect $net
+        set delayed [clock_net [string map {clkbuf clknet} $tap_name]_delay_$count]
+        [buffer_pin $delay OUTPUT] connect $delayed
+        $input disconnect
+        $input connect $delayed
+        incr count
+    }
 }

@@ -133,9 +133,18 @@ proc block_pins {} {
 
     set top [microns [[$db_block getCoreArea] yMax]]
     spread_pins [port_names tx_*] east $strip_bottom $top
-    spread_pins [concat {clk_ring rst_ring_n} [port_names ring_*]] west $strip_bottom $top
-    spread_pins [concat {scan_en scan_mode} [port_names scan_in*] [port_names scan_out*]] west \
-        [microns [[$db_block getCoreArea] yMin]] [expr {$strip_bottom - 5}]
+    # only the first partition's scan ports lie beside it: the strip between the die's west edge
+    # and that partition is 15 um wide, and with every scan port there its corner at the strip
+    # overflowed in global routing, so the other scan ports enter beside the strip with the ring
+    set beside_partition [concat [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]
+    set beside_strip [concat {clk_ring rst_ring_n} [port_names ring_*] {scan_en scan_mode}]
+    foreach name [concat [port_names scan_in*] [port_names scan_out*]] {
+        if {$name ni $beside_partition} {
+            lappend beside_strip $name
+        }
+    }
+    spread_pins $beside_strip west $strip_bottom $top
+    spread_pins $beside_partition west [microns [[$db_block getCoreArea] yMin]] [expr {$strip_bottom - 5}]
 }
 
 # rows kept free for hold delay cells in the report buffers' pin channel

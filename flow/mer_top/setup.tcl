@@ -25,7 +25,9 @@ set floorplan_buffer_gap 120.0
 
 # routing
 set block_signal_layers {Metal2 TopMetal1}
-set block_clock_layers {Metal2 TopMetal1}
+# clock nets route on Metal4 and Metal5 only, so that the equal legs of the H-trees take the same
+# layers and the routed clocks keep the wire estimate that the trees were balanced on
+set block_clock_layers {Metal4 Metal5}
 set block_signal_rc_layers {Metal2 Metal3}
 set block_clock_rc_layers {Metal4 Metal5}
 set block_pin_layers {Metal4 Metal3}
@@ -41,3 +43,9 @@ set grid_memory_metal5_pitch 20.0
 set place_density 0.62
 set place_port_buffer sg13g2_buf_4
 set place_repair_timing 1
+
+# global routing: capacity kept free on each layer for the detailed router. Metal4 is left whole
+# and Metal2 a little less reserved than in the partition, since the strip beside the first
+# partition, where the ring links pass to its west pins, overflowed with the partition's figures.
+set route_layer_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
+set route_antenna_iterations 5

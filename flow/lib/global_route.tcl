@@ -1,0 +1,40 @@
+source flow/lib/common.tcl
+
+load_stage 8_clock_tree {slow fast}
+set ::clock_tree_built 1
+read_constraints
+foreach cell $tech_hold_buffers {
+    unset_dont_use [get_lib_cells */$cell]
+}
+
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file [report_file global_route_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route_before_repair global_routing
+
+# slew and load, then setup and hold, on the routed estimate. The margins leave room for the
+# antenna diodes added later and for extraction, which each raised a slew over its limit.
+repair_design -slew_margin 40 -cap_margin 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file global_route_congestion_design.rpt]
+
+estimate_parasitics -global_routing
+set hold_margin 0.05
+repair_timing -setup -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file global_route_congestion_timing.rpt]
+
+# diodes where the routed estimate breaks the antenna rules, so that detailed routing starts clean
+repair_antennas [lindex [split $tech_diode /] 0] -iterations $route_antenna_iterations
+check_placement -verbose -report_file_name [report_file global_route_check.txt]
+check_antennas -report_file [report_file global_route_antennas.txt]
+
+check_constrained global_route
+report_stage_timing global_route global_routing
+report_checks -path_delay min -group_path_count 20 -digits 3 > [report_file global_route_hold_paths.txt]
+save_stage 9_global_route
