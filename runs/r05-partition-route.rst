@@ -83,3 +83,9 @@ route), fill, final database and GDS 24 s, 13 minutes in all.
 
 Not judged here: the extracted timing and every deck check of run C, which
 are in the sign-off record of the partition (r06).
+
+The routed partition of run C, drawn from ``final.odb`` by
+``flow/lib/image.tcl`` with ``IMAGE_STAGE=final``:
+
+.. image:: r05-mer_part-routed.png
+   :width: 400
