@@ -61,3 +61,23 @@ Three checks fail and stand in ``signoff/pending``:
 
 Not run here: the stricter antenna deck of the kit's notes (the partition's
 own antenna check passed), density rules, and the RC correlation.
+
+Gate-level simulation after the fix
+-----------------------------------
+
+The failing starts had a reset synchronizer whose second stage began at 0.
+Both resets were low from time 0, so the synchronized reset never fell,
+and a flop behind a closed clock gate saw neither a falling reset nor a
+clock edge and kept its random start state (the top node's bank read
+0x9c). Silicon clears such a flop by level, so the fault lay in the
+bench's power-up, not in the design. The bench now holds both resets
+inactive for three ring cycles with its monitors off, and then asserts
+them. ``signoff run signoff/mer_part.toml --only gatesim`` then passed all
+24 runs on the synthesized and the final netlist, from three random starts
+and from all ones.
+
+========================== =============== ===============
+gatesim                    before          after
+========================== =============== ===============
+runs passing               0 of 24         24 of 24
+========================== =============== ===============

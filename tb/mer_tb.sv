@@ -105,6 +105,7 @@ module mer_tb;
 
     // clocks, the ring clock at a random phase
     real ring_phase = 0.0;
+    bit  settling = 1'b1;
 
     initial begin
         clk_core = 1'b0;
@@ -525,7 +526,7 @@ module mer_tb;
         in_shot = 1'b0;
     endfunction
 
-    always @(negedge clk_core) begin
+    always @(negedge clk_core) if (!settling) begin
         bit ready;
         core_cycle++;
 
@@ -653,7 +654,7 @@ module mer_tb;
     int          host_timeout = 0;
     int          accepted_accesses = 0;
 
-    always @(negedge clk_ring) begin
+    always @(negedge clk_ring) if (!settling) begin
         ring_cycle++;
         if (!rst_ring_n) begin
             if ($realtime > ring_reset_time) begin
@@ -947,15 +948,19 @@ module mer_tb;
         join
     endtask
 
-    // The resets rise for 1 ns before they are asserted. A reset that starts
-    // low from power-up has no falling edge, so a flop behind a closed clock
-    // gate would keep its start state in simulation.
+    // Power-up holds both resets inactive for three ring cycles and only then
+    // asserts them, with the monitors off meanwhile. A reset that is low from
+    // the start has no falling edge in simulation, so a flop behind a closed
+    // clock gate would keep its random start state.
     task automatic power_up(input real core_length, input real ring_length);
+        settling = 1'b1;
         rst_core_n = 1'b1;
         rst_ring_n = 1'b1;
-        #1.0;
+        #(3 * RING_PERIOD);
         rst_core_n = 1'b0;
         rst_ring_n = 1'b0;
+        #1.0;
+        settling = 1'b0;
         fork
             begin
                 #(core_length);
