@@ -11,8 +11,12 @@ hardened levels: the partition `mer_part`, placed four times, and the top
 stream and the register-ring master. The first synthesis set the channels
 per partition to one, so the chip has four channels and ten memories.
 
-It is not signed off. The design is placed at both levels; clock trees,
-routing and the sign-off runs of both levels are the next work.
+It is not signed off. The partition is routed to GDS and has had one
+whole sign-off run, which passed every layout, deck and extracted-timing
+check and failed on one slew, gate-level simulation and its mutant draw.
+Gate-level simulation passed on a later run after a fix to the bench's
+power-up (run r06).
+The top is placed; its clock tree, routing and sign-off are the next work.
 
 <img src="runs/r03-mer_top-placement.png" width="520" alt="mer_top placed with its four partitions">
 
@@ -20,18 +24,20 @@ routing and the sign-off runs of both levels are the next work.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | placed, `mer_part` WNS -0.143 ns, `mer_top` WNS -0.106 ns (estimate on unrouted partition views) | r02, r03, `ee88367` and later |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | `mer_part` extracted setup slack +0.440 ns; `mer_top` placed WNS -0.106 ns (estimate on unrouted partition views) | r06 (`15b46d6`), r03 |
+| hold, fast corner, 0.05 ns uncertainty | no negative slack | `mer_part` extracted +0.011 ns | r06 |
 | ring clock | 40 ns | placed, `mer_part` WNS +29.1 ns | r02 |
 | report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | `signoff --only bench` |
 | coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.4% of branches | `signoff --only coverage` |
-| partition cells | 17,500 planned, 35,000 ceiling | 19,738 synthesized, 21,390 placed | r01, r02 |
+| partition cells | 17,500 planned, 35,000 ceiling | 19,738 synthesized, 23,453 routed | r01, r06 |
 | top's own cells | 12,000 planned, 24,000 ceiling | 5,785 synthesized, 7,708 placed | r03 |
 | partition starting utilization | 56% | 55.8% | r02 |
 | channels between partitions | at most 30 um | 30 um | r03 |
-| static IR drop per rail | 1.5% a level, 3% in all | not measured | |
+| static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.094% (signoff's workload power, 18.2 mW); top not measured | r06 |
 | RC correlation | 10% capacitance, 5% delay | not measured | |
 | stage margins against extracted timing | no negative extracted slack | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | `mer_part` clean; top not run | r06 |
+| slew, capacitance, fanout | within limits | `mer_part` one net at 1.035 ns against 1.0 ns | r06 |
 
 ## Layout of the repository
 
