@@ -21,6 +21,7 @@ HARDENED_VIEWS := build/mer_part/views/mer_part.lef \
     build/mer_part/views/mer_part_slow.lib build/mer_part/views/mer_part_fast.lib
 HARDENED_CLOCK := flow/lib/hardened_antennas.tcl
 HARDENED_LAYOUTS := build/mer_part/views/mer_part.lef build/mer_part/final.gds
+HARDENED_STREAM := flow/lib/hardened_layout.py
 endif
 
 .PHONY: all tech synth scan floorplan macros grid global place clock globalroute route fill final views check check-bad ci-flow FORCE
@@ -48,7 +49,7 @@ $(eval $(call stage_inputs,9_global_route,$(FLOW_LIB) $(SDC) flow/lib/global_rou
 $(eval $(call stage_inputs,10_detail_route,$(FLOW_LIB) $(SDC) flow/lib/detail_route.tcl,$(BUILD_DIR)/9_global_route.odb))
 $(eval $(call stage_inputs,11_fill,$(FLOW_LIB) flow/lib/fill.tcl,$(BUILD_DIR)/10_detail_route.odb))
 $(eval $(call stage_inputs,final,$(FLOW_LIB) flow/lib/final.tcl,$(BUILD_DIR)/11_fill.odb))
-$(eval $(call stage_inputs,final_gds,flow/lib/stream.py $(HARDENED_LAYOUTS),$(BUILD_DIR)/final.odb))
+$(eval $(call stage_inputs,final_gds,flow/lib/stream.py $(HARDENED_STREAM) $(HARDENED_LAYOUTS),$(BUILD_DIR)/final.odb))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	$(YOSYS) -c flow/lib/synth.tcl > $(BUILD_DIR)/logs/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }
@@ -83,12 +84,13 @@ final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 
 # the GDS is streamed by KLayout from the final DEF, with the kit's layer map and cell layouts
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-# a hardened block is streamed from its abstract and its own final GDS
+# a hardened block is streamed from its abstract and its own final GDS, without the kit's cells
 LAYOUTS := $(BUILD_DIR)/final_layouts.txt
 ifneq ($(HARDENED_LAYOUTS),)
 LAYOUTS := $(BUILD_DIR)/final_layouts_hardened.txt
 $(LAYOUTS): $(BUILD_DIR)/final_gds.inputs
-	{ cat $(BUILD_DIR)/final_layouts.txt; $(foreach file,$(HARDENED_LAYOUTS),echo "$(if $(filter %.lef,$(file)),lef,gds) $(abspath $(file))";) } > $@
+	$(PYTHON_EXE) $(HARDENED_STREAM) $(BUILD_DIR)/final_layouts.txt $@ $(HARDENED_LAYOUTS) \
+	    > $(BUILD_DIR)/logs/hardened_layout.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/hardened_layout.log; exit 1; }
 endif
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.inputs $(if $(HARDENED_LAYOUTS),$(LAYOUTS))
 	$(PYTHON_EXE) flow/lib/stream.py $(BLOCK) $(BUILD_DIR)/final.def $(LAYOUTS) $(KIT_LAYER_MAP) $@ \

@@ -211,7 +211,10 @@ estimate, not a measurement: ``clk_core`` enters at the south centre of a
 die about 1.29 mm high, runs about 1.0 mm north to the strip, and the
 H-tree reaches the farthest partition's clock pin after about 1.7 mm more,
 2.7 mm of buffered route at about 0.46 ns per mm (1.7 ns over 3.7 mm). It is
-to be replaced by the latency of the top's built tree.
+to be replaced by the latency of the top's built tree, which reaches the
+partitions' ``clk_core`` pins 1.093 ns to 1.095 ns after the port at the slow
+corner and 0.509 ns to 0.511 ns at the fast corner, with global-route
+parasitics (run E, below).
 
 Partition clock tree and routing
 --------------------------------
@@ -281,15 +284,22 @@ trunk's first buffer for ``clk_ring``, whose registers lie at the strip's
 west end. The tree builder builds below each tap and behind each of the
 top's clock gates, with leaves of at most eight sinks within 60 um and a
 buffer every 150 um. A buffer that it leaves driving more than eight loads
-is split by position into groups behind copies of itself. ``sg13g2_buf_2``
-buffers are then added ahead of the tap, one at a time, until the mean
-arrival at the top's registers is within half a buffer's delay of the mean
-arrival at the partitions' registers at the slow corner. That arrival is
-the mean arrival at the partitions' clock pins plus the partition's own
-insertion delay, taken as the middle of the minimum and maximum clock tree
-paths in its slow timing view (1.390 ns for ``clk_core`` and 1.152 ns for
-``clk_ring``). Buffers make up the delay because the partition's insertion
-is made of buffers too, so that both scale alike between corners.
+is split by position into groups behind copies of itself.
+
+The taps are then balanced on a first global route of the whole design.
+``sg13g2_buf_2`` buffers are added ahead of the tap, one at a time, until
+the mean arrival at the top's registers is within half a buffer's delay of
+the mean arrival at the partitions' registers at the slow corner. That
+arrival is the mean arrival at the partitions' clock pins plus the
+partition's own insertion delay, taken as the middle of the minimum and
+maximum clock tree paths in its timing view (1.390 ns for ``clk_core`` and
+1.152 ns for ``clk_ring`` at the slow corner, 0.624 ns and 0.551 ns at the
+fast corner). Buffers make up the delay because the partition's insertion
+is made of buffers too, so that both scale alike between corners. A tree
+balanced on placement parasitics instead reached the partitions' pins
+0.26 ns earlier once routed, because the estimate takes every clock wire at
+the mean of Metal4 and Metal5, while the bars run on Metal5, whose
+capacitance is half of Metal4's.
 
 Before the repair of the clock-tree stage, an ``sg13g2_antennanp`` diode is
 placed beside each input pin of a partition and beside each gate that a
@@ -299,7 +309,71 @@ repair leaves alone, so its net is repaired once with the case analysis
 lifted. Global routing keeps 55% of Metal2, 50% of Metal3 and 15% of Metal5
 and TopMetal1 free, and Metal4 whole.
 
-RESULTS_PLACEHOLDER
+The figures below come from run E of the first top routes, on the
+partition's views written from its final database, with global-route
+parasitics after the top's global routing. Arrivals are the mean of early
+and late, counted from the clock port. The partitions' registers are their
+clock pins' mean arrival plus the partition's insertion delay.
+
+=================================== ============= =============
+arrival (ns)                        slow corner   fast corner
+=================================== ============= =============
+``clk_core`` at partitions' pins    1.093 - 1.095 0.509 - 0.511
+``core_clk`` partitions' registers  2.483         1.134
+``core_clk`` top registers, min     2.396         1.049
+``core_clk`` top registers, mean    2.576         1.127
+``core_clk`` top registers, max     2.700         1.196
+``clk_ring`` at partitions' pins    1.501 - 1.504 0.705 - 0.707
+``ring_clk`` partitions' registers  2.655         1.257
+``ring_clk`` top registers, min     2.887         1.222
+``ring_clk`` top registers, mean    3.145         1.339
+``ring_clk`` top registers, max     3.365         1.444
+=================================== ============= =============
+
+The partitions' clock pins lie within 2 ps of each other for ``clk_core``
+and 3 ps for ``clk_ring``. The top's registers of ``core_clk`` stand
+0.092 ns after the partitions' registers at the slow corner and 0.007 ns
+before them at the fast corner, and spread over 0.305 ns and 0.147 ns. The
+top's registers of ``ring_clk`` stand 0.490 ns and 0.082 ns after the
+partitions' registers, although the balance had brought them within 0.023 ns
+at the slow corner. The ring's tap buffer, placed beside the trunk's first
+buffer at the strip's west end, was legalized 500 um east into the strip,
+which leaves a wire of that length ahead of the ``ring_clk`` registers that
+the balance did not see.
+
+Run E routed with no global-route overflow and no router violation. After
+the first detailed route, ``check_antennas`` found four nets over the
+limit, and two rounds of repair and routing cleared them. The figures are
+the flow's own, with global-route parasitics at the slow and fast corners.
+
+=================================== =====================================
+figure                              ``mer_top``, run E
+=================================== =====================================
+setup WNS / TNS, clock tree (ns)    0.000 / 0.000
+worst hold slack, clock tree (ns)   0.044
+global-route overflow               0
+setup WNS / TNS, global route (ns)  0.000 / 0.000
+worst hold slack, global route (ns) 0.050
+setup WNS / TNS, routed (ns)        0.000 / 0.000
+worst hold slack, routed (ns)       0.050
+router violations                   0
+antenna violations after routing    4, then 1, then 0
+antenna diodes                      612, of which 606 at the partitions
+cells (fill excluded)               10,028
+signal wire length                  1,311 mm (Metal2 199, Metal3 472,
+                                    Metal4 142, Metal5 497, TopMetal1 2)
+vias                                84,051
+run time, 4 threads                 placement 53 s, clock tree 3 min,
+                                    global route 2 min, detailed route
+                                    13 min, fill, final database and
+                                    GDS 45 s
+=================================== =====================================
+
+``make final BLOCK=mer_top`` streams the top's GDS with the partition's
+abstract and its final GDS. ``flow/lib/hardened_layout.py`` first writes a
+copy of the partition's GDS in which the cells that the kit's layouts also
+hold are empty, because the stream merges cells of the same name and would
+otherwise draw every standard cell that both levels use twice.
 
 First placement runs
 --------------------
@@ -454,12 +528,14 @@ and 27 alone, and the reset simulation on ``rpt_valid`` alone, unknown at
 Open items
 ----------
 
-The top's global placement stops on twelve unconstrained endpoints,
-``u_portP/link_data[61:59]``, whose partition outputs ``rpt_data[61:59]``
-are constant inside the partition and so have no arc in its timing model.
 The partition is routed and its GDS passes DRC and LVS, but the flow's
 layer capacitances are not yet correlated with extraction: one net in the
 edge unit reads 94 fF after extraction, where the global-route estimate
 gives 50 fF, and breaks the slew limit that repair with a 40% margin
-passed. The RC correlation, the
-top's routing and the source latency above are still to be done.
+passed. The RC correlation and the source latency in the partition's
+constraints are still to be done. The top is routed to GDS but not yet
+signed off, and its tree leaves the top's ``ring_clk`` registers 0.49 ns
+after the partitions' registers at the slow corner, because the ring's tap
+buffer is legalized 500 um away from where the balance placed it. Placing
+the taps and delay buffers on legal sites before the balance is the next
+step. The top's GDS has not been checked against the stricter antenna deck.

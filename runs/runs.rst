@@ -9,6 +9,7 @@ r02 mer_part  detailed placement     -0.143   -0.737    --     --        --    2
 r03 mer_top   detailed placement     -0.106   -0.200    --     --        --    7,708, 219,608
 r05 mer_part  detailed route         -0.119   -2.626    0.051  0         0     23,453, 433,288
 r06 mer_part  sign-off, extracted    0.440    0.000     0.011  --        0     23,453, 433,288
+r07 mer_top   detailed route         0.000    0.000     0.050  0         0     10,028 cells
 === ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup

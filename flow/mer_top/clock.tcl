@@ -21,6 +21,14 @@ proc block_clock_tree {} {
         -distance_between_buffers 150 -clk_nets [join $tree_nets]
     split_clock_fanout 8
     set_propagated_clock [all_clocks]
+
+    # the taps are balanced on a first global route: the placement estimate takes every clock
+    # wire at the mean of Metal4 and Metal5, while the bars run on Metal5 alone, and a tree
+    # balanced on that estimate reached the partitions' pins 0.26 ns earlier once routed
+    foreach {layer adjustment} $::route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion
     balance_top_registers core_clk clk_core clkbuf_core_top_tap
     balance_top_registers ring_clk clk_ring clkbuf_ring_top_tap
     hardened_antennas
@@ -277,7 +285,8 @@ proc pin_mean_arrival {pins corner} {
 }
 
 # delay buffers ahead of the tap until the top's registers reach the partitions' registers
-# at the slow corner: the partitions' pins plus their own insertion, against the top's mean arrival
+# at the slow corner: the partitions' pins plus their own insertion, against the top's mean
+# arrival. The delay buffers' own short nets have no global route and count their pins alone.
 proc balance_top_registers {clock port_name tap_name} {
     set corner slow
     set insertion [partition_insertion $port_name $corner]
@@ -289,7 +298,7 @@ proc balance_top_registers {clock port_name tap_name} {
     set stage 0.1
     set count 0
     while {1} {
-        estimate_parasitics -placement
+        estimate_parasitics -global_routing
         set target [expr {[pin_mean_arrival $pins $corner] + $insertion}]
         set arrival [mean_clock_arrival $clock $corner]
         utl::report [format "%s: top registers at %.3f ns, partitions' registers at %.3f ns (pins %.3f, insertion %.3f), %d delay buffers" \

@@ -16,27 +16,28 @@ whole sign-off run, which passed every layout, deck and extracted-timing
 check and failed on one slew, gate-level simulation and its mutant draw.
 Gate-level simulation passed on a later run after a fix to the bench's
 power-up (run r06).
-The top is placed; its clock tree, routing and sign-off are the next work.
+The top is routed to GDS with its own clock trunk and H-tree; its
+extraction and sign-off are the next work.
 
-<img src="runs/r03-mer_top-placement.png" width="520" alt="mer_top placed with its four partitions">
+<img src="runs/r07-mer_top-routed.png" width="520" alt="mer_top routed with its four partitions">
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | `mer_part` extracted setup slack +0.440 ns; `mer_top` placed WNS -0.106 ns (estimate on unrouted partition views) | r06 (`15b46d6`), r03 |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | `mer_part` extracted setup slack +0.440 ns; `mer_top` routed, flow's own estimate WNS 0.000 ns on the routed partition's views, not extracted | r06 (`15b46d6`), r07 |
 | hold, fast corner, 0.05 ns uncertainty | no negative slack | `mer_part` extracted +0.011 ns | r06 |
 | ring clock | 40 ns | placed, `mer_part` WNS +29.1 ns | r02 |
 | report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | `signoff --only bench` |
 | coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.4% of branches | `signoff --only coverage` |
 | partition cells | 17,500 planned, 35,000 ceiling | 19,738 synthesized, 23,453 routed | r01, r06 |
-| top's own cells | 12,000 planned, 24,000 ceiling | 5,785 synthesized, 7,708 placed | r03 |
+| top's own cells | 12,000 planned, 24,000 ceiling | 5,785 synthesized, 10,028 routed | r03, r07 |
 | partition starting utilization | 56% | 55.8% | r02 |
 | channels between partitions | at most 30 um | 30 um | r03 |
 | static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.094% (signoff's workload power, 18.2 mW); top not measured | r06 |
 | RC correlation | 10% capacitance, 5% delay | not measured | |
 | stage margins against extracted timing | no negative extracted slack | not measured | |
-| DRC, LVS, antennas | clean | `mer_part` clean; top not run | r06 |
+| DRC, LVS, antennas | clean | `mer_part` clean; top: router 0 violations, 0 antenna faults, decks not run | r06, r07 |
 | slew, capacitance, fanout | within limits | `mer_part` one net at 1.035 ns against 1.0 ns | r06 |
 
 ## Layout of the repository
@@ -69,8 +70,10 @@ targets, shows that check failing on a broken floorplan, and runs
 `signoff run --early` on each level. Its last line counts the steps that
 passed and failed.
 
-`make place BLOCK=mer_part` and `make place BLOCK=mer_top` run the flow to
-detailed placement, one database a stage under `build/BLOCK`. `THREADS`
+`make final BLOCK=mer_part` runs the flow to the routed database and GDS,
+one database a stage under `build/BLOCK`, and `make views BLOCK=mer_part`
+writes the partition's abstract and timing views; `make final
+BLOCK=mer_top` then builds the top. `THREADS`
 sets the thread count (4 by default). `make cases` regenerates the bench's
 cases from the model.
 
