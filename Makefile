@@ -264,8 +264,8 @@ include $(wildcard tests/*/rules.mk)
 # every level from its sources to GDS, the sign-off command on each, and the project's own checks
 # on the final databases; every step runs, and the last line counts them
 SIGNOFF_STEPS := part-final top-final signoff-part signoff-top scan-final xsim-final \
-    flat-timing clock-report ir-shares rc-correlation stage-margins
-.PHONY: signoff part-final top-final signoff-part signoff-top scan-final xsim-final
+    flat-timing clock-report ir-shares rc-correlation stage-margins antenna-top
+.PHONY: signoff part-final top-final signoff-part signoff-top scan-final xsim-final antenna-top
 part-final:
 	$(MAKE) final views BLOCK=mer_part BUILD_DIR=build/mer_part THREADS=$(THREADS)
 	$(MAKE) extract BLOCK=mer_part BUILD_DIR=build/mer_part EXTRACT_STAGE=final THREADS=$(THREADS)
@@ -286,6 +286,9 @@ scan-final:
 
 xsim-final:
 	$(MAKE) xsim BLOCK=mer_top BUILD_DIR=build/mer_top NETLIST_STAGE=final
+
+antenna-top:
+	$(MAKE) antenna-strict BLOCK=mer_top BUILD_DIR=build/mer_top
 
 signoff:
 	@mkdir -p build/signoff/logs; passed=0; failed=0; \

@@ -20,9 +20,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 foreach cell $tech_hold_buffers {
     unset_dont_use [get_lib_cells */$cell]
 }
-# hold is repaired with margin at the fast corner, since routing and extraction move it by tens of ps
-set hold_margin 0.05
-repair_timing -setup -hold -setup_margin [dict get $stage_setup_margins clock_tree] -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin [dict get $stage_setup_margins clock_tree] -hold_margin $stage_hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file clock_tree_check.txt]
 

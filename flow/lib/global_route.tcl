@@ -23,8 +23,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file global_route_congestion_design.rpt]
 
 estimate_parasitics -global_routing
-set hold_margin 0.05
-repair_timing -setup -hold -setup_margin [dict get $stage_setup_margins global_route] -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin [dict get $stage_setup_margins global_route] -hold_margin $stage_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file global_route_congestion_timing.rpt]

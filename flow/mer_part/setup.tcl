@@ -48,6 +48,9 @@ set grid_memory_metal5_pitch 20.0
 # and the tree still lack the routes' detours and coupling, which the later stages add
 set stage_setup_margins {placement 0.15 clock_tree 0.10 global_route 0.05}
 
+# hold is repaired with margin at the fast corner, since routing and extraction move it by tens of ps
+set stage_hold_margin 0.05
+
 # placement
 set place_density 0.62
 set place_port_buffer sg13g2_buf_4

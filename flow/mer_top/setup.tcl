@@ -43,6 +43,10 @@ set grid_memory_metal5_pitch 20.0
 # and the tree still lack the routes' detours and coupling, which the later stages add
 set stage_setup_margins {placement 0.15 clock_tree 0.10 global_route 0.05}
 
+# the top repairs hold with twice the partition's margin: flat timing read the sequencer's paths
+# into the partitions 50 ps worse than the partition's timing views did, and 5 ps short (run r10)
+set stage_hold_margin 0.10
+
 # placement
 set place_density 0.62
 set place_port_buffer sg13g2_buf_4

@@ -447,8 +447,10 @@ foreach line [lrange [lsort -decreasing -command {apply {{a b} {
     say [format "  %6.3f %8.3f %8.3f %9.3f %9.3f  %s -> %s" $ratio $estimate $delay $slack $routed_slack $start $end]
 }
 say ""
-# per-layer values from this extraction, in the units of flow/tech/sg13g2.tcl (kohm and pF per um);
-# a layer or via with too little routed wire here keeps the kit's value
+# per-layer values from this extraction, in the units of flow/tech/sg13g2.tcl (kohm and pF per um).
+# RC_WRITE_LAYERS narrows the layers taken from here; any other layer keeps the value that the file
+# already holds, then the kit's, then the technology LEF's sheet and edge values, since the kit's
+# list has no entry for TopMetal1 and TopMetal2 and the estimate would take them as free of RC.
 if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
     set kit [interp create]
     $kit eval [list array set ::env [array get ::env]]
@@ -457,33 +459,94 @@ if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
     set kit_via_rc [$kit eval {set tech_via_rc}]
     interp delete $kit
 
-    set layer_rc {}
-    foreach {layer resistance capacitance} $kit_layer_rc {
-        if {[dict exists $layer_length $layer] && [dict get $layer_length $layer] >= 100.0} {
-            set resistance [format %.5e [expr {[dict get $derived_res $layer] / 1000}]]
-            set capacitance [format %.5e [expr {[dict get $derived_cap $layer] / 1000}]]
-        } else {
-            say "write: $layer keeps the kit's values, with [expr {[dict exists $layer_length $layer] ? round([dict get $layer_length $layer]) : 0}] um routed here"
+    # the other level's values, and this level's where they are kept
+    set levels {}
+    if {[file exists $::env(RC_WRITE)]} {
+        set held [interp create]
+        $held eval [list set block $block]
+        $held eval [list source $::env(RC_WRITE)]
+        if {[$held eval {info exists tech_rc_levels}]} {
+            set levels [$held eval {set tech_rc_levels}]
         }
-        lappend layer_rc $layer $resistance $capacitance
+        interp delete $held
+    }
+    set held_layer_rc {}
+    set held_via_rc {}
+    set held_sources {}
+    if {[dict exists $levels $block]} {
+        set held_layer_rc [dict get $levels $block layers]
+        set held_via_rc [dict get $levels $block vias]
+        set held_sources [dict get $levels $block sources]
+    }
+    proc layer_value {values name} {
+        foreach {layer resistance capacitance} $values {
+            if {$layer eq $name} {
+                return [list $resistance $capacitance]
+            }
+        }
+        return {}
+    }
+
+    set narrowed [expr {[info exists ::env(RC_WRITE_LAYERS)] && $::env(RC_WRITE_LAYERS) ne ""}]
+    set write_layers [expr {$narrowed ? $::env(RC_WRITE_LAYERS) : $layers}]
+    set checksum [lindex [exec md5sum [stage_db $routed_stage]] 0]
+    set here "[stage_db $routed_stage] (md5 $checksum) and its openrcx extraction $spef_file"
+    set layer_rc {}
+    set sources {}
+    foreach layer $layers {
+        set held_value [layer_value $held_layer_rc $layer]
+        set kit_value [layer_value $kit_layer_rc $layer]
+        if {$layer in $write_layers && [dict exists $layer_length $layer] && [dict get $layer_length $layer] >= 100.0} {
+            set value [list [format %.5e [expr {[dict get $derived_res $layer] / 1000}]] \
+                [format %.5e [expr {[dict get $derived_cap $layer] / 1000}]]]
+            dict set sources $layer $here
+        } elseif {[llength $held_value] && [dict exists $held_sources $layer]} {
+            set value $held_value
+            dict set sources $layer [dict get $held_sources $layer]
+        } elseif {[llength $kit_value]} {
+            set value $kit_value
+            dict set sources $layer "the kit's value"
+        } else {
+            set tech_layer [$tech findLayer $layer]
+            set width [expr {double([$tech_layer getWidth]) / $dbu}]
+            set value [list [format %.5e [expr {[$tech_layer getResistance] / $width / 1000}]] \
+                [format %.5e [expr {[$tech_layer getCapacitance] * $width + 2 * [$tech_layer getEdgeCapacitance]}]]]
+            dict set sources $layer "the technology LEF's sheet resistance and area and edge capacitance at minimum width"
+        }
+        say "write: $layer from [dict get $sources $layer]"
+        lappend layer_rc $layer {*}$value
     }
     set via_rc {}
     foreach {via resistance} $kit_via_rc {
-        if {[dict exists $via_res $via] && [llength [dict get $via_res $via]] >= 100} {
+        if {[dict exists $via_res $via] && [llength [dict get $via_res $via]] >= 20 && (!$narrowed || $via in $write_layers)} {
             set resistance [format %.4e [expr {[dict get $derived_via $via] / 1000}]]
+            dict set sources $via $here
+        } elseif {[dict exists $held_via_rc $via] && [dict exists $held_sources $via]} {
+            set resistance [dict get $held_via_rc $via]
+            dict set sources $via [dict get $held_sources $via]
         } else {
-            say "write: $via keeps the kit's value"
+            dict set sources $via "the kit's value"
         }
         lappend via_rc $via $resistance
     }
 
-    set checksum [lindex [exec md5sum [stage_db $routed_stage]] 0]
+    dict set levels $block [dict create layers $layer_rc vias $via_rc sources $sources]
     set handle [open $::env(RC_WRITE) w]
-    puts $handle "# generated by tests/correlation/rc_correlation.tcl (make rc-correlate-write) from [stage_db $routed_stage] (md5 $checksum) and its openrcx extraction $spef_file, [llength $nets] nets"
+    puts $handle "# generated by tests/correlation/rc_correlation.tcl (make rc-correlate-write) for each level from its"
+    puts $handle "# routed database and openrcx extraction, a layer or via at a time as its sources name them"
     puts $handle ""
-    puts $handle "# placement and global-route estimate, correlated against openrcx on the routed partition"
-    puts $handle [list set tech_layer_rc $layer_rc]
-    puts $handle [list set tech_via_rc $via_rc]
+    puts $handle "set tech_rc_levels {}"
+    foreach level [lsort [dict keys $levels]] {
+        foreach key {layers vias sources} {
+            puts $handle [list dict set tech_rc_levels $level $key [dict get $levels $level $key]]
+        }
+    }
+    puts $handle ""
+    puts $handle "# placement and global-route estimate of the level in hand"
+    puts $handle "if {\[dict exists \$tech_rc_levels \$block\]} {"
+    puts $handle "    set tech_layer_rc \[dict get \$tech_rc_levels \$block layers\]"
+    puts $handle "    set tech_via_rc \[dict get \$tech_rc_levels \$block vias\]"
+    puts $handle "}"
     close $handle
     say "rc-correlation: wrote $::env(RC_WRITE)"
 }

@@ -24,12 +24,14 @@ rc-correlation:
 	    fi; \
 	    exit $$status
 
-# the generator of the correlated per-layer values; their own check is
-# make rc-correlation RC_SETTINGS=flow/tech/sg13g2_correlated.tcl
+# the generator of the correlated per-layer values, run once for each level, since the top's
+# Metal4 and Metal5 wires extract 15% and 55% above the partition's; RC_WRITE_LAYERS narrows the
+# layers taken from the run. Their own check is make rc-correlation.
+RC_WRITE_LAYERS ?=
 rc-correlate-write:
 	@mkdir -p $(CORRELATION_DIR)
 	@rm -f $(BUILD_DIR)/reports/rc_correlation.txt
-	@ROUTED_STAGE=$(ROUTED_STAGE) CORRELATION_DIR=$(CORRELATION_DIR) RC_WRITE=$(CORRELATED_TECH) \
+	@ROUTED_STAGE=$(ROUTED_STAGE) CORRELATION_DIR=$(CORRELATION_DIR) RC_WRITE=$(CORRELATED_TECH) RC_WRITE_LAYERS="$(RC_WRITE_LAYERS)" \
 	    $(OPENROAD) tests/correlation/rc_correlation.tcl > $(CORRELATION_DIR)/rc_correlate_write.log 2>&1; \
 	    test -f $(CORRELATED_TECH) && grep -q "^rc-correlation: wrote $(CORRELATED_TECH)" $(CORRELATION_DIR)/rc_correlate_write.log \
 	    || { tail -5 $(CORRELATION_DIR)/rc_correlate_write.log; exit 1; }
