@@ -41,8 +41,18 @@ if {$electrical || $hold_missed || $setup_missed} {
     global_route -allow_congestion
 
     eco_round {
+        # the nets that this repair creates have no route yet, and a weak buffer that it placed
+        # at one end of a fanout split drove 850 um with a slew of 1.4 ns: only the stronger
+        # buffers are used here
         if {$electrical} {
-            repair_design -slew_margin 20 -cap_margin 20
+            set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+            set_dont_use $weak_buffers
+            set design_options [list -slew_margin 20 -cap_margin 20]
+            if {[info exists ::route_max_wire_length]} {
+                lappend design_options -max_wire_length $::route_max_wire_length
+            }
+            repair_design {*}$design_options
+            unset_dont_use $weak_buffers
         }
         if {$setup_missed} {
             repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning

@@ -16,8 +16,14 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair global_routing
 
 # slew and load, then setup and hold, on the routed estimate. The margins leave room for the
-# antenna diodes added later and for extraction, which each raised a slew over its limit.
-repair_design -slew_margin 40 -cap_margin 40
+# antenna diodes added later and for extraction, which each raised a slew over its limit. A level
+# whose nets cross the die also buffers every wire longer than route_max_wire_length, since such
+# nets took up to seven antenna diodes after detailed routing, which broke the fanout limit.
+set design_options [list -slew_margin 40 -cap_margin 40]
+if {[info exists route_max_wire_length]} {
+    lappend design_options -max_wire_length $route_max_wire_length
+}
+repair_design {*}$design_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file global_route_congestion_design.rpt]

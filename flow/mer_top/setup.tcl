@@ -57,3 +57,7 @@ set place_repair_timing 1
 # partition, where the ring links pass to its west pins, overflowed with the partition's figures.
 set route_layer_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
 set route_antenna_iterations 5
+
+# wires longer than this are buffered at global route and in the repair stage: on Metal4 and
+# Metal5 a buffer every millimetre keeps the slow corner's slew near 0.5 ns
+set route_max_wire_length 1000
