@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source tests/correlation/annotation.tcl
+source tests/common/stage_origin.tcl
 
 set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "10_detail_route"}]
 set work_dir $::env(CORRELATION_DIR)
@@ -14,9 +15,9 @@ foreach extraction [list $spef_file $slow_spef_file] {
     if {![file exists $extraction]} {
         error "no extraction $extraction, run make extract EXTRACT_STAGE=$routed_stage first"
     }
-    if {[file mtime $extraction] < [file mtime [stage_db $routed_stage]]} {
-        error "$extraction is older than [stage_db $routed_stage], run make extract EXTRACT_STAGE=$routed_stage again"
-    }
+}
+if {![made_from [file join $build_dir extract_$routed_stage.inputs] [stage_db $routed_stage]]} {
+    error "the extraction was not made from [stage_db $routed_stage], run make extract EXTRACT_STAGE=$routed_stage again"
 }
 
 set min_net_length 50.0

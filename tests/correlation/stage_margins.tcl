@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source tests/common/stage_origin.tcl
 source tests/correlation/annotation.tcl
 
 set stage $::env(MARGIN_STAGE)
@@ -24,8 +25,8 @@ if {$stage eq "extracted"} {
     if {![file exists $spef_file]} {
         error "no extraction $spef_file, run make extract EXTRACT_STAGE=$routed_stage first"
     }
-    if {[file mtime $spef_file] < [file mtime [stage_db $routed_stage]]} {
-        error "$spef_file is older than [stage_db $routed_stage], run make extract EXTRACT_STAGE=$routed_stage again"
+    if {![info exists ::env(MARGIN_SPEF)] && ![made_from [file join $build_dir extract_$routed_stage.inputs] [stage_db $routed_stage]]} {
+        error "$spef_file was not made from [stage_db $routed_stage], run make extract EXTRACT_STAGE=$routed_stage again"
     }
 }
 
@@ -80,7 +81,7 @@ if {![dict size $slacks]} {
 
 if {$stage ne "extracted"} {
     set handle [open [file join $work_dir $mode-$stage.txt] w]
-    puts $handle [list database [stage_db $stage] [file mtime [stage_db $stage]]]
+    puts $handle [list database [stage_db $stage] [lindex [exec md5sum [stage_db $stage]] 0]]
     dict for {pin slack} $slacks {
         puts $handle [list $pin $slack]
     }
@@ -131,15 +132,16 @@ dict for {listed_stage name} $stage_names {
     close $handle
 
     # the lists must come from the databases of the run that was routed
-    lassign $header keyword listed_db listed_time
+    lassign $header keyword listed_db listed_checksum
     if {$keyword ne "database" || $listed_db ne [stage_db $listed_stage]} {
         error "unparsed header in $listing: $header"
     }
-    if {$listed_time != [file mtime [stage_db $listed_stage]]} {
-        error "$listing was written from an older [stage_db $listed_stage], run the $listed_stage step again"
+    if {$listed_checksum ne [lindex [exec md5sum [stage_db $listed_stage]] 0]} {
+        error "$listing was written from another [stage_db $listed_stage], run the $listed_stage step again"
     }
-    if {[file mtime [stage_db $listed_stage]] > [file mtime [stage_db $routed_stage]]} {
-        error "[stage_db $listed_stage] is newer than [stage_db $routed_stage], so they are not one run"
+    set next_stage [dict get {7_detail_place 8_clock_tree 8_clock_tree 9_global_route 9_global_route 10_detail_route} $listed_stage]
+    if {![made_from [file join $build_dir $next_stage.inputs] [stage_db $listed_stage]]} {
+        error "[stage_db $next_stage] was not made from [stage_db $listed_stage], so they are not one run"
     }
 
     set count 0

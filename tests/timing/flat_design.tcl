@@ -80,9 +80,13 @@ foreach memory $memories {
 foreach path [concat $libraries [list $top_netlist $part_netlist $top_spef $part_spef $sdc] [dict values $copy_spefs]] {
     input_file $path
 }
+# a level's own extraction must come from the final database that its netlist was written with
+source tests/common/stage_origin.tcl
 foreach {netlist spef} [list $top_netlist $top_spef $part_netlist $part_spef] {
-    if {[file mtime $spef] < [file mtime $netlist]} {
-        fail "parasitics: $spef is older than $netlist"
+    set level_dir [file dirname $netlist]
+    if {[file tail $netlist] eq "final.v" && [file dirname $spef] eq $level_dir
+            && ![made_from [file join $level_dir extract_final.inputs] [file join $level_dir final.odb]]} {
+        fail "parasitics: $spef was not extracted from [file join $level_dir final.odb]"
     }
 }
 foreach library $libraries {
