@@ -30,6 +30,12 @@ sdc = ["constraints/mer_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mer_top.shift.sdc"]
 
+# the kit's extra rule decks are left out at the top, as a release run leaves them out above
+# 10,000 cells: on the top's GDS two of them ran over two hours without finishing, while the other
+# five and the main decks came out clean (run r11); the partition's runs keep them
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
