@@ -72,10 +72,22 @@ I/O pad cell are not used by synthesis or repair. The delay cells
 use the kit's buffers (``sg13g2_buf_16`` at the root, ``buf_8``, ``buf_4``,
 ``buf_2``) and inverters of the same strengths. Fill is plain fill only.
 Tracks are 0.48 um in x and 0.42 um in y on Metal1 to Metal5, on the cells'
-grid. Layer and via resistance and capacitance for placement and global
-routing are the kit's own fitted values; they are still to be correlated
-against OpenRCX extraction on the routed partition. The kit's Metal1
-capacitance is a placeholder (1e-10) and is the first value to check there.
+grid.
+
+The wire estimate of placement and global routing takes its resistance and
+capacitance per um of each layer, and the resistance of each via, from
+``flow/tech/sg13g2_correlated.tcl``. ``make rc-correlate-write`` writes
+that file from a routed database and its OpenRCX extraction, once for each
+level, since the same layer does not extract alike at both levels: on the
+top, Metal4 and Metal5 carry 16% and 55% more capacitance per um than in
+the partition (run r11). The kit's own list has no entry for TopMetal1 and
+TopMetal2, and a layer without an entry is taken as free of resistance and
+capacitance. The file therefore gives TopMetal1 the top's extracted values
+and TopMetal2, which carries no signal, the technology LEF's sheet
+resistance and area and edge capacitance. Metal1 keeps the kit's
+placeholder capacitance (1e-10), since no signal is routed on it. Each
+corner takes the nominal capacitance times 1.12 at the slow corner and
+0.88 at the fast corner, as the sign-off extraction does.
 
 Synthesis maps the baseline loop and edge units (``mer_baseline``,
 ``mer_undershoot``, ``mer_edge``, ``mer_divider``) with a delay-driven ABC
@@ -231,8 +243,11 @@ The clock tree uses the kit's clock buffers with leaves of at most eight
 sinks, for the fanout limit of 8, and a buffer every 100 um on the trunks.
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the built tree's mean arrival, and
-the rows kept for hold delay cells are released. Hold is repaired with a
-margin of 0.05 ns, after the tree and again at global route.
+the rows kept for hold delay cells are released. Hold is repaired after the
+tree and again at global route with the level's ``stage_hold_margin``,
+0.05 ns in the partition and 0.10 ns at the top. The top's margin is the
+larger because flat timing read the sequencer's paths into the partitions
+50 ps worse than the partition's timing views did (run r10).
 
 Each stage's setup repair aims for a margin of its own, set in the level's
 settings as ``stage_setup_margins``: 0.15 ns at placement, 0.10 ns after the
@@ -259,7 +274,9 @@ extraction at both corners and, where a slew, load or fanout limit is
 broken or setup or hold slack is negative, runs one round of repair as an
 ECO: cells that the round leaves alone are locked, only new and resized
 cells are legalized, and only the nets whose pins changed are routed again,
-the clock nets never. A clean extraction leaves the database as it is.
+the clock nets never. The round buffers with ``sg13g2_buf_4`` and stronger
+only, because the nets that it creates have no route while it sizes their
+drivers. A clean extraction leaves the database as it is.
 Partition views are written from the final database with its extraction.
 
 ``make final`` writes ``final.odb``, ``final.def``, the netlist ``final.v``
@@ -277,8 +294,8 @@ Partition views
 for each of the typical, slow and fast corners, each in an OpenROAD session
 of its own with only that corner loaded, from the functional SDC without
 driving cells (``SDC_FOR_VIEWS``). They are written from the final
-database with the built clock tree and parasitics estimated on its global
-routes. ``VIEW_STAGE=7_detail_place`` writes them from the placement
+database with the built clock tree and its OpenRCX extraction, the nominal
+one for the typical view and the scaled slow and fast ones for theirs. ``VIEW_STAGE=7_detail_place`` writes them from the placement
 instead, with ideal clocks and placement parasitics, so that the top can
 start before the partition is routed.
 
@@ -328,7 +345,11 @@ partition's output drives, since the partition's abstract carries no
 antenna values. ``scan_mode`` is held constant by case analysis, which
 repair leaves alone, so its net is repaired once with the case analysis
 lifted. Global routing keeps 55% of Metal2, 50% of Metal3 and 15% of Metal5
-and TopMetal1 free, and Metal4 whole.
+and TopMetal1 free, and Metal4 whole. At global route and in the repair
+stage, the top also buffers every wire longer than 1,000 um
+(``route_max_wire_length``). Without it, nets across the die took up to
+seven antenna diodes after detailed routing, and the diodes, which count
+as loads, broke the fanout limit of 8.
 
 The figures below come from run E of the first top routes, on the
 partition's views written from its final database, with global-route
@@ -422,22 +443,23 @@ WNS / TNS (ns)                  -0.143 / -0.737   -0.037 / -0.294
 Routed partition
 ----------------
 
-The figures below come from the partition built with the correlated wire
-estimate (run B of r08) and its sign-off run (r10). The flow's figures are
-at the slow corner for setup and at both corners for hold, with placement
-or global-route parasitics. The sign-off figures are extracted, with 5%
-derates, in both modes. The flow's worst setup endpoints from placement to
-detailed route are ``SCE`` pins reached from ``scan_en``, which the flow
-times against ``core_clk`` and both sign-off modes hold constant.
+The figures below come from the partition of run r11, built with the wire
+estimate correlated for each level, and its sign-off run. The flow's
+figures are at the slow corner for setup and at both corners for hold,
+with placement or global-route parasitics. The sign-off figures are
+extracted, with 5% derates, in both modes. The flow's worst setup
+endpoints from placement to detailed route are ``SCE`` pins reached from
+``scan_en``, which the flow times against ``core_clk`` and both sign-off
+modes hold constant.
 
 =============================== ===================== ==================
 stage                           setup WNS / TNS (ns)  worst hold (ns)
 =============================== ===================== ==================
-detailed placement              -0.015 / -0.015       ideal clocks
-clock tree                      -0.084 / -1.276       0.048
-global route                    -0.074 / -1.720       0.051
-detailed route                  -0.074 / -1.720       0.051
-sign-off, extracted             +0.439                +0.061 (fast)
+detailed placement              -0.013 / -0.013       ideal clocks
+clock tree                      -0.049 / -1.295       0.044
+global route                    -0.078 / -2.879       0.050
+detailed route                  -0.078 / -2.879       0.050
+sign-off, extracted             +0.471                +0.060 (fast)
 =============================== ===================== ==================
 
 =============================== ==========================================
@@ -445,14 +467,50 @@ figure                          value
 =============================== ==========================================
 router violations, DRC, LVS     0, 0 markers, clean
 antenna violations              0
-placed cells                    23,474 (434,416 um2), 63.9% of the core
-routed wire                     1,013 mm, 164,369 vias
-core clock arrival              2.755 ns at the slow corner, with the
+placed cells                    23,438 (434,293 um2), 63.9% of the core
+routed wire                     1,012 mm, 164,352 vias
+core clock arrival              2.759 ns at the slow corner, with the
                                 1.2 ns source latency
 power on the workload           18.24 mW, static IR drop 0.094%
 =============================== ==========================================
 
 The partition's sign-off verdict is SIGNOFF PASS with 28 checks passed.
+
+Routed top
+----------
+
+The figures below come from the top of run r11 B, built on the views of
+the partition above, and its whole sign-off run. The flow's figures use
+global-route parasitics and the partition's timing views.
+
+=============================== ==========================================
+figure                          value
+=============================== ==========================================
+setup WNS / TNS, routed (ns)    0.000 / 0.000 (flow), +0.153 (sign-off)
+worst hold, routed (ns)         0.100 (flow), +0.085 at the fast corner
+                                (sign-off)
+global-route overflow           0
+router violations               0
+antenna diodes after routing    3, 2 and 1 in three rounds, then none
+cells                           10,878 (275,120 um2) after the
+                                repair stage
+signal wire length              1,338 mm (Metal2 211, Metal3 514, Metal4
+                                133, Metal5 480, TopMetal1 0.5), 87,494 vias
+sign-off verdict                SIGNOFF OPEN, 29 passed, electrical
+                                open
+=============================== ==========================================
+
+The top's sign-off configuration leaves out the kit's extra rule decks, as
+a release run does above 10,000 cells. On the top's GDS two of them had not
+finished after two hours, while the other five came out clean on run A. The
+top's run also needs the partition's own run under
+``build/signoff/mer_part``, on the same GDS: without it the partition is
+checked inside, and the kit's memory layouts break the 5 nm grid by 1 nm.
+
+The top's registers of ``core_clk`` stand 0.09 ns before the mean of the
+partitions' registers at the slow corner, and those of ``ring_clk`` 0.06 ns
+after it. The top's two memories are clocked 0.65 ns before its registers,
+since the tree builder reaches them first.
 
 Scan shift and reset simulations
 --------------------------------
@@ -574,6 +632,9 @@ target               check
                      extraction of the final database, in both sign-off modes
 ``scan-final``,      the scan shift and reset simulations on the final netlists
 ``xsim-final``
+``antenna-strict``   the kit's antenna deck on the top's GDS, changed as the sign-off
+                     notes give it so that a diode protects a gate only where the net
+                     reaches it on the layers counted so far; no violation of any rule
 ==================== ===================================================================
 
 Flat timing takes its port budgets from the same ``at_mean_arrival``
@@ -582,6 +643,15 @@ die, so its port paths are not the top's own sign-off paths. IR shares use
 OpenSTA's default activity, which gives the partition 119 mW against
 18.2 mW on the bench's workload, so the drops are pessimistic.
 
+The kit's deck counts a diode for every gate of a net as soon as the net
+reaches one anywhere, even through a higher metal, so it passes most of the
+antennas that the partitions' edges could hide. ``antenna-strict`` derives
+its deck from the installed kit's at each run with the substitutions in
+``tests/antenna/strict_deck.sed``, and fails when one of them no longer
+applies. On the top's GDS it takes about 20 minutes. Its ``-bad`` target
+draws one 0.13 um2 gate under 100 um2 of Metal1 without a diode, which must
+fail rule Ant.b.
+
 ``make signoff`` builds both levels from the sources to GDS and their
 extraction, runs the sign-off command on each level and then every check
 above, and prints one line for each step and a count of those that passed.
@@ -589,14 +659,15 @@ above, and prints one line for each step and a count of those that passed.
 Open items
 ----------
 
-The top's repair stage buffers long nets on the routed database, and on one
-ring link from the ring master it placed ``sg13g2_buf_1`` repeaters 1.9 mm
-apart, which break the slew and load limits. The top's ``ring_clk``
-registers arrive 0.45 ns before the partitions' registers and its memories
-0.65 ns before its registers, since the balance counts the ring's H-tree
-on its global-route estimate and the tree builder clocks the memories
-first. Flat timing misses one port budget and two partition inputs by a
-few picoseconds, and three of the 200 worst partition paths differ from
-extraction by more than 5%. The figures stand in ``signoff/pending`` and
-the run records. The stricter antenna deck has not been run on the top's
-GDS.
+The top's sign-off leaves two slew pins 6 ps over the limit at the slow
+corner, on the ``scan_mode`` net into ``u_part0``. Repair leaves that net
+alone, since case analysis holds it, and only the clock-tree stage repairs
+it with the case analysis lifted. Flat timing misses the ``rpt_ready``
+budget into seven of ``u_stream``'s spare registers by up to 0.053 ns,
+because flat timing counts the budget from the die's mean clock arrival and
+those registers sit at the early end of the top's tree. The global-route
+estimate reads the partition's worst paths 2.6% slower than extraction on
+average, and 3% of the 200 worst paths differ by more than 5%. The top's
+memories are clocked 0.65 ns before its registers. The kit's extra rule
+decks have not been run to their end on the top's GDS. The figures stand
+in ``signoff/pending`` and the run records.

@@ -1,23 +1,28 @@
 Runs
 ====
 
-=== ========= ====================== ======== ========= ====== ========= ===== =================
-run level     stage reached          WNS (ns) TNS (ns)  hold   overflow  DRC   area (cells, um2)
-=== ========= ====================== ======== ========= ====== ========= ===== =================
-r01 mer_part  synthesis              --       --        --     --        --    19,738 cells
-r02 mer_part  detailed placement     -0.143   -0.737    --     --        --    21,390, 389,250
-r03 mer_top   detailed placement     -0.106   -0.200    --     --        --    7,708, 219,608
-r05 mer_part  detailed route         -0.119   -2.626    0.051  0         0     23,453, 433,288
-r06 mer_part  sign-off, extracted    0.440    0.000     0.011  --        0     23,453, 433,288
-r07 mer_top   detailed route         0.000    0.000     0.050  0         0     10,028 cells
-r08 mer_part  detailed route         -0.074   -1.720    0.051  0         0     23,474, 434,416
-r09 mer_top   detailed route         0.000    0.000     0.051  0         0     9,996, 258,244
-r10 mer_part  sign-off, extracted    0.439    0.000     0.061  --        0     23,474, 434,416
-r10 mer_top   sign-off, extracted    0.132    0.000     0.045  --        --    9,996, 258,244
-=== ========= ====================== ======== ========= ====== ========= ===== =================
+====== ========= ====================== ======== ========= ====== ========= ===== =================
+run    level     stage reached          WNS (ns) TNS (ns)  hold   overflow  DRC   area (cells, um2)
+====== ========= ====================== ======== ========= ====== ========= ===== =================
+r01    mer_part  synthesis              --       --        --     --        --    19,738 cells
+r02    mer_part  detailed placement     -0.143   -0.737    --     --        --    21,390, 389,250
+r03    mer_top   detailed placement     -0.106   -0.200    --     --        --    7,708, 219,608
+r05    mer_part  detailed route         -0.119   -2.626    0.051  0         0     23,453, 433,288
+r06    mer_part  sign-off, extracted    0.440    0.000     0.011  --        0     23,453, 433,288
+r07    mer_top   detailed route         0.000    0.000     0.050  0         0     10,028 cells
+r08    mer_part  detailed route         -0.074   -1.720    0.051  0         0     23,474, 434,416
+r09    mer_top   detailed route         0.000    0.000     0.051  0         0     9,996, 258,244
+r10    mer_part  sign-off, extracted    0.439    0.000     0.061  --        0     23,474, 434,416
+r10    mer_top   sign-off, extracted    0.132    0.000     0.045  --        --    9,996, 258,244
+r11    mer_part  detailed route         -0.078   -2.879    0.050  0         0     23,438, 434,293
+r11    mer_part  sign-off, extracted    0.471    0.000     0.060  --        0     23,438, 434,293
+r11 A  mer_top   detailed route         0.000    0.000     0.100  0         0     10,660, 270,017
+r11 B  mer_top   detailed route         0.000    0.000     0.100  0         0     10,852, 274,539
+r11 B  mer_top   sign-off, extracted    0.153    0.000     0.085  --        0     10,878, 275,120
+====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
 uncertainty, and hold at the fast corner. Up to r05 it is the flow's own,
-with placement or global-route parasitics, and r06 and r10 are extracted. A dash
+with placement or global-route parasitics, and the sign-off rows are extracted. A dash
 marks a figure that the run did not measure. Each run has its record beside
 this table.
