@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at 56% starting utilization: 801,000 um2 of core inside 7.68 and 7.56 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 840000

@@ -63,3 +63,9 @@ min = 100
 [[goal]]
 figure = "bench_lost_reports"
 max = 0
+
+# outline: four partitions in a row with 30 um channels and the top's strip above them, three
+# times as wide as high; a strip of about 200 um holds the top's cells and report buffers
+[[goal]]
+figure = "die_area_um2"
+max = 4400000
