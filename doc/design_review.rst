@@ -14,11 +14,12 @@ Findings of the first review
 id    severity failing case                       fix                               covered by
 ===== ======== ================================== ================================= ===============================
 DR-1  high     A readback interleaves waveform    Every word carries type and       bench run ``readback``: all
-               words with echo reports of other   channel. Waveform words pass the  eight channels with eight
-               partitions, and a waveform word    merge only after all four end     echoes and a readback; every
-               has no room for a type, so the     words. A waveform word holds two  echo parses and the last 128
-               host cannot parse the shot.        pairs with two flags each and     words equal the captured
-                                                  its index.                        window
+               words with echo reports of other   channel. Waveform words pass the  four channels with full tables
+               partitions, and a waveform word    merge only after all four end     of eight echoes in six shots,
+               has no room for a type, so the     words. A waveform word holds two  and a readback of channel 1 in
+               host cannot parse the shot.        pairs with two flags each and     shot 0; every echo parses and
+                                                  its index.                        the last 128 words equal the
+                                                                                    captured window
 DR-2  high     The width over a whole coded       Every code starts with a one chip bench run ``clipped``: one
                return saturates, and over the     and three zero chips, forced by   clipped return under each code
                first chip run it depends on the   the sequencer. The trailing edge  at several amplitudes gives
@@ -93,3 +94,119 @@ case severity failing case                        fix                           
               and cleared bits in the running     domain's reset state stayed
               core.                               inactive for two cycles.
 ==== ======== =================================== ================================ ===============================
+
+Cases of the partition floorplan for one channel
+------------------------------------------------
+
+The cases below were worked on the floorplan database of the partition,
+after its power grid, while the first run of the flow on it was under way.
+
+===== ======== ==================================== ================================== ===============================
+case  severity failing case                         fix                                covered by
+===== ======== ==================================== ================================== ===============================
+FP-1  low      The 86 north pins and clk_core crowd None needed, since every edge      ``make check`` (pin sides),
+               the 195.20 um north gap between the  keeps at least four tracks between global route of the first run
+               memories closer than the pin layer's pins and Metal3 carries only the   r12
+               tracks allow. This holds. The 87     side edges.
+               Metal4 pins span 434.88 to 608.16 um
+               at 1.92 um, four Metal4 tracks, and
+               clk_core keeps 5 um to its
+               neighbours. The south edge has 24
+               Metal4 pins at 21.60 um, the west 43
+               and the east 22 Metal3 pins at 18.48
+               and 36.54 um at least.
+FP-2  medium   The top's strip of 192.78 um leaves  None now. If the top's global      global route of the first run
+               89.12 um between the partitions'     route overflows under the buffers, r12 (top)
+               north edge and the report buffers'   the strip allowance of 225 um is
+               pin edge, against 244.10 um before,  raised in the partition's
+               for the report paths of four         settings, which rebuilds the
+               partitions and the shot broadcast.   partition.
+               This holds with little margin. The
+               band has 212 tracks each on Metal3
+               and Metal5, 286 after the global
+               route's reserves. The worst cut,
+               either side of the 120 um gap
+               between the buffers, carries 132
+               report nets and 20 shot nets, 152
+               nets or 53% of the 286 tracks. The
+               north pins of partitions 1 and 2
+               (1351.92 to 1525.20 um and 2245.92
+               to 2419.20 um) lie under the
+               buffers' pin edges.
+FP-3  high     clk_core moved from the partition's  The core trunk in the top's clock  clock stage and global route of
+               centre (464.64 um in the former      script rises straight up the       the first run r12 (top)
+               views) to the middle of the north    channel to the bar's height and
+               gap at 521.76 um, 89.76 um east of   then runs along the bar to the
+               the die's centre. The H-tree reads   root, and the core tap stands at
+               the pins, so its bars (894 um) and   the channel's x in the gap between
+               arms stay equal, but its root moves  the buffers. The partition is
+               to x 1885.80 um while the trunk      unchanged.
+               starts in the middle channel
+               (1781.04 to 1811.04 um) at 1788.48
+               um. This fails. The trunk's buffers
+               land at (1820.92, 358.51) and
+               (1853.36, 708.45), 9.88 and 42.32 um
+               inside ``u_part2``. The root at y
+               1058.40 um and the core tap above it
+               lie 29.64 um inside the east report
+               buffer's span, 13.52 and 9.74 um
+               below its pin edge.
+FP-4  low      The hold rows in the memories' pin   None needed, since the keep-outs   ``make check`` (keep-outs)
+               channels and beside the converter    are whole rows high and block the
+               pins are too few, or off the rows.   rows they overlap.
+               This holds. The waveform memory's 38
+               driven inputs need 1,241 um2 of
+               delay cells against 1,575 um2 in one
+               row, the walk memory's 28 need 914
+               um2 against 1,790 um2 in two rows,
+               and the converter pins need 784 um2
+               against 1,960 um2 in one row. The
+               memories' edge at 833.78 um lies
+               2.18 um above the last whole row, so
+               the keep-outs start off the row
+               grid, but the first run's detailed
+               placement left all three free of
+               cells.
+FP-5  medium   The Metal5 straps over a memory miss The straps' offset is 7 um, which  sign-off run r12 (IR drop limit
+               its Metal4 supply pins. Over each    puts VDD straps at 17 and 37 um    1.5%)
+               memory the VSS straps lay 9.10 to    above the edge, both on the lower
+               109.10 um above its edge and the VDD VDD! pins. The partition's first
+               straps 19.10 to 99.10 um, on the 20  run was restarted from its grid.
+               um pitch. This failed for the
+               periphery supply. The VDD! pins
+               reach 38.83 um, so only the strap at
+               19.10 um fed them, and the one at
+               39.10 um missed them by 0.28 um and
+               tied only to TopMetal1. VDDARRAY!
+               took three straps and VSS! six.
+               Both supply nets passed
+               check_power_grid.
+FP-6  low      The north gap, the rows cut around   None needed, since no overflow was global route of the first run
+               the memories and the memories' inner reported.                          r12
+               corners congest the first global
+               route. This holds. The gap has no
+               routing blockage and its 32 rows run
+               from 426.72 to 617.28 um, 2.40 um
+               clear of the memories. The memories'
+               pins reach within 3.42 um of the
+               inner corners. The first run's
+               detailed placement put 606 cells in
+               the gap, and its global route log,
+               read while the run went on, shows no
+               overflow on Metal2 to Metal5.
+FP-7  low      The ring pins on the west and east   None needed.                       ``make check`` (pin sides)
+               edges reach the memories' pin
+               channels. This holds. The highest
+               west pin lies at 804.30 um and the
+               highest east pin at 795.06 um, 29.48
+               and 38.72 um below the memories.
+FP-8  medium   The top's 92 west pins beside the    None now. If the top's global      global route of the first run
+               strip (ring, ring clock and reset,   route overflows there, the scan    r12 (top)
+               test controls and 56 scan ports)     ports move to the strip's west end
+               crowd the lower strip. This holds on above the report paths.
+               pitch. They share 207.90 um at 2.26
+               um, against 362.88 um at 3.94 um
+               before, and the strip beside the
+               first partition overflowed in an
+               earlier top route.
+===== ======== ==================================== ================================== ===============================

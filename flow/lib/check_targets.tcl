@@ -181,23 +181,26 @@ proc check_memories {} {
         }
     }
     if {$::block eq "mer_part"} {
+        set rows {}
         foreach inst [memories] {
-            lassign [memory_role $inst] channel role
+            set side [memory_column $inst]
+            set row [memory_row $inst]
             set box [$inst getBBox]
-            set side_x [expr {$channel == 0 ? [microns [$box xMin]] : [microns [$box xMax]]}]
-            set edge_x [expr {$channel == 0 ? $x1 : $x2}]
+            set side_x [expr {$side eq "west" ? [microns [$box xMin]] : [microns [$box xMax]]}]
+            set edge_x [expr {$side eq "west" ? $x1 : $x2}]
             if {abs($side_x - $edge_x) > 0.01} {
-                fail "$role memory of channel $channel is not against the side edge"
+                fail "memory [$inst getName] is not against the $side edge"
             }
-            if {$role eq "waveform" && abs([microns [$box yMax]] - $y2) > 0.01} {
-                fail "waveform memory of channel $channel is not flush with the north edge"
+            if {$row == 0 && abs([microns [$box yMax]] - $y2) > 0.01} {
+                fail "memory [$inst getName] is not flush with the north edge"
             }
-            dict set rows $channel $role [list [microns [$box yMin]] [microns [$box yMax]]]
+            dict set rows $side $row [list [microns [$box yMin]] [microns [$box yMax]]]
         }
-        dict for {channel roles} $rows {
-            set gap [expr {[lindex [dict get $roles waveform] 0] - [lindex [dict get $roles walk] 1]}]
+        dict for {side column} $rows {
+            if {![dict exists $column 1]} continue
+            set gap [expr {[lindex [dict get $column 0] 0] - [lindex [dict get $column 1] 1]}]
             if {$gap < $::floorplan_memory_channel} {
-                fail [format "channel %s pin channel is %.2f um, target %.1f" $channel $gap $::floorplan_memory_channel]
+                fail [format "%s pin channel is %.2f um, target %.1f" $side $gap $::floorplan_memory_channel]
             }
         }
     }

@@ -32,14 +32,15 @@ proc block_outline {} {
         - $ratio * (2 * $margin_y + $::floorplan_top_strip)}]
     set width [expr {(-$linear + sqrt($linear * $linear + 4 * $count * $ratio * $core_area)) / (2 * $count)}]
 
-    # the north edge's centre, where clk_core enters, stays clear of the waveform memories
-    set waveform_width 0.0
+    # the memories that stand flush with the north edge, one at each corner, leave the north gap
+    # between them for clk_core and the top's pins
+    set north_width 0.0
     foreach inst [memories] {
-        if {[lindex [memory_role $inst] 1] eq "waveform"} {
-            set waveform_width [expr {max($waveform_width, [microns [[$inst getMaster] getWidth]])}]
+        if {[memory_row $inst] == 0} {
+            set north_width [expr {$north_width + [microns [[$inst getMaster] getWidth]]}]
         }
     }
-    set width [expr {max($width, 2 * $waveform_width + $::floorplan_min_north_gap)}]
+    set width [expr {max($width, $north_width + $::floorplan_min_north_gap)}]
     set width [snap_up $width [expr {2 * $::tech_site_width}]]
     set height [snap_up [expr {$core_area / $width}] $::tech_row_height]
 
@@ -53,32 +54,44 @@ proc block_outline {} {
     make_block_tracks
 }
 
-# memories: each channel's waveform memory flush with a north corner and its walk memory below it
-# against the side edge, pins facing south, channel 0 on the west and channel 1 mirrored on the east
+# side and row of a memory: with one channel its waveform memory takes the west corner and its walk
+# memory the east one; with two, each channel has a side, waveform memory above walk memory
+proc memory_column {inst} {
+    lassign [memory_role $inst] channel role
+    if {[channel_count] == 1} {
+        return [expr {$role eq "waveform" ? "west" : "east"}]
+    }
+    return [expr {$channel == 0 ? "west" : "east"}]
+}
+
+proc memory_row {inst} {
+    lassign [memory_role $inst] channel role
+    if {[channel_count] == 1 || $role eq "waveform"} {
+        return 0
+    }
+    return 1
+}
+
+# memories: flush with the north edge against the side edges, pins facing south, a second row
+# below the first with a pin channel between them, the east side mirrored
 proc block_macros {} {
     set core [[ord::get_db_block] getCoreArea]
     set left [microns [$core xMin]]
     set right [microns [$core xMax]]
     set top [microns [$core yMax]]
 
-    set waveform_bottom {}
-    foreach inst [memories] {
-        lassign [memory_role $inst] channel role
-        if {$role eq "waveform"} {
-            set height [microns [[$inst getMaster] getHeight]]
-            dict set waveform_bottom $channel [expr {$top - $height}]
-        }
-    }
-    foreach inst [lsort -command compare_role [memories]] {
-        lassign [memory_role $inst] channel role
+    set row_bottom {}
+    foreach inst [lsort -command compare_row [memories]] {
+        set side [memory_column $inst]
         set width [microns [[$inst getMaster] getWidth]]
         set height [microns [[$inst getMaster] getHeight]]
-        if {$role eq "waveform"} {
+        if {[memory_row $inst] == 0} {
             set y [expr {$top - $height}]
         } else {
-            set y [snap_down [expr {[dict get $waveform_bottom $channel] - $::floorplan_memory_channel - $height}] $::tech_row_height]
+            set y [snap_down [expr {[dict get $row_bottom $side] - $::floorplan_memory_channel - $height}] $::tech_row_height]
         }
-        if {$channel == 0} {
+        dict set row_bottom $side $y
+        if {$side eq "west"} {
             set x $left
             set orientation R0
         } else {
@@ -94,8 +107,8 @@ proc block_macros {} {
     cut_rows -halo_width_x 2 -halo_width_y 2
 }
 
-proc compare_role {a b} {
-    return [string compare [memory_role $a] [memory_role $b]]
+proc compare_row {a b} {
+    return [expr {[memory_row $a] - [memory_row $b]}]
 }
 
 proc channel_count {} {
@@ -134,28 +147,30 @@ proc block_pins {} {
         set box [$inst getBBox]
         if {[microns [$box xMax]] < $half} {
             set west_bottom [expr {min($west_bottom, [microns [$box yMin]])}]
-            if {[lindex [memory_role $inst] 1] eq "waveform"} {
+            if {[memory_row $inst] == 0} {
                 set gap_left [microns [$box xMax]]
             }
         } else {
             set east_bottom [expr {min($east_bottom, [microns [$box yMin]])}]
-            if {[lindex [memory_role $inst] 1] eq "waveform"} {
+            if {[memory_row $inst] == 0} {
                 set gap_right [microns [$box xMin]]
             }
         }
     }
 
-    set clock_x [snap_down $half [lindex [dict get $::tech_tracks [lindex $::block_pin_layers 0]] 1]]
+    # clk_core enters at the middle of the north gap, which the memories leave off the die's centre
+    set clock_middle [expr {($gap_left + $gap_right) / 2}]
+    set clock_x [snap_down $clock_middle [lindex [dict get $::tech_tracks [lindex $::block_pin_layers 0]] 1]]
     place_pin -pin_name clk_core -layer [lindex $::block_pin_layers 0] \
         -location [list $clock_x [microns [$die yMax]]] -pin_size {0.2 0.8} -force_to_die_boundary
 
     # the other north pins share the free stretches either side of clk_core by their lengths
     set north [concat [port_names shot_*] [port_names rpt_*]]
-    set west_length [expr {$half - 5 - ($gap_left + 10)}]
-    set east_length [expr {$gap_right - 10 - ($half + 5)}]
+    set west_length [expr {$clock_middle - 5 - ($gap_left + 10)}]
+    set east_length [expr {$gap_right - 10 - ($clock_middle + 5)}]
     set split [expr {int(round([llength $north] * $west_length / ($west_length + $east_length)))}]
-    spread_pins [lrange $north 0 [expr {$split - 1}]] north [expr {$gap_left + 10}] [expr {$half - 5}]
-    spread_pins [lrange $north $split end] north [expr {$half + 5}] [expr {$gap_right - 10}]
+    spread_pins [lrange $north 0 [expr {$split - 1}]] north [expr {$gap_left + 10}] [expr {$clock_middle - 5}]
+    spread_pins [lrange $north $split end] north [expr {$clock_middle + 5}] [expr {$gap_right - 10}]
 
     set west [concat {rst_core_n rst_ring_n clk_ring scan_en scan_mode} \
         [port_names scan_in*] [port_names scan_out*] [port_names ring_in_*]]
@@ -203,7 +218,7 @@ proc block_power_grid {} {
     define_pdn_grid -name memories -macro -cells $::block_memories -grid_over_boundary \
         -voltage_domains CORE -halo {2 2 2 2}
     add_pdn_stripe -grid memories -layer Metal5 -width $::grid_metal5_width -pitch $::grid_memory_metal5_pitch \
-        -offset [expr {$::grid_memory_metal5_pitch / 2}]
+        -offset $::grid_memory_metal5_offset
     add_pdn_connect -grid memories -layers {Metal4 Metal5}
     add_pdn_connect -grid memories -layers [list Metal5 $::grid_top_layer]
 

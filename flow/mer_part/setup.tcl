@@ -15,20 +15,23 @@ set synth_fast_modules {mer_baseline mer_undershoot mer_edge mer_divider}
 set scan_chains {clk_core {0 1 2 3 4 5 6} clk_ring {7}}
 set scan_max_length 1500
 
-# floorplan: the north gap is the stretch either side of clk_core that the waveform memories
-# leave free, and the converter pins take the middle of each channel's share of the south edge
+# floorplan: the north gap is the stretch between the memories at the north corners that holds
+# clk_core and the top's pins, and the converter pins take the middle of each channel's share of
+# the south edge
 set floorplan_utilization 0.56
 set floorplan_core_margin {7.68 7.56}
 set floorplan_min_north_gap 80.0
 set floorplan_memory_channel 40.0
 set floorplan_adc_span 0.6
 
-# the die is three times as wide as high, with four partitions in a row and 30 um channels, and
-# the top's strip and margins above them are estimated here until the top is synthesized
+# the die is three times as wide as high, with four partitions in a row and 30 um channels. The
+# top's share of the die height is its strip of 165 um (report buffers of 118.78 um with their pin
+# channel below) plus the top's core and partition margins of 45.36 um, and 15.2 um that stands
+# for the top's side margins in the width.
 set floorplan_die_ratio 3.0
 set floorplan_partitions 4
 set floorplan_channel 30.0
-set floorplan_top_strip 170.0
+set floorplan_top_strip 225.0
 
 # routing
 set block_signal_layers {Metal2 Metal5}
@@ -43,6 +46,9 @@ set grid_strap_width 2.2
 set grid_strap_pitch 75.6
 set grid_metal5_width 1.8
 set grid_memory_metal5_pitch 20.0
+# the memories' lower VDD! pins end 38.83 um above their edge, and at an offset of 10 um only
+# one Metal5 strap crossed them, so the straps stand 3 um lower
+set grid_memory_metal5_offset 7.0
 
 # setup margins that each stage's repair aims for and that extracted timing is held to: placement
 # and the tree still lack the routes' detours and coupling, which the later stages add
