@@ -66,12 +66,10 @@ proc apply_tech_settings {} {
 
     # the estimate is set a corner at a time, which leaves the technology's own resistances alone,
     # with the capacitance 12% higher at the slow corner and lower at the fast one, as sign-off
-    # extracts them from the kit's nominal rules
+    # extracts them from the kit's nominal rules. The wire values of placement and of repair's new
+    # wires are taken from the plain per-layer values.
+    set_layer_estimate placement
     foreach corner $::loaded_corners {
-        set scale [dict get $::corner_capacitance_scale $corner]
-        foreach {layer resistance capacitance} $::tech_layer_rc {
-            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-        }
         foreach {via resistance} $::tech_via_rc {
             set_layer_rc -corner $corner -via $via -resistance $resistance
         }
@@ -82,6 +80,36 @@ proc apply_tech_settings {} {
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal [join $::block_signal_layers -] -clock [join $::block_clock_layers -]
     }
+}
+
+# per-layer capacitance of the estimate, a corner at a time. On global routes the estimator lays
+# each pin a wire of its own on the layer above the pin, from the pin to its gcell's centre, besides
+# the route from gcell centre to gcell centre, which already reaches the pin's gcell: on r11's
+# partition that put 66% more Metal2 under the estimate than was routed, 16% more wire in all. The
+# global-route estimate therefore takes each layer's capacitance times the layer's routed length
+# over the length that the estimator lays on it (tech_global_route_cap_factor, made by
+# make rc-correlate-write); resistance is left alone, since the surplus lies in the pins' own
+# stubs and not on the path to other pins. Placement keeps the plain values.
+proc set_layer_estimate {parasitics} {
+    set factors {}
+    if {$parasitics eq "global_routing" && [info exists ::tech_global_route_cap_factor]} {
+        set factors $::tech_global_route_cap_factor
+    }
+    foreach corner $::loaded_corners {
+        set scale [dict get $::corner_capacitance_scale $corner]
+        foreach {layer resistance capacitance} $::tech_layer_rc {
+            set factor [expr {[dict exists $factors $layer] ? [dict get $factors $layer] : 1.0}]
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale * $factor}]
+        }
+    }
+}
+
+# the estimate on global routes, as the global-route stage and the checks take it; the layer values
+# stay set for the stage's repairs, which estimate the nets that they change again
+proc estimate_global_route_parasitics {} {
+    set_layer_estimate global_routing
+    estimate_parasitics -global_routing
 }
 
 # earlier runs set the estimate on the technology itself, which every saved database then kept:

@@ -12,7 +12,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 pin_access
 global_route -congestion_report_file [report_file global_route_congestion.rpt] -verbose
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 report_stage_timing global_route_before_repair global_routing
 
 # slew and load, then setup and hold, on the routed estimate. The margins leave room for the
@@ -28,7 +28,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file global_route_congestion_design.rpt]
 
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 repair_timing -setup -hold -setup_margin [dict get $stage_setup_margins global_route] -hold_margin $stage_hold_margin
 global_route -start_incremental
 detailed_placement

@@ -36,7 +36,8 @@ if {[info exists ::env(RC_SETTINGS)] && $::env(RC_SETTINGS) ne ""} {
     set settings $::env(RC_SETTINGS)
 }
 
-# the estimate's values per um, as placement and global routing take them
+# the estimate's values per um, as placement takes them; the global-route estimate takes each
+# layer's capacitance times its factor in tech_global_route_cap_factor
 set scene [sta::cmd_scene]
 set tech [ord::get_db_tech]
 set layers {}
@@ -295,13 +296,59 @@ proc data_delay {path_end} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 
-# the whole estimate that timing sees on the global routes, for the record
+# the estimate on global routes as the flow's global-route stage makes it, with the estimator's own
+# record of each wire that it lays: the routes from gcell centre to gcell centre, and a wire from
+# each pin to its gcell's centre on the layer above the pin (a line with via_res)
+set_debug_level EST est_rc 1
+with_output_to_variable estimator_record {estimate_global_route_parasitics}
+set_debug_level EST est_rc 0
+set compared_names [dict create]
+foreach net $nets {
+    dict set compared_names [$net getName] 1
+}
+set global_route_length [dict create]
+set global_pin_length [dict create]
+set global_net_length [dict create]
+set record_net ""
+foreach line [split $estimator_record "\n"] {
+    if {[regexp {^\[DEBUG EST-est_rc\] net (.*)$} $line -> record_net]} {
+        if {![dict exists $compared_names $record_net]} {
+            set record_net ""
+        }
+        continue
+    }
+    if {$record_net eq "" || [string first " -> to grid " $line] >= 0} continue
+    if {[regexp { ([0-9.]+)u layer=([0-9]+) r=} $line -> length level]} {
+        set layer [[$tech findRoutingLayer $level] getName]
+        if {[string first " via_res=" $line] >= 0} {
+            accumulate global_pin_length $layer $length
+        } else {
+            accumulate global_route_length $layer $length
+        }
+        dict set global_net_length $record_net $layer \
+            [expr {([dict exists $global_net_length $record_net $layer] ? [dict get $global_net_length $record_net $layer] : 0.0) + $length}]
+    }
+}
+unset estimator_record
+if {![dict size $global_route_length]} {
+    error "the estimator's record of the global routes is empty"
+}
+
+# the whole estimate that timing sees on the global routes, for the record, and what the plain
+# per-layer values would give on the estimator's lengths
 set global_ratios {}
+set plain_global_ratios {}
 foreach net $nets {
     set sta_net [sta::find_net [$net getName]]
     lappend global_ratios [expr {[$sta_net wire_capacitance $scene max] * 1e15 / [spef_total $slow_totals $net]}]
+    set plain 0.0
+    if {[dict exists $global_net_length [$net getName]]} {
+        dict for {layer length} [dict get $global_net_length [$net getName]] {
+            set plain [expr {$plain + [dict get $estimate_cap $layer] * $length}]
+        }
+    }
+    lappend plain_global_ratios [expr {$plain / [spef_total $slow_totals $net]}]
 }
 
 set estimated_paths {}
@@ -337,9 +384,13 @@ proc extracted_paths {spef_file estimated_paths} {
 
 set path_lines [extracted_paths $slow_spef_file $estimated_paths]
 set path_ratios {}
+set handle [open [file join $work_dir rc_paths.txt] w]
+puts $handle "ratio estimate_ns routed_ns estimate_slack routed_slack startpoint endpoint"
 foreach line $path_lines {
     lappend path_ratios [lindex $line 0]
+    puts $handle [join $line " "]
 }
+close $handle
 
 set report [report_file [expr {[info exists ::env(RC_REPORT)] ? $::env(RC_REPORT) : "rc_correlation.txt"}]]
 set out [open $report w]
@@ -351,6 +402,8 @@ set failed 0
 
 say "rc correlation of $block: [stage_db $routed_stage] against openrcx with the kit's rules"
 say "estimate: set_layer_rc values at the slow corner, $settings"
+say [format "global-route estimate: the same values times each layer's global-route factor (%s), as the flow's global-route stage takes them" \
+    [expr {[info exists ::tech_global_route_cap_factor] && [llength $::tech_global_route_cap_factor] ? $::tech_global_route_cap_factor : "none held"}]]
 say [format "extraction: %s at the slow corner, which is %s (nominal) times %.3f on every net" \
     $slow_spef_file $spef_file $slow_factor]
 say [format "compared: %d signal and clock nets over %.0f um of routed wire; on each layer, each net's part of at least %.0f um" \
@@ -419,6 +472,32 @@ if {$verdict eq "FAIL"} {
 say [format "nets: whole-net mean ratio %.3f, spread %.3f (%.2f to %.2f), %.1f%% of %d nets within %.0f%%: %s" \
     $mean $spread $low $high $within $count [expr {100 * $cap_tolerance}] $verdict]
 
+# the estimator's length on each layer against the routed length, over the compared nets; the
+# factor is the routed length over the estimator's, which the global-route estimate takes on the
+# layer's capacitance
+say ""
+say "global routes: the estimator's wire length on each layer over the compared nets (um), against the routed length"
+say [format "%-9s %10s %10s %10s %9s %9s %8s %8s" layer routed "gcell route" "pin wires" route/rt all/rt derived held]
+set derived_factor [dict create]
+foreach layer $layers {
+    set routed [expr {[dict exists $layer_length $layer] ? [dict get $layer_length $layer] : 0.0}]
+    set route [expr {[dict exists $global_route_length $layer] ? [dict get $global_route_length $layer] : 0.0}]
+    set pin [expr {[dict exists $global_pin_length $layer] ? [dict get $global_pin_length $layer] : 0.0}]
+    set held [expr {[info exists ::tech_global_route_cap_factor] && [dict exists $::tech_global_route_cap_factor $layer] ? \
+        [format %.3f [dict get $::tech_global_route_cap_factor $layer]] : "-"}]
+    if {$routed < 100.0 || $route + $pin < 100.0} {
+        if {$routed > 0 || $route + $pin > 0} {
+            say [format "%-9s %10.0f %10.0f %10.0f %9s %9s %8s %8s" $layer $routed $route $pin - - - $held]
+        }
+        continue
+    }
+    dict set derived_factor $layer [expr {$routed / ($route + $pin)}]
+    say [format "%-9s %10.0f %10.0f %10.0f %9.3f %9.3f %8.3f %8s" $layer $routed $route $pin [expr {$route / $routed}] \
+        [expr {($route + $pin) / $routed}] [dict get $derived_factor $layer] $held]
+}
+lassign [statistics $plain_global_ratios $cap_tolerance] count mean spread low high within
+say [format "global routes: the plain per-layer values on the estimator's lengths give whole nets %.3f of extraction, spread %.3f (%.2f to %.2f), %.1f%% within %.0f%%" \
+    $mean $spread $low $high $within [expr {100 * $cap_tolerance}]]
 lassign [statistics $global_ratios $cap_tolerance] count mean spread low high within
 say [format "global routes: the global-route estimate's wire capacitance of whole nets over extraction %.3f, spread %.3f (%.2f to %.2f), %.1f%% within %.0f%% (reported, not judged)" \
     $mean $spread $low $high $within [expr {100 * $cap_tolerance}]]
@@ -474,10 +553,16 @@ if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
     set held_layer_rc {}
     set held_via_rc {}
     set held_sources {}
+    set held_factors {}
+    set held_factor_sources {}
     if {[dict exists $levels $block]} {
         set held_layer_rc [dict get $levels $block layers]
         set held_via_rc [dict get $levels $block vias]
         set held_sources [dict get $levels $block sources]
+        if {[dict exists $levels $block global_route_cap_factor]} {
+            set held_factors [dict get $levels $block global_route_cap_factor]
+            set held_factor_sources [dict get $levels $block global_route_sources]
+        }
     }
     proc layer_value {values name} {
         foreach {layer resistance capacitance} $values {
@@ -531,15 +616,37 @@ if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
         lappend via_rc $via $resistance
     }
 
-    dict set levels $block [dict create layers $layer_rc vias $via_rc sources $sources]
+    # the global-route capacitance factor of each layer, the routed length over the estimator's on
+    # the global routes; RC_WRITE_LAYERS takes a layer's factor with the layer, or every layer's
+    # with the word global_route
+    set factors {}
+    set factor_sources {}
+    set global_here "the routed length over the global-route estimator's length on the layer in [stage_db $routed_stage] (md5 $checksum)"
+    foreach layer $layers {
+        if {(!$narrowed || $layer in $write_layers || "global_route" in $write_layers) && [dict exists $derived_factor $layer]} {
+            dict set factors $layer [format %.4f [dict get $derived_factor $layer]]
+            dict set factor_sources $layer $global_here
+        } elseif {[dict exists $held_factors $layer] && [dict exists $held_factor_sources $layer]} {
+            dict set factors $layer [dict get $held_factors $layer]
+            dict set factor_sources $layer [dict get $held_factor_sources $layer]
+        } else {
+            continue
+        }
+        say "write: global-route factor of $layer [dict get $factors $layer] from [dict get $factor_sources $layer]"
+    }
+
+    dict set levels $block [dict create layers $layer_rc vias $via_rc sources $sources \
+        global_route_cap_factor $factors global_route_sources $factor_sources]
     set handle [open $::env(RC_WRITE) w]
     puts $handle "# generated by tests/correlation/rc_correlation.tcl (make rc-correlate-write) for each level from its"
     puts $handle "# routed database and openrcx extraction, a layer or via at a time as its sources name them"
     puts $handle ""
     puts $handle "set tech_rc_levels {}"
     foreach level [lsort [dict keys $levels]] {
-        foreach key {layers vias sources} {
-            puts $handle [list dict set tech_rc_levels $level $key [dict get $levels $level $key]]
+        foreach key {layers vias sources global_route_cap_factor global_route_sources} {
+            if {[dict exists $levels $level $key]} {
+                puts $handle [list dict set tech_rc_levels $level $key [dict get $levels $level $key]]
+            }
         }
     }
     puts $handle ""
@@ -547,6 +654,12 @@ if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
     puts $handle "if {\[dict exists \$tech_rc_levels \$block\]} {"
     puts $handle "    set tech_layer_rc \[dict get \$tech_rc_levels \$block layers\]"
     puts $handle "    set tech_via_rc \[dict get \$tech_rc_levels \$block vias\]"
+    puts $handle "}"
+    puts $handle ""
+    puts $handle "# the global-route estimate's capacitance factor on each layer, set_layer_estimate in flow/lib/common.tcl"
+    puts $handle "set tech_global_route_cap_factor {}"
+    puts $handle "if {\[dict exists \$tech_rc_levels \$block global_route_cap_factor\]} {"
+    puts $handle "    set tech_global_route_cap_factor \[dict get \$tech_rc_levels \$block global_route_cap_factor\]"
     puts $handle "}"
     close $handle
     say "rc-correlation: wrote $::env(RC_WRITE)"

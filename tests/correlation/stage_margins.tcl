@@ -63,6 +63,9 @@ if {$stage eq "extracted"} {
     if {[llength $loaded]} {
         error "[llength $loaded] drivers with loads have no parasitics in $spef_file, such as [lrange $loaded 0 2]"
     }
+} elseif {[dict get $stage_parasitics $stage] eq "global_routing"} {
+    # with the global-route factors of each layer, as the global-route stage estimates
+    estimate_global_route_parasitics
 } else {
     estimate_parasitics -[dict get $stage_parasitics $stage]
 }
