@@ -101,26 +101,30 @@ Partition floorplan
 The core holds the scan netlist's cells and the memories at the starting
 utilization of 56%. Its width is chosen so that four partitions, three
 channels of 29.76 um and the top's strip form a die three times as wide as
-high, but never less than twice the waveform memory's width plus 80 um, so
-that ``clk_core`` at the centre of the north edge stays clear of the memory.
+high, but never less than the widths of the memories along the north edge
+plus 80 um, so that the gap between them holds ``clk_core`` and the other
+north pins.
 The outline is rounded up to the site and row grid, with a margin of
 7.68 um (x) and 7.56 um (y) between core and die.
 
 With ``CHANNELS`` = 1 the waveform memory sits flush with the north-west
-corner of the core and the walk memory below it against the west edge, both
-unmirrored with their pins facing south, 42 um or more apart. A second
-channel takes the north-east corner, mirrored.
+corner of the core, unmirrored, and the walk memory flush with the
+north-east corner, mirrored, both with their pins facing south. The
+waveform memory is the wider, so the middle of the gap, where ``clk_core``
+enters, lies east of the edge's centre. With two channels each channel
+takes one side, its waveform memory in the north corner and its walk memory
+below it, at least 40 um apart, and the east side is mirrored.
 
 =========================================== ========== ==========================================
 pins                                        edge       position
 =========================================== ========== ==========================================
 ``adc_data``                                south      middle 60% of the channel's share
-``clk_core``                                north      centre
-``shot_*``, ``rpt_*``                       north      either side of ``clk_core``, clear of the
-                                                       memory
-``rst_core_n``, ``rst_ring_n``,             west       below the walk memory
+``clk_core``                                north      middle of the gap between the memories
+``shot_*``, ``rpt_*``                       north      either side of ``clk_core``, 10 um clear
+                                                       of the memories
+``rst_core_n``, ``rst_ring_n``,             west       below the waveform memory
 ``clk_ring``, ``scan_*``, ``ring_in_*``
-``ring_out_*``                              east       same height range
+``ring_out_*``                              east       below the walk memory
 ``VDD``, ``VSS``                            TopMetal1  vertical straps, 2.2 um wide, 75.6 um pitch
 =========================================== ========== ==========================================
 
@@ -158,9 +162,9 @@ is Metal1 rails, TopMetal1 straps and TopMetal2 straps and pins, Metal5
 straps over the report buffers, and vias alone from TopMetal2 to each
 partition's TopMetal1 straps.
 
-Because the partition's width is set by its memory, four partitions make the
-die wider than their area alone would, and the top's strip is taller than the
-top's cells need (about 350 um against 180 um in the first run).
+In the first run the partition's width was set by its memory, so four
+partitions made the die wider than their area alone would, and the top's
+strip was taller than the top's cells need (about 350 um against 180 um).
 
 Constraints
 -----------

@@ -108,8 +108,9 @@ Report words
 
 Every word carries its type in bits 63:62 and its channel in bits 61:59, so
 that each word can be parsed alone. A partition sends its local channel in
-bit 59 and zeros in bits 61:60, and the top puts the partition's number
-into bits 61:60.
+bit 59 and zeros in bits 61:60, and the top writes the channel number
+``n = P * CHANNELS + L`` into bits 61:59. With one channel per partition
+that number is the partition's number ``P``.
 
 Header (type 0):
 
@@ -133,7 +134,7 @@ Echo (type 1):
 bits    field   content
 ======= ======= ===========================================================
 63:62   type    1
-61:59   channel channel 0 to 7
+61:59   channel channel 0 to 3
 58:56   rank    place in the echo table, 0 for the strongest
 55      noedge  no leading edge was found
 54:37   range   range in 1/16 sample from the window start, signed
@@ -173,8 +174,10 @@ Ring registers
 
 Addresses are the low eight bits of ``ring_addr``. An access to an address
 that the table does not list returns the error bit and read data 0, and
-changes nothing. Registers of local channel 1 exist only with ``CHANNELS``
-= 2. Reads of write-only registers return 0 without error.
+changes nothing. Registers of local channel 1 (0x01, 0x18 to 0x1D and
+0x28 to 0x2A) exist only with ``CHANNELS`` = 2, so the built partition
+answers them as unlisted. Reads of write-only registers return 0 without
+error.
 
 Partition node (nodes 1 to 4 for ``u_part0`` to ``u_part3``):
 
@@ -183,7 +186,7 @@ address  access register                                             core
 ======== ====== ==================================================== ======
 0x00     r/w    bank of local channel 0                              no
 0x01     r/w    bank of local channel 1                              no
-0x02     w      apply both banks                                     yes
+0x02     w      apply the node's channel banks                       yes
 0x10     r      detections, channel 0, bits 7:0 (snapshot)           yes
 0x11     r      detections, channel 0, bits 15:8 of the snapshot     no
 0x12     r      detections, channel 0, bits 23:16 of the snapshot    no
@@ -213,7 +216,8 @@ address  access register                                             core
 0x03     r/w    readback: a write of ``c`` arms a readback of        yes
                 channel ``c[2:0]``, a read returns bit 7 armed and
                 bits 2:0 the channel; a channel number of four times
-                ``CHANNELS`` or more is answered with the error bit
+                ``CHANNELS`` or more (4 or more as built) is answered
+                with the error bit
 ======== ====== ==================================================== ======
 
 The readback arm is held in the core domain and is cleared when a shot

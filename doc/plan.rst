@@ -1,7 +1,7 @@
 Coupar-MER specification
 ========================
 
-Coupar-MER is the coded-pulse multi-echo receiver of an eight-channel APD
+Coupar-MER is the coded-pulse multi-echo receiver of a four-channel APD
 lidar. It takes two 12-bit ADC samples per channel and core cycle, removes
 the baseline and the AC-coupling tail, correlates the result against the
 shot's 16-chip pulse code, detects returns by cell-averaging CFAR, times
@@ -475,12 +475,13 @@ above it. The ring master is at the west end and the sequencer at the east
 end.
 
 Inside a partition, the ADC pins lie along the south edge under the
-channel. The waveform memory sits flush with the north-west corner, pins
-facing south, and the walk memory sits below it against the west edge, with
-at least 40 um between the rows for pin access. The correlator and CFAR
-occupy the south and middle. With two channels, channel 0 takes the west
-half and channel 1 the mirrored east half, with its memories in the
-north-east corner.
+channel. The waveform memory sits flush with the north-west corner and the
+walk memory, mirrored, flush with the north-east corner, both with their
+pins facing south. ``clk_core`` and the other north pins lie in the gap
+between them. The correlator and CFAR occupy the south and middle. With two
+channels, channel 0 takes the west half and channel 1 the mirrored east
+half, each with its waveform memory in the north corner and its walk memory
+below it, at least 40 um apart for pin access.
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 and TopMetal1. The top routes signals up to TopMetal1 and keeps TopMetal2
@@ -491,12 +492,13 @@ Clocking
 --------
 
 ``clk_core`` enters in the middle channel at the south edge and runs north
-to an H-tree in the strip that feeds the four partitions' clock pins (north
-edge centre) at equal length. The top's tree delays its own registers to the
-mean arrival at the partitions' registers, so that flat timing across the
-boundary sees one clock, and the partition's constraints carry the top's
-latency to its clock pin as source latency. Rows for hold delay cells are
-reserved beside the ADC input registers and in each memory's pin channel.
+to an H-tree in the strip that feeds the four partitions' clock pins (on
+the north edge, in the gap between the memories) at equal length. The top's
+tree delays its own registers to the mean arrival at the partitions'
+registers, so that flat timing across the boundary sees one clock, and the
+partition's constraints carry the top's latency to its clock pin as source
+latency. Rows for hold delay cells are reserved beside the ADC input
+registers and under each memory's pin edge.
 
 Sizes
 -----

@@ -18,7 +18,8 @@ and LVS, as did the extracted timing in both modes at the three corners.
 Before this run, structure and crossings failed on an earlier database.
 Structure found ``rpt_data[61:59]`` constant, which the interface
 description requires with one channel (the local channel bit 59 is 0, and
-the top fills bits 61:60), so they are listed under ``[[allow]]``. Crossings
+the top writes the channel number into bits 61:59), so they are listed
+under ``[[allow]]``. Crossings
 found 168 unlisted crossings, all of the ring node's handshake with the core.
 The request and acknowledge pass ``mer_sync`` two-flop synchronizers and
 are listed as synchronizers. The frame, banks and zone values into the core

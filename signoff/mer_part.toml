@@ -30,11 +30,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
-# with one channel the local channel bit is always 0, and bits 61:60 are the top's to fill
+# with one channel the local channel bit is always 0, and the top writes bits 61:59 itself
 [[allow]]
 what = "constant_output"
 names = ["rpt_data[59]", "rpt_data[60]", "rpt_data[61]"]
-reason = "channel field of the report words: a partition sends its local channel in bit 59, which is 0 with CHANNELS = 1, and zeros in bits 61:60, where the top puts the partition's number (interface description, Report words)"
+reason = "channel field of the report words: a partition sends its local channel in bit 59, which is 0 with CHANNELS = 1, and zeros in bits 61:60, and the top writes the channel number P * CHANNELS + L into bits 61:59 (interface description, Report words)"
 
 [[crossing]]
 scheme = "reset"
