@@ -19,7 +19,7 @@ RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
 ifeq ($(BLOCK),mer_top)
 HARDENED_VIEWS := build/mer_part/views/mer_part.lef \
     build/mer_part/views/mer_part_slow.lib build/mer_part/views/mer_part_fast.lib
-HARDENED_CLOCK := flow/lib/hardened_antennas.tcl
+HARDENED_CLOCK := flow/lib/hardened_antennas.tcl flow/lib/test_controls.tcl
 HARDENED_LAYOUTS := build/mer_part/views/mer_part.lef build/mer_part/final.gds
 HARDENED_STREAM := flow/lib/hardened_layout.py
 endif

@@ -36,10 +36,18 @@ set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$core -max 2.7 [get_ports {adc_data[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {adc_data[*]}]
 
-# report stream
-set_input_delay {*}$core -max 3.4 [get_ports rpt_ready]
+# report stream. The flow repairs these ports against a budget 0.25 ns tighter than the sign-off's:
+# flat timing counts the budget from the die's mean clock arrival, which the partitions' registers
+# set 0.08 ns after the top's own, and rpt_ready's capture registers are clocked at the early end
+# of the top's tree, which left the path 0.053 ns short in flat timing with +0.153 ns at the top
+# (run r11 B).
+set report_budget 3.4
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set report_budget 3.65
+}
+set_input_delay {*}$core -max $report_budget [get_ports rpt_ready]
 set_input_delay {*}$core -min 0.0 [get_ports rpt_ready]
-set_output_delay {*}$core -max 3.4 [get_ports {rpt_valid rpt_last rpt_data[*]}]
+set_output_delay {*}$core -max $report_budget [get_ports {rpt_valid rpt_last rpt_data[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {rpt_valid rpt_last rpt_data[*]}]
 
 # transmitter strobe and code

@@ -1,24 +1,40 @@
 source flow/lib/hardened_antennas.tcl
+source flow/lib/test_controls.tcl
 
 # the trunk and H-tree buffers, a buffer every 480 um at most on the clock layers, where a
 # segment's wire delay stays below 10 ps
 set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_spacing 480.0
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set memory_clock_buffer sg13g2_buf_8
 
-# the H-tree's bar runs 75.6 um above the partitions and its arms 18.9 um above them
-set clock_bar_height 75.6
+# the H-tree's bar runs 45.36 um above the partitions, below the report buffers' pin channel, and
+# its arms 18.9 um above them
+set clock_bar_height 45.36
 set clock_arm_height 18.9
 
 # clock trees: each clock by its own trunk and H-tree to the partitions' pins, and the top's
 # registers by the tree builder from a tap, delayed to the partitions' mean register arrival
 proc block_clock_tree {} {
+    foreach port_name $::test_control_ports {
+        test_control_tree $port_name
+    }
+    detailed_placement
+
     set tap_nets [list [core_clock_trunk] [ring_clock_trunk]]
     set tree_nets [concat $tap_nets [gated_clock_nets $tap_nets]]
+
+    # the report buffers are clocked from the tap net through a buffer of their own, ahead of the
+    # register tree, as a designed skew of about 0.6 ns: the read access of 5.15 ns at the slow
+    # corner binds and gains it, while address and data have time to spare and would need some
+    # 800 hold delay cells if the memories were clocked with the registers (scratch run on r11).
+    # The tree builder would put them on a macro tree of its own, with an offset that nobody set.
+    set memory_pins [detach_memory_clocks]
     clock_tree_synthesis -root_buf $::tech_clock_root_buffer -buf_list $::tech_clock_buffers \
         -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
         -distance_between_buffers 150 -clk_nets [join $tree_nets]
     split_clock_fanout 8
+    hang_memory_clocks $memory_pins
     set_propagated_clock [all_clocks]
 
     # the taps are balanced on a first global route: the placement estimate takes every clock
@@ -38,6 +54,35 @@ proc block_clock_tree {} {
     unset_case_analysis [get_ports scan_mode]
     estimate_parasitics -placement
     repair_design
+    report_test_controls clock_tree
+}
+
+proc detach_memory_clocks {} {
+    set found {}
+    foreach inst [memories] {
+        set iterm [$inst findITerm A_CLK]
+        lappend found [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+    return $found
+}
+
+# each memory's clock pin gets a buffer of its own beside the pin, fed from its former net
+proc hang_memory_clocks {memory_pins} {
+    set db_block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::memory_clock_buffer]
+    foreach entry $memory_pins {
+        lassign $entry iterm tap_name
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _ name
+        set buffer [odb::dbInst_create $db_block $master clkbuf_memory_$name]
+        $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - 2 * [$master getHeight]}]
+        $buffer setPlacementStatus PLACED
+        [buffer_pin $buffer INPUT] connect [$db_block findNet $tap_name]
+        set net [clock_net clknet_memory_$name]
+        [buffer_pin $buffer OUTPUT] connect $net
+        $iterm connect $net
+    }
 }
 
 proc clock_buffer {name x y} {
@@ -131,7 +176,7 @@ proc clock_h_tree {name port_name points bar_y arm_y pin_offset tap_at} {
 
     # the top's sinks behind a tap buffer, with delay buffers added ahead of it later
     if {$tap_at eq "root"} {
-        set tap [clock_buffer clkbuf_${name}_top_tap $root_x [expr {$bar_y + $::tech_row_height}]]
+        set tap [clock_buffer clkbuf_${name}_top_tap [lindex $points end 0] [expr {$bar_y + $::tech_row_height}]]
         [buffer_pin $tap INPUT] connect $root_net
     } else {
         lassign [sink_centre $sinks] x y
@@ -160,16 +205,18 @@ proc sink_centre {sinks} {
     return [list [microns [expr {round($x / [llength $sinks])}]] [microns [expr {round($y / [llength $sinks])}]]]
 }
 
-# clk_core from the south pin up the middle channel to the H-tree above the partitions, with the
-# top's registers tapped at the root
+# clk_core from the south pin straight up the middle channel to the bar's height, then along the
+# bar to the H-tree's root, since the partitions' clock pins stand east of their centres; the top's
+# registers are tapped in the report buffers' gap above the channel
 proc core_clock_trunk {} {
     set db_block [ord::get_db_block]
     set pin_box [[lindex [[lindex [[$db_block findNet clk_core] getBTerms] 0] getBPins] 0] getBBox]
     set port_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set start_y [microns [expr {[[$db_block getCoreArea] yMin] + 1}]]
     set pin_y [microns [lindex [[[lindex [partitions] 0] findITerm clk_core] getAvgXY] 2]]
-    return [clock_h_tree core clk_core [list [list $port_x $start_y]] \
-        [expr {$pin_y + $::clock_bar_height}] [expr {$pin_y + $::clock_arm_height}] 0.0 root]
+    set bar_y [expr {$pin_y + $::clock_bar_height}]
+    return [clock_h_tree core clk_core [list [list $port_x $start_y] [list $port_x $bar_y]] \
+        $bar_y [expr {$pin_y + $::clock_arm_height}] 0.0 root]
 }
 
 # clk_ring from the west pin down the strip beside the first partition and along the rows under
@@ -312,7 +359,7 @@ proc balance_top_registers {clock port_name tap_name} {
     set stage 0.1
     set count 0
     while {1} {
-        estimate_parasitics -global_routing
+        estimate_global_route_parasitics
         set target [expr {[pin_mean_arrival $pins $corner] + $insertion}]
         set arrival [mean_clock_arrival $clock $corner]
         utl::report [format "%s: top registers at %.3f ns, partitions' registers at %.3f ns (pins %.3f, insertion %.3f), %d delay buffers" \
@@ -336,4 +383,5 @@ proc balance_top_registers {clock port_name tap_name} {
         global_route -end_incremental
         incr count
     }
+    set_layer_estimate placement
 }

@@ -185,7 +185,7 @@ proc block_power_grid {} {
     define_pdn_grid -name buffers -macro -cells $::block_memories -grid_over_boundary \
         -voltage_domains CORE -halo {2 2 2 2}
     add_pdn_stripe -grid buffers -layer Metal5 -width $::grid_metal5_width -pitch $::grid_memory_metal5_pitch \
-        -offset [expr {$::grid_memory_metal5_pitch / 2}]
+        -offset $::grid_memory_metal5_offset
     add_pdn_connect -grid buffers -layers {Metal4 Metal5}
     add_pdn_connect -grid buffers -layers {Metal5 TopMetal1}
 

@@ -23,6 +23,16 @@ set floorplan_channel 30.0
 set floorplan_partition_margin 15.12
 set floorplan_buffer_gap 120.0
 
+# static test controls: each gets its own tree in the clock stage, leaves of buf_4, buf_8 above
+# them and buf_16 higher up and on the run from the port, at most eight loads and 400 um across a
+# leaf group, to a slew of 0.6 ns against the 1.0 ns limit
+set test_control_ports {scan_mode scan_en}
+set test_control_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set test_control_repeater_spacing 800.0
+set test_control_fanout 8
+set test_control_span 400.0
+set test_control_slew 0.6
+
 # routing
 set block_signal_layers {Metal2 TopMetal1}
 # clock nets route on Metal4 and Metal5 only, so that the equal legs of the H-trees take the same
@@ -38,6 +48,9 @@ set grid_strap_width 2.2
 set grid_strap_pitch 75.6
 set grid_metal5_width 1.8
 set grid_memory_metal5_pitch 20.0
+# the memories' lower VDD! pins end 38.83 um above their edge, and at an offset of 10 um only
+# one Metal5 strap crossed them, so the straps stand 3 um lower
+set grid_memory_metal5_offset 7.0
 
 # setup margins that each stage's repair aims for and that extracted timing is held to: placement
 # and the tree still lack the routes' detours and coupling, which the later stages add
