@@ -500,6 +500,24 @@ partition's constraints carry the top's latency to its clock pin as source
 latency. Rows for hold delay cells are reserved beside the ADC input
 registers and under each memory's pin edge.
 
+The top's two report buffers are clocked from the tap of the top's tree
+through a buffer of their own, ahead of the register tree, and so earlier
+than the top's registers by about the register tree's insertion delay.
+This skew is designed. A read takes 5.15 ns from the clock at the slow
+corner, the longest path in the strip, and gains the skew. Address, data
+and controls are written from registers and lose it from their setup
+margin, which the budget below holds. Clocked with the registers, the
+memories' inputs would need about 800 hold delay cells at the fast corner.
+
+================================= ==============================
+skew budget at the report buffers value
+================================= ==============================
+memories before the top registers 0.4 to 0.9 ns, slow corner
+write setup margin after the skew at least 0.5 ns, slow corner
+================================= ==============================
+
+The clock report lists the memories' arrival against the registers'.
+
 Sizes
 -----
 

@@ -12,6 +12,76 @@ foreach needed [list [stage_db final] $spef_file] {
     }
 }
 
+# the workload's activity comes from this level's sign-off run, which must have been run on this database
+set signoff_dir [expr {[info exists ::env(IR_SIGNOFF_DIR)] ? $::env(IR_SIGNOFF_DIR) : [file join build signoff $block]}]
+set activity_file [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : [file join $signoff_dir activity activity.tcl]}]
+set signoff_report [file join $signoff_dir report.json]
+foreach needed [list $activity_file $signoff_report] {
+    if {![file exists $needed]} {
+        error "no $needed, the sign-off run of $block that the workload's activity comes from"
+    }
+}
+set handle [open $signoff_report]
+set signoff_text [read $handle]
+close $handle
+if {![regexp {"top":\s*"([^"]+)"} $signoff_text -> signoff_top] || $signoff_top ne $block} {
+    error "$signoff_report is not a sign-off run of $block"
+}
+set odb_checksum [lindex [exec sha256sum [stage_db final]] 0]
+if {![regexp "\"[stage_db final]\":\\s*\"(\[0-9a-f\]+)\"" $signoff_text -> signoff_checksum]} {
+    error "the inputs of $signoff_report do not name [stage_db final]"
+}
+if {$signoff_checksum ne $odb_checksum} {
+    error "$signoff_report was run on [stage_db final] with sha256 $signoff_checksum, the database in hand has $odb_checksum"
+}
+set netlist_checksum [lindex [exec sha256sum [file join $build_dir final.v]] 0]
+set signoff_netlist [file join $signoff_dir layout final.v]
+if {![file exists $signoff_netlist] || [lindex [exec sha256sum $signoff_netlist] 0] ne $netlist_checksum} {
+    error "the netlist $signoff_netlist of the sign-off run differs from [file join $build_dir final.v]"
+}
+if {![regexp {"power_mw":\s*([0-9.eE+-]+)} $signoff_text -> signoff_power_mw]} {
+    error "no power_mw in $signoff_report"
+}
+
+# read the activity file. The file closes with the sign-off's own loop that applies it, which is
+# not run here, since it sets the activity below set_power_activity.
+set handle [open $activity_file]
+set activity [dict create]
+set line_number 0
+set trailer {}
+while {[gets $handle line] >= 0} {
+    incr line_number
+    if {[llength $trailer]} {
+        lappend trailer $line
+        continue
+    }
+    if {[regexp {^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$} $line -> name density duty]} {
+        set name [subst -nocommands -novariables $name]
+        if {![string is double -strict $density] || $density < 0
+            || ![string is double -strict $duty] || $duty < 0 || $duty > 1} {
+            close $handle
+            error "$activity_file line $line_number: density $density or duty $duty out of range"
+        }
+        if {[dict exists $activity $name]} {
+            close $handle
+            error "$activity_file line $line_number: $name is set twice"
+        }
+        dict set activity $name [list $density $duty]
+    } elseif {[string match "foreach {objects setter} *" $line]} {
+        set trailer [list $line]
+    } else {
+        close $handle
+        error "$activity_file line $line_number does not parse: $line"
+    }
+}
+close $handle
+if {[llength $trailer] && (![info complete [join $trailer "\n"]] || [llength $trailer] != 6)} {
+    error "$activity_file ends in [llength $trailer] lines that are not the sign-off's loop"
+}
+if {![dict size $activity]} {
+    error "$activity_file sets no activity"
+}
+
 # the grid's resistance is the kit LEF's. load_stage is not used, since analyze_power_grid takes a
 # layer's resistance from the wire estimate when one is set, and the estimate's resistance that the
 # database holds is put back to the LEF's.
@@ -25,18 +95,21 @@ if {![regexp {_(\d+)p(\d+)V_} [dict get $tech_corners typ] -> volts decimals]} {
 }
 set supply [expr "$volts.$decimals"]
 
-# power at the typical corner on the extracted parasitics, with OpenSTA's default activity
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+# power at the typical corner on the extracted parasitics
 read_spef $spef_file
-with_output_to_variable power_text {report_power}
-if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
-    error "no total in report_power"
+proc read_power {} {
+    with_output_to_variable power_text {report_power}
+    if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+        error "no total in report_power"
+    }
+    return [dict create internal $internal switching $switching leakage $leakage total $total]
 }
+set power [dict create]
 
 # the partition level is fed where the top's vias land on its pins, the top level at its own pins
 set runs {}
+set partitions {}
+set part_power [dict create workload 0.0 default 0.0]
 if {[llength $block_hardened]} {
     set part_report [file join build $block_hardened reports ir_shares.txt]
     if {![file exists $part_report]} {
@@ -45,12 +118,15 @@ if {[llength $block_hardened]} {
     set handle [open $part_report]
     set part_text [read $handle]
     close $handle
-    if {![regexp -line {^power (\S+) W} $part_text -> part_power]} {
-        error "no power line in $part_report"
+    set part_power [dict create]
+    foreach mode {workload default} {
+        if {![regexp -line "^power $mode (\\S+) W" $part_text -> watts]} {
+            error "no $mode power line in $part_report"
+        }
+        dict set part_power $mode $watts
     }
     foreach inst [$db_block getInsts] {
         if {[[$inst getMaster] getName] in $block_hardened} {
-            set_pdnsim_inst_power -inst [$inst getName] -power $part_power -corner typ
             lappend partitions [$inst getName]
         }
     }
@@ -111,51 +187,145 @@ foreach inst [$db_block getInsts] {
         dict set fill_instances [$inst getName] 1
     }
 }
-set results {}
-foreach run $runs {
-    lassign $run net_name source vsrc
-    set options [list -net $net_name -corner typ -voltage_file [file join $work_dir ${block}_$net_name.volts]]
-    if {$vsrc ne ""} {
-        lappend options -vsrc $vsrc
+proc analyze_rails {mode} {
+    global runs work_dir block block_hardened partitions part_power supply fill_instances
+    set total [dict get $::power $mode total]
+    foreach name $partitions {
+        set_pdnsim_inst_power -inst $name -power [dict get $part_power $mode] -corner typ
     }
-    utl::redirectStringBegin
-    set failed [catch {analyze_power_grid {*}$options} message]
-    set text [utl::redirectStringEnd]
-    puts $text
-    if {$failed} {
-        error "analyze_power_grid $options: $message"
-    }
-    if {![regexp {Total power\s*:\s*(\S+) W} $text -> grid_power]
-        || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $text -> drop]
-        || ![regexp {Percentage drop\s*:\s*(\S+) %} $text -> percent]} {
-        error "analyze_power_grid printed no IR report for $net_name"
-    }
-
-    # the grid must draw the power that report_power gives, and the partitions' own once: an instance
-    # off its supply net draws nothing, and a partition model with power of its own would count twice
-    set expected [expr {$total + ([llength $block_hardened] ? [llength $partitions] * $part_power : 0.0)}]
-    if {abs($grid_power - $expected) > 0.01 * $expected} {
-        error [format "analyze_power_grid draws %.4e W on %s where report_power and the partitions give %.4e W" \
-            $grid_power $net_name $expected]
-    }
-
-    # the worst pin of a cell that draws current, for the report
-    set handle [open [file join $work_dir ${block}_$net_name.volts]]
-    gets $handle
-    set worst_pin ""
-    set worst_drop -1.0
-    while {[gets $handle line] >= 0} {
-        lassign [split $line ,] inst term layer x y volts
-        if {[dict exists $fill_instances $inst]} continue
-        set pin_drop [expr {$net_name eq "VDD" ? $supply - $volts : $volts}]
-        if {$pin_drop > $worst_drop} {
-            set worst_drop $pin_drop
-            set worst_pin "$inst/$term at ($x, $y)"
+    set results {}
+    foreach run $runs {
+        lassign $run net_name source vsrc
+        set volts_file [file join $work_dir ${block}_${net_name}_$mode.volts]
+        set options [list -net $net_name -corner typ -voltage_file $volts_file]
+        if {$vsrc ne ""} {
+            lappend options -vsrc $vsrc
         }
+        utl::redirectStringBegin
+        set failed [catch {analyze_power_grid {*}$options} message]
+        set text [utl::redirectStringEnd]
+        puts $text
+        if {$failed} {
+            error "analyze_power_grid $options: $message"
+        }
+        if {![regexp {Total power\s*:\s*(\S+) W} $text -> grid_power]
+            || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $text -> drop]} {
+            error "analyze_power_grid printed no IR report for $net_name"
+        }
+        set percent [expr {100.0 * $drop / $supply}]
+
+        # the grid must draw the power that report_power gives, and the partitions' own once: an instance
+        # off its supply net draws nothing, and a partition model with power of its own would count twice
+        set expected [expr {$total + ([llength $block_hardened] ? [llength $partitions] * [dict get $part_power $mode] : 0.0)}]
+        if {abs($grid_power - $expected) > 0.01 * $expected} {
+            error [format "analyze_power_grid draws %.4e W on %s where report_power and the partitions give %.4e W, %s activity" \
+                $grid_power $net_name $expected $mode]
+        }
+
+        # the worst pin of a cell that draws current, for the report
+        set handle [open $volts_file]
+        gets $handle
+        set worst_pin ""
+        set worst_drop -1.0
+        while {[gets $handle line] >= 0} {
+            lassign [split $line ,] inst term layer x y volts
+            if {[dict exists $fill_instances $inst]} continue
+            set pin_drop [expr {$net_name eq "VDD" ? $supply - $volts : $volts}]
+            if {$pin_drop > $worst_drop} {
+                set worst_drop $pin_drop
+                set worst_pin "$inst/$term at ($x, $y)"
+            }
+        }
+        close $handle
+        lappend results [list $net_name $source $grid_power $drop $percent $worst_pin]
     }
-    close $handle
-    lappend results [list $net_name $source $grid_power $drop $percent $worst_pin]
+    return $results
 }
+
+# match the file's names to the design's pins and ports
+set found 0
+set applied {}
+set applied_ports {}
+set output_ports 0
+set design_pins 0
+set annotated_pins 0
+foreach pin [get_pins -hierarchical *] {
+    set counted [expr {[$pin net] ne "NULL" && [[$pin instance] liberty_cell] ne "NULL"}]
+    incr design_pins $counted
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    if {![dict exists $activity $name]} continue
+    lappend applied $pin {*}[dict get $activity $name]
+    incr found
+    incr annotated_pins $counted
+}
+foreach port [get_ports *] {
+    set name [string map {\\ {} / .} [get_full_name $port]]
+    if {![dict exists $activity $name]} continue
+    incr found
+    if {[get_property $port direction] eq "input"} {
+        lappend applied_ports $port {*}[dict get $activity $name]
+    } else {
+        incr output_ports
+    }
+}
+
+# the file must be of this design and cover it, as the sign-off counts the pins of cells on a net
+set entries [dict size $activity]
+set found_percent [expr {100.0 * $found / $entries}]
+set annotated_percent [expr {$design_pins ? 100.0 * $annotated_pins / $design_pins : 0.0}]
+set counts [format "%d of the %d pins and ports of %s found in the design (%.1f%%), %d of the design's %d pins annotated (%.1f%%)" \
+    $found $entries $activity_file $found_percent $annotated_pins $design_pins $annotated_percent]
+puts "activity: $counts"
+if {$found_percent < 95.0 || $annotated_percent < 95.0} {
+    error "$counts, fewer than 95%"
+}
+
+# apply the workload's activity, converted from transitions per second to the session's time unit.
+# It comes before the constraints are read, since OpenSTA gives the pins of a clock network their
+# clock's activity over any set on them. The sign-off's power run has no clocks either.
+set time_unit [sta::time_ui_sta 1.0]
+foreach {pin density duty} $applied {
+    set_power_activity -pins $pin -density [expr {$density * $time_unit}] -duty $duty
+}
+foreach {port density duty} $applied_ports {
+    set_power_activity -input_ports $port -density [expr {$density * $time_unit}] -duty $duty
+}
+
+# every pin set must hold the file's density in transitions per second, or the units are wrong.
+# Some pins keep another density in this session, such as those on nets that the memories'
+# outputs drive; they are counted and reported, and up to 5% may stand, as the sign-off's
+# workload itself need cover only 95% of the pins.
+set mismatched 0
+set mismatched_density 0.0
+foreach {pin density duty} $applied {
+    lassign [get_property $pin activity] held_density held_duty origin
+    if {abs($held_density - $density) > 1e-3 * $density + 1e-3 || ($origin ne "user" && $density > 0)} {
+        incr mismatched
+        set mismatched_density [expr {max($mismatched_density, $density)}]
+        puts "pin [get_full_name $pin] holds $held_density $held_duty $origin, the file gives $density $duty"
+    }
+}
+set held [format "%d of the %d pins set hold another density than the file's, the highest of those in the file %.4g per second" \
+    $mismatched [expr {[llength $applied] / 3}] $mismatched_density]
+puts "activity: $held"
+if {$mismatched > 0.05 * [llength $applied] / 3} {
+    error "$held, more than 5%"
+}
+dict set power workload [read_power]
+set results [dict create workload [analyze_rails workload]]
+
+# drop with the default activity, reported beside the workload's
+foreach {pin density duty} $applied {
+    unset_power_activity -pins $pin
+}
+foreach {port density duty} $applied_ports {
+    unset_power_activity -input_ports $port
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+dict set power default [read_power]
+dict set results default [analyze_rails default]
 
 # report per rail, the worst feed pattern counting
 set report [report_file [expr {[info exists ::env(IR_REPORT)] ? $::env(IR_REPORT) : "ir_shares.txt"}]]
@@ -165,45 +335,65 @@ proc say {text} {
     puts $text
 }
 say "static IR drop of $block, final database, typical corner, supply $supply V"
-say [format "power %.4e W (report_power on %s: internal %s, switching %s, leakage %s)" $total $spef_file \
-    $internal $switching $leakage]
-say "activity: OpenSTA's default, inputs toggling at 0.1 of their clock with duty 0.5, propagated through the logic"
 say "resistance: the kit LEF's sheet and cut resistance, put back in place of any wire estimate the database holds"
+say "activity: the workload's, $counts"
+say "activity: $held"
+say "activity: the workload's applied with no clocks defined, $output_ports output ports of the file left to their drivers"
+say "activity: the sign-off run $signoff_dir was run on [stage_db final] with sha256 $odb_checksum and on its netlist"
+say "activity: the default is OpenSTA's under the constraints, inputs toggling at 0.1 of their clock with duty 0.5, propagated through the logic"
+foreach mode {workload default} {
+    say [format "power %s %.4e W (report_power on %s: internal %s, switching %s, leakage %s)" $mode \
+        [dict get $power $mode total] $spef_file [dict get $power $mode internal] [dict get $power $mode switching] \
+        [dict get $power $mode leakage]]
+}
+say [format "power in the sign-off run's report: %.4e W" [expr {$signoff_power_mw / 1000.0}]]
 if {[llength $block_hardened]} {
-    say [format "partitions: %s, each drawing %.4e W from the partition's report" [join $partitions {, }] $part_power]
+    say [format "partitions: %s, each drawing %.4e W with the workload's activity and %.4e W with the default, from the partition's report" \
+        [join $partitions {, }] [dict get $part_power workload] [dict get $part_power default]]
 }
 say ""
-say [format "%-4s %-56s %11s %10s %8s  %s" rail sources "grid power" "drop (mV)" "drop %" "worst cell pin"]
-set worst [dict create VDD 0.0 VSS 0.0]
-foreach result $results {
-    lassign $result net_name source grid_power drop percent worst_pin
-    say [format "%-4s %-56s %11.4e %10.3f %8.3f  %s" $net_name $source $grid_power [expr {1000 * $drop}] $percent $worst_pin]
-    dict set worst $net_name [expr {max([dict get $worst $net_name], $percent)}]
+say [format "%-4s %-8s %-56s %11s %10s %8s  %s" rail activity sources "grid power" "drop (mV)" "drop %" "worst cell pin"]
+set worst [dict create]
+foreach mode {workload default} {
+    dict set worst $mode [dict create VDD 0.0 VSS 0.0]
+    foreach result [dict get $results $mode] {
+        lassign $result net_name source grid_power drop percent worst_pin
+        say [format "%-4s %-8s %-56s %11.4e %10.3f %8.3f  %s" $net_name $mode $source $grid_power [expr {1000 * $drop}] \
+            $percent $worst_pin]
+        dict set worst $mode $net_name [expr {max([dict get $worst $mode $net_name], $percent)}]
+    }
 }
 say ""
 
+# the workload's figures are judged, the default's are reported beside them
 set failed 0
-dict for {net_name percent} $worst {
+dict for {net_name percent} [dict get $worst workload] {
     set verdict [expr {$percent <= $level_limit ? "within" : "over"}]
     if {$percent > $level_limit} {
         set failed 1
     }
     say [format "level %s %s worst %.3f%%, %s the level's %.1f%%" $block $net_name $percent $verdict $level_limit]
 }
+dict for {net_name percent} [dict get $worst default] {
+    say [format "default activity, level %s %s worst %.3f%%, not judged" $block $net_name $percent]
+}
 
 # the partition's drop adds to the top's at the partition's pins
 if {[llength $block_hardened]} {
     foreach net_name {VDD VSS} {
-        if {![regexp -line "^level $block_hardened $net_name worst (\\S+)%" $part_text -> part_percent]} {
-            error "no $net_name line in $part_report"
+        if {![regexp -line "^level $block_hardened $net_name worst (\\S+)%" $part_text -> part_percent]
+            || ![regexp -line "^default activity, level $block_hardened $net_name worst (\\S+)%" $part_text -> part_default]} {
+            error "no $net_name lines in $part_report"
         }
-        set sum [expr {$part_percent + [dict get $worst $net_name]}]
+        set sum [expr {$part_percent + [dict get $worst workload $net_name]}]
         set verdict [expr {$sum <= $sum_limit ? "within" : "over"}]
         if {$sum > $sum_limit} {
             set failed 1
         }
         say [format "sum %s: %s %.3f%% + %s %.3f%% = %.3f%%, %s %.1f%%" $net_name $block_hardened $part_percent \
-            $block [dict get $worst $net_name] $sum $verdict $sum_limit]
+            $block [dict get $worst workload $net_name] $sum $verdict $sum_limit]
+        say [format "default activity, sum %s: %s %.3f%% + %s %.3f%% = %.3f%%, not judged" $net_name $block_hardened \
+            $part_default $block [dict get $worst default $net_name] [expr {$part_default + [dict get $worst default $net_name]}]]
     }
 }
 
