@@ -19,8 +19,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports * -filter "direction == input"]
+# drivers and loads, without drivers when the level's timing views are written
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports * -filter "direction == input"]
+}
 set_load 0.010 [get_ports * -filter "direction == output"]
 
 # electrical limits

@@ -97,6 +97,29 @@ foreach line [read_lines [file join $librelane sg13g2_stdcell tracks.info]] {
     dict lappend tracks $layer $offset $pitch
 }
 
+# corners, from the kit's timing corners and the memories' liberty names
+set corners {}
+set sram_corners {}
+foreach kind {slow typ fast} {
+    set found [lsearch -all -inline -glob [kit STA_CORNERS] nom_${kind}_*]
+    if {[llength $found] != 1} {
+        error "the kit names [llength $found] nominal $kind corners: $found"
+    }
+    lappend corners $kind [string range [lindex $found 0] 4 end]
+
+    set suffixes {}
+    foreach path [glob -nocomplain [file join $kit_root libs.ref sg13g2_sram lib *_${kind}_*.lib]] {
+        if {[regexp "_(${kind}_\[^_\]+_\[^_\]+)\\.lib\$" [file tail $path] -> suffix]} {
+            lappend suffixes $suffix
+        }
+    }
+    set suffixes [lsort -unique $suffixes]
+    if {[llength $suffixes] != 1} {
+        error "the memories' $kind liberty files name [llength $suffixes] corners: $suffixes"
+    }
+    lappend sram_corners $kind [lindex $suffixes 0]
+}
+
 set out [open $output w]
 proc emit {name value} {
     puts $::out [list set $name $value]
@@ -114,8 +137,8 @@ emit_path tech_lef libs.ref sg13g2_stdcell lef sg13g2_tech.lef
 emit_path tech_cell_lef libs.ref sg13g2_stdcell lef sg13g2_stdcell.lef
 emit_path tech_liberty_dir libs.ref sg13g2_stdcell lib
 emit_path tech_sram_dir libs.ref sg13g2_sram
-emit tech_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-emit tech_sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+emit tech_corners $corners
+emit tech_sram_corners $sram_corners
 puts $out ""
 emit tech_dont_use $dont_use
 emit tech_hold_buffers $hold_buffers
