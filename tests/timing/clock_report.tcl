@@ -88,6 +88,26 @@ set failed [catch {
         }
     }
 
+    # the report buffers' designed skew against the top's registers, judged at the slow corner
+    # against the budget of the specification's clocking section
+    set skew_budget [setting CLOCK_SKEW_BUDGET "0.4 0.9"]
+    if {$corner eq "slow"} {
+        set rows [dict get $statistics core_clk]
+        if {![dict exists $rows {top memories}] || ![dict exists $rows {top registers}]} {
+            fail "no arrival of the top's memories or registers on core_clk"
+        } else {
+            set offset [expr {[lindex [dict get $rows {top registers}] 2] - [lindex [dict get $rows {top memories}] 2]}]
+            lassign $skew_budget low high
+            set within [expr {$offset >= $low && $offset <= $high}]
+            line ""
+            line [format "Designed skew: top memories %.3f ns before the top registers, budget %.1f to %.1f ns: %s" \
+                $offset $low $high [expr {$within ? "PASS" : "FAIL"}]]
+            if {!$within} {
+                fail [format "top memories %.3f ns before the top registers, outside the budget of %.1f to %.1f ns" $offset $low $high]
+            }
+        }
+    }
+
     # clock pins of each partition copy, from the top's driver to the first cells inside
     line ""
     line "Partition clock pins"

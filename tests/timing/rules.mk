@@ -7,7 +7,7 @@ CLOCK_CORNERS := slow fast
 session_mode = $(word 1,$(subst _, ,$(1)))
 session_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad
+.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad clock-report-skew-bad
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -59,3 +59,15 @@ clock-report-bad:
 	    && grep -q "^FAIL: core_clk reaches no register of u_part1$$" $(FLAT_DIR)/bad/clock_slow.log \
 	    && ! grep -q "^FAIL: core_clk reaches no register of \(top\|u_part[023]\)" $(FLAT_DIR)/bad/clock_slow.log \
 	    && echo "clock-report-bad: the clock report failed on the copy without a core clock"
+
+# the report at the slow corner with a skew budget that the report buffers cannot meet must fail
+# on the designed skew alone
+clock-report-skew-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	@FLAT_CORNER=slow CLOCK_SKEW_BUDGET="0.0 0.1" CLOCK_REPORT=$(FLAT_DIR)/bad/clock_report_skew.txt \
+	    $(FLAT_STA) tests/timing/clock_report.tcl > $(FLAT_DIR)/bad/clock_skew.log 2>&1; \
+	    status=$$?; grep "^FAIL" $(FLAT_DIR)/bad/clock_skew.log; \
+	    test $$status -ne 0 \
+	    && test $$(grep -c "^FAIL" $(FLAT_DIR)/bad/clock_skew.log) -eq 1 \
+	    && grep -q "^FAIL: top memories .* outside the budget" $(FLAT_DIR)/bad/clock_skew.log \
+	    && echo "clock-report-skew-bad: the clock report failed on the designed skew alone"
