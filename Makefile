@@ -184,7 +184,7 @@ early-top:
 	signoff run signoff/mer_top.toml --early build/mer_top/synth.v --out build/ci/top_early -j $(SIGNOFF_JOBS)
 
 # the test command of continuous integration: every step runs, and the last line counts them
-# proofs that three mutants of the partition's draw change no output, with three cases that must fail
+# proofs that surviving mutants of both draws change no output, each with a variant that must fail
 proofs:
 	python3 tb/formal/prove_survivors.py --out build/proofs
 

@@ -45,6 +45,38 @@ def mutant_sources():
         text, "    always @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n"
         "            total <= 18'd0;\n        end else begin\n            total <= total_next;\n"
         "        end\n    end", "    always @(posedge clk) begin\n        total <= total_next;\n    end")
+
+    # the partition's draw changes the even phase only, so the odd phase keeps its reset
+    text = rtl("mer_correlation_sum.v")
+    text = edit(text, "module mer_correlation_sum (", "module mer_correlation_sum_phase #(\n    parameter LOST_RESET = 1\n) (")
+    sources["mer_correlation_sum_phase.v"] = edit(
+        text, "    always @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n"
+        "            total <= 18'd0;\n        end else begin\n            total <= total_next;\n"
+        "        end\n    end", "    if (LOST_RESET) begin : lost\n        always @(posedge clk) begin\n"
+        "            total <= total_next;\n        end\n    end else begin : kept\n"
+        "        always @(posedge clk or negedge rst_n) begin\n            if (!rst_n) begin\n"
+        "                total <= 18'd0;\n            end else begin\n                total <= total_next;\n"
+        "            end\n        end\n    end")
+
+    text = rtl("mer_correlator.v")
+    text = edit(text, "module mer_correlator (", "module mer_correlator_mutant (")
+    sources["mer_correlator_mutant.v"] = edit(text, "            mer_correlation_sum u_sum (",
+                                              "            mer_correlation_sum_phase #(.LOST_RESET(phase == 0)) u_sum (")
+
+    # the frame data register reloads during a held frame, the other frame registers keep the hold
+    text = rtl("mer_ring_node.v")
+    text = edit(text, "module mer_ring_node #(", "module mer_ring_node_mutant #(")
+    text = edit(text, "            frame_data <= 8'd0;\n", "")
+    text = edit(text, "            frame_data <= ring_in_data;\n", "")
+    sources["mer_ring_node_mutant.v"] = edit(
+        text, "    // address decode", "    always @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n"
+        "            frame_data <= 8'd0;\n        end else begin\n            frame_data <= ring_in_data;\n"
+        "        end\n    end\n\n    // address decode")
+
+    # bad input: every frame register ignores the hold, so a held frame is lost
+    text = rtl("mer_ring_node.v")
+    text = edit(text, "module mer_ring_node #(", "module mer_ring_node_mutant #(")
+    sources["bad/mer_ring_node_mutant.v"] = edit(text, "        end else if (!hold) begin\n", "        end else begin\n")
     return sources
 
 
@@ -63,9 +95,19 @@ CORRELATOR = rtl_files("mer_carry_save_adder.v", "mer_prefix_adder.v", "mer_corr
 SUM = rtl_files("mer_reset_sync.v", "mer_carry_save_adder.v", "mer_prefix_adder.v",
                 "mer_correlation_sum.v") + [("mer_correlation_sum_mutant.v", None)] + \
     bench_files("correlation_sum_miter.sv")
+SUM_SCAN = rtl_files("mer_reset_sync.v", "mer_carry_save_adder.v", "mer_prefix_adder.v", "mer_correlation_sum.v",
+                     "mer_correlator.v") + [("mer_correlation_sum_phase.v", None), ("mer_correlator_mutant.v", None)] + \
+    bench_files("correlator_miter.sv")
+RING_NODE = rtl_files("mer_sync.v", "mer_reset_sync.v", "mer_clock_gate.v", "mer_config_bank.v",
+                      "mer_handshake_ring.v", "mer_ring_node.v") + [("mer_ring_node_mutant.v", None)] + \
+    bench_files("clock_gate_model.v", "ring_node_miter.sv")
+RING_NODE_BAD = RING_NODE[:-3] + [("mer_ring_node_mutant.v", "bad/mer_ring_node_mutant.v")] + RING_NODE[-2:]
 SHOT = rtl_files("mer_shot_input.v") + [("mer_shot_input_mutant.v", None)] + bench_files("shot_input_miter.sv")
 SHOT_BAD = rtl_files("mer_shot_input.v") + [("mer_shot_input_mutant.v", "bad/mer_shot_input_mutant.v")] + \
     bench_files("shot_input_miter.sv")
+
+# these invariants hold in a few steps, and a deeper base case takes minutes
+DEPTHS = {"sum_scan_free": 4, "sum_scan_free_bad": 4, "ring_node_hold": 4, "ring_node_hold_bad": 12}
 
 # name, top, parameters, files, expected status
 PROOFS = [
@@ -77,6 +119,10 @@ PROOFS = [
     ("code_correlator_bad", "code_chain_correlator", "-G CODE_BIT_ZERO=0", CORRELATOR, "FAIL"),
     ("sum_functional", "correlation_sum_miter", "", SUM, "PASS"),
     ("sum_scan_bad", "correlation_sum_miter", "-G SCAN_MODE=1", SUM, "FAIL"),
+    ("sum_scan_free", "correlator_miter", "", SUM_SCAN, "PASS"),
+    ("sum_scan_free_bad", "correlator_miter", "-G RESET_EDGE=0", SUM_SCAN, "FAIL"),
+    ("ring_node_hold", "ring_node_miter", "", RING_NODE, "PASS"),
+    ("ring_node_hold_bad", "ring_node_miter", "", RING_NODE_BAD, "FAIL"),
     ("shot_input_one", "shot_input_miter", "-G CHANNELS=1", SHOT, "PASS"),
     ("shot_input_two", "shot_input_miter", "-G CHANNELS=2", SHOT, "PASS"),
     ("shot_input_bad", "shot_input_miter", "-G CHANNELS=1", SHOT_BAD, "FAIL"),
@@ -91,7 +137,10 @@ def write_job(folder, name, top, parameters, files):
         elif not os.path.isabs(source):
             source = os.path.join(folder, source)
         sources.append((destination, source))
-    lines = ["[options]", "mode prove", "multiclock on", "", "[engines]", "smtbmc yices", "", "[script]",
+    lines = ["[options]", "mode prove", "multiclock on"]
+    if name in DEPTHS:
+        lines.append(f"depth {DEPTHS[name]}")
+    lines += ["", "[engines]", "smtbmc yices", "", "[script]",
              f"read_slang --top {top} {parameters} " + " ".join(name for name, _ in sources),
              f"prep -top {top}", "", "[files]"]
     lines += [f"{destination} {source}" for destination, source in sources]
