@@ -45,7 +45,7 @@ $(eval $(call stage_inputs,5_power_grid,$(FLOW_LIB) flow/lib/power_grid.tcl,$(BU
 $(eval $(call stage_inputs,6_global_place,$(FLOW_LIB) $(SDC) flow/lib/global_place.tcl,$(BUILD_DIR)/5_power_grid.odb))
 $(eval $(call stage_inputs,7_detail_place,$(FLOW_LIB) $(SDC) flow/lib/detail_place.tcl,$(BUILD_DIR)/6_global_place.odb))
 
-$(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/$(BLOCK)/clock.tcl flow/lib/clock_tree.tcl $(HARDENED_CLOCK),$(BUILD_DIR)/7_detail_place.odb))
+$(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/$(BLOCK)/clock.tcl flow/lib/clock_tree.tcl flow/lib/clock_fanout.tcl $(HARDENED_CLOCK),$(BUILD_DIR)/7_detail_place.odb))
 $(eval $(call stage_inputs,9_global_route,$(FLOW_LIB) $(SDC) flow/lib/global_route.tcl,$(BUILD_DIR)/8_clock_tree.odb))
 $(eval $(call stage_inputs,10_detail_route,$(FLOW_LIB) $(SDC) flow/lib/detail_route.tcl,$(BUILD_DIR)/9_global_route.odb))
 $(eval $(call stage_inputs,11_extracted_repair,$(FLOW_LIB) $(SDC) flow/lib/extracted_repair.tcl,$(BUILD_DIR)/10_detail_route.odb $(BUILD_DIR)/10_detail_route.spef))
