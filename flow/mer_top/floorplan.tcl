@@ -54,8 +54,7 @@ proc channel_width {} {
 }
 
 # partitions west to east along the south edge, each above its own converters and a few rows that
-# hold the top's port buffers, and report buffers flush with the north edge in the middle, pins
-# facing south
+# hold the top's port buffers, and report buffers flush with the north edge, pins facing south
 proc block_macros {} {
     set core [[ord::get_db_block] getCoreArea]
     set left [microns [$core xMin]]
@@ -63,7 +62,8 @@ proc block_macros {} {
     set top [microns [$core yMax]]
     set centre [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
 
-    set partition_width [microns [[[lindex [partitions] 0] getMaster] getWidth]]
+    set master [[lindex [partitions] 0] getMaster]
+    set partition_width [microns [$master getWidth]]
     set count [llength [partitions]]
     set row_width [expr {$count * $partition_width + ($count - 1) * [channel_width]}]
     set x [snap_down [expr {$centre - $row_width / 2}] $::tech_site_width]
@@ -73,15 +73,33 @@ proc block_macros {} {
         set x [expr {$x + $partition_width + [channel_width]}]
     }
 
+    # north pin span of a partition
+    set partition_height [microns [$master getHeight]]
+    set pins_left $partition_width
+    set pins_right 0.0
+    foreach mterm [$master getMTerms] {
+        set box [$mterm getBBox]
+        if {[$mterm getSigType] ne "SIGNAL" || [microns [$box yMax]] < $partition_height - 1} continue
+        set pins_left [expr {min($pins_left, [microns [$box xMin]])}]
+        set pins_right [expr {max($pins_right, [microns [$box xMax]])}]
+    }
+
+    # report buffers beside the north pins of the two middle partitions, not over them. Under a
+    # buffer only 74 um of the strip is left, and with the middle partitions' links and the
+    # buffers' own pins both there it overflowed in global routing (run r12).
     set buffers [lsort -dictionary -command compare_names [memories]]
     set buffer_width [microns [[[lindex $buffers 0] getMaster] getWidth]]
     set buffer_height [microns [[[lindex $buffers 0] getMaster] getHeight]]
-    set half_gap [snap_up [expr {$::floorplan_buffer_gap / 2}] $::tech_site_width]
     set y [expr {$top - $buffer_height}]
+    set middle [expr {[llength [partitions]] / 2}]
+    set west_pins [expr {[microns [[[lindex [partitions] [expr {$middle - 1}]] getBBox] xMin]] + $pins_left}]
+    set east_pins [expr {[microns [[[lindex [partitions] $middle] getBBox] xMin]] + $pins_right}]
     place_macro -macro_name [[lindex $buffers 0] getName] \
-        -location [list [snap_down [expr {$centre - $half_gap - $buffer_width}] $::tech_site_width] $y] -orientation R0 -exact
+        -location [list [snap_down [expr {$west_pins - $::floorplan_buffer_clearance - $buffer_width}] $::tech_site_width] $y] \
+        -orientation R0 -exact
     place_macro -macro_name [[lindex $buffers 1] getName] \
-        -location [list [snap_up [expr {$centre + $half_gap}] $::tech_site_width] $y] -orientation MY -exact
+        -location [list [snap_up [expr {$east_pins + $::floorplan_buffer_clearance}] $::tech_site_width] $y] \
+        -orientation MY -exact
     foreach inst $buffers {
         $inst setPlacementStatus FIRM
     }
@@ -151,7 +169,8 @@ proc block_pins {} {
     spread_pins $beside_partition west [microns [[$db_block getCoreArea] yMin]] [expr {$strip_bottom - 5}]
 }
 
-# rows kept free for hold delay cells in the report buffers' pin channel
+# rows kept free for hold delay cells in the report buffers' pin channel, and the strip west of
+# the first partition kept free of cells
 proc block_keepouts {} {
     set ::hold_keepouts {}
     foreach inst [lsort -dictionary -command compare_names [memories]] {
@@ -159,6 +178,20 @@ proc block_keepouts {} {
         memory_pin_keepout $inst buffer$index
     }
     save_keepouts
+
+    # no cells beside the first partition above its scan pins. The ring logic placed there took
+    # its own nets down the 15 um strip that the ring links to the partition need (run r12).
+    set core [[ord::get_db_block] getCoreArea]
+    set first [lindex [partitions] 0]
+    set scan_top 0
+    foreach mterm [[$first getMaster] getMTerms] {
+        if {[string match scan_* [$mterm getName]]} {
+            set scan_top [expr {max($scan_top, [[$mterm getBBox] yMax])}]
+        }
+    }
+    set box [$first getBBox]
+    create_blockage -region [list [microns [$core xMin]] [microns [expr {[$box yMin] + $scan_top}]] \
+        [microns [$box xMin]] [microns [$box yMax]]]
 }
 
 # power grid: Metal1 rails under TopMetal1 straps, TopMetal2 straps and pins over the whole die,

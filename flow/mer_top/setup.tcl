@@ -21,7 +21,8 @@ set floorplan_core_margin {7.68 7.56}
 set floorplan_die_ratio 3.0
 set floorplan_channel 30.0
 set floorplan_partition_margin 15.12
-set floorplan_buffer_gap 120.0
+# space between each report buffer and the north pins of the partition beside it
+set floorplan_buffer_clearance 5.0
 
 # static test controls: each gets its own tree in the clock stage, leaves of buf_4, buf_8 above
 # them and buf_16 higher up and on the run from the port, at most eight loads and 400 um across a
