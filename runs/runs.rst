@@ -19,10 +19,15 @@ r11    mer_part  sign-off, extracted    0.471    0.000     0.060  --        0   
 r11 A  mer_top   detailed route         0.000    0.000     0.100  0         0     10,660, 270,017
 r11 B  mer_top   detailed route         0.000    0.000     0.100  0         0     10,852, 274,539
 r11 B  mer_top   sign-off, extracted    0.153    0.000     0.085  --        0     10,878, 275,120
+r12 A  mer_part  sign-off, extracted    0.254    0.000     0.074  --        0     23,410, 431,457
+r12 B  mer_part  detailed route         -0.328   -14.147   0.049  0         0     23,398, 431,814
+r12 B  mer_part  sign-off, extracted    0.328    0.000     0.064  --        0     23,398, 431,824
+r12    mer_top   detailed placement     0.000    0.000     --     487       --    8,288, 224,136
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
 uncertainty, and hold at the fast corner. Up to r05 it is the flow's own,
 with placement or global-route parasitics, and the sign-off rows are extracted. A dash
-marks a figure that the run did not measure. Each run has its record beside
-this table.
+marks a figure that the run did not measure. The overflow of r12's top is
+that of a probe global route of five congestion rounds on its placement.
+Each run has its record beside this table.

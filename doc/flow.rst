@@ -1,0 +1,445 @@
+Flow set-up and correlation
+===========================
+
+Coupar-MER is built on IHP SG13G2 in two hardened levels, the partition
+``mer_part``, which the top places four times, and the top ``mer_top``. Both
+levels run the same Tcl flow on OpenROAD, one database a stage under
+``build/LEVEL``, as the Coupar-MER integration notes give it in their section
+Flow. This manual gives the technology set-up that every stage reads, the
+correlation of the flow's wire estimate with OpenRCX extraction, and the ECO
+stage on the routed database, with the records of run r11, the last run that
+completed both levels. A block that follows uses the same set-up and repeats
+the correlation for itself.
+
+Technology set-up
+-----------------
+
+Settings from the kit
+~~~~~~~~~~~~~~~~~~~~~
+
+``make tech`` runs ``flow/tech/generate.tcl``, which rewrites
+``flow/tech/sg13g2.tcl`` from the ihp-sg13g2 kit installed under
+``PDK_ROOT``. The generator reads the kit's LibreLane settings for the kit and
+for its standard-cell library, the cell names of the slow standard-cell
+Liberty and of the I/O Liberty, the kit's lists ``pnr_exclude.cells`` and
+``synth_exclude.cells``, and the kit's ``tracks.info``. Every list in the file
+is the kit's own, narrowed, and nothing is added that the kit does not ship.
+Synthesis and every later stage take the file among their inputs, so a new
+file reruns a level from synthesis.
+
+=========================== ======================================= ===========================================
+setting                     value in the file                       source in the kit
+=========================== ======================================= ===========================================
+``tech_site``               ``CoreSite``, 0.48 um by 3.78 um        ``PLACE_SITE`` and its width and height
+``tech_corners``            ``slow_1p08V_125C``, ``typ_1p20V_25C``, fixed in the generator as the kit's Liberty
+                            ``fast_1p32V_m40C``                     files name them; the memories' fast corner
+                                                                    is ``fast_1p32V_m55C``
+``tech_dont_use``           31 cells: ``sg13g2_dfrbp_2``,           exclusion lists, ``TRISTATE_CELLS``,
+                            ``sg13g2_lgcp_1``, ``sg13g2_sdfbbp_1``, ``DIODE_CELL``, ``FILL_CELLS``,
+                            ``sg13g2_sighold``, ``sg13g2_slgcp_1``, ``DECAP_CELLS`` and the I/O Liberty
+                            the ``ebufn`` and ``einvn`` tri-state
+                            cells, the antenna diode, the fill and
+                            decap cells and the 15 I/O pad cells
+``tech_hold_buffers``       ``sg13g2_dlygate4sd1_1``, ``sd2_1``,    every ``sg13g2_dlygate*`` cell of the
+                            ``sd3_1``                               Liberty
+``tech_clock_buffers``      ``sg13g2_buf_8``, ``buf_4``, ``buf_2``  ``CTS_CLK_BUFFERS``
+``tech_clock_root_buffer``  ``sg13g2_buf_16``                       ``CTS_ROOT_BUFFER``
+``tech_clock_inverters``    ``sg13g2_inv_8``, ``inv_4``, ``inv_2``  the inverter of each clock buffer's
+                                                                    strength that the Liberty holds
+``tech_tie_high``,          ``sg13g2_tiehi`` pin ``L_HI``,          ``SYNTH_TIEHI_PORT``, ``SYNTH_TIELO_PORT``
+``tech_tie_low``            ``sg13g2_tielo`` pin ``L_LO``
+``tech_min_buffer``         ``sg13g2_buf_1``                        ``SYNTH_MIN_BUF_PORT``
+``tech_diode``              ``sg13g2_antennanp/A``                  ``DIODE_CELL``
+``tech_fill_cells``         ``sg13g2_fill_1``, ``sg13g2_fill_2``    ``FILL_CELLS``
+``tech_decap_cells``        ``sg13g2_decap_4``, ``sg13g2_decap_8``  ``DECAP_CELLS``
+``tech_tracks``             Metal1 to Metal5 at 0.48 um in x and    ``tracks.info``
+                            0.42 um in y from 0, TopMetal1 at
+                            2.28 um from 1.64 um, TopMetal2 at
+                            4.00 um from 2.00 um
+``tech_routing_layers``     Metal2 to TopMetal2                     ``RT_MIN_LAYER``, ``RT_MAX_LAYER``
+``tech_rail_layer``         Metal1, 0.44 um wide                    ``PDN_RAIL_LAYER``, ``PDN_RAIL_WIDTH``
+``tech_layer_rc``,          resistance and capacitance per um of    ``LAYERS_RC``, ``VIAS_R``
+``tech_via_rc``             Metal1 to Metal5, resistance of each
+                            via
+=========================== ======================================= ===========================================
+
+Each session puts the don't-use cells and the hold buffers out of use. The
+stages that repair hold release the hold buffers for that repair. The kit's
+layer list has no entry for TopMetal1 and TopMetal2, so a level that keeps the
+kit's values takes those layers as free of resistance and capacitance.
+
+Per-level resistance and capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wire estimate of placement, repair and global routing takes its values
+per level from ``flow/tech/sg13g2_correlated.tcl``, which replaces the kit's
+``tech_layer_rc`` and ``tech_via_rc`` for the level in hand. A level without
+an entry there keeps the kit's values. ``make rc-correlate-write`` writes the
+entry of one level with ``tests/correlation/rc_correlation.tcl`` from the
+level's routed database and its OpenRCX extraction, and keeps the other
+level's entry. It is run once for each level, since the same layer does not
+extract alike at both levels. The entry holds the following values, each with
+its source.
+
+* The resistance and capacitance per um of each layer that carries at least
+  100 um of routed signal wire. The capacitance sets the mean ratio of
+  estimate to extraction on the layer to one, and the resistance is the
+  layer's extracted resistance over its routed length. A layer with less wire
+  keeps the value held before, then the kit's value, then the technology
+  LEF's sheet resistance and area and edge capacitance at minimum width.
+* The resistance of each via with at least 20 vias in the extraction, the
+  median of the extracted values.
+* The global-route capacitance factor of each layer, the routed length over
+  the length that the global-route estimator lays on the layer. The
+  estimator lays a wire on the layer above each pin to its gcell's centre
+  besides the route itself, which counts most of the pins' wire twice.
+
+``RC_WRITE_LAYERS`` narrows the layers taken from the run, and the word
+``global_route`` in it takes every layer's factor. The values are nominal.
+Each session scales the capacitance by 1.12 at the slow corner and by 0.88 at
+the fast corner, as the sign-off extraction does. Placement and repair take
+the plain per-layer values, and the global-route estimate takes each layer's
+capacitance times its factor with the resistance unchanged. The file is an
+input of every stage from ``2_scan_replace`` on, so a new entry reruns its
+level from scan replacement.
+
+The file holds these sources now.
+
+============ ======================================= ======================================
+level        layers and vias                         global-route factors
+============ ======================================= ======================================
+``mer_part`` Metal2 to Metal5 and Via1 to Via4 from  Metal2 to Metal5 from r11's routed
+             a routed partition database with md5    partition (md5 3b14dfdb)
+             2ad607c5, TopMetal1 and TopMetal2 from
+             the technology LEF, Metal1, Cont,
+             TopVia1 and TopVia2 the kit's values
+``mer_top``  Metal2 to TopMetal1, Via1 to Via4 and   Metal2 to TopMetal1 from r11's routed
+             TopVia1 from a routed top database with top (md5 0b17e29e)
+             md5 0dafe341, TopMetal2 from the
+             technology LEF, Metal1, Cont and
+             TopVia2 the kit's values
+============ ======================================= ======================================
+
+The factors themselves are given with their lengths under Correlation
+records.
+
+Check of the set-up
+~~~~~~~~~~~~~~~~~~~
+
+``make tech-check`` (``tests/tech/``) holds the set-up to the installed kit.
+It checks that ``flow/tech/sg13g2.tcl`` sets each of its settings and that
+``flow/tech/sg13g2_correlated.tcl`` holds an entry for both levels, that the
+kit's files that the generator reads are present and the Liberty units are
+kilohm and picofarad, that every cell named in a list is in the kit's Liberty
+and LEF with the pins that the settings name, that the kit's don't-use lists
+are all in ``tech_dont_use``, and that the hold, clock-tree, tie and buffer
+cells lie outside the kit's don't-use lists.
+
+Correlation records
+-------------------
+
+Checks and estimates
+~~~~~~~~~~~~~~~~~~~~
+
+``make rc-correlation`` compares the estimate with OpenRCX on a level's
+routed database ``10_detail_route`` at the slow corner. It compares every
+signal and clock net with more than 50 um of routed wire. On each layer, a
+net's part of at least 10 um is estimated as the layer's capacitance per um
+times the net's routed length on the layer, and its extraction is the ground
+and coupling capacitance that OpenRCX gives the net's segments on that layer.
+The check judges the mean ratio of estimate to extraction on each layer and
+over whole nets, and the data-path delay of the 200 worst setup paths on the
+global-route estimate against the same paths on the slow extraction.
+``make stage-margins`` takes each endpoint's setup slack at placement, after
+the clock tree and at global route, and its slack on the slow extraction of
+the final database, in the functional mode (with ``scan_en`` at 0, as
+sign-off reads it) and in the scan-shift mode.
+
+Run r11 routed both levels with the per-level values of
+``flow/tech/sg13g2_correlated.tcl`` and without global-route factors. After
+r11 the global-route estimate was corrected (commit 1cbce9e) to take each
+layer's capacitance times its global-route factor. The factors were written
+from r11's routed databases, and the correction was judged again on those
+databases. The per-layer figures do not depend on the factors and are the
+same under both estimates.
+
+The tables below hold run r11. The partition of run r12 B was built with
+the corrected estimate, and on its routed database ``make rc-correlation``
+gave mean ratios of 0.998, 0.995, 0.992 and 1.015 on Metal2 to Metal5 and
+0.992 over whole nets, and 200 of 200 paths within 5% with a mean ratio of
+1.001 and a range of 0.974 to 1.041. ``make stage-margins`` passed in both
+modes on the same run.
+
+Capacitance by layer
+~~~~~~~~~~~~~~~~~~~~
+
+The estimate is given at the slow corner. A ratio is estimate over
+extraction, the mean and spread over the layer's parts, and the
+length-weighted ratio is the estimate over the layer's whole extracted
+capacitance per routed um.
+
+``mer_part``, r11, ``build/mer_part/reports/rc_correlation.txt``:
+
+============ ======== =========== ====== ====== ======== ======== =======
+layer        parts    estimate    mean   spread within   length-  verdict
+                      (fF/um)     ratio         10%      weighted
+============ ======== =========== ====== ====== ======== ======== =======
+Metal2       4364     0.1583      1.000  0.132  55.8%    0.997    PASS
+Metal3       5298     0.1798      1.002  0.190  40.8%    0.989    PASS
+Metal4       1973     0.1370      0.996  0.223  27.0%    0.952    PASS
+Metal5       843      0.1304      1.011  0.282  19.0%    0.928    PASS
+whole nets   5892                 0.998  0.150  51.8%             PASS
+============ ======== =========== ====== ====== ======== ======== =======
+
+``mer_top``, r11, ``build/mer_top/reports/rc_correlation.txt``:
+
+============ ======== =========== ====== ====== ======== ======== =======
+layer        parts    estimate    mean   spread within   length-  verdict
+                      (fF/um)     ratio         10%      weighted
+============ ======== =========== ====== ====== ======== ======== =======
+Metal2       3151     0.1605      0.997  0.159  51.5%    1.009    PASS
+Metal3       4183     0.1818      0.997  0.255  34.9%    1.038    PASS
+Metal4       1509     0.1588      0.991  0.203  41.1%    0.909    PASS
+Metal5       1528     0.2017      0.986  0.300  28.9%    0.934    PASS
+TopMetal1    14       0.1483      1.003  0.152  57.1%    0.992    PASS
+whole nets   5014                 0.986  0.216  42.6%             PASS
+============ ======== =========== ====== ====== ======== ======== =======
+
+Neither level routes signals on Metal1 or TopMetal2, and the partition routes
+none on TopMetal1.
+
+Global-route factors
+~~~~~~~~~~~~~~~~~~~~
+
+The estimator's length is its routes from gcell centre to gcell centre and
+the wires that it lays from the pins, over the nets compared above. Its
+Metal2 exceeds the routed Metal2 by the pins' wires, which the factor removes.
+
+=========== ========== ========== ========= ========== ========== =========
+layer       partition  partition  partition top        top        top
+            routed     estimator  factor    routed     estimator  factor
+            (um)       (um)                 (um)       (um)
+=========== ========== ========== ========= ========== ========== =========
+Metal2      186293     293882     0.634     160052     233117     0.687
+Metal3      312892     307981     1.016     453611     448519     1.011
+Metal4      155367     158438     0.981     127626     128172     0.996
+Metal5      111413     112018     0.995     478927     482126     0.993
+TopMetal1                                   450        583        0.772
+=========== ========== ========== ========= ========== ========== =========
+
+Run r11's databases, ``build/LEVEL/reports/rc_correlation.txt``. The
+estimator's length is the sum of the report's gcell-route and pin-wire
+columns.
+
+Path delay
+~~~~~~~~~~
+
+The ratio is the data-path delay on the global-route estimate over the same
+path's delay on the slow extraction. The whole-net ratio is the global-route
+estimate's wire capacitance over extraction, which the check reports and does
+not judge. The columns "r11 estimate" come from the report of
+``make rc-correlate-write`` on r11's routed databases, which judged the
+estimate without factors before writing them
+(``build/correlation/LEVEL/rc_correlate_write.log``). The columns "re-judged"
+come from ``make rc-correlation`` on the same databases with the corrected
+estimate (``build/LEVEL/reports/rc_correlation.txt``).
+
+========================= ============ ============ ============ ============
+figure                    ``mer_part`` ``mer_part`` ``mer_top``  ``mer_top``
+                          r11          re-judged    r11          re-judged
+                          estimate                  estimate
+========================= ============ ============ ============ ============
+paths within 5%           97.0%        100.0%       73.0%        74.0%
+mean ratio                1.026        1.007        1.034        0.995
+spread                    0.011        0.008        0.037        0.040
+lowest and highest ratio  1.006, 1.080 0.994, 1.037 0.978, 1.108 0.940, 1.074
+whole-net ratio           1.176        1.006        1.103        1.004
+verdict                   FAIL         PASS         FAIL         FAIL
+========================= ============ ============ ============ ============
+
+On the top, the 52 paths still outside 5% after the correction are of two
+kinds (``build/correlation/mer_top/rc_paths.txt`` and ``rc_nets.txt``,
+r11's databases). The 36
+from ``scan_en`` read slow, by up to 7.4%, on sparse top-level wires whose
+Metal5 extracts 0.097 to 0.162 fF/um. The 16 from ``rpt_ready`` read fast,
+by up to 6%, on dense ``u_stream`` nets that extract 0.23 to 0.30 fF/um. Both
+kinds are estimated with the top's one Metal5 value in the table of
+capacitance by layer.
+
+Stage setup margins
+~~~~~~~~~~~~~~~~~~~
+
+Each stage's setup repair aims for the margin that the level sets in
+``stage_setup_margins`` in ``flow/LEVEL/setup.tcl``, the same at both levels.
+The partition's stage-margins reports of run r11 judged the endpoint lists of
+r11's stages against ``build/mer_part/final.odb`` with its slow extraction.
+That extraction gave a worst setup slack of 0.286 ns over 10436 endpoints in
+the functional mode and 4.922 ns over 10432 in the shift mode. Run r11 has no
+stage-margins report of the top.
+
+============== ====== ============== ========== ========== ========== ========== ========== ==========
+stage          margin parasitics     functional functional functional shift      shift      shift
+               (ns)                  endpoints  met margin negative   endpoints  met margin negative
+                                                           extracted                        extracted
+============== ====== ============== ========== ========== ========== ========== ========== ==========
+placement      0.15   placement      10432      10425      0          10432      10432      0
+clock tree     0.10   placement      10436      10435      0          10432      10432      0
+global route   0.05   global routing 10436      10431      0          10432      10432      0
+============== ====== ============== ========== ========== ========== ========== ========== ==========
+
+``mer_part``, r11, ``build/mer_part/reports/stage_margins_func.txt`` and
+``stage_margins_shift.txt``. In the functional mode the worst slack was
+0.086 ns after the clock tree and 0.003 ns at global route, and at placement
+it equals the placement report's WNS below.
+
+The flow's own stage reports time the functional constraints with
+``scan_en`` free. They give the following setup WNS and TNS and worst hold
+slack, at the slow and fast corners (run r11,
+``build/LEVEL/reports/STAGE_timing.txt``). A WNS of 0.000 ns is the report's
+figure for a stage without a failing endpoint.
+
+================================== ========================= ========================
+stage report                       ``mer_part``              ``mer_top``
+================================== ========================= ========================
+``detail_place``                   -0.013 / -0.013, -0.564   0.000 / 0.000, -0.459
+``clock_tree``                     -0.049 / -1.295, 0.044    0.000 / 0.000, 0.099
+``global_route_before_repair``     -0.414 / -20.253, 0.048   -0.382 / -9.665, 0.088
+``global_route``                   -0.078 / -2.879, 0.050    0.000 / 0.000, 0.100
+``detail_route``                   -0.078 / -2.879, 0.050    0.000 / 0.000, 0.100
+================================== ========================= ========================
+
+Correlating a following block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks do not build a database or an extraction, so that a check never
+starts a flow stage. A block ``B`` is correlated in this order.
+
+1. ``make route BLOCK=B`` and ``make extract BLOCK=B
+   EXTRACT_STAGE=10_detail_route`` build the routed database and its nominal,
+   slow and fast extractions. The extraction must be made from that database,
+   which the checks verify through the stage's list of input checksums.
+2. ``make rc-correlate-write BLOCK=B`` writes the block's entry in
+   ``flow/tech/sg13g2_correlated.tcl`` and reports the judgement of the
+   estimate it ran with. ``RC_WRITE_LAYERS`` narrows the layers written.
+3. ``make rc-correlation BLOCK=B`` judges the written values on the same
+   routed database and writes ``build/B/reports/rc_correlation.txt``.
+4. The block is run again with its entry, from ``2_scan_replace`` through
+   ``make final``, then ``make extract BLOCK=B EXTRACT_STAGE=final`` and
+   ``EXTRACT_STAGE=10_detail_route``. ``make rc-correlation BLOCK=B`` is run
+   again on the new routed database.
+5. ``make stage-margins BLOCK=B`` writes the endpoint lists of
+   ``7_detail_place``, ``8_clock_tree`` and ``9_global_route`` and judges them
+   against ``final.odb`` and ``final_slow.spef``. All four must come from one
+   run, which the check verifies by checksum, and the block needs
+   ``constraints/B.func.sdc`` and ``constraints/B.shift.sdc``. Without
+   ``stage_setup_margins`` in ``flow/B/setup.tcl`` the check takes 0.10,
+   0.05 and 0.0 ns.
+
+``make rc-correlation-bad`` and ``make stage-margins-bad`` run the two checks
+on a Metal3 capacitance cut by a fifth and on an extraction scaled threefold,
+and pass only when the checks fail there. ``stage-margins-bad`` needs the
+endpoint lists of step 5.
+
+The block's correlation is accepted when these hold.
+
+* Every layer's mean ratio, and the whole-net mean ratio, is within 10%.
+* Each of the 200 worst setup paths is within 5%.
+* No endpoint that met its stage margin has a negative extracted slack, in
+  either mode.
+
+The ECO stage
+-------------
+
+Repair on the extracted database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make repair`` runs ``flow/lib/extracted_repair.tcl``, the stage
+``11_extracted_repair``. It loads ``10_detail_route`` at the slow and fast
+corners with the clock tree built and reads that database's slow and fast
+extractions, which are made in a session of their own because
+``extract_parasitics`` drops the router's patches. It writes the slew,
+capacitance and fanout violators and the 20 worst hold paths to
+``extracted_repair_before.txt`` and records the violation counts and the
+worst setup and hold slack.
+
+When a limit is broken or either slack is negative, the stage runs one round
+of repair. It releases the hold buffers, routes the design globally again with
+the level's layer adjustments, since a database read from disk has no global
+routes to rebuffer along, and runs the repair inside ``eco_round``.
+
+* Broken limits are repaired by ``repair_design`` with 20% slew and
+  capacitance margins, the level's ``route_max_wire_length`` where it sets
+  one, and ``sg13g2_buf_1`` and ``buf_2`` out of use, since the new nets have
+  no route while their drivers are sized.
+* Negative setup slack is repaired by ``repair_timing -setup`` with a margin
+  of 0.05 ns by sizing and pin swaps alone. Buffering on a routed database
+  stops on nets whose global route misses a pin (RSZ-0074).
+* Negative hold slack is repaired by ``repair_timing -hold`` with a margin of
+  0.02 ns.
+
+After the round the stage removes the fill, checks antennas and runs up to
+``route_antenna_iterations`` rounds of diode insertion with
+``sg13g2_antennanp`` and detailed routing, whose violations go to
+``extracted_repair_drc.rpt``. In every case it then writes
+``extracted_repair_antennas.txt``, ``extracted_repair_check.txt`` and
+``extracted_repair.txt`` with the counts before repair and whether the round
+ran, and saves the database. A clean extraction leaves the database as it
+was.
+
+The ECO round
+~~~~~~~~~~~~~
+
+``eco_round`` in ``flow/lib/eco.tcl`` records the master and location of
+every instance and removes the fill. It opens an incremental global route,
+runs the repair, then locks every placed instance that the repair left alone,
+so that detailed placement moves only new and resized cells. For each new or
+changed instance it removes the routes of the nets on its pins, except
+special nets and held nets. It closes the incremental global route, routes
+those nets in detail with the violations in ``eco_route_drc.rpt``, places the
+fill cells again and connects the supplies.
+
+Each level's ``flow/LEVEL/eco.tcl`` sets only ``eco_held_nets``, the
+patterns of nets that an ECO round never routes again.
+
+============ =====================================================================
+level        held nets
+============ =====================================================================
+``mer_part`` ``clk_core``, ``clk_ring`` and the tree's nets ``clknet_*``
+``mer_top``  the same, and the partitions' clock feeds ``u_part*/clk_core`` and
+             ``u_part*/clk_ring``
+============ =====================================================================
+
+The stage's list of inputs in the ``Makefile`` holds neither
+``flow/lib/eco.tcl`` nor the levels' ``eco.tcl``, so a change to those files
+alone does not rerun the stage.
+
+Run record of r11
+~~~~~~~~~~~~~~~~~
+
+============================= ============================= ===============================
+figure                        ``mer_part``                  ``mer_top``
+============================= ============================= ===============================
+slew violations before        0                             2, 1.01 ns against 1.00 ns at
+                                                            ``antenna_hardened_122/A`` and
+                                                            ``u_part0/scan_mode``
+capacitance violations before 0                             0
+fanout violations before      0                             0
+worst setup slack before      0.027 ns                      0.005 ns
+worst hold slack before       0.033 ns                      0.062 ns
+repair round run              no                            yes, ``repair_design`` only
+cells changed                 none                          24 buffers inserted on 24 long
+                                                            wires, none resized
+antennas after the round      0 (the stage's check)         2 nets, 2 diodes inserted, then 0
+routing DRC after             no round, so no report        0 in ``eco_route_drc.rpt`` and 0
+                                                            in ``extracted_repair_drc.rpt``
+============================= ============================= ===============================
+
+Run r11, ``build/LEVEL/reports/extracted_repair.txt`` and
+``extracted_repair_before.txt`` for the figures before repair,
+``eco_route_drc.rpt``, ``extracted_repair_drc.rpt``,
+``extracted_repair_antennas_0.txt`` and ``extracted_repair_antennas.txt`` for
+the top's routing and antennas, and the stage log
+``build/mer_top/logs/11_extracted_repair.log`` for the cells changed and the
+diodes. The partition's ``eco_route_drc.rpt`` is older than r11's repair stage
+and is not from r11. The stage reports no violation counts or slack after the
+round.

@@ -11,42 +11,51 @@ hardened levels: the partition `mer_part`, placed four times, and the top
 stream and the register-ring master. The first synthesis set the channels
 per partition to one, so the chip has four channels and ten memories.
 
-The partition `mer_part` is signed off: its whole sign-off run gives
-SIGNOFF PASS with 28 checks passed (run r11, commit `97325a6`). The top
-`mer_top` is routed to GDS at full size, and its whole sign-off run gives
-SIGNOFF OPEN with 29 checks passed and electrical left open (run r11 B, commit `3177a77`), which is not yet signed off. The items that it leaves open
-stand in `signoff/pending`. The RTL is frozen at commit `051d10a`: from
-there on an RTL change needs a reason from a report, a review or a failing
-test.
+The partition `mer_part` is signed off on the die outline of the
+specification: its whole sign-off run gives SIGNOFF PASS with 29 checks passed
+(run r12 B, flow at commit `28675ee`). The top `mer_top` is not signed off. Its
+last routed database and sign-off (run r11 B, commit `3177a77`, SIGNOFF OPEN
+with 29 checks passed) belong to the earlier outline, whose die of 4.95 mm2
+misses the outline's 4.4 mm2. On the new outline the top is placed, and its
+flow has not yet been through the clock tree and routing: the first attempt
+overflowed in global routing, and the floorplan change that brings the
+overflow from 3,805 to 487 is in the flow but not yet run past placement.
+The items that are not met stand in `signoff/pending` and below. The RTL is
+frozen at commit `051d10a`: from there on an RTL change needs a reason from
+a report, a review or a failing test.
 
-<img src="runs/r11-mer_top-routed.png" width="520" alt="mer_top routed with its four partitions">
+<img src="runs/r12-mer_top-placement.png" width="620" alt="mer_top placed on the new outline with its four partitions">
 
 ## Targets
 
+Figures of the partition come from run r12 B, those of the top from run
+r11 B on the earlier outline unless the row says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | `mer_part` setup slack +0.471 ns, `mer_top` +0.153 ns (sign-off, extracted); flat -0.053 ns on one port budget (missed) | r11 |
-| hold, fast corner, 0.05 ns uncertainty | no negative slack | `mer_part` +0.060 ns, `mer_top` +0.085 ns; flat +0.041 ns | r11 |
-| ring clock | 40 ns | met at both levels in both modes | r11 |
-| report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | r11 |
-| coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.2% of branches (partition) | r11 |
-| mutants | 85% of 30, 70% of 20 in control | `mer_part` 27 of 30 and 20 of 20, `mer_top` 28 of 30 and 19 of 20 | r11 |
-| partition cells | 17,500 planned, 35,000 ceiling | 19,736 synthesized, 23,438 routed | r11 |
-| top's own cells | 12,000 planned, 24,000 ceiling | 5,809 synthesized, 10,878 routed | r11 |
-| partition starting utilization | 56% | 55.8% | r02 |
-| channels between partitions | at most 30 um | 30 um | r03 |
-| static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.84% VDD, 0.89% VSS, `mer_top` 0.43% and 0.45%, sums 1.27% and 1.34% (`make ir-shares`, default activity) | r11 |
-| RC correlation, capacitance | 10% | mean ratio 1.00 to 1.01 per layer on Metal2 to Metal5 | r11 |
-| RC correlation, path delay | 5% on the 200 worst paths | 97.0% within 5%, worst +8.0% (missed) | r11 |
-| stage margins against extracted timing | no negative extracted slack | none in either mode | r11 |
-| DRC, LVS, antennas | clean | `mer_part` clean; `mer_top` DRC clean on the main decks (the extra decks are left out above 10,000 cells), LVS clean, antennas clean with the kit's deck and the strict deck | r11 |
-| slew, capacitance, fanout | within limits | `mer_part` clean; `mer_top` 2 pins 6 ps over the slew limit at the slow corner (missed) | r11 |
+| die area | partition at most 840,000 um2, die at most 4,400,000 um2 | `mer_part` 864.00 x 960.12 um, 829,544 um2; `mer_top` floorplan 3,591.36 x 1,198.26 um, 4,303,383 um2 (placed only); r11 B die 4,951,207 um2 (missed) | r12 B, r12 |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | `mer_part` setup slack +0.328 ns (sign-off, extracted); `mer_top` +0.153 ns, flat -0.053 ns on one port budget (r11 B, missed) | r12 B, r11 B |
+| hold, fast corner, 0.05 ns uncertainty | no negative slack | `mer_part` +0.064 ns; `mer_top` +0.085 ns, flat +0.041 ns (r11 B) | r12 B, r11 B |
+| ring clock | 40 ns | met at both levels in both modes | r12 B, r11 B |
+| report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | r12 B |
+| coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.2% of branches (partition) | r12 B |
+| mutants | 85% of 30, 70% of 20 in control | `mer_part` 27 of 30 and 20 of 20; `mer_top` 28 of 30 and 19 of 20 (r11 B) | r12 B, r11 B |
+| partition cells | 17,500 planned, 35,000 ceiling | 19,736 synthesized, 23,398 routed | r12 B |
+| top's own cells | 12,000 planned, 24,000 ceiling | 5,809 synthesized, 10,878 routed (r11 B) | r11 B |
+| partition starting utilization | 56% | 55.8% | r12 |
+| channels between partitions | at most 30 um | 30 um | r12 |
+| static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.087% VDD, 0.073% VSS, 18.07 mW on the workload (sign-off); with the workload's activity (`make ir-shares`) the partition drops 0.072% VDD and 0.095% VSS and the top 0.089% and 0.151% on r11 | r12 B, r11 |
+| RC correlation, capacitance | 10% | mean ratio 0.992 to 1.015 per layer on Metal2 to Metal5, whole nets 0.992 | r12 B |
+| RC correlation, path delay | 5% on the 200 worst paths | 200 of 200 within 5%, mean 1.001, 0.974 to 1.041 (partition); top 74.0% on r11's database (recorded, not judged) | r12 B |
+| stage margins against extracted timing | no negative extracted slack | none in either mode (partition) | r12 B |
+| DRC, LVS, antennas | clean | `mer_part` clean; `mer_top` clean on the main decks (r11 B) | r12 B, r11 B |
+| slew, capacitance, fanout | within limits | `mer_part` clean; `mer_top` 2 pins 6 ps over the slew limit (r11 B, missed); the test-control trees give 0.205 and 0.191 ns in a trial clock stage on r11's placement | r12 B, r11 B |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, flow set-up and correlation |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | self-checking testbench of twelve runs |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -65,8 +74,8 @@ GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 ## Use
 
 The test command is `make ci`. It runs the model's self-test, regenerates
-the cases and compares them with the committed ones, runs the proofs of
-three mutants that change no output, runs `signoff` on both levels for the
+the cases and compares them with the committed ones, runs the proofs that
+the surviving mutants change no output, runs `signoff` on both levels for the
 lock, the design description, the bench and its coverage, and on the top
 for the mutant draw, places `mer_part` and holds the placement to the
 floorplan and scan targets, shows that check failing on a broken
@@ -85,10 +94,39 @@ flat timing across the hierarchy (`flat-timing`), clock arrival by level
 reset simulations of the final netlists, and the strict antenna deck on
 the top's GDS (`antenna-strict`). `THREADS` sets the thread
 count (4 by default). `make cases` regenerates the bench's cases from the
-model.
+model. `make handoff` writes each level's views for chip integration under
+`build/handoff/` and `make handoff-check` holds their timing arcs to
+extracted timing. `make tech` regenerates the technology set-up from the
+kit and `make tech-check` holds it to the kit. The flow's set-up,
+correlation records and ECO stage are described in `doc/flow.rst`.
 
 ## Open items
 
 The items that are not met stand in `signoff/pending` with their figures.
 The rows named after a `make` target are the project's own checks, which
-the sign-off command does not run.
+the sign-off command does not run. Besides those:
+
+- The top on the new outline has not been routed or signed off. The
+  floorplan change of r12 left 487 overflow in a probe global route of its
+  placement, at x 1,200 to 1,500 um next to the second partition's north
+  pins and on one return net from the fourth partition.
+- Flat timing, the clock report, the scan and reset simulations of the
+  top, the strict antenna deck and the IR shares have no run on the new
+  outline, since they need the top's final database.
+- `make handoff-check` fails on r11's views: the views carry no on-chip
+  derate, so their setup and hold values read up to 162 ps (partition) and
+  273 ps (top) better than extracted timing. Release 1.0 is not made.
+- `make tech-check` fails on 32 items: the kit's own track file sets
+  Metal2 and Metal4 at 0.42 um across their direction and TopMetal1 at
+  2.28 um, against the LEF's pitches, and several resistances, via values
+  and the Metal1 capacitance lie below the LEF's values at minimum width.
+- The extra rule decks have not run to their end on the top, and are left
+  out there as a release run leaves them out above 10,000 cells.
+- Two mutants of the top's draw stay argued and not proved: the edge
+  unit's trail window bit stuck at 1 (survivor 0) and the request
+  synchronizer's first stage without reset (survivor 16).
+- The IR-shares check's default-activity figure comes after the workload
+  pass in the same session and reads higher than a session of its own did
+  (167 mW against 119 mW for the partition).
+- The stage inputs of the ECO stage do not list `flow/lib/eco.tcl` or the
+  levels' `eco.tcl`, so a change to those alone does not rerun the stage.
