@@ -22,10 +22,13 @@ Settings from the kit
 ``PDK_ROOT``. The generator reads the kit's LibreLane settings for the kit and
 for its standard-cell library, the cell names of the slow standard-cell
 Liberty and of the I/O Liberty, the kit's lists ``pnr_exclude.cells`` and
-``synth_exclude.cells``, and the kit's ``tracks.info``. Every list in the file
-is the kit's own, narrowed, and nothing is added that the kit does not ship.
-Synthesis and every later stage take the file among their inputs, so a new
-file reruns a level from synthesis.
+``synth_exclude.cells``, and the kit's ``tracks.info``. For the wire and via
+values it also reads the kit's floors through ``flow/tech/reference.tcl``,
+which is described under Kit references below. Every list in the file is the
+kit's own, narrowed, and nothing is added that the kit does not ship. The
+file is written only by the generator and must stay byte-identical to its
+output. Synthesis and every later stage take the file among their inputs, so
+a new file reruns a level from synthesis.
 
 =========================== ======================================= ===========================================
 setting                     value in the file                       source in the kit
@@ -58,15 +61,69 @@ setting                     value in the file                       source in th
                             4.00 um from 2.00 um
 ``tech_routing_layers``     Metal2 to TopMetal2                     ``RT_MIN_LAYER``, ``RT_MAX_LAYER``
 ``tech_rail_layer``         Metal1, 0.44 um wide                    ``PDN_RAIL_LAYER``, ``PDN_RAIL_WIDTH``
-``tech_layer_rc``,          resistance and capacitance per um of    ``LAYERS_RC``, ``VIAS_R``
-``tech_via_rc``             Metal1 to Metal5, resistance of each
-                            via
+``tech_layer_rc``           resistance and capacitance per um of    ``LAYERS_RC``, raised to the floors of
+                            Metal1 to TopMetal2                     ``flow/tech/reference.tcl``
+``tech_via_rc``             resistance of each via                  the technology LEF's ``RESISTANCE`` of each
+                                                                    via that ``VIAS_R`` names
 =========================== ======================================= ===========================================
 
 Each session puts the don't-use cells and the hold buffers out of use. The
-stages that repair hold release the hold buffers for that repair. The kit's
-layer list has no entry for TopMetal1 and TopMetal2, so a level that keeps the
-kit's values takes those layers as free of resistance and capacitance.
+stages that repair hold release the hold buffers for that repair.
+
+The kit's LibreLane fit ``LAYERS_RC`` gives Metal1 a capacitance of 1e-10 pF
+per um and Metal5 one below the technology LEF's, and it has no entry for
+TopMetal1 and TopMetal2. Its ``VIAS_R`` gives each via a tenth of the LEF's
+resistance. The generator therefore raises each fitted value that lies below
+its floor to the floor, gives TopMetal1 and TopMetal2 their floors, and takes
+each via's resistance from the LEF. The other fitted values are kept as the
+kit gives them.
+
+Kit references
+~~~~~~~~~~~~~~
+
+The kit states some values twice, and the statements differ. The set-up is
+held to the statement that sign-off judges with where one exists.
+
+============== ================================ =================================================
+value          reference                        reason
+============== ================================ =================================================
+tracks         the kit's ``tracks.info``        LibreLane lays its tracks from this file. The
+                                                LEF gives one pitch a layer, 3.28 um on
+                                                TopMetal1 where the file gives 2.28 um, and
+                                                does not describe the grid across the
+                                                preferred direction.
+wire           the ``RESOVER`` tables of the    Sign-off extracts with these rules, which give
+resistance     kit's OpenRCX rules              a lower resistance than the LEF's sheet value,
+                                                0.44 against 0.515 ohm per um on Metal2 to
+                                                Metal5. A floor from the LEF would fail every
+                                                value measured on the extraction.
+capacitance    the technology LEF at minimum    The rules give capacitance only by neighbour
+               width, area times width plus     and spacing, with no single value for a wire.
+               twice the edge value
+via            the technology LEF's             The extraction takes each via's resistance
+resistance     ``RESISTANCE``                   from the LEF, and the correlation measures the
+                                                same 20 ohm on Via1 to Via4.
+============== ================================ =================================================
+
+``flow/tech/reference.tcl`` reads these floors for the generator and for the
+correlation writer. Routing layer N of the rules is the LEF's Nth routing
+layer, and its ``RESOVER`` tables must be at the LEF's minimum width. A layer
+takes the largest value of its tables, which the rules give in ohm per nm,
+the same number in kilohm per um. The floors are the following, in the units
+of the set-up.
+
+=========== ================= ================= ======= ==================
+layer       resistance        capacitance       via     resistance
+            (kohm/um)         (pF/um)                   (kohm)
+=========== ================= ================= ======= ==================
+Metal1      6.875e-04         6.8784e-05        Cont    2.2e-02
+Metal2      4.4e-04           9.302e-05         Via1    2.0e-02
+Metal3      4.4e-04           9.2e-05           Via2    2.0e-02
+Metal4      4.4e-04           9.1788e-05        Via3    2.0e-02
+Metal5      4.4e-04           8.8826e-05        Via4    2.0e-02
+TopMetal1   1.09756e-05       1.108496e-04      TopVia1 4.0e-03
+TopMetal2   5.50001e-06       9.006e-05         TopVia2 2.2e-03
+=========== ================= ================= ======= ==================
 
 Per-level resistance and capacitance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,8 +142,7 @@ its source.
   100 um of routed signal wire. The capacitance sets the mean ratio of
   estimate to extraction on the layer to one, and the resistance is the
   layer's extracted resistance over its routed length. A layer with less wire
-  keeps the value held before, then the kit's value, then the technology
-  LEF's sheet resistance and area and edge capacitance at minimum width.
+  keeps the value held before, then the value of ``flow/tech/sg13g2.tcl``.
 * The resistance of each via with at least 20 vias in the extraction, the
   median of the extracted values.
 * The global-route capacitance factor of each layer, the routed length over
@@ -94,8 +150,17 @@ its source.
   estimator lays a wire on the layer above each pin to its gcell's centre
   besides the route itself, which counts most of the pins' wire twice.
 
+No value is written below its floor under Kit references. A value that lies
+below, measured or held, is raised to the floor, and its source names the
+value it had and the floor that raised it. A layer whose wires run wider than
+the minimum can extract below the rules' resistance at minimum width, as
+Metal4 did at both levels.
+
 ``RC_WRITE_LAYERS`` narrows the layers taken from the run, and the word
-``global_route`` in it takes every layer's factor. The values are nominal.
+``global_route`` in it takes every layer's factor. The word ``none`` takes
+nothing from the run and writes the held values again with their floors. A
+word that names no layer, via, ``global_route`` or ``none`` stops the writer.
+The values are nominal.
 Each session scales the capacitance by 1.12 at the slow corner and by 0.88 at
 the fast corner, as the sign-off extraction does. Placement and repair take
 the plain per-layer values, and the global-route estimate takes each layer's
@@ -120,6 +185,27 @@ level        layers and vias                         global-route factors
              TopVia2 the kit's values
 ============ ======================================= ======================================
 
+The floors were applied by ``make rc-correlate-write RC_WRITE_LAYERS=none``
+for each level, which kept every measured value. They raised these values.
+
+============ ============================ ============ ============
+level        value                        held         written
+============ ============================ ============ ============
+both         Metal1 capacitance (pF/um)   1e-10        6.87840e-05
+``mer_part`` Metal4 resistance (kohm/um)  4.34958e-04  4.40000e-04
+``mer_top``  Metal4 resistance (kohm/um)  4.39993e-04  4.40000e-04
+both         Cont (kohm)                  2.2E-3       2.2000e-02
+``mer_part`` TopVia1 (kohm)               0.4E-3       4.0000e-03
+both         TopVia2 (kohm)               0.22E-3      2.2000e-03
+============ ============================ ============ ============
+
+The databases with md5 2ad607c5 and 0dafe341 are no longer built, so the
+layer values of both levels cannot be measured again as they stand. On the
+databases that are built, r12 B's partition (md5 2d61766c) and r11's top
+(md5 0b17e29e), the writer measures every value of Metal2 to Metal5 within
+1.5% of the held value and the top's TopMetal1 resistance 4.7% higher, and it
+gives the top's global-route factors as held.
+
 The factors themselves are given with their lengths under Correlation
 records.
 
@@ -127,13 +213,31 @@ Check of the set-up
 ~~~~~~~~~~~~~~~~~~~
 
 ``make tech-check`` (``tests/tech/``) holds the set-up to the installed kit.
-It checks that ``flow/tech/sg13g2.tcl`` sets each of its settings and that
-``flow/tech/sg13g2_correlated.tcl`` holds an entry for both levels, that the
-kit's files that the generator reads are present and the Liberty units are
-kilohm and picofarad, that every cell named in a list is in the kit's Liberty
-and LEF with the pins that the settings name, that the kit's don't-use lists
-are all in ``tech_dont_use``, and that the hold, clock-tree, tie and buffer
-cells lie outside the kit's don't-use lists.
+It checks that ``flow/tech/sg13g2.tcl`` sets each of its settings and equals
+the generator's output, and that ``flow/tech/sg13g2_correlated.tcl`` holds an
+entry for both levels. It checks that the kit's files that the generator reads
+are present and the Liberty units are kilohm and picofarad, that every cell
+named in a list is in the kit's Liberty and LEF with the pins that the
+settings name, that the kit's don't-use lists are all in ``tech_dont_use``,
+and that the hold, clock-tree, tie and buffer cells lie outside the kit's
+don't-use lists.
+
+It then holds the tracks and the wire and via values to the references under
+Kit references, with parsers of its own rather than those of
+``flow/tech/reference.tcl``. On each axis the tracks must lie on the kit's
+grid at a multiple of its pitch. The layer and via values of the set-up and of
+each level may not lie below their floors, with an allowance of 1e-5 for
+values written to six figures. A reference file that cannot be read, or a line
+of it that cannot be parsed, fails the check. Every item is printed with its
+value, its reference and their ratio.
+
+``make tech-check-bad`` runs the check on a loosened copy made by
+``tests/tech/loosen.tcl``. The copy adds ``sg13g2_sighold`` to the hold
+buffers, lowers the partition's TopMetal2 capacitance and Metal2 resistance by
+a fifth, and lowers its Via1 resistance to a tenth, as ``VIAS_R`` gives it.
+The target passes only when the committed set-up passes and the copy fails on
+these four items and on its difference from the generator's output, and on no
+other item.
 
 Correlation records
 -------------------

@@ -80,20 +80,39 @@ foreach buffer $clock_buffers {
     }
 }
 
-# layer rc
+# layer rc, the kit's fit raised to the floors in flow/tech/reference.tcl. Its Metal1 capacitance of
+# 1e-10 and its via resistances, a tenth of the technology LEF's, would let the estimate read fast,
+# and the layers that it leaves out take the floors rather than no RC at all.
+source [file join [file dirname [info script]] reference.tcl]
+set floors [reference_floors $kit_root]
+set fit [dict get [kit LAYERS_RC] *]
 set layer_rc {}
-dict for {layer values} [dict get [kit LAYERS_RC] *] {
-    lappend layer_rc $layer [dict get $values res] [dict get $values cap]
+dict for {layer floor} [dict get $floors layers] {
+    lassign $floor floor_resistance floor_capacitance
+    set resistance [format %.5e $floor_resistance]
+    set capacitance [format %.5e $floor_capacitance]
+    if {[dict exists $fit $layer]} {
+        set resistance [dict get $fit $layer res]
+        set capacitance [dict get $fit $layer cap]
+    }
+    lappend layer_rc $layer [lindex [reference_raise $resistance $floor_resistance %.5e] 0] \
+        [lindex [reference_raise $capacitance $floor_capacitance %.5e] 0]
 }
 set via_rc {}
 dict for {via values} [dict get [kit VIAS_R] *] {
-    lappend via_rc $via [dict get $values res]
+    if {![dict exists $floors vias $via]} {
+        error "the technology LEF gives no resistance for via $via"
+    }
+    lappend via_rc $via [lindex [reference_raise [dict get $values res] [dict get $floors vias $via] %.4e] 0]
 }
 
 # tracks: offset and pitch in x, then in y
 set tracks [dict create]
 foreach line [read_lines [file join $librelane sg13g2_stdcell tracks.info]] {
     lassign $line layer axis offset pitch
+    if {[llength $line] != 4 || ![string is double -strict $offset] || ![string is double -strict $pitch]} {
+        error "unparsed line of the kit's tracks.info: $line"
+    }
     dict lappend tracks $layer $offset $pitch
 }
 
@@ -157,7 +176,8 @@ emit tech_routing_layers [list [kit RT_MIN_LAYER] [kit RT_MAX_LAYER]]
 emit tech_rail_layer [kit PDN_RAIL_LAYER]
 emit tech_rail_width [kit PDN_RAIL_WIDTH]
 puts $out ""
-puts $out "# placement and global-route estimate, to be correlated against openrcx on the routed partition"
+puts $out "# placement and global-route estimate, with no value below the floors of flow/tech/reference.tcl,"
+puts $out "# to be correlated against openrcx on the routed partition"
 emit tech_layer_rc $layer_rc
 emit tech_via_rc $via_rc
 close $out

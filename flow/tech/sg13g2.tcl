@@ -27,6 +27,7 @@ set tech_routing_layers {Metal2 TopMetal2}
 set tech_rail_layer Metal1
 set tech_rail_width 0.44
 
-# placement and global-route estimate, to be correlated against openrcx on the routed partition
-set tech_layer_rc {Metal1 8.54576E-03 1e-10 Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04 Metal4 6.31424E-04 1.66454E-04 Metal5 6.84051E-04 8.57431E-05}
-set tech_via_rc {Cont 2.2E-3 Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
+# placement and global-route estimate, with no value below the floors of flow/tech/reference.tcl,
+# to be correlated against openrcx on the routed partition
+set tech_layer_rc {Metal1 8.54576E-03 6.87840e-05 Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04 Metal4 6.31424E-04 1.66454E-04 Metal5 6.84051E-04 8.88260e-05 TopMetal1 1.09756e-05 1.10850e-04 TopMetal2 5.50001e-06 9.00600e-05}
+set tech_via_rc {Cont 2.2000e-02 Via1 2.0000e-02 Via2 2.0000e-02 Via3 2.0000e-02 Via4 2.0000e-02 TopVia1 4.0000e-03 TopVia2 2.2000e-03}

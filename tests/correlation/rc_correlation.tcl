@@ -529,9 +529,11 @@ foreach line [lrange [lsort -decreasing -command {apply {{a b} {
 say ""
 # per-layer values from this extraction, in the units of flow/tech/sg13g2.tcl (kohm and pF per um).
 # RC_WRITE_LAYERS narrows the layers taken from here; any other layer keeps the value that the file
-# already holds, then the kit's, then the technology LEF's sheet and edge values, since the kit's
-# list has no entry for TopMetal1 and TopMetal2 and the estimate would take them as free of RC.
+# already holds, then the kit's.
 if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
+    source flow/tech/reference.tcl
+    set floors [reference_floors [file join $::env(PDK_ROOT) ihp-sg13g2]]
+
     set kit [interp create]
     $kit eval [list array set ::env [array get ::env]]
     $kit eval [list source flow/tech/sg13g2.tcl]
@@ -573,8 +575,15 @@ if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
         return {}
     }
 
+    # the word none takes nothing from the run, so that the held values are written again with
+    # their floors; a word that names nothing stops the writer rather than hold every value
     set narrowed [expr {[info exists ::env(RC_WRITE_LAYERS)] && $::env(RC_WRITE_LAYERS) ne ""}]
     set write_layers [expr {$narrowed ? $::env(RC_WRITE_LAYERS) : $layers}]
+    foreach word $write_layers {
+        if {$word ni [concat $layers [dict keys $estimate_via] global_route none]} {
+            error "RC_WRITE_LAYERS names $word, which is no layer, no via, global_route or none"
+        }
+    }
     set checksum [lindex [exec md5sum [stage_db $routed_stage]] 0]
     set here "[stage_db $routed_stage] (md5 $checksum) and its openrcx extraction $spef_file"
     set layer_rc {}
@@ -593,14 +602,24 @@ if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
             set value $kit_value
             dict set sources $layer "the kit's value"
         } else {
-            set tech_layer [$tech findLayer $layer]
-            set width [expr {double([$tech_layer getWidth]) / $dbu}]
-            set value [list [format %.5e [expr {[$tech_layer getResistance] / $width / 1000}]] \
-                [format %.5e [expr {[$tech_layer getCapacitance] * $width + 2 * [$tech_layer getEdgeCapacitance]}]]]
-            dict set sources $layer "the technology LEF's sheet resistance and area and edge capacitance at minimum width"
+            error "flow/tech/sg13g2.tcl has no value for layer $layer"
+        }
+
+        # a layer whose wires run wider than the minimum extracts below the rules' resistance at
+        # minimum width, and the kit's Metal1 capacitance was 1e-10, so a value below the floor of
+        # flow/tech/reference.tcl is raised to it and its source says from what
+        lassign $value resistance capacitance
+        lassign [dict get $floors layers $layer] floor_resistance floor_capacitance
+        lassign [reference_raise $resistance $floor_resistance %.5e] value_resistance raised_resistance
+        lassign [reference_raise $capacitance $floor_capacitance %.5e] value_capacitance raised_capacitance
+        if {$raised_resistance} {
+            dict append sources $layer ", resistance $resistance raised to the floor of the kit's openrcx rules at minimum width"
+        }
+        if {$raised_capacitance} {
+            dict append sources $layer ", capacitance $capacitance raised to the floor of the technology LEF at minimum width"
         }
         say "write: $layer from [dict get $sources $layer]"
-        lappend layer_rc $layer {*}$value
+        lappend layer_rc $layer $value_resistance $value_capacitance
     }
     set via_rc {}
     foreach {via resistance} $kit_via_rc {
@@ -613,7 +632,15 @@ if {[info exists ::env(RC_WRITE)] && $::env(RC_WRITE) ne ""} {
         } else {
             dict set sources $via "the kit's value"
         }
-        lappend via_rc $via $resistance
+        if {![dict exists $floors vias $via]} {
+            error "the technology LEF gives no resistance for via $via"
+        }
+        lassign [reference_raise $resistance [dict get $floors vias $via] %.4e] value raised
+        if {$raised} {
+            dict append sources $via ", $resistance raised to the floor of the technology LEF's via resistance"
+        }
+        say "write: $via from [dict get $sources $via]"
+        lappend via_rc $via $value
     }
 
     # the global-route capacitance factor of each layer, the routed length over the estimator's on

@@ -1,6 +1,9 @@
 # the technology set-up against the installed kit: it may remove cells and tighten values, never add
 # or loosen. The kit's intent is read from its LibreLane configuration and cell lists and from the
-# OpenROAD flow platform configuration, the reference RC from the technology LEF.
+# OpenROAD flow platform configuration. Where the kit states a value twice, the reference is the
+# statement that sign-off judges with: the kit's tracks.info for tracks, the openrcx rules for wire
+# resistance and the technology LEF for via resistance, which the extraction takes from there.
+# Capacitance is held to the LEF at minimum width, since the rules give it only by neighbour.
 
 lassign $argv setup_file correlated_file report_file
 set kit_root [file join $::env(PDK_ROOT) ihp-sg13g2]
@@ -280,11 +283,7 @@ foreach line [split [read_text $tech_lef] "\n"] {
     }
     foreach {key pattern} {
         type {^TYPE\s+(\w+)}
-        direction {^DIRECTION\s+(\w+)}
-        pitch {^PITCH\s+([-0-9.eE]+(?:\s+[-0-9.eE]+)?)\s*;}
-        offset {^OFFSET\s+([-0-9.eE]+(?:\s+[-0-9.eE]+)?)\s*;}
         width {^WIDTH\s+([-0-9.eE]+)\s*;}
-        sheet {^RESISTANCE\s+RPERSQ\s+([-0-9.eE]+)}
         area {^CAPACITANCE\s+CPERSQDIST\s+([-0-9.eE]+)}
         edge {^EDGECAPACITANCE\s+([-0-9.eE]+)}
         cut {^RESISTANCE\s+([-0-9.eE]+)\s*;}
@@ -302,59 +301,123 @@ foreach name $lef_order {
         continue
     }
     if {[dict get $layer type] eq "ROUTING"} {
-        set complete [expr {[llength [dict keys $layer]] >= 8}]
-        if {[item $complete "technology LEF layer $name has direction, pitch, offset, width, sheet, area and edge values"]} {
+        set complete 1
+        foreach key {width area edge} {
+            if {![dict exists $layer $key] || ![string is double -strict [dict get $layer $key]]} {
+                set complete 0
+            }
+        }
+        if {[item $complete "technology LEF layer $name has width, area and edge values"]} {
             lappend routing $name
         }
     } elseif {[dict get $layer type] eq "CUT" && [dict exists $layer cut]} {
-        lappend cuts $name
+        if {[item [string is double -strict [dict get $layer cut]] "technology LEF via $name resistance [dict get $layer cut] ohm"]} {
+            lappend cuts $name
+        }
     }
 }
 item [expr {[llength $routing] == 7 && [llength $cuts] == 7}] "technology LEF routing layers {$routing} and cut layers {$cuts}"
 
-# tracks: in the preferred direction they must lie on the LEF's grid, in the other no finer than its
-# pitch, since a single LEF pitch stands for both axes. The LEF offset is for the preferred axis only.
+# tracks against the kit's tracks.info, which LibreLane lays: on each axis the set-up's tracks must
+# be a subset of the kit's, at a multiple of its pitch from a point of its grid. The LEF's single
+# pitch is not judged, since the kit lays TopMetal1 at 2.28 um against the LEF's 3.28 um and Metal2
+# and Metal4 at 0.42 um across their preferred direction.
+set kit_tracks [dict create]
+foreach line [split [read_text [file join $librelane sg13g2_stdcell tracks.info]] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} {
+        continue
+    }
+    if {[llength $line] == 4 && [lindex $line 1] in {X Y} \
+        && [string is double -strict [lindex $line 2]] && [string is double -strict [lindex $line 3]] && [lindex $line 3] > 0} {
+        dict set kit_tracks [lindex $line 0] [string tolower [lindex $line 1]] [lrange $line 2 3]
+    } else {
+        item 0 "kit tracks.info line '$line' unparsed"
+    }
+}
 set epsilon 1e-6
 proc multiple_of {value unit} {
     set ratio [expr {$value / $unit}]
     return [expr {abs($ratio - round($ratio)) < 1e-6}]
 }
 foreach name $routing {
-    set layer [dict get $tech_layers $name]
     if {![item [expr {[dict exists $tech_tracks $name] && [llength [dict get $tech_tracks $name]] == 4}] "tracks of $name in tech_tracks"]} {
         continue
     }
     lassign [dict get $tech_tracks $name] x_offset x_pitch y_offset y_pitch
-    lassign [dict get $layer pitch] lef_x_pitch lef_y_pitch
-    if {$lef_y_pitch eq ""} {
-        set lef_y_pitch $lef_x_pitch
-    }
-    set lef_offset [lindex [dict get $layer offset] 0]
-    set vertical [expr {[dict get $layer direction] eq "VERTICAL"}]
-    foreach axis {x y} offset [list $x_offset $y_offset] pitch [list $x_pitch $y_pitch] lef_pitch [list $lef_x_pitch $lef_y_pitch] {
-        set preferred [expr {($axis eq "x") == $vertical}]
-        if {$preferred} {
-            set passed [expr {$pitch >= $lef_pitch - $epsilon && [multiple_of $pitch $lef_pitch] \
-                && $offset >= $lef_offset - $epsilon && [multiple_of [expr {$offset - $lef_offset}] $lef_pitch]}]
-            item $passed "tracks $name $axis preferred, offset $offset pitch $pitch, LEF offset $lef_offset pitch $lef_pitch"
-        } else {
-            item [expr {$pitch >= $lef_pitch - $epsilon}] "tracks $name $axis non-preferred, pitch $pitch, LEF pitch $lef_pitch"
+    foreach axis {x y} offset [list $x_offset $y_offset] pitch [list $x_pitch $y_pitch] {
+        if {![dict exists $kit_tracks $name $axis]} {
+            item 0 "tracks $name $axis, offset $offset pitch $pitch, no line in the kit's tracks.info"
+            continue
         }
+        lassign [dict get $kit_tracks $name $axis] kit_offset kit_pitch
+        set passed [expr {[string is double -strict $offset] && [string is double -strict $pitch] \
+            && $pitch >= $kit_pitch - $epsilon && [multiple_of $pitch $kit_pitch] \
+            && $offset >= $kit_offset - $epsilon && [multiple_of [expr {$offset - $kit_offset}] $kit_pitch]}]
+        item $passed "tracks $name $axis, offset $offset pitch $pitch, kit tracks.info offset $kit_offset pitch $kit_pitch"
     }
 }
 foreach name [concat $tech_routing_layers [list $tech_rail_layer]] {
     item [expr {$name in $routing}] "layer $name of the routing range and rails is a LEF routing layer"
 }
 
-# layer and via RC against the LEF at minimum width, in kohm and pF per um. The LEF gives one value per
-# layer, so the only allowance is for values written to six significant figures.
+# wire resistance of the openrcx rules that sign-off extracts with. Routing layer N of the rules is
+# the LEF's Nth; its RESOVER tables give a wire's resistance by spacing in ohm per nm, the same
+# number in kohm per um, and must be at the LEF's minimum width. A layer is held to its largest value.
+set rules_file [file join $librelane openrcx IHP_rcx_patterns.rules]
+set rules_lines [split [read_text $rules_file] "\n"]
+set rules_values [dict create]
+set rules_widths [dict create]
+set rules_parsed [regexp -line {^LayerCount\s+(\d+)\s*$} [join $rules_lines "\n"] -> rules_count]
+set line_count [llength $rules_lines]
+for {set index 0} {$index < $line_count} {incr index} {
+    if {![regexp {^\s*Metal\s+(\d+)\s+RESOVER\s+\d+\s*$} [lindex $rules_lines $index] -> level]} {
+        continue
+    }
+    incr index
+    if {![regexp {^\s*DIST\s+count\s+(\d+)\s+width\s+(\S+)\s*$} [lindex $rules_lines $index] -> rows width]} {
+        set rules_parsed 0
+        continue
+    }
+    for {set row 0} {$row < $rows} {incr row} {
+        incr index
+        set entry [string trim [lindex $rules_lines $index]]
+        if {[llength $entry] == 4 && [string is double -strict [lindex $entry 3]] && [string is double -strict $width]} {
+            dict lappend rules_values $level [lindex $entry 3]
+            dict lappend rules_widths $level $width
+        } else {
+            set rules_parsed 0
+        }
+    }
+}
+item [expr {$rules_parsed && $rules_count == [llength $routing]}] \
+    "openrcx rules $rules_file parsed, [expr {[info exists rules_count] ? $rules_count : {no}}] layers for the LEF's [llength $routing]"
+set rcx_resistance [dict create]
+set level 0
+foreach name $routing {
+    incr level
+    set width [dict get $tech_layers $name width]
+    if {![dict exists $rules_values $level]} {
+        item 0 "openrcx RESOVER of $name (layer $level), no value"
+        continue
+    }
+    set widths [lsort -unique -real [dict get $rules_widths $level]]
+    set value [tcl::mathfunc::max {*}[dict get $rules_values $level]]
+    if {[item [expr {[llength $widths] == 1 && abs([lindex $widths 0] - $width) < $epsilon && $value > 0}] \
+        [format "openrcx RESOVER of %s (layer %d) %.5e kohm/um at width {%s}, LEF minimum width %s" $name $level $value $widths $width]]} {
+        dict set rcx_resistance $name $value
+    }
+}
+
+# layer and via RC in kohm and pF per um. The references give one value per layer, so the only
+# allowance is for values written to six significant figures.
 set rounding 1e-5
-proc no_lower {label value reference unit} {
+proc no_lower {label value reference source unit} {
     if {![string is double -strict $value]} {
         return [item 0 "$label $value unparsed"]
     }
     item [expr {$value >= $reference * (1 - $::rounding)}] \
-        [format "%s %s %s, LEF %.5e, ratio %.3f" $label $value $unit $reference [expr {$value / $reference}]]
+        [format "%s %s %s, %s %.5e, ratio %.3f" $label $value $unit $source $reference [expr {$value / $reference}]]
 }
 proc check_rc {source layer_rc via_rc} {
     set layer_values [dict create]
@@ -364,15 +427,18 @@ proc check_rc {source layer_rc via_rc} {
     foreach name $::routing {
         set layer [dict get $::tech_layers $name]
         set width [dict get $layer width]
-        set resistance [expr {[dict get $layer sheet] / $width / 1000.0}]
         set capacitance [expr {[dict get $layer area] * $width + 2 * [dict get $layer edge]}]
         if {![dict exists $layer_values $name]} {
             item 0 "rc $source $name, no value"
             continue
         }
         lassign [dict get $layer_values $name] value_resistance value_capacitance
-        no_lower "resistance $source $name" $value_resistance $resistance kohm/um
-        no_lower "capacitance $source $name" $value_capacitance $capacitance pF/um
+        if {[dict exists $::rcx_resistance $name]} {
+            no_lower "resistance $source $name" $value_resistance [dict get $::rcx_resistance $name] openrcx kohm/um
+        } else {
+            item 0 "resistance $source $name $value_resistance kohm/um, no openrcx reference"
+        }
+        no_lower "capacitance $source $name" $value_capacitance $capacitance LEF pF/um
     }
     set via_values [dict create {*}$via_rc]
     foreach name $::cuts {
@@ -381,7 +447,7 @@ proc check_rc {source layer_rc via_rc} {
             item 0 "via $source $name, no value"
             continue
         }
-        no_lower "via resistance $source $name" [dict get $via_values $name] $resistance kohm
+        no_lower "via resistance $source $name" [dict get $via_values $name] $resistance LEF kohm
     }
 }
 check_rc [file tail $setup_file] $tech_layer_rc $tech_via_rc

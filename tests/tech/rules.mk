@@ -4,6 +4,8 @@ LOOSE_LIST ?= tech_hold_buffers
 LOOSE_CELL ?= sg13g2_sighold
 LOOSE_LEVEL ?= mer_part
 LOOSE_LAYER ?= TopMetal2
+LOOSE_WIRE ?= Metal2
+LOOSE_VIA ?= Via1
 
 .PHONY: tech-check tech-check-bad
 
@@ -19,23 +21,31 @@ tech-check:
 	@$(call tech_check,$(TECH),flow/tech/sg13g2_correlated.tcl,$(TECH_CHECK_DIR)/tech_check.txt); \
 	    exit $$status
 
-# the loosened items pass in the set-up as committed, so their failure here comes from the loosening
+# the committed set-up passes, and the loosened copy fails on the loosened items and on its
+# difference from the generator's output, and on nothing else
 tech-check-bad:
 	@mkdir -p $(TECH_CHECK_DIR)/bad
 	@rm -f $(TECH_CHECK_DIR)/bad/*
 	@tclsh tests/tech/loosen.tcl $(TECH) $(TECH_CHECK_DIR)/bad/sg13g2.tcl \
 	    flow/tech/sg13g2_correlated.tcl $(TECH_CHECK_DIR)/bad/sg13g2_correlated.tcl \
-	    $(LOOSE_LIST) $(LOOSE_CELL) $(LOOSE_LEVEL) $(LOOSE_LAYER)
+	    $(LOOSE_LIST) $(LOOSE_CELL) $(LOOSE_LEVEL) $(LOOSE_LAYER) $(LOOSE_WIRE) $(LOOSE_VIA)
 	@$(call tech_check,$(TECH),flow/tech/sg13g2_correlated.tcl,$(TECH_CHECK_DIR)/bad/committed.txt) > /dev/null
 	@$(call tech_check,$(TECH_CHECK_DIR)/bad/sg13g2.tcl,$(TECH_CHECK_DIR)/bad/sg13g2_correlated.tcl,$(TECH_CHECK_DIR)/bad/tech_check.txt) \
 	    > /dev/null; \
-	    cell="^cells of $(LOOSE_LIST) are outside the kit's don't-use lists"; \
-	    layer="^capacitance $(LOOSE_LEVEL) $(LOOSE_LAYER) "; \
-	    grep -E "$$cell|$$layer|^tech-check" $(TECH_CHECK_DIR)/bad/tech_check.txt; \
+	    cell="^cells of $(LOOSE_LIST) are outside the kit's don't-use lists, excluded {$(LOOSE_CELL)}: FAIL$$"; \
+	    layer="^capacitance $(LOOSE_LEVEL) $(LOOSE_LAYER) .*: FAIL$$"; \
+	    wire="^resistance $(LOOSE_LEVEL) $(LOOSE_WIRE) .*: FAIL$$"; \
+	    via="^via resistance $(LOOSE_LEVEL) $(LOOSE_VIA) .*: FAIL$$"; \
+	    regenerated="^set-up regenerated from the kit .*: FAIL$$"; \
+	    grep -E ": FAIL$$" $(TECH_CHECK_DIR)/bad/tech_check.txt; \
 	    test $$status -ne 0 \
-	    && grep -q "$$cell, excluded {$(LOOSE_CELL)}: FAIL" $(TECH_CHECK_DIR)/bad/tech_check.txt \
-	    && grep -q "$$layer.*: FAIL" $(TECH_CHECK_DIR)/bad/tech_check.txt \
-	    && grep -q "$$cell: PASS" $(TECH_CHECK_DIR)/bad/committed.txt \
-	    && grep -q "$$layer.*: PASS" $(TECH_CHECK_DIR)/bad/committed.txt \
-	    && echo "tech-check-bad: the check failed on the added $(LOOSE_CELL) and on $(LOOSE_LAYER) capacitance lowered by a fifth" \
-	    || { echo "tech-check-bad: FAIL, the loosened set-up was not caught"; exit 1; }
+	    && grep -q "^tech-check: PASS$$" $(TECH_CHECK_DIR)/bad/committed.txt \
+	    && grep -q "$$cell" $(TECH_CHECK_DIR)/bad/tech_check.txt \
+	    && grep -q "$$layer" $(TECH_CHECK_DIR)/bad/tech_check.txt \
+	    && grep -q "$$wire" $(TECH_CHECK_DIR)/bad/tech_check.txt \
+	    && grep -q "$$via" $(TECH_CHECK_DIR)/bad/tech_check.txt \
+	    && grep -q "$$regenerated" $(TECH_CHECK_DIR)/bad/tech_check.txt \
+	    && ! grep -E ": FAIL$$" $(TECH_CHECK_DIR)/bad/tech_check.txt \
+	        | grep -v -E "$$cell|$$layer|$$wire|$$via|$$regenerated|^tech-check: FAIL$$" > /dev/null \
+	    && echo "tech-check-bad: the check failed on the added $(LOOSE_CELL), on $(LOOSE_LEVEL)'s $(LOOSE_LAYER) capacitance and $(LOOSE_WIRE) resistance lowered by a fifth and its $(LOOSE_VIA) resistance lowered to a tenth, and on nothing else" \
+	    || { echo "tech-check-bad: FAIL, the loosened set-up was not caught on its loosened items alone"; exit 1; }
