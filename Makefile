@@ -11,8 +11,7 @@ PYTHON_EXE ?= python3
 export TMPDIR ?= /tmp
 
 TECH := flow/tech/sg13g2.tcl
-BLOCK_SETUP := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl
-FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/geometry.tcl $(TECH) flow/tech/sg13g2_correlated.tcl $(BLOCK_SETUP)
+BLOCK_SETUP := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 SDC := constraints/$(BLOCK).func.sdc
 RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
 
@@ -23,6 +22,10 @@ HARDENED_CLOCK := flow/lib/hardened_antennas.tcl flow/lib/test_controls.tcl
 HARDENED_LAYOUTS := build/mer_part/views/mer_part.lef build/mer_part/final.gds
 HARDENED_STREAM := flow/lib/hardened_layout.py
 endif
+
+# every stage sources these through flow/lib/common.tcl, the levels' clock scripts among them
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/geometry.tcl flow/lib/eco.tcl flow/lib/clock_fanout.tcl \
+    $(HARDENED_CLOCK) $(TECH) flow/tech/sg13g2_correlated.tcl $(BLOCK_SETUP)
 
 
 .PHONY: all tech synth scan floorplan macros grid global place clock globalroute route repair fill extract final views check check-bad ci-flow FORCE
@@ -45,7 +48,7 @@ $(eval $(call stage_inputs,5_power_grid,$(FLOW_LIB) flow/lib/power_grid.tcl,$(BU
 $(eval $(call stage_inputs,6_global_place,$(FLOW_LIB) $(SDC) flow/lib/global_place.tcl,$(BUILD_DIR)/5_power_grid.odb))
 $(eval $(call stage_inputs,7_detail_place,$(FLOW_LIB) $(SDC) flow/lib/detail_place.tcl,$(BUILD_DIR)/6_global_place.odb))
 
-$(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/$(BLOCK)/clock.tcl flow/lib/clock_tree.tcl flow/lib/clock_fanout.tcl $(HARDENED_CLOCK),$(BUILD_DIR)/7_detail_place.odb))
+$(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/lib/clock_tree.tcl,$(BUILD_DIR)/7_detail_place.odb))
 $(eval $(call stage_inputs,9_global_route,$(FLOW_LIB) $(SDC) flow/lib/global_route.tcl,$(BUILD_DIR)/8_clock_tree.odb))
 $(eval $(call stage_inputs,10_detail_route,$(FLOW_LIB) $(SDC) flow/lib/detail_route.tcl,$(BUILD_DIR)/9_global_route.odb))
 $(eval $(call stage_inputs,11_extracted_repair,$(FLOW_LIB) $(SDC) flow/lib/extracted_repair.tcl,$(BUILD_DIR)/10_detail_route.odb $(BUILD_DIR)/10_detail_route.spef))
@@ -121,7 +124,7 @@ $(BUILD_DIR)/reports/placement.png: $(BUILD_DIR)/image.inputs
 # (VIEW_STAGE=7_detail_place writes them from the placement, so that the top can start earlier)
 VIEW_CORNERS := typ slow fast
 VIEW_STAGE ?= final
-$(eval $(call stage_inputs,views,$(FLOW_LIB) $(SDC) flow/lib/views.tcl,$(BUILD_DIR)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/final.spef)))
+$(eval $(call stage_inputs,views,$(FLOW_LIB) $(SDC) flow/lib/views.tcl flow/lib/timing_model.tcl,$(BUILD_DIR)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/final.spef)))
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).lib)
 $(BUILD_DIR)/views/$(BLOCK)_%.lib: $(BUILD_DIR)/views.inputs
 	VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/lib/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 \

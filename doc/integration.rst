@@ -303,6 +303,50 @@ one for the typical view and the scaled slow and fast ones for theirs. ``VIEW_ST
 instead, with ideal clocks and placement parasitics, so that the top can
 start before the partition is routed.
 
+``make handoff`` writes the views handed to chip integration, for both
+levels, under ``build/handoff``, in the same way from the final database,
+with the sign-off run's extraction. OpenSTA's ``write_timing_model`` sets
+the SDC's derates aside while it times the block, so every arc of its model
+is written without derate. Where the model is used,
+``set_timing_derate -cell_delay`` derates the model's delay arcs (clock to
+output) as those of any cell, but not its setup and hold arcs, which are
+timing checks and take only a ``-cell_check`` derate. The hand-off views
+therefore take their setup and hold values from a second model, written
+with every delay arc of the block annotated with its own delay times the
+SDC's derate (0.95 on minimum and 1.05 on maximum delays,
+``flow/lib/timing_model.tcl``), and keep every other arc of the first. On
+run r11 the views without it read setup up to 162 ps (partition) and
+273 ps (top) later and hold up to 114 ps and 179 ps earlier than the
+extraction at the slow corner. With it, ``make handoff-check`` finds setup
+and hold within 0.01 ps and clock to output within 1 ps, at every corner of
+both levels.
+
+At chip level, the setup and hold values of a view already hold the 5%
+early and late derate of the block's own cells and nets, so the block's
+instance takes no ``-cell_check`` derate. Its clock-to-output arcs and its
+clock tree paths carry no derate: the chip derates them by the block's
+cell-delay derate, 0.95 early and 1.05 late, which the chip's own
+``set_timing_derate -cell_delay`` does where it is the same 5%. A chip that
+derates otherwise sets these values on the block's instance
+(``set_timing_derate -early -cell_delay 0.95`` and
+``set_timing_derate -late -cell_delay 1.05``), since the clock-to-output
+values reproduce sign-off only with them. The chip's wires to the block's
+pins take the chip's net derate as any other net.
+
+A view has one clock-to-output delay, the latest, which the early derate
+scales for hold. Its earliest clock to output therefore reads later than the
+extraction, by up to 208 ps at the slow corner and 80 ps at the fast corner
+in the partition (``rpt_valid``) and 72 ps and 42 ps at the top, so hold on
+paths launched inside the block is optimistic in the views and is judged on
+flat timing, with the block's netlist and extraction that the hand-off
+carries.
+
+The views of ``make views``, which the top's flow and sign-off read, are
+written in the same way from run r13 on. Timed in the functional mode on the
+partition's derated views, the top of run r11 B kept its setup slack of
++0.153 ns at the slow corner, and its worst hold slack at the fast corner
+fell from +0.085 ns to +0.067 ns, at ``u_part0/ring_in_data[3]``.
+
 Top clock tree and routing
 --------------------------
 

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/timing_model.tcl
 
 # one corner a session: with several loaded, every view would get the slow clock-to-output
 set corner $::env(VIEW_CORNER)
@@ -23,7 +24,7 @@ if {$stage eq "final"} {
 
 set views [file join $build_dir views]
 file mkdir $views
-write_timing_model -library_name ${block}_$corner -cell_name $block [file join $views ${block}_$corner.lib]
+write_derated_timing_model ${block}_$corner $block [file join $views ${block}_$corner.lib]
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers [file join $views $block.lef]
 }

@@ -48,7 +48,8 @@ for level in levels:
     }
     for corner, name in corners.items():
         origins[f"{level}_{corner}.lib"] = (f"write_timing_model, {timing_model}, "
-                                            f"{level}_{corner}.spef, constraints/{level}.func.sdc without driving cells")
+                                            f"{level}_{corner}.spef, constraints/{level}.func.sdc without driving cells, "
+                                            f"setup and hold with the SDC's derate (flow/lib/timing_model.tcl)")
         origins[f"{level}_{corner}.spef"] = f"copy of {signoff}/parasitics/{name}.spef, written by the {signoff_run}"
     for mode in ("func", "shift"):
         source = f"constraints/{level}.{mode}.sdc"

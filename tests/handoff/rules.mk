@@ -33,7 +33,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(HANDOFF_DIR)/$(1)/database.md5 constraints/$(1).func.sdc tests/handoff/views.tcl
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(HANDOFF_DIR)/$(1)/database.md5 constraints/$(1).func.sdc tests/handoff/views.tcl \
+    flow/lib/timing_model.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	BLOCK=$(1) BUILD_DIR=build/$(1) HANDOFF_CORNER=$$* HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_SPEF=$$< \
 	    $(HANDOFF_OPENROAD) tests/handoff/views.tcl > $(HANDOFF_DIR)/logs/$(1)_views_$$*.log 2>&1 \

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/timing_model.tcl
 
 # one corner a session: with several loaded, every view would get the slow clock-to-output
 set corner $::env(HANDOFF_CORNER)
@@ -11,8 +12,9 @@ set ::clock_tree_built 1
 read_constraints
 read_spef $::env(HANDOFF_SPEF)
 
+# setup and hold with the SDC's derate in force, the delay arcs without it (flow/lib/timing_model.tcl)
 file mkdir $out
-write_timing_model -library_name ${block}_$corner -cell_name $block [file join $out ${block}_$corner.lib]
+write_derated_timing_model ${block}_$corner $block [file join $out ${block}_$corner.lib]
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers [file join $out $block.lef]
 }
