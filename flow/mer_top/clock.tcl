@@ -31,9 +31,12 @@ proc block_clock_tree {} {
     # 800 hold delay cells if the memories were clocked with the registers (scratch run on r11).
     # The tree builder would put them on a macro tree of its own, with an offset that nobody set.
     set memory_pins [detach_memory_clocks]
+    # the tree's nets take the default width and spacing: with the tree builder's wider rule on its
+    # upper nets, global routing in the strip turned the rule off net by net (GRT-0273) for 14 minutes
+    # and still overflowed
     clock_tree_synthesis -root_buf $::tech_clock_root_buffer -buf_list $::tech_clock_buffers \
         -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-        -distance_between_buffers 150 -clk_nets [join $tree_nets]
+        -distance_between_buffers 150 -apply_ndr none -clk_nets [join $tree_nets]
     split_clock_fanout 8
     hang_memory_clocks $memory_pins
     set_propagated_clock [all_clocks]
@@ -149,14 +152,18 @@ proc clock_h_tree {name port_name points bar_y arm_y pin_offset tap_at} {
     }
     set root_net $net
 
-    # the bar and arms, west half and east half alike
+    # the bar and arms, west half and east half alike. Each arm runs along the bar and then straight
+    # to its pin: drawn from the hub to the pin directly, the ring's arms cut across the partitions'
+    # lower corners, their buffers were legalized into the rows under the partitions, and the
+    # converter pins' channels there overflowed (run r13).
     foreach side {west east} pair {{0 1} {2 3}} {
         lassign $pair first_pin second_pin
         set hub_x [expr {([lindex $pin_xs $first_pin] + [lindex $pin_xs $second_pin]) / 2}]
         set hub_net [clock_run ${name}_bar_$side $root_net $root_x $bar_y $hub_x $bar_y]
         foreach index $pair {
             set leaf_x [expr {[lindex $pin_xs $index] + $pin_offset}]
-            set leaf_net [clock_run ${name}_arm_$index $hub_net $hub_x $bar_y $leaf_x $arm_y]
+            set corner_net [clock_run ${name}_arm_$index $hub_net $hub_x $bar_y $leaf_x $bar_y]
+            set leaf_net [clock_run ${name}_leg_$index $corner_net $leaf_x $bar_y $leaf_x $arm_y]
             [lindex $partition_pins $index] disconnect
             [lindex $partition_pins $index] connect $leaf_net
         }

@@ -69,7 +69,12 @@ set place_repair_timing 1
 # global routing: capacity kept free on each layer for the detailed router. Metal4 is left whole
 # and Metal2 a little less reserved than in the partition, since the strip beside the first
 # partition, where the ring links pass to its west pins, overflowed with the partition's figures.
-set route_layer_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
+# Metal3 and Metal5 carry every horizontal wire of the strip, and under each report buffer only
+# the 89 um between the memory and the partitions is left for them: at the buffers' inner ends about
+# 340 nets cross it, the memory's data buses and the outer partition's links among them. With 0.5
+# and 0.15 that cut overflowed at placement, and with 0.2 and 0.1 the clock trees still left an
+# overflow of 37; with 0.1 and 0.05 the clock stage's global route is clean.
+set route_layer_adjustments {Metal2 0.55 Metal3 0.1 Metal4 0.0 Metal5 0.05 TopMetal1 0.15}
 set route_antenna_iterations 5
 
 # wires longer than this are buffered at global route and in the repair stage: on Metal4 and
