@@ -2,6 +2,7 @@ import argparse
 import os
 import subprocess
 import sys
+import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
@@ -77,6 +78,28 @@ def mutant_sources():
     text = rtl("mer_ring_node.v")
     text = edit(text, "module mer_ring_node #(", "module mer_ring_node_mutant #(")
     sources["bad/mer_ring_node_mutant.v"] = edit(text, "        end else if (!hold) begin\n", "        end else begin\n")
+
+    # the trail window's term stuck at 1 in the chain of bit 10, which forces that bit on
+    text = rtl("mer_edge.v")
+    text = edit(text, "module mer_edge (", "module mer_edge_mutant (")
+    sources["mer_edge_mutant.v"] = edit(
+        text, "trail_window[index] = trail_window[index] | lead_select[select];",
+        "trail_window[index] = (index == 10) | trail_window[index] | lead_select[select];")
+
+    # the first stage of the core side's request synchronizer without its reset
+    text = rtl("mer_sync.v")
+    text = edit(text, "module mer_sync #(", "module mer_sync_mutant #(")
+    text = edit(text, "            stage1 <= {WIDTH{1'b0}};\n", "")
+    text = edit(text, "            stage1 <= d;\n", "")
+    sources["mer_sync_mutant.v"] = edit(text, "    assign q = stage2;", "    always @(posedge clk) begin\n"
+                                        "        stage1 <= d;\n    end\n\n    assign q = stage2;")
+    text = rtl("mer_handshake_core.v")
+    text = edit(text, "module mer_handshake_core #(", "module mer_handshake_core_mutant #(")
+    sources["mer_handshake_core_mutant.v"] = edit(text, "    mer_sync u_request_sync (",
+                                                  "    mer_sync_mutant u_request_sync (")
+    text = rtl("mer_config.v")
+    text = edit(text, "module mer_config #(", "module mer_config_mutant #(")
+    sources["mer_config_mutant.v"] = edit(text, "    mer_handshake_core #(", "    mer_handshake_core_mutant #(")
     return sources
 
 
@@ -102,12 +125,30 @@ RING_NODE = rtl_files("mer_sync.v", "mer_reset_sync.v", "mer_clock_gate.v", "mer
                       "mer_handshake_ring.v", "mer_ring_node.v") + [("mer_ring_node_mutant.v", None)] + \
     bench_files("clock_gate_model.v", "ring_node_miter.sv")
 RING_NODE_BAD = RING_NODE[:-3] + [("mer_ring_node_mutant.v", "bad/mer_ring_node_mutant.v")] + RING_NODE[-2:]
+EDGE = rtl_files("mer_clock_gate.v", "mer_divider.v", "mer_sram_256x16.v", "mer_edge.v") + \
+    [("mer_edge_mutant.v", None)] + bench_files("clock_gate_model.v", "edge_miter.sv", "step_delay.v")
+REQUEST_SYNC = rtl_files("mer_sync.v", "mer_reset_sync.v", "mer_clock_gate.v", "mer_config_bank.v",
+                         "mer_handshake_ring.v", "mer_ring_node.v", "mer_handshake_core.v", "mer_channel_config.v",
+                         "mer_config.v") + \
+    [("mer_sync_mutant.v", None), ("mer_handshake_core_mutant.v", None), ("mer_config_mutant.v", None)] + \
+    bench_files("clock_gate_model.v", "request_sync_miter.sv")
 SHOT = rtl_files("mer_shot_input.v") + [("mer_shot_input_mutant.v", None)] + bench_files("shot_input_miter.sv")
 SHOT_BAD = rtl_files("mer_shot_input.v") + [("mer_shot_input_mutant.v", "bad/mer_shot_input_mutant.v")] + \
     bench_files("shot_input_miter.sv")
 
 # these invariants hold in a few steps, and a deeper base case takes minutes
-DEPTHS = {"sum_scan_free": 4, "sum_scan_free_bad": 4, "ring_node_hold": 4, "ring_node_hold_bad": 12}
+DEPTHS = {"sum_scan_free": 4, "sum_scan_free_bad": 4, "ring_node_hold": 4, "ring_node_hold_bad": 12,
+          "trail_window": 4, "request_sync": 4, "request_sync_bad": 24}
+
+# a failing variant on one stimulus is a bounded check of the steps where it fails
+# Its outputs differ in step 53. Checking every earlier step as well takes twice as long.
+BOUNDED = {"trail_window_bad": (54, 52)}
+
+# started first, since they take the longest
+LONGEST = {"sum_scan_free", "trail_window", "trail_window_bad"}
+
+# read by Yosys's own reader, which knows the solver's step as a clock
+GLOBAL_CLOCK = "step_delay.v"
 
 # name, top, parameters, files, expected status
 PROOFS = [
@@ -126,6 +167,10 @@ PROOFS = [
     ("shot_input_one", "shot_input_miter", "-G CHANNELS=1", SHOT, "PASS"),
     ("shot_input_two", "shot_input_miter", "-G CHANNELS=2", SHOT, "PASS"),
     ("shot_input_bad", "shot_input_miter", "-G CHANNELS=1", SHOT_BAD, "FAIL"),
+    ("trail_window", "edge_miter", "", EDGE, "PASS"),
+    ("trail_window_bad", "edge_miter", "-G SPACING=0 -G STIMULUS=1", EDGE, "FAIL"),
+    ("request_sync", "request_sync_miter", "", REQUEST_SYNC, "PASS"),
+    ("request_sync_bad", "request_sync_miter", "-G CLOCK_RATIO=0", REQUEST_SYNC, "FAIL"),
 ]
 
 
@@ -137,17 +182,38 @@ def write_job(folder, name, top, parameters, files):
         elif not os.path.isabs(source):
             source = os.path.join(folder, source)
         sources.append((destination, source))
-    lines = ["[options]", "mode prove", "multiclock on"]
-    if name in DEPTHS:
+    lines = ["[options]", "mode bmc" if name in BOUNDED else "mode prove", "multiclock on"]
+    if name in BOUNDED:
+        lines += [f"depth {BOUNDED[name][0]}", f"skip {BOUNDED[name][1]}"]
+    elif name in DEPTHS:
         lines.append(f"depth {DEPTHS[name]}")
-    lines += ["", "[engines]", "smtbmc yices", "", "[script]",
-             f"read_slang --top {top} {parameters} " + " ".join(name for name, _ in sources),
-             f"prep -top {top}", "", "[files]"]
+    lines += ["", "[engines]", "smtbmc yices", "", "[script]"]
+    slang = [destination for destination, _ in sources if destination != GLOBAL_CLOCK]
+    if len(slang) == len(sources):
+        lines.append(f"read_slang --top {top} {parameters} " + " ".join(slang))
+    else:
+        lines.append(f"read_slang --top {top} {parameters} --empty-blackboxes " + " ".join(slang))
+        lines.append(f"read_verilog -formal -overwrite {GLOBAL_CLOCK}")
+    lines += [f"prep -top {top}", "", "[files]"]
     lines += [f"{destination} {source}" for destination, source in sources]
     path = os.path.join(folder, f"{name}.sby")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return path
+
+
+# a status counts only with the exit code that sby gives it, so a cut-off or crashed job is an error
+EXIT_CODES = {"PASS": 0, "FAIL": 2, "UNKNOWN": 4}
+
+
+def job_status(folder, name, returncode):
+    status_path = os.path.join(folder, name, "status")
+    status = open(status_path).read().split()[0] if os.path.exists(status_path) else "ERROR"
+    if returncode == 124:
+        return "TIMEOUT"
+    if EXIT_CODES.get(status) != returncode:
+        return "ERROR"
+    return status
 
 
 def main():
@@ -162,9 +228,9 @@ def main():
         with open(os.path.join(folder, name), "w") as handle:
             handle.write(text)
 
-    # proofs run in parallel, each in its own sby folder
+    # proofs run in parallel, each in its own sby folder, the longest first
     running = []
-    pending = list(PROOFS)
+    pending = sorted(PROOFS, key=lambda proof: proof[0] not in LONGEST)
     results = {}
     while pending or running:
         while pending and len(running) < arguments.jobs:
@@ -174,12 +240,15 @@ def main():
             process = subprocess.Popen(["timeout", str(arguments.timeout), "sby", "-f", path],
                                        cwd=folder, stdout=log, stderr=subprocess.STDOUT)
             running.append((name, expected, process, log))
-        name, expected, process, log = running.pop(0)
-        process.wait()
-        log.close()
-        status_path = os.path.join(folder, name, "status")
-        status = open(status_path).read().split()[0] if os.path.exists(status_path) else "ERROR"
-        results[name] = (status, expected)
+        finished = [job for job in running if job[2].poll() is not None]
+        if not finished:
+            time.sleep(0.2)
+            continue
+        for job in finished:
+            running.remove(job)
+            name, expected, process, log = job
+            log.close()
+            results[name] = (job_status(folder, name, process.returncode), expected)
 
     failed = 0
     for name, _, _, _, _ in PROOFS:
