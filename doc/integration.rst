@@ -80,12 +80,13 @@ capacitance per um of each layer, and the resistance of each via, from
 that file from a routed database and its OpenRCX extraction, once for each
 level, since the same layer does not extract alike at both levels: on the
 top, Metal4 and Metal5 carry 16% and 55% more capacitance per um than in
-the partition (run r11). The kit's own list has no entry for TopMetal1 and
-TopMetal2, and a layer without an entry is taken as free of resistance and
-capacitance. The file therefore gives TopMetal1 the top's extracted values
-and TopMetal2, which carries no signal, the technology LEF's sheet
-resistance and area and edge capacitance. Metal1 keeps the kit's
-placeholder capacitance (1e-10), since no signal is routed on it. Each
+the partition (run r11). No value of the set-up lies below the kit's floor
+for it: the OpenRCX rules' resistance of a minimum-width wire, the
+technology LEF's capacitance at minimum width and its via resistance
+(``flow/tech/reference.tcl``, described in the flow notes). TopMetal1 takes
+the top's extracted values and TopMetal2, which carries no signal, its
+floors. Metal1, on which no signal is routed, takes the LEF's capacitance
+in place of the kit's placeholder of 1e-10 pF per um. Each
 corner takes the nominal capacitance times 1.12 at the slow corner and
 0.88 at the fast corner, as the sign-off extraction does.
 
@@ -357,11 +358,13 @@ channel, and its trunk runs north to the root 75.6 um above the partitions'
 clock pins, midway between the second and third partition. The bar runs
 from the root to a hub midway between each pair of partitions, and each hub
 feeds a leaf buffer 18.9 um above each of its partitions' ``clk_core`` pins
-by an arm of the same length. Every pin is seven buffers from the port.
+by an arm of the same length, which runs along the bar and then straight to
+the pin. Every pin is seven buffers from the port.
 ``clk_ring`` runs from its west pin down the strip beside ``u_part0`` and
 east along the rows under the partitions to an H-tree of the same form,
 whose leaves stand in the channels 8 um west of the partitions' ``clk_ring``
-pins. Clock nets route on Metal4 and Metal5 only, so that the equal legs take
+pins. Until run r13 the arms ran straight from the hub towards the pin, and
+the ring's arms then cut across the partitions' lower corners. Clock nets route on Metal4 and Metal5 only, so that the equal legs take
 the same layers.
 
 The top's own sinks of each clock (registers, clock gates and the report
@@ -369,8 +372,9 @@ buffers) hang on a tap buffer, at the root for ``clk_core`` and after the
 trunk's first buffer for ``clk_ring``, whose registers lie at the strip's
 west end. The tree builder builds below each tap and behind each of the
 top's clock gates, with leaves of at most eight sinks within 60 um and a
-buffer every 150 um. A buffer that it leaves driving more than eight loads
-is split by position into groups behind copies of itself.
+buffer every 150 um, and with the default width and spacing on every net.
+A buffer that it leaves driving more than eight loads is split by position
+into groups behind copies of itself.
 
 The taps are then balanced on a first global route of the whole design.
 ``sg13g2_buf_2`` buffers are added ahead of the tap, one at a time, until
@@ -392,8 +396,10 @@ placed beside each input pin of a partition and beside each gate that a
 partition's output drives, since the partition's abstract carries no
 antenna values. ``scan_mode`` is held constant by case analysis, which
 repair leaves alone, so its net is repaired once with the case analysis
-lifted. Global routing keeps 55% of Metal2, 50% of Metal3 and 15% of Metal5
-and TopMetal1 free, and Metal4 whole. At global route and in the repair
+lifted. Global routing keeps 55% of Metal2, 10% of Metal3, 5% of Metal5
+and 15% of TopMetal1 free, and Metal4 whole. Under each report buffer only
+the 89 um between the memory and the partitions carry the strip's
+horizontal wires, and about 340 nets cross there at the buffer's inner end. At global route and in the repair
 stage, the top also buffers every wire longer than 1,000 um
 (``route_max_wire_length``). Without it, nets across the die took up to
 seven antenna diodes after detailed routing, and the diodes, which count

@@ -23,6 +23,9 @@ r12 A  mer_part  sign-off, extracted    0.254    0.000     0.074  --        0   
 r12 B  mer_part  detailed route         -0.328   -14.147   0.049  0         0     23,398, 431,814
 r12 B  mer_part  sign-off, extracted    0.328    0.000     0.064  --        0     23,398, 431,824
 r12    mer_top   detailed placement     0.000    0.000     --     487       --    8,288, 224,136
+r13    mer_part  detailed route         -0.328   -13.803   0.049  0         0     23,404, 431,856
+r13    mer_part  sign-off, extracted    0.248    0.000     0.062  --        0     23,404, 431,925
+r13    mer_top   detailed route         -0.675   -5.688    -0.090 0         0     11,952, 296,789
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -30,4 +33,5 @@ uncertainty, and hold at the fast corner. Up to r05 it is the flow's own,
 with placement or global-route parasitics, and the sign-off rows are extracted. A dash
 marks a figure that the run did not measure. The overflow of r12's top is
 that of a probe global route of five congestion rounds on its placement.
+The top of r13 did not finish its repair stage, so it has no sign-off row.
 Each run has its record beside this table.

@@ -7,7 +7,7 @@ mer_part,bench_traffic_start_ns,376223
 mer_part,cell_area_um2,431824
 mer_part,core_area_um2,801965
 mer_part,die_area_um2,829544
-mer_part,excepted_endpoints,7560
+mer_part,excepted_endpoints,7564
 mer_part,exceptions,19
 mer_part,hold_slack_ns,0.064375
 mer_part,max_delays_ns,47.5

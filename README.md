@@ -12,17 +12,19 @@ stream and the register-ring master. The first synthesis set the channels
 per partition to one, so the chip has four channels and ten memories.
 
 The partition `mer_part` is signed off on the die outline of the
-specification: its whole sign-off run gives SIGNOFF PASS with 29 checks passed
-(run r12 B, flow at commit `28675ee`). The top `mer_top` is not signed off. Its
-last routed database and sign-off (run r11 B, commit `3177a77`, SIGNOFF OPEN
-with 29 checks passed) belong to the earlier outline, whose die of 4.95 mm2
-misses the outline's 4.4 mm2. On the new outline the top is placed, and its
-flow has not yet been through the clock tree and routing: the first attempt
-overflowed in global routing, and the floorplan change that brings the
-overflow from 3,805 to 487 is in the flow but not yet run past placement.
-The items that are not met stand in `signoff/pending` and below. The RTL is
-frozen at commit `051d10a`: from there on an RTL change needs a reason from
-a report, a review or a failing test.
+specification: its sign-off run of r12 B gave SIGNOFF PASS with 29 checks
+passed (flow at commit `28675ee`). Run r13 rebuilt it on the technology
+set-up that the kit check now accepts and with derated timing views, and its
+first sign-off run passed every check but the record, which was renewed
+(run record r13). The top `mer_top` is not signed off. Its last routed
+database and sign-off (run r11 B, commit `3177a77`, SIGNOFF OPEN with 29
+checks passed) belong to the earlier outline, whose die of 4.95 mm2 misses
+the outline's 4.4 mm2. On the new outline, run r13 took the top through its
+clock tree and global route without overflow and through detailed routing
+with no router violation, and its repair stage was still routing when this
+state was recorded. The items that are not met stand in `signoff/pending`
+and below. The RTL is frozen at commit `051d10a`: from there on an RTL
+change needs a reason from a report, a review or a failing test.
 
 <img src="runs/r12-mer_top-placement.png" width="620" alt="mer_top placed on the new outline with its four partitions">
 
@@ -106,27 +108,18 @@ The items that are not met stand in `signoff/pending` with their figures.
 The rows named after a `make` target are the project's own checks, which
 the sign-off command does not run. Besides those:
 
-- The top on the new outline has not been routed or signed off. The
-  floorplan change of r12 left 487 overflow in a probe global route of its
-  placement, at x 1,200 to 1,500 um next to the second partition's north
-  pins and on one return net from the fourth partition.
+- The top on the new outline has not been signed off. Run r13 routed its
+  clock stage and global route without overflow, after the layer reserves
+  under the report buffers were lowered and the H-tree arms redrawn, but its
+  repair stage's detailed route had not converged when this state was
+  recorded (run record r13).
 - Flat timing, the clock report, the scan and reset simulations of the
-  top, the strict antenna deck and the IR shares have no run on the new
-  outline, since they need the top's final database.
-- `make handoff-check` fails on r11's views: the views carry no on-chip
-  derate, so their setup and hold values read up to 162 ps (partition) and
-  273 ps (top) better than extracted timing. Release 1.0 is not made.
-- `make tech-check` fails on 32 items: the kit's own track file sets
-  Metal2 and Metal4 at 0.42 um across their direction and TopMetal1 at
-  2.28 um, against the LEF's pitches, and several resistances, via values
-  and the Metal1 capacitance lie below the LEF's values at minimum width.
+  top, the strict antenna deck, the IR shares and `make handoff-check` have
+  no run on the new outline, since they need the top's final database and
+  sign-off run. `make handoff-check` passes 6 of 6 cases on r11's databases
+  with the derated views. Release 1.0 is not made.
 - The extra rule decks have not run to their end on the top, and are left
   out there as a release run leaves them out above 10,000 cells.
-- Two mutants of the top's draw stay argued and not proved: the edge
-  unit's trail window bit stuck at 1 (survivor 0) and the request
-  synchronizer's first stage without reset (survivor 16).
 - The IR-shares check's default-activity figure comes after the workload
   pass in the same session and reads higher than a session of its own did
   (167 mW against 119 mW for the partition).
-- The stage inputs of the ECO stage do not list `flow/lib/eco.tcl` or the
-  levels' `eco.tcl`, so a change to those alone does not rerun the stage.
