@@ -96,7 +96,10 @@ to the kit's floors. Its sign-off run
 (``signoff run signoff/mer_part.toml --out build/signoff/mer_part -j 8``)
 passed every check but the record, whose count of excepted endpoints was
 7,564 against 7,560 recorded. ``signoff run signoff/mer_part.toml --only
-exceptions,record --record`` renewed that figure.
+exceptions,record --record`` renewed that figure, and a second whole run
+with ``--record`` gave::
+
+    SIGNOFF PASS mer_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 =============================== ============== ==============
 figure                          r12 B          r13

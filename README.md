@@ -12,11 +12,9 @@ stream and the register-ring master. The first synthesis set the channels
 per partition to one, so the chip has four channels and ten memories.
 
 The partition `mer_part` is signed off on the die outline of the
-specification: its sign-off run of r12 B gave SIGNOFF PASS with 29 checks
-passed (flow at commit `28675ee`). Run r13 rebuilt it on the technology
-set-up that the kit check now accepts and with derated timing views, and its
-first sign-off run passed every check but the record, which was renewed
-(run record r13). The top `mer_top` is not signed off. Its last routed
+specification: its whole sign-off run gives SIGNOFF PASS with 29 checks
+passed (run r13, flow at commit `2609647`, on the technology set-up that the
+kit check accepts and with derated timing views). The top `mer_top` is not signed off. Its last routed
 database and sign-off (run r11 B, commit `3177a77`, SIGNOFF OPEN with 29
 checks passed) belong to the earlier outline, whose die of 4.95 mm2 misses
 the outline's 4.4 mm2. On the new outline, run r13 took the top through its
@@ -26,32 +24,32 @@ state was recorded. The items that are not met stand in `signoff/pending`
 and below. The RTL is frozen at commit `051d10a`: from there on an RTL
 change needs a reason from a report, a review or a failing test.
 
-<img src="runs/r12-mer_top-placement.png" width="620" alt="mer_top placed on the new outline with its four partitions">
+<img src="runs/r13-mer_top-routed.png" width="620" alt="mer_top routed on the new outline with its four partitions">
 
 ## Targets
 
-Figures of the partition come from run r12 B, those of the top from run
+Figures of the partition come from run r13, those of the top from run
 r11 B on the earlier outline unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| die area | partition at most 840,000 um2, die at most 4,400,000 um2 | `mer_part` 864.00 x 960.12 um, 829,544 um2; `mer_top` floorplan 3,591.36 x 1,198.26 um, 4,303,383 um2 (placed only); r11 B die 4,951,207 um2 (missed) | r12 B, r12 |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | `mer_part` setup slack +0.328 ns (sign-off, extracted); `mer_top` +0.153 ns, flat -0.053 ns on one port budget (r11 B, missed) | r12 B, r11 B |
-| hold, fast corner, 0.05 ns uncertainty | no negative slack | `mer_part` +0.064 ns; `mer_top` +0.085 ns, flat +0.041 ns (r11 B) | r12 B, r11 B |
-| ring clock | 40 ns | met at both levels in both modes | r12 B, r11 B |
-| report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | r12 B |
-| coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.2% of branches (partition) | r12 B |
-| mutants | 85% of 30, 70% of 20 in control | `mer_part` 27 of 30 and 20 of 20; `mer_top` 28 of 30 and 19 of 20 (r11 B) | r12 B, r11 B |
-| partition cells | 17,500 planned, 35,000 ceiling | 19,736 synthesized, 23,398 routed | r12 B |
+| die area | partition at most 840,000 um2, die at most 4,400,000 um2 | `mer_part` 864.00 x 960.12 um, 829,544 um2; `mer_top` floorplan 3,591.36 x 1,198.26 um, 4,303,383 um2 (routed in r13, not signed off); r11 B die 4,951,207 um2 (missed) | r13, r11 B |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | `mer_part` setup slack +0.248 ns (sign-off, extracted); `mer_top` +0.153 ns, flat -0.053 ns on one port budget (r11 B, missed) | r13, r11 B |
+| hold, fast corner, 0.05 ns uncertainty | no negative slack | `mer_part` +0.062 ns; `mer_top` +0.085 ns, flat +0.041 ns (r11 B) | r13, r11 B |
+| ring clock | 40 ns | met at both levels in both modes | r13, r11 B |
+| report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | r13 |
+| coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.2% of branches (partition) | r13 |
+| mutants | 85% of 30, 70% of 20 in control | `mer_part` 27 of 30 and 20 of 20; `mer_top` 28 of 30 and 19 of 20 (r11 B), its survivors 0 and 16 proved to change no output | r13, r11 B |
+| partition cells | 17,500 planned, 35,000 ceiling | 19,736 synthesized, 23,404 routed | r13 |
 | top's own cells | 12,000 planned, 24,000 ceiling | 5,809 synthesized, 10,878 routed (r11 B) | r11 B |
 | partition starting utilization | 56% | 55.8% | r12 |
 | channels between partitions | at most 30 um | 30 um | r12 |
-| static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.087% VDD, 0.073% VSS, 18.07 mW on the workload (sign-off); with the workload's activity (`make ir-shares`) the partition drops 0.072% VDD and 0.095% VSS and the top 0.089% and 0.151% on r11 | r12 B, r11 |
-| RC correlation, capacitance | 10% | mean ratio 0.992 to 1.015 per layer on Metal2 to Metal5, whole nets 0.992 | r12 B |
-| RC correlation, path delay | 5% on the 200 worst paths | 200 of 200 within 5%, mean 1.001, 0.974 to 1.041 (partition); top 74.0% on r11's database (recorded, not judged) | r12 B |
-| stage margins against extracted timing | no negative extracted slack | none in either mode (partition) | r12 B |
-| DRC, LVS, antennas | clean | `mer_part` clean; `mer_top` clean on the main decks (r11 B) | r12 B, r11 B |
-| slew, capacitance, fanout | within limits | `mer_part` clean; `mer_top` 2 pins 6 ps over the slew limit (r11 B, missed); the test-control trees give 0.205 and 0.191 ns in a trial clock stage on r11's placement | r12 B, r11 B |
+| static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.087% on the worse rail, 18.07 mW on the workload (sign-off, r13); with the workload's activity (`make ir-shares`) the partition drops 0.072% VDD and 0.095% VSS and the top 0.089% and 0.151% on r11 | r13, r11 |
+| RC correlation, capacitance | 10% | mean ratio 0.987 to 1.015 per layer on Metal2 to Metal5, whole nets 0.992 (partition) | r13 |
+| RC correlation, path delay | 5% on the 200 worst paths | 200 of 200 within 5%, mean 0.998, 0.976 to 1.041 (partition); top 74.0% on r11's database (recorded, not judged) | r13 |
+| stage margins against extracted timing | no negative extracted slack | none in either mode (partition) | r13 |
+| DRC, LVS, antennas | clean | `mer_part` clean; `mer_top` clean on the main decks (r11 B) | r13, r11 B |
+| slew, capacitance, fanout | within limits | `mer_part` clean; `mer_top` 2 pins 6 ps over the slew limit (r11 B, missed); the test-control trees give 0.448 and 0.228 ns in r13's clock stage (flow estimate) | r13, r11 B |
 
 ## Layout of the repository
 
