@@ -243,6 +243,8 @@ bits      field          meaning
 79:72     alpha          CFAR scale, in 1/16
 95:80     offset         CFAR offset
 107:96    E              edge level
+114:112   R              report limit: the channel sends the entries of ranks
+                         0 to R - 1 of its echo table, 0 acts as 8
 ========= ============== ====================================================
 
 Sequencer bank (128 bits):
@@ -291,6 +293,10 @@ report buffer fill against       a buffer fills only after it has drained;
 drain                            a shot without a free buffer is lost
 full echo table                  a weaker echo is dropped, a stronger one
                                  replaces the weakest
+apply of a new report limit      the table is sent with the limit of its own
+while a table is sent            shot, and the new limit holds from the next
+                                 shot start; the echoes held back are not
+                                 counted as lost
 lost shots                       counted in the next header that is written
 readback armed twice before a    the later channel is read back
 shot

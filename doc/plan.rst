@@ -269,6 +269,27 @@ At a full table, a new echo with a larger peak than the last entry's
 replaces it, and any other is dropped. The table is sent as reports after
 the window closes, and it is empty before the next window opens.
 
+Each channel's bank holds a report limit ``R`` (3 bits) for hosts whose link
+is slower than the report stream. The channel sends only the entries of
+ranks 0 to ``R - 1`` of its table, the strongest first, and a limit of 0
+acts as 8, so a bank of zeros sends the whole table. The table still holds
+and sorts up to eight echoes whatever the limit, so the entries sent are
+the ``R`` strongest of the window. An echo that the limit holds back is not
+reported anywhere and is not counted as lost, and the shot's end word
+follows the last entry sent.
+
+``R`` is applied like the other fields of the bank. The limit that a table
+is sent with is the one in the channel's shadow registers, which change
+only at a shot start or, for a disabled channel, at once. A table is sent
+before the next shot starts even at the minimum period, so an apply that
+lands while a table is being sent leaves that table's limit unchanged, and
+the new limit holds from the next shot start. A disabled channel has an
+empty table, so the limit it takes at once has nothing to act on. A core
+reset clears the shadow and pending limits with the table, so the channel
+sends whole tables again once it is applied and running. A ring reset
+clears the bank's copy only, and the channel keeps its shadow limit until
+the next apply.
+
 Counters
 --------
 
@@ -320,8 +341,9 @@ Report path
 -----------
 
 Each partition sends one shot's words after the shot's window closes: the
-echo table of local channel 0 in table order, then that of local channel 1
-if the partition has two, then one end word, then the 128 waveform words of
+entries of local channel 0's echo table that its report limit lets out, in
+table order, then those of local channel 1 if the partition has two, then
+one end word, then the 128 waveform words of
 the readback channel if the shot carries a readback for one of its channels.
 A channel that does not run sends no echo words. Waveform word ``i`` holds
 window indices ``2i`` and ``2i + 1``.
