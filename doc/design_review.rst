@@ -95,6 +95,75 @@ case severity failing case                        fix                           
               core.                               inactive for two cycles.
 ==== ======== =================================== ================================ ===============================
 
+Review of the report limit
+--------------------------
+
+The change request of release 1.1 adds a report limit to each channel bank.
+Before the RTL changed, the requirements and the changed specification and
+interface were given to a reviewer with no part in the change, who worked
+the cases below against the documents alone. The fixes are in the
+specification and the interface, and no finding needed a change of the
+RTL beyond the limit itself.
+
+===== ======== ====================================== ====================================== ==================================
+id    severity failing case                           fix                                    covered by
+===== ======== ====================================== ====================================== ==================================
+RL-1  high     R = 3 in every bank, a core reset in   The core reset paragraph of Echo table bench run ``limit``: a core reset
+               mid-shot, then the apply that the host now says that the bank keeps its limit inside shot 1, then an apply of
+               makes after it. The bank keeps R = 3,  and the apply after the reset loads it the kept banks, and the shots
+               so the apply loads 3 again, while the  again.                                 after it follow the kept limits
+               text said that whole tables return.
+RL-2  high     P = 640, a readback in shot n with D = No hardware change in release 1.1.     not covered. A sequencer that
+               255, and D = 16 from shot n + 1. The   Shot timing now states that the 384    stretches the period is left to
+               gap from the close of window n to the  cycles hold while D stays the same,    the next change of the top.
+               open of window n + 1 is 145 cycles,    and that the host arms no readback for
+               and the readback meets the next        the last shot before it lowers D by
+               capture.                               more than P - 640.
+RL-3  medium   A disabled channel takes an apply that Echo table now says that a channel     not covered: the model does not
+               enables it with R = 2, and a second    enabled by the apply sends the current start a channel in the middle of a
+               apply with R = 6 lands in the same     window's table with the new limit, and case
+               window. The text said that a limit     that a later apply waits for the next
+               taken at once has nothing to act on.   shot start. The interface row for a
+                                                      second apply says the same.
+RL-4  medium   A running channel with R = 5 takes an  Echo table now says that the pending   bench run ``limit``: a ring reset
+               apply of R = 2, and a ring reset       and shadow limits stay through a ring  in shot 9, shots 9 and 10 keep
+               follows in the same shot. The pending  reset, and that an apply after it      their limits and shot 11 takes the
+               R = 2 still moves at the next shot     copies the cleared bank.               new one
+               start, while the text said that the
+               channel keeps its limit until the next
+               apply.
+RL-5  medium   A ring reset after the core side has   Resets and the interface row for a     not covered by a run of its own
+               performed an apply but before the ring ring reset during an access now say
+               side saw its acknowledge. The pending  that an apply or walk write already
+               registers hold the new banks, while    performed keeps its effect.
+               both documents said that the core is
+               unchanged.
+RL-6  medium   A core reset while a shot is half way  Resets and a new interface row give    not covered by a run of its own
+               out on the stream. Neither document    the outcome, and the handshake rule of
+               said that the stream ends at once,     the report port names the exception.
+               without ``rpt_last``, with buffered
+               shots dropped and not counted.
+RL-7  medium   An apply whose ring access spans       A new interface row gives the rule:    not covered: the bench's applies
+               ``tx_strobe`` of shot n. The documents before ``tx_strobe`` of shot n at shot fall around the window's close,
+               gave no rule in port terms for the     n, after it at shot n + 1, either shot not around the shot start
+               shot from which the new limit holds.   for an access that spans it.
+RL-8  low      R = 3 against a table of two entries.  Echo table now names the min(R, n)     bench run ``limit``: limits 0, 1,
+               The text named the R strongest, which  strongest, and the earlier of equal    3 and 7 against empty, partial and
+               are three.                             peaks first.                           full tables
+RL-9  low      A bank of zeros has its enable bit at  Echo table now speaks of a channel     the eleven runs of release 1.0,
+               0 and sends nothing, while the text    whose bits 114:112 are left at zero.   unchanged, with bits 114:112 at
+               said that it sends the whole table.                                           zero
+RL-10 low      CHANNELS = 2, which the specification  Shot timing gives 4 (8 CHANNELS + 1)   bench run ``limit``: seven applies
+               allows. The merge then takes up to 68  words, and Echo table gives the cycles that start from 36 cycles before
+               echo and end words, not 36, and the    of the close, the detections, the      to 105 cycles after a window's
+               claim that a table is sent before the  merge and the shadow load at P = 640   close
+               next shot starts was given without its and D = 255.
+               working.
+RL-11 low      The field R shares its name with the   Cycle numbering now writes X(c) for    none needed, since the change is
+               notation R(c) of Cycle numbering.      the value of register X during cycle   to wording only
+                                                      c.
+===== ======== ====================================== ====================================== ==================================
+
 Cases of the partition floorplan for one channel
 ------------------------------------------------
 

@@ -45,7 +45,8 @@ port                       dir   width clock    meaning
 
 A report word is transferred in each ``clk_core`` cycle in which
 ``rpt_valid`` and ``rpt_ready`` are both high. ``rpt_valid``,
-``rpt_data`` and ``rpt_last`` hold until the word is taken.
+``rpt_data`` and ``rpt_last`` hold until the word is taken, except across a
+core reset, which ends the stream at once.
 
 The host starts one ring access in each ``clk_ring`` cycle in which
 ``ring_req`` is high and ``ring_busy`` is low. ``ring_write``,
@@ -62,32 +63,32 @@ Partition ports
 The partition's ports are registered inside it. The top connects them as
 the table gives.
 
-========================= ===== ===== ======== =============================
-port                      dir   width clock    meaning
-========================= ===== ===== ======== =============================
-``clk_core``, ``clk_ring`` in   1              clocks
-``rst_core_n``,           in    1              resets, from the top's pins
+========================== ===== ===== ======== =============================
+port                       dir   width clock    meaning
+========================== ===== ===== ======== =============================
+``clk_core``, ``clk_ring`` in    1              clocks
+``rst_core_n``,            in    1              resets, from the top's pins
 ``rst_ring_n``
-``adc_data``              in    24    clk_core local channel ``L`` in
-                                               bits ``24L+23:24L``
-``shot_start``            in    1     clk_core one cycle per shot
-``shot_code``             in    16    clk_core the shot's code, valid with
-                                               ``shot_start``
-``shot_readback``         in    1     clk_core the shot reads back one of
-                                               this partition's channels,
-                                               valid with ``shot_start``
-``shot_readback_channel`` in    1     clk_core its local channel (0
-                                               with one channel)
-``shot_window``           in    1     clk_core one cycle, window index 0
-``rpt_valid``             out   1     clk_core a word is offered
-``rpt_data``              out   64    clk_core the word
-``rpt_ready``             in    1     clk_core the top takes it
-``ring_in_*``             in          clk_ring frame from the previous node
-``ring_out_*``            out         clk_ring frame to the next node
-``scan_en``, ``scan_mode`` in   1              test controls
-``scan_in``, ``scan_out`` in,   8              chains 0 to 6 in clk_core,
-                          out                  chain 7 in clk_ring
-========================= ===== ===== ======== =============================
+``adc_data``               in    24    clk_core local channel ``L`` in
+                                                bits ``24L+23:24L``
+``shot_start``             in    1     clk_core one cycle per shot
+``shot_code``              in    16    clk_core the shot's code, valid with
+                                                ``shot_start``
+``shot_readback``          in    1     clk_core the shot reads back one of
+                                                this partition's channels,
+                                                valid with ``shot_start``
+``shot_readback_channel``  in    1     clk_core its local channel (0
+                                                with one channel)
+``shot_window``            in    1     clk_core one cycle, window index 0
+``rpt_valid``              out   1     clk_core a word is offered
+``rpt_data``               out   64    clk_core the word
+``rpt_ready``              in    1     clk_core the top takes it
+``ring_in_*``              in          clk_ring frame from the previous node
+``ring_out_*``             out         clk_ring frame to the next node
+``scan_en``, ``scan_mode`` in    1              test controls
+``scan_in``, ``scan_out``  in,   8              chains 0 to 6 in clk_core,
+                           out                  chain 7 in clk_ring
+========================== ===== ===== ======== =============================
 
 A frame port has ``valid``, ``write``, ``error`` (1 bit each), ``node``
 (3 bits), ``addr`` and ``data`` (8 bits each). A frame moves in the cycle in
@@ -216,8 +217,8 @@ address  access register                                             core
 0x03     r/w    readback: a write of ``c`` arms a readback of        yes
                 channel ``c[2:0]``, a read returns bit 7 armed and
                 bits 2:0 the channel; a channel number of four times
-                ``CHANNELS`` or more (4 or more as built) is answered
-                with the error bit
+                ``CHANNELS`` or more (4 or more as built) is
+                answered with the error bit
 ======== ====== ==================================================== ======
 
 The readback arm is held in the core domain and is cleared when a shot
@@ -275,8 +276,11 @@ case                             outcome
 apply while a shot runs          the banks are copied at once and take effect
                                  at the next shot start; a channel that is
                                  disabled takes them at once
-second apply before the shot     the second replaces the first
-start
+second apply before the shot     the second replaces the first in the
+start                            pending registers; a first apply that found
+                                 the channel disabled has already taken
+                                 effect, and the second takes effect at the
+                                 next shot start
 bank write after an apply        no effect until the next apply
 counter snapshot during a        the snapshot holds every detection made up
 detection                        to the core cycle of the copy, and the copy
@@ -288,7 +292,10 @@ walk read against lookups        as a walk write
 waveform capture against         the window's writes and the readback's
 readback                         reads never meet, since the readback ends
                                  before the next window opens at the minimum
-                                 period
+                                 period while the window offset does not
+                                 fall; the host arms no readback for the last
+                                 shot before it lowers the offset by more
+                                 than ``P - 640``
 report buffer fill against       a buffer fills only after it has drained;
 drain                            a shot without a free buffer is lost
 full echo table                  a weaker echo is dropped, a stronger one
@@ -301,7 +308,22 @@ lost shots                       counted in the next header that is written
 readback armed twice before a    the later channel is read back
 shot
 core reset during a ring access  the access ends with the error bit
-ring reset during an access      the frame is lost, the core is unchanged,
-                                 and the host sees ``ring_busy`` until the
-                                 ring is out of reset
+ring reset during an access      the frame is lost and the host sees
+                                 ``ring_busy`` until the ring is out of
+                                 reset; an apply or walk write that the core
+                                 had already performed keeps its effect, and
+                                 any other access leaves the core unchanged
+apply near a shot start          an apply takes effect at the first shadow
+                                 load after the core has performed it, and
+                                 one performed in the cycle of a load takes
+                                 effect at the following load; an apply whose
+                                 access ends before ``tx_strobe`` of shot
+                                 ``n`` takes effect at shot ``n``, one that
+                                 starts after it at shot ``n + 1``, and for an
+                                 access that spans it either shot is correct
+core reset during a shot         the stream ends at once, a shot partly sent
+                                 ends without ``rpt_last``, buffered shots
+                                 and unsent tables are discarded without
+                                 being counted as lost, and the next header
+                                 is that of shot 0 with a lost count of 0
 ================================ ============================================

@@ -57,7 +57,7 @@ partition's ``adc_data`` pins in cycle ``t`` is called pair ``t``. Sample
 channel, ``x0(t)`` and ``x1(t)`` are the two unsigned 12-bit samples of
 pair ``t``. Signals named below as functions of ``t`` belong to pair ``t``,
 whatever cycle the hardware computes them in. Where a register's value in a
-cycle matters, ``R(c)`` is the register's value during cycle ``c``.
+cycle matters, ``X(c)`` is the value of register ``X`` during cycle ``c``.
 
 Channel start
 -------------
@@ -272,23 +272,37 @@ the window closes, and it is empty before the next window opens.
 Each channel's bank holds a report limit ``R`` (3 bits) for hosts whose link
 is slower than the report stream. The channel sends only the entries of
 ranks 0 to ``R - 1`` of its table, the strongest first, and a limit of 0
-acts as 8, so a bank of zeros sends the whole table. The table still holds
-and sorts up to eight echoes whatever the limit, so the entries sent are
-the ``R`` strongest of the window. An echo that the limit holds back is not
-reported anywhere and is not counted as lost, and the shot's end word
-follows the last entry sent.
+acts as 8, so a channel whose bits 114:112 are left at zero sends the whole
+table. The table still holds and sorts up to eight echoes whatever the
+limit, so a channel sends the ``min(R, n)`` strongest echoes of the window,
+where ``n`` is the number of entries in its table and a limit of 0 counts
+as 8. Of equal peaks the earlier detection is kept and sent first. An echo
+that the limit holds back is not reported anywhere and is not counted as
+lost, and the shot's end word follows the last entry sent.
 
 ``R`` is applied like the other fields of the bank. The limit that a table
 is sent with is the one in the channel's shadow registers, which change
-only at a shot start or, for a disabled channel, at once. A table is sent
-before the next shot starts even at the minimum period, so an apply that
-lands while a table is being sent leaves that table's limit unchanged, and
-the new limit holds from the next shot start. A disabled channel has an
-empty table, so the limit it takes at once has nothing to act on. A core
-reset clears the shadow and pending limits with the table, so the channel
-sends whole tables again once it is applied and running. A ring reset
-clears the bank's copy only, and the channel keeps its shadow limit until
-the next apply.
+only at a shot start or, for a disabled channel, at once. At ``P`` = 640
+and ``D`` = 255 a window closes after pair ``T(n) + 512``, detections end
+by cycle ``T(n) + 560``, and the merge has taken every table by cycle
+``T(n) + 596`` as built (``T(n) + 628`` with two channels per partition),
+ahead of the shadow load at the end of cycle ``T(n) + 643``. An apply that
+lands while a table is being sent therefore leaves that table's limit
+unchanged, and the new limit holds from the next shot start.
+
+A disabled channel takes the limit at once. When the same apply sets the
+enable bit, the channel starts a run and sends the table of the current
+window, which holds only the detections of that run, with the new limit.
+A later apply in the same shot finds the channel enabled and waits for the
+next shot start.
+
+A core reset clears the shadow and pending limits with the table. The bank
+keeps its limit, so the apply that follows the reset loads that limit
+again, and a channel sends whole tables only when its bank holds a limit of
+0. A ring reset clears the bank's copy only. The shadow and pending limits
+stay, so a limit applied before the ring reset still takes effect at the
+next shot start. An apply after the ring reset copies the cleared bank,
+with its enable bit at 0, unless the host writes the bank first.
 
 Counters
 --------
@@ -333,9 +347,13 @@ followed by three zero chips. Shot numbers count from 0 at the start of a
 run and wrap at 16 bits.
 
 The minimum period leaves 384 cycles from a window's close to the next
-window's open. In that time each partition finishes its detections (at most
-48 cycles), the merge takes at most 36 echo and end words, and a readback
-takes 256 cycles, one memory read per cycle.
+window's open while the window offset stays the same. In that time each
+partition finishes its detections (at most 48 cycles), the merge takes at
+most 4 (8 ``CHANNELS`` + 1) echo and end words (36 as built), and a readback
+takes 256 cycles, one memory read per cycle. A window offset that falls from
+one shot to the next shortens the gap by the difference, and the sequencer
+does not stretch the period for it. The host therefore arms no readback for
+the last shot before it lowers ``D`` by more than ``P - 640``.
 
 Report path
 -----------
@@ -470,8 +488,17 @@ A core reset alone leaves the banks, the walk memories' contents and the
 ring working. Accesses that need the core are answered with the error bit
 until the core is out of reset, and the host then applies the banks again.
 A ring reset alone leaves the core running on its shadow configuration, with
-its counters counting. A handshake under way is abandoned without effect on
-the core.
+its counters counting. A handshake under way is abandoned. An apply or walk
+write that the core side has already performed keeps its effect, so applied
+banks stay in the pending registers and take effect at the next shot start,
+and the host therefore writes and applies its banks again after a ring
+reset.
+
+A core reset ends the report stream at once. A shot that was partly sent
+ends without ``rpt_last``, and the shots in the report buffers and the
+tables not yet sent are discarded without being counted as lost. The first
+word after the reset is the header of shot 0 of the next run, with a lost
+count of 0.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ring_busy`` is high while the ring domain is in reset or its reset
