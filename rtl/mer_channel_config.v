@@ -4,6 +4,7 @@ module mer_channel_config (
     input             scan_en,
     input             apply,
     input      [96:0] fields,
+    input      [2:0]  limit_field,
     input             shot_start,
     output reg        cfg_enable,
     output reg [3:0]  cfg_k,
@@ -15,10 +16,12 @@ module mer_channel_config (
     output reg [7:0]  cfg_gain,
     output reg [7:0]  cfg_alpha,
     output reg [15:0] cfg_offset,
-    output reg [11:0] cfg_edge
+    output reg [11:0] cfg_edge,
+    output reg [2:0]  cfg_report_limit
 );
 
     reg  [96:0] pending;
+    reg  [2:0]  pending_limit;
     reg         pending_new;
     wire        pending_clk;
     wire        shadow_clk;
@@ -35,8 +38,10 @@ module mer_channel_config (
     always @(posedge pending_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 97'd0;
+            pending_limit <= 3'd0;
         end else begin
             pending <= fields;
+            pending_limit <= limit_field;
         end
     end
 
@@ -72,6 +77,7 @@ module mer_channel_config (
             cfg_alpha <= 8'd0;
             cfg_offset <= 16'd0;
             cfg_edge <= 12'd0;
+            cfg_report_limit <= 3'd0;
         end else begin
             cfg_enable <= pending[0];
             cfg_k <= pending[4:1];
@@ -84,6 +90,7 @@ module mer_channel_config (
             cfg_alpha <= pending[68:61];
             cfg_offset <= pending[84:69];
             cfg_edge <= pending[96:85];
+            cfg_report_limit <= pending_limit;
         end
     end
 

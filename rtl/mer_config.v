@@ -9,7 +9,7 @@ module mer_config #(
 
     input                       request,
     input  [3:0]                operation,
-    input  [97*CHANNELS+23:0]   request_data,
+    input  [100*CHANNELS+23:0]  request_data,
     output                      acknowledge,
     output [23:0]               response,
 
@@ -26,6 +26,7 @@ module mer_config #(
     output [8*CHANNELS-1:0]     cfg_alpha,
     output [16*CHANNELS-1:0]    cfg_offset,
     output [12*CHANNELS-1:0]    cfg_edge,
+    output [3*CHANNELS-1:0]     cfg_report_limit,
 
     output reg [CHANNELS-1:0]   walk_request,
     output                      walk_write,
@@ -46,7 +47,7 @@ module mer_config #(
     wire                     ring_rst_copy_n;
     wire                     start;
     wire [3:0]               staged_operation;
-    wire [97*CHANNELS+23:0]  staged_data;
+    wire [100*CHANNELS+23:0] staged_data;
     wire                     done;
     wire [23:0]              response_data;
 
@@ -65,7 +66,7 @@ module mer_config #(
     // crossing, core side
     mer_handshake_core #(
         .OPERATION_WIDTH (4),
-        .REQUEST_WIDTH   (97*CHANNELS+24),
+        .REQUEST_WIDTH   (100*CHANNELS+24),
         .RESPONSE_WIDTH  (24)
     ) u_handshake (
         .clk              (clk),
@@ -128,6 +129,7 @@ module mer_config #(
                 .scan_en     (scan_en),
                 .apply       (apply),
                 .fields      (staged_data[97*channel_index+96:97*channel_index]),
+                .limit_field (staged_data[97*CHANNELS+24+3*channel_index +: 3]),
                 .shot_start  (shot_start),
                 .cfg_enable  (cfg_enable[channel_index]),
                 .cfg_k       (cfg_k[4*channel_index+3:4*channel_index]),
@@ -139,7 +141,8 @@ module mer_config #(
                 .cfg_gain    (cfg_gain[8*channel_index+7:8*channel_index]),
                 .cfg_alpha   (cfg_alpha[8*channel_index+7:8*channel_index]),
                 .cfg_offset  (cfg_offset[16*channel_index+15:16*channel_index]),
-                .cfg_edge    (cfg_edge[12*channel_index+11:12*channel_index])
+                .cfg_edge    (cfg_edge[12*channel_index+11:12*channel_index]),
+                .cfg_report_limit (cfg_report_limit[3*channel_index+2:3*channel_index])
             );
         end
     endgenerate

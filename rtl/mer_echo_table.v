@@ -9,6 +9,7 @@ module mer_echo_table (
     input  [15:0] echo_peak,
     input  [8:0]  echo_position,
     input         window_close,
+    input  [2:0]  report_limit,
     output        table_valid,
     input         table_ready,
     output        table_end,
@@ -43,6 +44,10 @@ module mer_echo_table (
 
     wire       send_entry = send_rank != echo_count;
     wire       send_move = sending & table_ready;
+
+    // the report limit: after the last rank that it lets out, the rank skips to the end beat
+    wire [3:0] rank_limit = (report_limit == 3'd0) ? 4'd8 : {1'b0, report_limit};
+    wire [3:0] next_rank = send_rank + 4'd1;
 
     genvar slot;
 
@@ -100,8 +105,10 @@ module mer_echo_table (
         end else begin
             order <= order_next;
             if (sending) begin
-                if (table_ready && send_entry) begin
-                    send_rank <= send_rank + 4'd1;
+                if (table_ready && send_entry && next_rank == rank_limit) begin
+                    send_rank <= echo_count;
+                end else if (table_ready && send_entry) begin
+                    send_rank <= next_rank;
                 end else if (table_ready) begin
                     sending <= 1'b0;
                     send_rank <= 4'd0;

@@ -83,7 +83,7 @@ module mer_part #(
     // register ring
     wire                     request;
     wire [3:0]               operation;
-    wire [97*CHANNELS+23:0]  request_data;
+    wire [100*CHANNELS+23:0] request_data;
     wire                     acknowledge;
     wire [23:0]              response;
 
@@ -126,6 +126,7 @@ module mer_part #(
     wire [8*CHANNELS-1:0]   cfg_alpha;
     wire [16*CHANNELS-1:0]  cfg_offset;
     wire [12*CHANNELS-1:0]  cfg_edge;
+    wire [3*CHANNELS-1:0]   cfg_report_limit;
     wire [CHANNELS-1:0]     walk_request;
     wire                    walk_write;
     wire [7:0]              walk_address;
@@ -160,6 +161,7 @@ module mer_part #(
         .cfg_alpha       (cfg_alpha),
         .cfg_offset      (cfg_offset),
         .cfg_edge        (cfg_edge),
+        .cfg_report_limit (cfg_report_limit),
         .walk_request    (walk_request),
         .walk_write      (walk_write),
         .walk_address    (walk_address),
@@ -218,6 +220,7 @@ module mer_part #(
         .cfg_alpha       (cfg_alpha[7:0]),
         .cfg_offset      (cfg_offset[15:0]),
         .cfg_edge        (cfg_edge[11:0]),
+        .cfg_report_limit (cfg_report_limit[2:0]),
         .shot_start      (start),
         .shot_code       (code),
         .window_start    (window_start),
@@ -258,6 +261,7 @@ module mer_part #(
                 .cfg_alpha       (cfg_alpha[15:8]),
                 .cfg_offset      (cfg_offset[31:16]),
                 .cfg_edge        (cfg_edge[23:12]),
+                .cfg_report_limit (cfg_report_limit[5:3]),
                 .shot_start      (start),
                 .shot_code       (code),
                 .window_start    (window_start),

@@ -22,7 +22,7 @@ module mer_ring_node #(
 
     output                     request,
     output [3:0]               operation,
-    output [97*CHANNELS+23:0]  request_data,
+    output [100*CHANNELS+23:0] request_data,
     input                      acknowledge,
     input  [23:0]              response
 );
@@ -122,6 +122,7 @@ module mer_ring_node #(
     wire [CHANNELS-1:0]     bank_read;
     wire [8*CHANNELS-1:0]   bank_tail;
     wire [97*CHANNELS-1:0]  bank_fields;
+    wire [3*CHANNELS-1:0]   bank_limits;
 
     genvar channel_index;
     generate
@@ -153,6 +154,7 @@ module mer_ring_node #(
 
             // fields that have an effect
             assign bank_fields[97*channel_index+96:97*channel_index] = {value[107:32], value[27:16], value[11:4], value[0]};
+            assign bank_limits[3*channel_index+2:3*channel_index] = value[114:112];
         end
     endgenerate
 
@@ -233,7 +235,8 @@ module mer_ring_node #(
     assign operation[1:0] = apply_access ? APPLY : snapshot_access ? SNAPSHOT : walk_read_access ? WALK_READ : WALK_WRITE;
     assign operation[2] = zone_channel;
     assign operation[3] = counter_rejected;
-    assign request_data = {pointer[8*zone_channel +: 8], frame_data, low_byte[8*zone_channel +: 8], bank_fields};
+    // the report limits sit above the walk fields, so that the other request bits keep their places
+    assign request_data = {bank_limits, pointer[8*zone_channel +: 8], frame_data, low_byte[8*zone_channel +: 8], bank_fields};
 
     // read data
     reg [7:0] read_data;
