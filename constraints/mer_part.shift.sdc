@@ -6,7 +6,11 @@ create_clock -name ring_clk -period $ring_period [get_ports clk_ring]
 set_clock_uncertainty -setup 0.2 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk ring_clk}]
 
-# the top's clock tree ahead of clk_core, a first estimate until the top's tree is built
+# the top's clock tree ahead of clk_core. The top's tree of run r16 reaches the partitions' clock
+# pins at 1.39 to 1.42 ns at the slow corner and 0.59 to 0.62 ns at the fast one. The value stays,
+# since the port budgets count from the mean arrival at the registers, where it cancels, and flat
+# timing in shift with the measured tree leaves the boundary paths 29.030 ns of setup and 0.092 ns
+# of hold.
 set_clock_latency -source 1.2 [get_clocks core_clk]
 
 # on-chip variation

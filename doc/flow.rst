@@ -412,6 +412,199 @@ stage report                       ``mer_part``              ``mer_top``
 ``detail_route``                   -0.078 / -2.879, 0.050    0.000 / 0.000, 0.100
 ================================== ========================= ========================
 
+Delay calculation against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On r16 the flow's sessions time the top's worst path, into
+``u_merge/write_data[34]``, at +0.021 ns and the sign-off at +0.152 ns.
+Both run the same OpenSTA, the same constraints with the same 5% derates and
+0.2 ns uncertainty, the same partition views and parasitics that agree. They
+read different standard-cell Liberty. The flow reads the kit's
+``sg13g2_stdcell_slow_1p08V_125C.lib`` under ``PDK_ROOT``, revision 0.1.4.
+The sign-off reads its own copy of the same library, revision 0.1.3, as its
+``timing/MODE/CORNER/sta.tcl`` lists it. Both give 206 input pins a
+``rise_capacitance_range`` and ``fall_capacitance_range``. In revision 0.1.3
+each range has one value at both ends, and in revision 0.1.4 199 pins of 75
+cells have a range of real width. OpenSTA takes the upper end of the
+range for late paths and the lower end for early paths. The upper end lies
+a median 8.9% above the pin's capacitance, 4% to 19% on the cells of these
+paths, and the lower end a median 9.3% below it.
+
+Scratch sessions of r16's final database, loaded as the flow loads it, give
+these slacks on the write path. Removing the ranges from the kit's Liberty
+alone gives the sign-off's slack to 0.1 ps, and exchanging the parasitics
+changes nothing.
+
+===================================== ========================== =========== =========
+standard-cell Liberty                 parasitics                 corners     slack (ns)
+===================================== ========================== =========== =========
+kit, 0.1.4                            flow, ``final_slow.spef``  slow, fast  +0.0213
+kit, 0.1.4                            sign-off's slow extraction slow, fast  +0.0213
+kit, 0.1.4, pin capacitance ranges    flow                       slow, fast  +0.1518
+taken out
+sign-off's copy, 0.1.3                flow                       slow, fast  +0.1518
+sign-off's copy, 0.1.3                sign-off's slow extraction slow        +0.1518
+===================================== ========================== =========== =========
+
+The stages compare as follows, with the flow's session first and the
+sign-off's own report second (``timing/func/slow_1p08V_125C/setup.rpt`` of
+the sign-off's run, which the last row above reproduces stage for stage).
+A delay is the cell's arc, and the net's delay to the next pin is given
+apart where it matters. Loads are total capacitance on the stage's net.
+
+======================= ================================ ============== ============== ========== ==========================================
+path                    stage                            flow (ns)      sign-off (ns)  difference cause
+======================= ================================ ============== ============== ========== ==========================================
+``write_data[34]``      ``count[0]/Q``, ``sdfrbpq_1``    0.4923         0.4810         +0.0113    load 33.5 against 30.8 fF, six pins at the
+                                                                                                  upper end of their ranges
+``write_data[34]``      ``_413_``, ``nor2_1``            0.2614         0.2487         +0.0127    load 14.4 against 13.6 fF, and the input
+                                                                                                  slew 188 against 175 ps from the stage
+                                                                                                  before
+``write_data[34]``      ``_0569_``, ``a21oi_1``          0.1501         0.1431         +0.0070    input slew 90 against 86 ps, load 19.6
+                                                                                                  against 18.7 fF
+``write_data[34]``      ``_0573_``, ``mux2_2``           0.3630         0.3540         +0.0090    input slew 226 against 216 ps, load 26.8
+                                                                                                  against 25.2 fF
+``write_data[34]``      ``wire805``, ``buf_4``           0.2124         0.2120         +0.0004    a wire buffer whose load is nearly all
+                                                                                                  wire, 40.6 against 40.5 fF
+``write_data[34]``      net ``wire1176`` to ``_0568_``   0.0663         0.0662         +0.0001    same parasitics, slightly slower driver
+``write_data[34]``      data path, clock pin to ``D``    6.6197         6.5243         +0.0954    1.5%, the stages above summed, from 0.1%
+                                                                                                  to 5.2% a stage on the paths compared
+``write_data[34]``      launch clock at the register     3.0766         3.0520         +0.0246    late clock, upper ends on every buffer
+``write_data[34]``      capture clock at the register    2.6642         2.6983         -0.0341    early clock, lower ends on every buffer
+``write_data[34]``      reconvergence pessimism          0.1327         0.1081         +0.0246    the wider late-early gap on the shared
+                                                                                                  tree is credited back
+``write_data[34]``      setup time                       0.3792         0.3783         +0.0009    input slew at ``D``
+``write_data[18]``      ``rebuffer2834``, ``buf_1``      0.3892         0.3699         +0.0193    load 56.7 against 52.7 fF
+``write_data[18]``      slack                            +0.4471        +0.6221        -0.1750    data path 0.140 ns, clocks as above
+``tx_code[7]``          ``fanout2055``, ``buf_1``        0.4041         0.3871         +0.0170    load 61.9 against 58.3 fF
+``tx_code[7]``          slack                            +0.2143        +0.3615        -0.1472
+``u_port3/link_valid``  arc ``u_part3/rpt_valid`` of the 2.5082         2.5072         +0.0010    the same view, its load 79.6 against
+                        partition view                                                            78.7 fF
+``u_port3/link_valid``  slack                            +5.7078        +5.7343        -0.0265    mostly the clocks
+``u_part3/adc_data[6]`` input delay's reference register 3.0439         3.0554         -0.0115    the register nearest the mean arrival
+                        arrival                                                                   at every loaded corner
+======================= ================================ ============== ============== ========== ==========================================
+
+The difference is therefore neither a derate nor the wire model nor the
+parasitics reading. The pin capacitance of the kit's revision raises each
+late stage's load, the larger output slew carries the difference into the
+next stage, and the early capture clock runs faster on the same tree. Stages
+that drive many gate pins gain most, and wire buffers least, which is why
+r15 read the stages about 3% apart rather than a fixed factor. The partition
+views of both levels were written by the flow with revision 0.1.4, so the
+sign-off times the partitions' arcs with the kit's revision and the top's
+own cells with its own copy.
+
+The input path into ``u_part3/adc_data[6]`` has the same stages in both
+tools. The SDC counts port delays from the register that
+``at_mean_arrival`` finds nearest the mean arrival at every corner that the
+session holds. The flow's sessions hold the slow and fast corners and choose
+``u_merge/g_link[2].u_link/entry_data[0][15]``, while the sign-off and flat
+timing time one corner a session and choose
+``u_merge/g_link[3].u_link/entry_data[2][25]``. Port paths in the flow's
+stages thus read up to about 0.01 ns apart from the sign-off.
+
+The flow's figures are the pessimistic ones, and ``make flat-timing`` holds
+the design to them. The proposal is to let the sign-off read the kit's
+Liberty of each corner through a ``[[corner]]`` entry with ``lib`` in
+``signoff/mer_top.toml`` and ``signoff/mer_part.toml``, so that the
+sign-off, the flow and the partition views read one revision. Measured in a
+scratch session of one corner with the sign-off's parasitics, the top's
+setup slack would become +0.021 ns at the slow corner, and its hold slack
++0.051 ns at the fast corner on ``u_merge/g_link[0].u_link/entry_data[1][62]``
+(with the fast parasitics below), where the sign-off now reads +0.075 ns.
+The change was not made and the sign-off was not run with it.
+
+Fast-corner extraction
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/lib/extract.tcl`` writes the slow extraction after
+``adjust_rc -cc_factor 1.12 -gndc_factor 1.12`` and then the fast one after
+``adjust_rc`` with 0.88 / 1.12, on the understanding that the factors
+compound. They do not, since ``adjust_rc`` scales the extracted values each
+time. Every ``*_fast.spef`` of both levels holds 0.7857 of the nominal
+capacitance on every net (2,999 nets compared on the top's ``final_fast.spef``),
+where the sign-off's fast extraction holds 0.88. Flat timing, the clock
+report, the repair stage's hold and the partition's fast view all read the
+fast corner with about 11% less wire capacitance than the sign-off.
+
+A scratch extraction of the top's ``final.odb`` with the same commands and
+``adjust_rc -cc_factor 0.88 -gndc_factor 0.88`` for the fast file writes
+0.88 of nominal, and the slow file is unchanged. The effect, measured in
+scratch sessions, is the following. The change belongs to a stage script
+and reruns extraction and the views, so it stands as a proposal.
+
+====================================================== ============== ==============
+figure                                                 fast at 0.786  fast at 0.88
+====================================================== ============== ==============
+flat hold, functional mode, fast corner (ns)           +0.046         +0.049
+flat setup, functional mode, fast corner (ns)          +2.499         +2.476
+top hold on ``entry_data[1][62]``, sign-off's Liberty  +0.088         +0.075
+top hold on ``entry_data[1][62]``, kit's Liberty       +0.065         +0.051
+====================================================== ============== ==============
+
+Wire capacitance of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On r16's routed database ``make rc-correlation BLOCK=mer_top`` reads whole
+nets at 0.832 of extraction with the estimate's per-layer values on the
+routed lengths, and 0.839 with the global-route estimate itself. The
+global-route lengths are not the cause. The estimator lays within 0.2% of
+the routed length on Metal3 and Metal5, and r16 measures Metal2's factor at
+0.700 against the 0.687 held. The capacitance per um is the cause. The
+top's values were measured on databases of r11's floorplan, whose strip
+above the partitions was about 348 um tall. On r15 and r16 the strip is
+204 um tall, and 96% of the top's Metal3 and all of its Metal5 run there. A
+single value per layer cannot follow the coupling between neighbouring
+wires, which grows with the share of the layer's tracks in use. Counted
+from the routed database over tiles of 20 um, the extracted capacitance at
+the slow corner is as follows.
+
+================ ============ ================= ================ ============
+layer            tracks in    routed length     extracted        estimate
+                 use          (um)              (fF/um)          over
+                                                                 extraction
+================ ============ ================= ================ ============
+Metal3           below 10%    20,064            0.135            1.349
+Metal3           30% to 40%   29,859            0.204            0.890
+Metal3           60% to 70%   145,016           0.245            0.743
+Metal3           70% to 80%   166,422           0.256            0.709
+Metal5           below 10%    9,788             0.159            1.271
+Metal5           60% to 70%   106,713           0.250            0.806
+Metal5           70% to 80%   136,647           0.260            0.776
+================ ============ ================= ================ ============
+
+The estimate, 0.182 fF/um on Metal3 and 0.202 fF/um on Metal5 at the slow
+corner, meets extraction where about a quarter of the tracks are in use.
+On r16, 72% of the top's Metal3 and 76% of its Metal5 run where more than
+half are. By net class the merge's nets under the report buffers, the
+clock tree's nets and the sequencer's nets read lowest, at 0.72 to 0.81,
+and the report stream's nets read 0.875.
+
+Writing the top's entry again from r16 would set the per-layer means to
+one. The candidate values, judged by ``tests/correlation/rc_correlation.tcl``
+with ``RC_SETTINGS`` on r16's routed database in a scratch folder, give:
+
+=================================== ================= =================
+figure                              held values       r16's values
+=================================== ================= =================
+Metal3, Metal5 capacitance (fF/um,  0.1623, 0.1801    0.2038, 0.2084
+nominal)
+whole nets, per-layer estimate      0.832             0.989
+whole nets, global-route estimate   0.839             0.997
+paths within 5%                     77.5%             54.5%
+mean path ratio, spread             0.973, 0.051      1.030, 0.049
+=================================== ================= =================
+
+The whole nets would pass, and the paths would fail further. The 200 worst
+paths of the new estimate are the report stream's paths from ``rpt_ready``,
+whose sparser nets it now reads up to 12% slow. The spread of about 5%
+between paths is the spread of track use in the strip, and no single value
+per layer brings the top's 200 worst paths within 5%. The top's entry is
+therefore left as it is, the path judgement at the top stays recorded and
+not judged, and the entry should be written again only with a change that
+reruns the top in any case.
+
 Correlating a following block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

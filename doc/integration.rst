@@ -237,15 +237,50 @@ Clock latency
 -------------
 
 The partition's constraints carry the top's latency from ``clk_core`` to the
-partition's clock pin as a source latency of 1.2 ns. This is a first
-estimate, not a measurement: ``clk_core`` enters at the south centre of a
-die about 1.29 mm high, runs about 1.0 mm north to the strip, and the
-H-tree reaches the farthest partition's clock pin after about 1.7 mm more,
-2.7 mm of buffered route at about 0.46 ns per mm (1.7 ns over 3.7 mm). It is
-to be replaced by the latency of the top's built tree, which reaches the
-partitions' ``clk_core`` pins 1.093 ns to 1.095 ns after the port at the slow
-corner and 0.509 ns to 0.511 ns at the fast corner, with global-route
-parasitics (run E, below).
+partition's clock pin as a source latency of 1.2 ns, at both corners. The
+value was estimated before the top's tree was built. The tree of run r16,
+timed flat with the final netlists and extraction of both levels, reaches
+the partitions as the table below gives it. Arrivals are the mean of early
+and late, counted from the ``clk_core`` port. The partition's own timing
+reads its final database with its extraction and the functional
+constraints.
+
+=============================================== ============= =============
+arrival (ns)                                    slow corner   fast corner
+=============================================== ============= =============
+output of the top's leaf buffer at each pin     1.386 - 1.399 0.591 - 0.601
+input of each copy's first clock buffer         1.400 - 1.417 0.603 - 0.616
+each copy's registers, mean, flat               2.813 - 2.827 1.204 - 1.214
+the registers' mean in the partition's own      2.774         1.856
+timing, with 1.2 ns
+=============================================== ============= =============
+
+The pins therefore lie about 0.2 ns later than the estimate at the slow
+corner and about 0.6 ns earlier at the fast corner. At the slow corner the
+registers stand only 0.039 to 0.053 ns later than in the partition's own
+timing, because there the constraints' ``sg13g2_buf_4`` drives
+``clk_core`` and adds 0.121 ns at the port.
+
+The difference binds no path, and the constraints keep 1.2 ns. Every port
+budget of the partition counts from the mean arrival at its own registers,
+which holds the source latency, so the latency cancels from the budgets.
+Flat timing with the built tree gives the paths across the partitions'
+pins the worst slacks below, over the four copies, setup at the slow corner
+and hold at the fast corner. In the shift mode the same paths keep at least
+29.030 ns of setup (``scan_in``) and 0.092 ns of hold (``rpt_ready``).
+
+====================================== ========== ========= =================================================
+pins of the partition, functional mode setup (ns) hold (ns) worst hold path
+====================================== ========== ========= =================================================
+``adc_data``                           2.174      0.210     ``adc_data[50]`` to ``u_part2``
+``shot_*``                             5.195      0.096     ``u_port0/shot_code[7]`` to ``u_part0``
+``rpt_ready``                          5.041      0.092     ``u_merge/g_link[0].u_link/ready`` to ``u_part0``
+``rpt_valid``, ``rpt_data``            5.676      0.159     ``u_part2`` to ``u_port2/link_data[62]``
+``ring_in_*``                          37.083     0.136     ``u_top_node/ring_out_addr[5]`` to ``u_part0``
+``ring_out_*``                         35.760     0.298     ``u_part1`` to ``u_part2``
+``scan_in``                            3.030      0.153     ``scan_in[10]`` to ``u_part1``
+``scan_out``                           3.130      0.233     ``u_part0`` to ``scan_out[0]``
+====================================== ========== ========= =================================================
 
 Partition clock tree and routing
 --------------------------------
@@ -457,6 +492,80 @@ stand 0.09 ns after the partitions' registers at the slow corner and spread
 over 0.658 ns. The report buffers lead the top's registers by 0.736 ns at
 the slow corner.
 
+Spread of the top's registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap of the top's tree sets the mean arrival at the top's registers,
+not their spread. Below the tap the registers hang on a register tree
+(``clkbuf_regs_0_``, twelve buffers to a register) and the clock gates on a
+tree of their own (five buffers to a gate), and the tree builder builds
+behind each gate a subtree for its registers, whose depth follows their
+number and the length of strip they cover. The 2,330 registers of
+``core_clk`` spread from 2.665 to 3.324 ns at the slow corner (1.065 to
+1.312 ns at the fast corner) in run r16's flat timing, and the table gives
+the registers at each end.
+
+=============================== ===== ============= ============= =================================
+registers                       count slow (ns)     fast (ns)     clock path below the tap
+=============================== ===== ============= ============= =================================
+``u_sequencer/launch_code[11]`` 1     2.665         1.065         register tree, on a branch buffer
+                                                                  one level above the leaves
+``u_stream/capture1``, behind   64    2.751 - 2.781 1.094 - 1.117 gates' tree, gate, three buffers
+``u_stream/u_capture1_gate``
+``u_stream/capture0``, behind   64    2.776 - 2.804 1.103 - 1.122 gates' tree, gate, buffers
+``u_stream/u_capture0_gate``
+``u_merge/g_link[0]`` entries,  256   2.990 - 3.040 1.169 - 1.189 gates' tree, gate, buffers
+behind four entry gates
+``u_sequencer``, behind         198   3.019 - 3.051 1.193 - 1.206 gates' tree, gate, buffers
+``u_pending_gate`` and
+``u_shadow_gate``
+``u_sequencer/u_handshake``     94    3.231 - 3.324 1.275 - 1.312 gates' tree, gate, five buffers
+staging registers, behind
+``u_staging_gate``
+=============================== ===== ============= ============= =================================
+
+The early end is one register, which the tree builder hung directly on a
+branch buffer of the register tree beside three leaf buffers. It stands
+0.086 ns before any other register. The registers behind the report
+stream's two capture gates follow, the first gate's with a subtree of three
+buffers.
+The stream's output gate (2.823 to 2.847 ns) and the merge's write gate
+(2.816 to 2.841 ns) lie near the partitions' registers (2.813 to 2.827 ns).
+The late end is the sequencer's staging registers. Their gate stands about
+800 um west of the tap, at the end of a slower leaf of the gates' tree
+(2.533 ns at the gate's output against 2.270 ns at the capture gates), and
+its 94 registers cover 990 um of the strip (x = 509 to 1,501 um), for
+which the tree builder laid five buffers after the gate, 0.755 ns to the
+leaf. The merge's entry gates of its first link and the sequencer's other
+two gates also stand 0.1 to 0.2 ns after the mean, and their clock paths
+were not read. The report stream's registers lie between 2.751 and
+2.870 ns, and the merge's between 2.813 and 3.040 ns.
+
+The flat setup margin of +0.021 ns at the merge's write registers does not
+come from either end. Its worst path runs from a counter of the merge's
+fourth link (register tree) to ``write_data[34]`` (behind the merge's write
+gate), two registers that stand 0.067 ns apart at their mean arrival.
+
+========================================================== =========
+figure                                                     slow (ns)
+========================================================== =========
+launch ``u_merge/g_link[3].u_link/count[0]``, mean arrival 2.906
+capture ``u_merge/write_data[34]``, mean arrival           2.839
+launch clock, late, on the path                            3.077
+capture clock, early, on the path                          2.664
+common path credit, to ``clkbuf_core_top_tap``             0.133
+data path from the launch clock                            6.619
+setup slack                                                0.021
+========================================================== =========
+
+The two clock paths share only the trunk and the tap, so the 5% derates act
+on 1.9 ns of the launch branch and 1.7 ns of the capture branch, and the
+clock costs the path 0.280 ns in all
+(0.413 ns between the late launch and the early capture, less 0.133 ns of
+common path credit), 0.067 ns of it from the skew at the mean. The data
+path itself takes 6.619 ns of the 7.5 ns period, through ten buffers on
+three of its nets.
+
 ``make final BLOCK=mer_top`` streams the top's GDS with the partition's
 abstract and its final GDS. ``flow/lib/hardened_layout.py`` first writes a
 copy of the partition's GDS in which the cells that the kit's layouts also
@@ -493,9 +602,11 @@ The figures below come from the partition of run r13 and its sign-off run
 of the release. The flow's figures are at the slow corner for setup and at
 both corners for hold, with placement or global-route parasitics. The
 sign-off figures are extracted, with 5% derates, in both modes. The flow's
-worst setup endpoints at detailed route are ``SCE`` pins reached from
-``scan_en``, which the flow times against ``core_clk`` and both sign-off
-modes hold constant.
+worst setup endpoint at detailed route is functional,
+``u_channel0/u_edge/u_divider1/operand_numerator[12]``, on the global
+routes with the plain layer values. Its ``SCE`` pins reached from
+``scan_en`` follow at -0.093 ns. Section Functional slack by stage gives
+each stage in both modes.
 
 =============================== ===================== ==================
 stage                           setup WNS / TNS (ns)  worst hold (ns)
@@ -553,6 +664,92 @@ finished after two hours, while the other five came out clean on run A. The
 top's run also needs the partition's own run under
 ``build/signoff/mer_part``, on the same GDS: without it the partition is
 checked inside, and the kit's memory layouts break the 5 nm grid by 1 nm.
+
+Functional slack by stage
+-------------------------
+
+The flow times every stage with the functional constraints read without
+``SIGNOFF_MODE``, which leave ``scan_en`` free with a port delay (and, at
+the top, tighten the report port), so its stage reports mix the shift
+paths into the functional figures. ``make
+stage-slack BLOCK=LEVEL`` loads each saved stage database of a level and
+times it twice, as the flow does (flow) and with ``scan_en`` and
+``scan_mode`` held at 0 as sign-off's functional mode reads the same file
+(func). ``SLACK_SOURCE`` names the folder of the databases, which is only
+read. Each session loads the slow and fast corners, as the stages do, and
+the figures are the worst over both. A stage before the routes is timed on
+the estimate that it was built with, placement until the clock tree and the
+global routes with the global-route factors at global route. A routed stage
+is timed on the extraction of its own database, the flow's where a list of
+inputs names the stage's checksum and otherwise one that the check makes
+with ``flow/lib/extract.tcl`` into its work folder. The detailed route has a
+second row on the global routes with the plain layer values, on which its
+own report times it. The check writes
+``build/stage_slack/LEVEL/stage_slack.txt`` with the worst endpoint of each
+stage in each mode, and fails when a database, an extraction, a stage
+report or a session's result is missing or a line cannot be parsed.
+``make stage-slack-bad`` shows it failing on a copy of the results with one
+result missing, one figure unparsable and the detailed route's report gone,
+and on a folder without databases.
+
+The table gives setup and hold slack in ns, from the released databases of
+run r13 (``mer_part``) and of runs r15 and r16 (``mer_top``, whose stages up
+to fill are r15's and whose routed edits and final database are r16's).
+Hold is the same in both modes at every stage.
+
+======================= ============= ======== ======== ======== ======== ======== =======
+stage                   parasitics    mer_part mer_part mer_part mer_top  mer_top  mer_top
+                                      flow     func     hold     flow     func     hold
+======================= ============= ======== ======== ======== ======== ======== =======
+floorplan to power grid placement     -111.683 -111.683 -0.631   -80.514  -80.514  -0.729
+global placement        placement     -157.251 -157.251 -0.561   -110.953 -110.953 -0.470
+detailed placement      placement     -0.040   -0.040   -0.559   -0.078   -0.078   -0.426
+clock tree              placement     -0.077   -0.018   0.047    -0.018   0.144    0.092
+global route            global route  -0.034   0.042    0.053    -0.002   0.159    0.098
+detailed route          global route, -0.328   -0.328   0.049    -0.087   -0.052   0.100
+                        plain values
+detailed route          extraction    -0.019   0.000    0.039    -0.813   -0.813   0.064
+extracted repair        extraction    -0.019   0.070    0.039    -0.150   -0.004   0.065
+fill                    extraction    -0.019   0.070    0.039    -0.150   -0.004   0.065
+routed edits            extraction                               -0.150   0.021    0.065
+final                   extraction    -0.019   0.070    0.039    -0.150   0.021    0.065
+======================= ============= ======== ======== ======== ======== ======== =======
+
+Before detailed placement the netlist has no buffers, which scan
+replacement removes, and the worst endpoints are ``RESET_B`` pins on the
+core reset net of 3,148 pins (partition), so those rows measure only that.
+Detailed placement times ideal clocks, and both modes agree. From the clock
+tree on, the partition's flow figures are set by ``scan_en`` at the ``SCE``
+pins of the ring node's registers and of the ring reset synchronizer, which
+``scan_en`` reaches within the bound of one core period from the core clock
+to the ring clock. At the top the flow's constraints also tighten the
+report port's budget by 0.25 ns, so up to the detailed route its worst
+endpoint is the enable of the report stream's spare clock gate, reached
+from ``rpt_ready``, and from the repair stage on it is the partitions'
+``scan_en`` pins.
+
+The detailed route's own report reads -0.328 ns in the partition in both
+modes, at ``u_channel0/u_edge/u_divider1/operand_numerator[12]``. That
+report takes the global routes with the plain layer values, since the
+stage does not set the global-route factors, and the same database reads
+0.000 ns in the functional mode on its extraction. At the final database
+the functional slack is +0.070 ns in the partition, at the enable of
+``u_channel0/u_echo_table/g_slot[1].u_slot_gate``, on the flow's OpenRCX
+extraction, where sign-off reads +0.248 ns from its own; the cause of that
+difference was not examined. At the top it is +0.021 ns at
+``u_merge/write_data[34]``, and the extraction of the detailed route shows
+the -0.813 ns that the repair stage took up.
+
+The stages at placement, global route and the detailed route's estimate
+give the flow's own report figures to the picosecond. At the clock tree
+the flow's mode reads 0.044 ns (partition) and 0.018 ns (top) below the
+stage's report. The port delays count from a register that the
+constraints pick at the mean arrival when they are read, and the stage
+read them before its repair moved the tree. Reading them again on the
+partition's estimate moves its figure from -0.077 to -0.039 ns. At the
+final databases the functional setup slack is the same whether the
+constraints are read before or after the extraction. Each level takes
+about two minutes at four sessions of one thread.
 
 Scan shift and reset simulations
 --------------------------------
@@ -709,3 +906,10 @@ about 3% faster. The global-route estimate of the top reads whole nets 17%
 below extraction, and 77.5% of its 200 worst paths lie within 5% (run r15).
 The kit's extra rule decks have not been run to their end on the top's
 GDS. The run records give the figures.
+
+The detailed route's own timing report takes the global routes without the
+global-route factors, and reads the partition 0.328 ns short where its
+extraction reads 0.000 ns in the functional mode. On the flow's extraction
+the partition's final database reads +0.070 ns in the functional mode,
+where sign-off reads +0.248 ns, and the cause of that difference was not
+examined.

@@ -44,3 +44,23 @@ The top of r14 has a die of 3,591.36 x 1,198.26 um, and that of r15 one of
 edits on its routed database. The flow of r13 is at commit ``2609647``, that
 of r15 at ``cbe3c60`` and that of r16 at ``d0e3e4f``, which is release 1.0.
 Each run has its record beside this table.
+
+The flow's figures above time ``scan_en`` free with a port delay. The
+table below gives the functional setup slack in ns, with ``scan_en`` and
+``scan_mode`` held at 0 as sign-off reads the functional constraints, at
+each stage of the released databases (``make stage-slack``, run on r13's
+partition and on the top, whose stages up to fill are r15's). Each stage is
+timed on its own estimate or on the extraction of its database, and the
+detailed route also on the global routes on which its report times it.
+
+====== ========= ========= ====== ====== ========= ========= ====== =====
+run    level     detailed  clock  global detailed  detailed  repair final
+                 placement tree   route  route,    route,
+                                         estimate  extracted
+====== ========= ========= ====== ====== ========= ========= ====== =====
+r13    mer_part  -0.040    -0.018 0.042  -0.328    0.000     0.070  0.070
+r16    mer_top   -0.078    0.144  0.159  -0.052    -0.813    -0.004 0.021
+====== ========= ========= ====== ====== ========= ========= ====== =====
+
+The integration notes give both modes and hold at every stage in their
+section Functional slack by stage.

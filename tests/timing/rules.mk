@@ -82,3 +82,70 @@ clock-report-margin-bad:
 	    && test $$(grep -c "^FAIL" $(FLAT_DIR)/bad/clock_margin.log) -eq 1 \
 	    && grep -q "^FAIL: write setup margin .* below the floor of 5.0 ns" $(FLAT_DIR)/bad/clock_margin.log \
 	    && echo "clock-report-margin-bad: the clock report failed on the write margin alone"
+
+# setup and hold of every saved stage of a level, timed as the flow times it (scan_en free) and
+# in the functional mode, from the databases in SLACK_SOURCE; nothing there is written or rebuilt.
+# A routed stage is timed on the extraction of its own database: the flow's where its list of
+# inputs names the stage's checksum, else one made here into SLACK_DIR/extract
+SLACK_SOURCE ?= $(BUILD_DIR)
+SLACK_DIR ?= build/stage_slack/$(BLOCK)
+SLACK_JOBS ?= 4
+SLACK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+SLACK_ROUTED := 10_detail_route 11_extracted_repair 12_fill $(if $(ROUTED_ECO),13_routed_eco) final
+SLACK_ROWS := 3_floorplan 4_macros_pins 5_power_grid 6_global_place 7_detail_place 8_clock_tree 9_global_route \
+    10_detail_route+estimate $(SLACK_ROUTED)
+SLACK_REPORT ?= $(SLACK_DIR)/stage_slack.txt
+slack_row = $(word 1,$(subst -, ,$(1)))
+slack_mode = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: stage-slack stage-slack-bad
+
+stage-slack:
+	@mkdir -p $(SLACK_DIR)/extract
+	@rm -f $(SLACK_DIR)/*-flow.txt $(SLACK_DIR)/*-func.txt $(SLACK_REPORT)
+	@$(MAKE) --no-print-directory -k -j$(SLACK_JOBS) $(addprefix stage-slack-extract-,$(SLACK_ROUTED)); \
+	    $(MAKE) --no-print-directory -k -j$(SLACK_JOBS) $(foreach row,$(SLACK_ROWS),stage-slack-session-$(row)-flow stage-slack-session-$(row)-func); \
+	    BLOCK=$(BLOCK) SLACK_DIR=$(SLACK_DIR) SLACK_SOURCE=$(SLACK_SOURCE) SLACK_ROWS="$(SLACK_ROWS)" SLACK_REPORT=$(SLACK_REPORT) \
+	        tclsh tests/timing/stage_slack_table.tcl
+
+# a routed stage without an extraction of its own is extracted here as make extract does, from a
+# link to its database
+stage-slack-extract-%:
+	@test -f $(SLACK_SOURCE)/$*.odb || { echo "stage-slack: no database $(SLACK_SOURCE)/$*.odb"; exit 1; }
+	@sum=$$(md5sum $(SLACK_SOURCE)/$*.odb | cut -d' ' -f1); \
+	    if grep -qs "^$$sum  .*\.odb$$" $(SLACK_SOURCE)/extract_*.inputs $(SLACK_DIR)/extract/extract_*.inputs; then exit 0; fi; \
+	    rm -f $(SLACK_DIR)/extract/extract_$*.inputs; \
+	    ln -sfn $(abspath $(SLACK_SOURCE)/$*.odb) $(SLACK_DIR)/extract/$*.odb; \
+	    echo "stage-slack: extracting $(SLACK_SOURCE)/$*.odb"; \
+	    EXTRACT_STAGE=$* BUILD_DIR=$(SLACK_DIR)/extract $(SLACK_OPENROAD) flow/lib/extract.tcl > $(SLACK_DIR)/extract/extract_$*.log 2>&1 \
+	        || { tail -5 $(SLACK_DIR)/extract/extract_$*.log; exit 1; }; \
+	    echo "$$sum  $(SLACK_SOURCE)/$*.odb" > $(SLACK_DIR)/extract/extract_$*.inputs
+
+stage-slack-session-%:
+	@BUILD_DIR=$(SLACK_SOURCE) SLACK_STAGE=$(call slack_row,$*) SLACK_MODE=$(call slack_mode,$*) SLACK_DIR=$(SLACK_DIR) \
+	    SLACK_EXTRACT_DIR=$(SLACK_DIR)/extract $(SLACK_OPENROAD) tests/timing/stage_slack.tcl > $(SLACK_DIR)/$*.log 2>&1 \
+	    || { tail -3 $(SLACK_DIR)/$*.log; exit 1; }
+
+# the table on a copy of the results with one result missing, one figure unparsable and the
+# detailed route's report gone must fail on each, and a session on a folder without databases too
+SLACK_BAD := $(SLACK_DIR)/bad
+stage-slack-bad:
+	@test -f $(SLACK_DIR)/9_global_route-func.txt || { echo "stage-slack-bad: run make stage-slack first"; exit 1; }
+	@rm -rf $(SLACK_BAD) && mkdir -p $(SLACK_BAD)/source/reports
+	@cp $(SLACK_DIR)/*-flow.txt $(SLACK_DIR)/*-func.txt $(SLACK_BAD)/
+	@cp $(addprefix $(SLACK_SOURCE)/reports/,detail_place_timing.txt clock_tree_timing.txt global_route_timing.txt) $(SLACK_BAD)/source/reports/
+	@rm $(SLACK_BAD)/8_clock_tree-flow.txt
+	@sed -i 's/ setup [-0-9.]* / setup n\/a /' $(SLACK_BAD)/9_global_route-func.txt
+	@BLOCK=$(BLOCK) SLACK_DIR=$(SLACK_BAD) SLACK_SOURCE=$(SLACK_BAD)/source SLACK_ROWS="$(SLACK_ROWS)" \
+	    SLACK_REPORT=$(SLACK_BAD)/stage_slack.txt tclsh tests/timing/stage_slack_table.tcl > $(SLACK_BAD)/table.log 2>&1; \
+	    status=$$?; sed -n '/^Failures/,$$p' $(SLACK_BAD)/table.log; \
+	    test $$status -ne 0 \
+	    && grep -q "^  no result $(SLACK_BAD)/8_clock_tree-flow.txt$$" $(SLACK_BAD)/table.log \
+	    && grep -q "^  unparsed line in $(SLACK_BAD)/9_global_route-func.txt: setup is n/a$$" $(SLACK_BAD)/table.log \
+	    && grep -q "^  no stage report $(SLACK_BAD)/source/reports/detail_route_timing.txt$$" $(SLACK_BAD)/table.log \
+	    && test $$(sed -n '/^Failures/,/^$$/p' $(SLACK_BAD)/table.log | grep -c "^  ") -eq 3 \
+	    && echo "stage-slack-bad: the table failed on the missing result, the unparsed figure and the missing report"
+	@$(MAKE) --no-print-directory stage-slack-session-7_detail_place-flow SLACK_SOURCE=$(SLACK_BAD)/source SLACK_DIR=$(SLACK_BAD); \
+	    status=$$?; test $$status -ne 0 \
+	    && grep -q "no database $(SLACK_BAD)/source/7_detail_place.odb" $(SLACK_BAD)/7_detail_place-flow.log \
+	    && echo "stage-slack-bad: the session failed on the missing database"

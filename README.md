@@ -99,8 +99,9 @@ flat timing across the hierarchy (`flat-timing`), clock arrival by level
 (`rc-correlation`), stage margins (`stage-margins`), the scan shift and
 reset simulations of the final netlists, and the strict antenna deck on
 the top's GDS (`antenna-strict`). `THREADS` sets the thread
-count (8 by default, with which every signed-off database was built). `make cases` regenerates the bench's cases from the
-model. `make handoff` writes each level's views for chip integration under
+count (8 by default, with which every signed-off database was built). `make stage-slack BLOCK=LEVEL` times every saved stage database
+of a level as the flow does and in the functional mode, and `make cases`
+regenerates the bench's cases from the model. `make handoff` writes each level's views for chip integration under
 `build/handoff/` and `make handoff-check` holds their timing arcs to
 extracted timing. `make tech` regenerates the technology set-up from the
 kit and `make tech-check` holds it to the kit. The flow's set-up,
@@ -110,11 +111,15 @@ correlation records and ECO stage are described in `doc/flow.rst`.
 
 Nothing stands in `signoff/pending`. Besides that:
 
-- The top's correlation is recorded and not judged: its global-route
-  estimate reads whole nets at 0.832 of extraction, and 77.5% of its 200
-  worst paths lie within 5% (run r15). OpenSTA in the flow's sessions and
-  the sign-off time the same top paths about 3% apart, and the cause of
-  that difference in delay calculation was not established.
+- The top's correlation is recorded and not judged: its estimate reads
+  whole nets at 0.832 of extraction, and 77.5% of its 200 worst paths lie
+  within 5% (run r15). The cause is coupling in the top's strip, which one
+  capacitance per layer cannot follow. The flow and the sign-off time the
+  same top paths apart because they read two revisions of the standard-cell
+  Liberty, whose pin capacitance ranges differ, and every fast extraction
+  of the flow holds 0.786 of nominal capacitance where the sign-off's holds
+  0.88. These are set out, with proposed fixes, under Correlation records in
+  `doc/flow.rst`.
 - The top's scripted edits name cells of r15's database, and a change to
   any earlier stage of the top stops them at their check.
 - The extra rule decks have not run to their end on the top, and are left
