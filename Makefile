@@ -13,11 +13,27 @@ export TMPDIR ?= /tmp
 TECH := flow/tech/sg13g2.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 SDC := constraints/$(BLOCK).func.sdc
-RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
 
+# release 1.0's partition is built in a folder of its own from the RTL of that release, which is
+# the current RTL with the change request of release 1.1 taken back by a patch; the partition of
+# release 1.1 is that database with the change made by a functional ECO
+RELEASE_PART_DIR := build/mer_part_base
+RELEASE_RTL_DIR := build/rtl-1.0
+RELEASE_RTL_PATCH := flow/mer_part/release_1.0_rtl.patch
+ifeq ($(BUILD_DIR),$(RELEASE_PART_DIR))
+override RTL_DIR := $(RELEASE_RTL_DIR)
+endif
+ifeq ($(BUILD_DIR),build/mer_part)
+ECO_BASE ?= $(RELEASE_PART_DIR)
+endif
+export ECO_BASE
+RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.v)))
+
+# the top is implemented on release 1.0's partition, and its layout is streamed with the partition
+# of release 1.1, which keeps that partition's pins and outline
 ifeq ($(BLOCK),mer_top)
-HARDENED_VIEWS := build/mer_part/views/mer_part.lef \
-    build/mer_part/views/mer_part_slow.lib build/mer_part/views/mer_part_fast.lib
+HARDENED_VIEWS := $(RELEASE_PART_DIR)/views/mer_part.lef \
+    $(RELEASE_PART_DIR)/views/mer_part_slow.lib $(RELEASE_PART_DIR)/views/mer_part_fast.lib
 HARDENED_CLOCK := flow/lib/hardened_antennas.tcl flow/lib/test_controls.tcl
 HARDENED_LAYOUTS := build/mer_part/views/mer_part.lef build/mer_part/final.gds
 HARDENED_STREAM := flow/lib/hardened_layout.py
@@ -40,7 +56,7 @@ $(BUILD_DIR)/$(1).inputs: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_inputs,synth,$(RTL) flow/lib/synth.tcl flow/lib/abc.script $(TECH) flow/$(BLOCK)/setup.tcl,,$(RTL_DIR)))
+$(eval $(call stage_inputs,synth,flow/lib/synth.tcl flow/lib/abc.script $(TECH) flow/$(BLOCK)/setup.tcl,$(RTL),$(RTL_DIR)))
 $(eval $(call stage_inputs,2_scan_replace,$(FLOW_LIB) flow/lib/scan_replace.tcl,$(BUILD_DIR)/synth.v $(HARDENED_VIEWS)))
 $(eval $(call stage_inputs,3_floorplan,$(FLOW_LIB) $(SDC) flow/lib/floorplan.tcl,$(BUILD_DIR)/2_scan_replace.odb))
 $(eval $(call stage_inputs,4_macros_pins,$(FLOW_LIB) flow/lib/macros_pins.tcl,$(BUILD_DIR)/3_floorplan.odb))
@@ -57,9 +73,37 @@ $(eval $(call stage_inputs,12_fill,$(FLOW_LIB) flow/lib/fill.tcl,$(BUILD_DIR)/11
 # a level with edits of its own for the routed database runs them as a stage between fill and the
 # final database
 ROUTED_ECO := $(wildcard flow/$(BLOCK)/routed_eco.tcl)
-FINAL_INPUT := $(if $(ROUTED_ECO),13_routed_eco,12_fill)
+FINAL_INPUT := $(if $(ECO_BASE),13_functional_eco,$(if $(ROUTED_ECO),13_routed_eco,12_fill))
 export FINAL_INPUT
 $(eval $(call stage_inputs,13_routed_eco,$(FLOW_LIB) flow/lib/routed_eco.tcl $(ROUTED_ECO),$(BUILD_DIR)/12_fill.odb))
+
+# a functional ECO on a released final database: the cones of the new and changed registers are
+# drawn from the resynthesized RTL, then patched into the database, placed and routed
+ifneq ($(ECO_BASE),)
+FUNCTIONAL_ECO := flow/$(BLOCK)/functional_eco.tcl
+$(eval $(call stage_inputs,functional_eco_patch,$(FLOW_LIB) flow/lib/eco_cones.tcl $(FUNCTIONAL_ECO),$(BUILD_DIR)/synth.v $(ECO_BASE)/final.v))
+$(eval $(call stage_inputs,13_functional_eco,$(FLOW_LIB) flow/lib/functional_eco.tcl $(FUNCTIONAL_ECO),$(BUILD_DIR)/functional_eco_patch.tcl $(ECO_BASE)/final.odb $(ECO_BASE)/reports/scan_chains.txt))
+$(BUILD_DIR)/functional_eco_patch.tcl: $(BUILD_DIR)/functional_eco_patch.inputs
+	$(OPENROAD) flow/lib/eco_cones.tcl > $(BUILD_DIR)/logs/functional_eco_patch.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/functional_eco_patch.log; exit 1; }
+
+ifeq ($(RELEASE_PART_BUILT),)
+$(ECO_BASE)/final.odb $(ECO_BASE)/final.v $(ECO_BASE)/reports/scan_chains.txt &: FORCE
+	$(MAKE) final BLOCK=$(BLOCK) BUILD_DIR=$(ECO_BASE) ECO_BASE=
+endif
+endif
+
+# release 1.0's RTL, rewritten only where its content changes
+ifeq ($(RTL_DIR),$(RELEASE_RTL_DIR))
+$(RTL) &: $(RELEASE_RTL_PATCH) FORCE
+	@rm -rf $(RELEASE_RTL_DIR).new && mkdir -p $(RELEASE_RTL_DIR).new $(RELEASE_RTL_DIR)
+	@cp rtl/*.v $(RELEASE_RTL_DIR).new/
+	@patch -s -p2 -d $(RELEASE_RTL_DIR).new < $(RELEASE_RTL_PATCH)
+	@for file in $(RELEASE_RTL_DIR).new/*.v; do \
+	    cmp -s $$file $(RELEASE_RTL_DIR)/$$(basename $$file) || cp $$file $(RELEASE_RTL_DIR)/; \
+	done
+	@rm -rf $(RELEASE_RTL_DIR).new
+endif
 $(eval $(call stage_inputs,final,$(FLOW_LIB) flow/lib/final.tcl,$(BUILD_DIR)/$(FINAL_INPUT).odb))
 $(eval $(call stage_inputs,final_gds,flow/lib/stream.py $(HARDENED_STREAM) $(HARDENED_LAYOUTS),$(BUILD_DIR)/final.odb))
 
@@ -141,9 +185,11 @@ $(BUILD_DIR)/views/$(BLOCK)_%.lib: $(BUILD_DIR)/views.inputs
 	    || { tail -20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }
 $(BUILD_DIR)/views/$(BLOCK).lef: $(BUILD_DIR)/views/$(BLOCK)_typ.lib
 
-ifeq ($(BLOCK),mer_top)
+# RELEASE_PART_BUILT=1 leaves release 1.0's partition alone, for runs beside one another once it
+# is built
+ifeq ($(BLOCK)$(RELEASE_PART_BUILT),mer_top)
 $(HARDENED_VIEWS) &: FORCE
-	$(MAKE) views BLOCK=mer_part BUILD_DIR=build/mer_part
+	$(MAKE) views BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR)
 endif
 
 # technology set-up from the installed kit
@@ -169,7 +215,7 @@ check-bad: $(BUILD_DIR)/7_detail_place.odb
 
 # the continuous-integration part: the main partition through placement and its checks
 ci-flow:
-	$(MAKE) place check check-bad BLOCK=mer_part BUILD_DIR=build/mer_part THREADS=$(THREADS)
+	$(MAKE) place check check-bad BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR) THREADS=$(THREADS)
 
 # reference model and its cases: the generator rewrites tests/cases, which must equal the committed files
 cases:
@@ -189,8 +235,9 @@ bench-top:
 bench-part:
 	signoff run signoff/mer_part.toml --only lock,design,bench,coverage --out build/ci/part_bench -j $(SIGNOFF_JOBS)
 
-early-part: build/mer_part/7_detail_place.odb
-	signoff run signoff/mer_part.toml --early build/mer_part/7_detail_place.odb --out build/ci/part_early -j $(SIGNOFF_JOBS)
+early-part:
+	$(MAKE) place BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR) THREADS=$(THREADS)
+	signoff run signoff/mer_part.toml --early $(RELEASE_PART_DIR)/7_detail_place.odb --out build/ci/part_early -j $(SIGNOFF_JOBS)
 
 early-top:
 	$(MAKE) synth BLOCK=mer_top BUILD_DIR=build/mer_top
@@ -275,13 +322,28 @@ xsim-bad: $(XSIM_NETLIST) $(PART_NETLIST)
 include $(wildcard tests/*/rules.mk)
 
 # every level from its sources to GDS, the sign-off command on each, and the project's own checks
-# on the final databases; every step runs, and the last line counts them
-SIGNOFF_STEPS := part-final top-final signoff-part signoff-top scan-final xsim-final \
-    flat-timing clock-report ir-shares rc-correlation stage-margins antenna-top
-.PHONY: signoff part-final top-final signoff-part signoff-top scan-final xsim-final antenna-top
+# on the final databases; every step runs, and the last line counts them. The top is built on
+# release 1.0's partition while the partition's ECO and its sign-off run beside it, and the top's
+# layout is streamed once both are done.
+SIGNOFF_FIRST := part-base
+SIGNOFF_BESIDE := part-final signoff-part
+SIGNOFF_AFTER := top-final signoff-top scan-final xsim-final flat-timing clock-report ir-shares \
+    part-correlation part-margins antenna-top
+SIGNOFF_STEPS := $(SIGNOFF_FIRST) top-build $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
+BESIDE_JOBS ?= 4
+.PHONY: signoff part-base part-final top-build top-final signoff-part signoff-top scan-final xsim-final antenna-top \
+    part-correlation part-margins
+part-base:
+	$(MAKE) final views BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR) THREADS=$(THREADS)
+	$(MAKE) extract BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR) EXTRACT_STAGE=final THREADS=$(THREADS)
+
 part-final:
-	$(MAKE) final views BLOCK=mer_part BUILD_DIR=build/mer_part THREADS=$(THREADS)
+	$(MAKE) final views BLOCK=mer_part BUILD_DIR=build/mer_part THREADS=$(THREADS) RELEASE_PART_BUILT=$(RELEASE_PART_BUILT)
 	$(MAKE) extract BLOCK=mer_part BUILD_DIR=build/mer_part EXTRACT_STAGE=final THREADS=$(THREADS)
+
+top-build:
+	$(MAKE) build/mer_top/final.odb BLOCK=mer_top BUILD_DIR=build/mer_top THREADS=$(THREADS) RELEASE_PART_BUILT=1
+	$(MAKE) extract BLOCK=mer_top BUILD_DIR=build/mer_top EXTRACT_STAGE=final THREADS=$(THREADS)
 
 top-final:
 	$(MAKE) final BLOCK=mer_top BUILD_DIR=build/mer_top THREADS=$(THREADS)
@@ -303,15 +365,36 @@ xsim-final:
 antenna-top:
 	$(MAKE) antenna-strict BLOCK=mer_top BUILD_DIR=build/mer_top
 
+# the partition's stages up to its final database are those of release 1.0
+part-correlation:
+	$(MAKE) rc-correlation BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR)
+
+part-margins:
+	$(MAKE) stage-margins BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR)
+
 signoff:
-	@mkdir -p build/signoff/logs; passed=0; failed=0; \
+	@mkdir -p build/signoff/logs; rm -f build/signoff/logs/*.status; \
+	steps() { \
+	    for step in "$$@"; do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) $$SIGNOFF_JOBS_SETTING > build/signoff/logs/$$step.log 2>&1; \
+	        then result=passed; else result=failed; fi; \
+	        echo "$$result $$(( ($$(date +%s) - start + 30) / 60 ))" > build/signoff/logs/$$step.status; \
+	    done; \
+	}; \
+	began=$$(date +%s); \
+	steps $(SIGNOFF_FIRST); \
+	steps top-build & \
+	SIGNOFF_JOBS_SETTING="SIGNOFF_JOBS=$(BESIDE_JOBS) RELEASE_PART_BUILT=1" steps $(SIGNOFF_BESIDE); \
+	wait; \
+	steps $(SIGNOFF_AFTER); \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > build/signoff/logs/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	    else \
-	        failed=$$((failed + 1)); echo "signoff: $$step failed"; tail -15 build/signoff/logs/$$step.log; \
-	    fi; \
+	    read result minutes < build/signoff/logs/$$step.status || result=failed; \
+	    echo "signoff: $$step $$result ($$minutes min)"; \
+	    if test "$$result" = passed; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); tail -15 build/signoff/logs/$$step.log; fi; \
 	    grep -h "^SIGNOFF " build/signoff/logs/$$step.log || true; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(( ($$(date +%s) - began + 30) / 60 )) min"; \
 	test $$failed -eq 0

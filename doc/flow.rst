@@ -754,6 +754,61 @@ The edits name cells of one run's database. A change to any earlier stage
 renames cells, and the stage then stops at its check until the edits are
 written again from the new run's flat timing or taken out.
 
+Functional ECO on a released database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A functional change after a release is made on the released final database
+rather than by running the level again. Release 1.1's partition is built so.
+Release 1.0's partition is rebuilt in ``build/mer_part_base`` from the RTL
+of that release, which is the current RTL with the change request taken
+back by ``flow/mer_part/release_1.0_rtl.patch``. The folder
+``build/mer_part`` then holds the changed RTL's synthesis and the stage
+``13_functional_eco``, which ``final`` loads in place of ``12_fill``. The
+Makefile sets ``ECO_BASE`` to the released folder for ``build/mer_part``,
+and builds that folder first when its inputs have changed.
+
+No tool computes a functional patch, so the stage draws one in two
+sessions. ``flow/lib/eco_cones.tcl`` links the resynthesized netlist, takes
+out its synthesis buffers as the scan stage does, and compares its registers
+with those of the released netlist. Registers that the released netlist
+lacks are new, and each of them must match a pattern of
+``eco_added_registers``. Registers whose next state the change alters are
+named by ``eco_changed_registers``. The script then follows the fan-in cone
+of each new and changed register back to registers, clock gates, memories
+and ports, and fails if a register outside the cones reads a new register.
+It writes ``functional_eco_patch.tcl`` with the cone's cells and nets, each
+cone input given as a released register's pin or a port. A new register
+takes its clock and reset from a released register that shares both in the
+resynthesized netlist, so that it hangs on a leaf of the built tree.
+
+``flow/lib/functional_eco.tcl`` loads the released final database at the
+slow and fast corners, routes it globally, and makes the patch inside
+``eco_round``. Cone cells get the resynthesized names with ``eco_`` before
+the last part, new registers keep their names, and each changed register's
+data pin moves to its new cone. Gates that are left without a load are
+removed with their diodes, back to the registers. A new cell starts at the
+mean place of the cells that it connects to, and the legalizer moves it from
+there with every released cell locked. The routes of every net that gained
+or lost a pin are taken out, clock leaves that gained a register among
+them, and the round routes them again. The stage then runs up to
+``route_antenna_iterations`` antenna rounds, places the fill, and writes
+``functional_eco.txt`` with the registers, the cells added and removed and
+the nets routed again. The scan chains are the released ones, since the ECO
+adds no scan cell, and the stage copies ``scan_chains.txt`` from the
+released folder.
+
+============================== ==================================================
+setting of ``flow/LEVEL/``     meaning
+``functional_eco.tcl``
+============================== ==================================================
+``eco_changed_registers``      patterns of released registers whose next state
+                               the change alters
+``eco_added_registers``        patterns that every new register must match
+``eco_sequential_masters``     masters at which a cone ends
+``eco_register_data_pins``     pins of a register whose cones the patch copies
+``eco_register_control_pins``  pins that a new register takes from its sibling
+============================== ==================================================
+
 Run record of r16
 ~~~~~~~~~~~~~~~~~
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``d0e3e4f``, tagged ``v1.0``. Its databases are the
+Release 1.0 is commit ``d0e3e4f``. Its databases are the
 partition of run r13 and the top of run r16, both built with 8 threads.
 
 The release run

@@ -6,6 +6,14 @@ synth = "build/mer_part/synth.v"
 odb = "build/mer_part/final.odb"
 gds = "build/mer_part/final.gds"
 
+# release 1.1 is release 1.0's partition with the report limit made by a functional ECO, whose
+# start is the released final database; its new registers hang on leaves of the released tree
+[frozen]
+start = "build/mer_part_base/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_config.u_handshake.staged_data[121]*", "u_config.u_handshake.staged_data[122]*", "u_config.u_handshake.staged_data[123]*", "u_config.g_channel[0].u_channel_config.pending_limit*", "u_config.g_channel[0].u_channel_config.cfg_report_limit*"]
+reason = "the report limit's nine registers (three staging bits, three pending and three shadow bits) are new sinks of the released tree, each on the leaf that clocks the released registers of its group"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
