@@ -82,7 +82,7 @@
       "+test=readback",
       "+test=clipped +ready=random +seed=4",
       "+test=baseline",
-      "+test=counters",
+      "+test=limit +seed=9",
       "+test=noise +ready=random +seed=7",
       "+test=longperiod",
       "+test=ring +seed=3",

@@ -41,10 +41,13 @@ DR-5  high     The baseline follows the tail that The update uses the corrected 
                first tail.                        strong pulse adds a term in
                                                   proportion to its area, with
                                                   saturation.
-DR-6  medium   Every clean return also counts as  The interval is judged on the     bench run ``counters``: a clean
-               rejected, and a short hold-off     freeze flag delayed by the        return gives +1 detection and
-               splits one return.                 detection latency. The hold-off   +0 rejected, a foreign code +0
-                                                  acts as at least eight pairs.     and +1
+DR-6  medium   Every clean return also counts as  The interval is judged on the     case ``counters``, run to its
+               rejected, and a short hold-off     freeze flag delayed by the        end by the bench runs
+               splits one return.                 detection latency. The hold-off   ``reset_ring`` and
+                                                  acts as at least eight pairs.     ``reset_core``: a clean return
+                                                                                    gives +1 detection and +0
+                                                                                    rejected, a foreign code +0
+                                                                                    and +1
 DR-7  high     A ring reset after an odd number   Four-phase handshake whose flops  bench runs ``reset_ring`` and
                of operations replays one, and a   on both sides return to idle on   ``reset_core``
                core reset during a counter read   either reset. The node answers
@@ -109,10 +112,11 @@ RTL beyond the limit itself.
 id    severity failing case                           fix                                    covered by
 ===== ======== ====================================== ====================================== ==================================
 RL-1  high     R = 3 in every bank, a core reset in   The core reset paragraph of Echo table bench run ``limit``: a core reset
-               mid-shot, then the apply that the host now says that the bank keeps its limit inside shot 1, then an apply of
-               makes after it. The bank keeps R = 3,  and the apply after the reset loads it the kept banks, and the shots
-               so the apply loads 3 again, while the  again.                                 after it follow the kept limits
-               text said that whole tables return.
+               mid-shot, then the apply that the host now says that the bank keeps its limit inside shot 1, a bank read back
+               makes after it. The bank keeps R = 3,  and the apply after the reset loads it with its limit, then an apply of
+               so the apply loads 3 again, while the  again.                                 the kept banks. The shots after it
+               text said that whole tables return.                                           are sent with the kept limits 1,
+                                                                                             3, 7 and 0.
 RL-2  high     P = 640, a readback in shot n with D = No hardware change in release 1.1.     not covered. A sequencer that
                255, and D = 16 from shot n + 1. The   Shot timing now states that the 384    stretches the period is left to
                gap from the close of window n to the  cycles hold while D stays the same,    the next change of the top.
@@ -126,12 +130,12 @@ RL-3  medium   A disabled channel takes an apply that Echo table now says that a
                taken at once has nothing to act on.   shot start. The interface row for a
                                                       second apply says the same.
 RL-4  medium   A running channel with R = 5 takes an  Echo table now says that the pending   bench run ``limit``: a ring reset
-               apply of R = 2, and a ring reset       and shadow limits stay through a ring  in shot 9, shots 9 and 10 keep
-               follows in the same shot. The pending  reset, and that an apply after it      their limits and shot 11 takes the
-               R = 2 still moves at the next shot     copies the cleared bank.               new one
-               start, while the text said that the
-               channel keeps its limit until the next
-               apply.
+               apply of R = 2, and a ring reset       and shadow limits stay through a ring  in shot 9 keeps the shadow limits
+               follows in the same shot. The pending  reset, and that an apply after it      through shots 9 and 10, and a ring
+               R = 2 still moves at the next shot     copies the cleared bank.               reset after the apply for shot 11
+               start, while the text said that the                                           and before that shot starts keeps
+               channel keeps its limit until the next                                        the pending limit, which shot 11
+               apply.                                                                        is sent with.
 RL-5  medium   A ring reset after the core side has   Resets and the interface row for a     not covered by a run of its own
                performed an apply but before the ring ring reset during an access now say
                side saw its acknowledge. The pending  that an apply or walk write already
@@ -149,16 +153,22 @@ RL-7  medium   An apply whose ring access spans       A new interface row gives 
                shot from which the new limit holds.   for an access that spans it.
 RL-8  low      R = 3 against a table of two entries.  Echo table now names the min(R, n)     bench run ``limit``: limits 0, 1,
                The text named the R strongest, which  strongest, and the earlier of equal    3 and 7 against empty, partial and
-               are three.                             peaks first.                           full tables
+               are three.                             peaks first.                           full tables, among them 7 against
+                                                                                             three entries and 0 against five.
+                                                                                             The order of equal peaks is not
+                                                                                             exercised.
 RL-9  low      A bank of zeros has its enable bit at  Echo table now speaks of a channel     the eleven runs of release 1.0,
                0 and sends nothing, while the text    whose bits 114:112 are left at zero.   unchanged, with bits 114:112 at
                said that it sends the whole table.                                           zero
-RL-10 low      CHANNELS = 2, which the specification  Shot timing gives 4 (8 CHANNELS + 1)   bench run ``limit``: seven applies
-               allows. The merge then takes up to 68  words, and Echo table gives the cycles that start from 36 cycles before
-               echo and end words, not 36, and the    of the close, the detections, the      to 105 cycles after a window's
-               claim that a table is sent before the  merge and the shadow load at P = 640   close
-               next shot starts was given without its and D = 255.
-               working.
+RL-10 low      CHANNELS = 2, which the specification  Shot timing gives 4 (8 CHANNELS + 1)   bench run ``limit``, in part:
+               allows. The merge then takes up to 68  words, and Echo table gives the cycles seven applies that start from 36
+               echo and end words, not 36, and the    of the close, the detections, the      cycles before to 105 cycles after
+               claim that a table is sent before the  merge and the shadow load at P = 640   a window's close at P = 1280 and
+               next shot starts was given without its and D = 255.                           D = 30, the first two before or
+               working.                                                                      while the changed channel's table
+                                                                                             is sent. The cycles at P = 640 and
+                                                                                             D = 255 and two channels per
+                                                                                             partition are not exercised.
 RL-11 low      The field R shares its name with the   Cycle numbering now writes X(c) for    none needed, since the change is
                notation R(c) of Cycle numbering.      the value of register X during cycle   to wording only
                                                       c.

@@ -5,7 +5,7 @@ import textwrap
 
 import numpy as np
 
-from mer_channel import ChannelConfig, find_edges
+from mer_channel import ChannelConfig, find_edges, report_limit
 from mer_shot import (CHANNELS_PER_PARTITION, PARTITIONS, SequencerConfig, adc_line, run_top,
                       schedule, setup_writes, word_type)
 from mer_stimulus import FULL_SCALE, Return, pulse_signal, synthesize
@@ -74,6 +74,7 @@ class Case:
         self.purpose = []
         self.figures = []
         self.report = None
+        self.limits = None
 
     def window_sample(self, shot):
         return 2 * self.schedule[shot].window
@@ -98,7 +99,7 @@ class Case:
             config = self.configs[channel]
             clip_amplitude = FULL_SCALE - int(self.adc[0, channel, 0])
             walks.append(walk_curve(config.edge, clip_amplitude))
-        full = run_top(self.sequencer, self.configs, self.adc, walks, self.readback, self.shots)
+        full = run_top(self.sequencer, self.configs, self.adc, walks, self.readback, self.shots, self.limits)
         self.walks = []
         for channel in range(self.channels):
             lookups = full.channels[channel].lookups
@@ -108,7 +109,7 @@ class Case:
             else:
                 self.walks.append([])
         self.result = run_top(self.sequencer, self.configs, self.adc, self.walks,
-                              self.readback, self.shots)
+                              self.readback, self.shots, self.limits)
         for channel in range(self.channels):
             for shot in range(self.shots):
                 first = [echo.key() for echo in full.channels[channel].tables[shot]]
@@ -149,6 +150,11 @@ class Case:
         with open(os.path.join(folder, "counters.hex"), "w") as handle:
             for value in self.result.counters:
                 handle.write(f"{value:06x}\n")
+        if self.limits is not None:
+            with open(os.path.join(folder, "limits.hex"), "w") as handle:
+                for row in self.limits:
+                    value = sum(limit << (4 * channel) for channel, limit in enumerate(row))
+                    handle.write(f"{value:0{self.channels}x}\n")
         with open(os.path.join(folder, "case.txt"), "w") as handle:
             handle.write(self.text(len(writes), words))
 
@@ -766,6 +772,96 @@ def build_longperiod(channels):
     return case
 
 
+def build_limit(channels):
+    sequencer = sequencer_config(seed=0x5A5A, period=1280, offset=30)
+    shots = 12
+    case = Case("limit", "report limits on empty, partial and full echo tables", channels,
+                sequencer, shots, lines_for(sequencer, shots))
+    first_limits = (1, 3, 7, 0)
+    partial_sizes = (2, 5, 3, 5)
+    changes = {3: (0, 4), 4: (1, 6), 5: (2, 2), 6: (3, 5), 7: (0, 0), 8: (1, 1), 11: (2, 7)}
+    kinds = ("empty", "partial", "full")
+
+    # limits per shot, changed by one apply between shots
+    limits = [[first_limits[channel % 4] for channel in range(channels)]]
+    for shot in range(1, shots):
+        row = list(limits[-1])
+        if shot in changes:
+            channel, limit = changes[shot]
+            row[channel] = limit
+        limits.append(row)
+    case.limits = limits
+
+    # shots 0 to 2 give every limit an empty, a partial and a full table, later shots mostly full ones
+    sizes = [[0] * channels for _ in range(shots)]
+    for shot in range(shots):
+        for channel in range(channels):
+            if shot < 3:
+                kind = kinds[(shot + channel) % 3]
+            else:
+                kind = "partial" if (shot + channel) % 4 == 0 else "full"
+            sizes[shot][channel] = {"empty": 0, "partial": partial_sizes[channel % 4], "full": 10}[kind]
+
+    for channel in range(channels):
+        random = np.random.RandomState(11000 + channel)
+        case.configs[channel] = channel_config(edge=3000, limit=first_limits[channel % 4])
+        returns = []
+        for shot in range(shots):
+            amplitudes = random.permutation(np.geomspace(250.0, 2400.0, 10))
+            slots = sorted(random.choice(10, sizes[shot][channel], replace=False))
+            for slot in slots:
+                position = 20 + 46 * slot + random.uniform(0, 8)
+                returns.append(Return(case.window_sample(shot) + position, float(amplitudes[slot]),
+                                      case.code(shot)))
+        case.set_channel(channel, 500 + 20 * channel, returns, 2.0, 11100 + channel,
+                         noise_until=noise_end(case))
+
+    listed = ", ".join(f"shot {shot}: channel {channel} to {limit}" for shot, (channel, limit)
+                       in sorted(changes.items()) if channel < channels)
+    case.purpose = [
+        "Each channel's bank sets a report limit R (bits 114:112): 1, 3, 7 and 0 on",
+        "channels 0 to 3, which act as 1, 3, 7 and 8. In shots 0 to 2 every channel",
+        "receives no return, a few returns (2, 5, 3 and 5 on channels 0 to 3) and ten",
+        "returns in turn, so every limit meets an empty, a partial and a full table;",
+        "of ten returns the eight strongest stay in the table and the limit sends the",
+        "strongest of those. Later shots carry ten returns on most channels. The limit",
+        "changes by a rewritten bank and an apply between shots, as limits.hex gives",
+        f"({listed}); the apply lands after the previous shot's start, and the new limit",
+        "holds from the next shot start. No limit changes in shots 9 and 10, and a ring",
+        "reset in shot 9 leaves the limits that the channels hold. A second ring reset",
+        "follows the apply for shot 11 before that shot starts, and the applied limit",
+        "still holds from shot 11. Every echo lies below the edge level of 3000, so it",
+        "has no edge and no walk entry is written. Held-back echoes are not counted as",
+        "lost, so every header carries a lost count of 0.",
+    ]
+
+    def report():
+        met = set()
+        for shot in range(3):
+            for channel in range(channels):
+                table = case.tables(channel, shot)
+                if len(table) != min(8, sizes[shot][channel]):
+                    raise AssertionError(f"channel {channel} shot {shot}: {len(table)} echoes, "
+                                         f"expected {min(8, sizes[shot][channel])}")
+                met.add((limits[shot][channel], kinds[(shot + channel) % 3]))
+        if len(met) != 12:
+            raise AssertionError(f"limits and tables met: {sorted(met)}")
+        figures = []
+        for shot in range(shots):
+            for channel in range(channels):
+                if len(case.tables(channel, shot)) != min(8, sizes[shot][channel]):
+                    raise AssertionError(f"channel {channel} shot {shot}: a false or missing echo")
+            sent = [min(report_limit(limits[shot][channel]), len(case.tables(channel, shot)))
+                    for channel in range(channels)]
+            figures.append(f"  shot {shot}: limits {limits[shot]}, table sizes "
+                           f"{[len(case.tables(channel, shot)) for channel in range(channels)]}, "
+                           f"echoes sent {sent}")
+        case.figures = figures
+
+    case.report = report
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "readback": build_readback,
@@ -774,6 +870,7 @@ BUILDERS = {
     "counters": build_counters,
     "noise": build_noise,
     "longperiod": build_longperiod,
+    "limit": build_limit,
 }
 
 
@@ -792,7 +889,9 @@ def main():
         handle.write(f"The cases are for {channels} channels ({arguments.channels_per_partition} per partition).\n")
         handle.write("Each folder holds one case: setup.hex (ring writes before the run), adc.hex\n")
         handle.write("(adc_data from the first tx_strobe on), expect.hex (report words of the\n")
-        handle.write("checked shots), counters.hex (counters after the run) and case.txt.\n\n")
+        handle.write("checked shots), counters.hex (counters after the run) and case.txt.\n")
+        handle.write("The case limit adds limits.hex, one line per shot with the report limit that\n")
+        handle.write("each channel's table is sent with, channel n in hex digit n from the right.\n\n")
         for name in BUILDERS:
             handle.write(f"{name}\n")
     for name in names:

@@ -6,6 +6,7 @@ UNDERSHOOT_LIMIT = 8388607
 AREA_LIMIT = 1048575
 WINDOW_PAIRS = 256
 TABLE_SIZE = 8
+LIMIT_WIDTH = 3
 CODE_CHIPS = 16
 GUARD_CELLS = 2
 TRAINING_CELLS = 8
@@ -18,6 +19,10 @@ WIDTH_LIMIT = 255
 
 def clamp_shift(value):
     return min(12, max(2, value))
+
+
+def report_limit(value):
+    return value if value else TABLE_SIZE
 
 
 def saturate13(value):
@@ -44,6 +49,7 @@ class ChannelConfig:
         ("alpha", 72, 8),
         ("offset", 80, 16),
         ("edge", 96, 12),
+        ("limit", 112, LIMIT_WIDTH),
     )
 
     def __init__(self, **values):
@@ -77,8 +83,14 @@ class ChannelConfig:
     def m_used(self):
         return clamp_shift(self.m)
 
+    @property
+    def limit_used(self):
+        return report_limit(self.limit)
+
+    # a report limit of 0 is left out, as the cases of release 1.0 were written without the field
     def describe(self):
-        return ", ".join(f"{name} {getattr(self, name)}" for name, _, _ in self.fields)
+        return ", ".join(f"{name} {getattr(self, name)}" for name, _, _ in self.fields
+                         if name != "limit" or self.limit)
 
 
 class Echo:

@@ -1,6 +1,6 @@
 import numpy as np
 
-from mer_channel import WINDOW_PAIRS, capture_words, run_channel
+from mer_channel import WINDOW_PAIRS, capture_words, report_limit, run_channel
 
 CHANNELS_PER_PARTITION = 1
 PARTITIONS = 4
@@ -188,8 +188,10 @@ class TopResult:
     pass
 
 
-def run_top(sequencer, channel_configs, adc, walks, readback_channel, shots_checked):
-    """adc[i][channel] holds (x0, x1) of cycle T(0) + i, and cycles before T(0) hold adc[0]"""
+def run_top(sequencer, channel_configs, adc, walks, readback_channel, shots_checked, limits=None):
+    """adc[i][channel] holds (x0, x1) of cycle T(0) + i, and cycles before T(0) hold adc[0];
+    limits[shot][channel] is the report limit register in the channel's shadow at the shot's start,
+    by default that of its configuration"""
     adc = np.asarray(adc, dtype=np.int64)
     channels = adc.shape[1]
     if not sequencer.run:
@@ -229,6 +231,12 @@ def run_top(sequencer, channel_configs, adc, walks, readback_channel, shots_chec
             raise AssertionError("detection horizon too short")
         result.channels.append(channel_result)
 
+    # echoes held back by a report limit are neither sent nor counted as lost
+    if limits is None:
+        limits = [[config.limit for config in channel_configs] for _ in checked]
+    if len(limits) != len(checked) or any(len(row) != channels for row in limits):
+        raise ValueError("the report limits need one value per checked shot and channel")
+    result.limits = limits
     result.shot_words = []
     for shot in checked:
         readback = readback_channel if shot.number == 0 else None
@@ -238,7 +246,8 @@ def run_top(sequencer, channel_configs, adc, walks, readback_channel, shots_chec
             if not channel_result.config.enable:
                 continue
             table = channel_result.tables[shot.number]
-            for rank, echo in enumerate(table):
+            sent = table[:report_limit(limits[shot.number][channel])]
+            for rank, echo in enumerate(sent):
                 words.append(echo_word(channel, rank, echo))
         if readback is not None:
             captured = capture_words(result.channels[readback], padded[:, readback, :], shot.window)

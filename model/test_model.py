@@ -278,6 +278,53 @@ def test_dr1_readback_words_follow_echoes():
     assert f"{adc_line(adc[0])}" == "258258" * 4
 
 
+def limit_run(limits):
+    sequencer = SequencerConfig(run=1, period=640, offset=16, code0=CODE, code1=CODE, code2=CODE,
+                                code3=CODE, seed=1)
+    returns = []
+    for shot, count in enumerate((10, 2, 0)):
+        window = 2 * (18 + 640 * shot)
+        for slot in range(count):
+            returns.append(Return(window + 20 + 46 * slot + 0.3, 300.0 + 170.0 * ((7 * slot) % 10),
+                                  code_sent(CODE)))
+    adc = idle_adc(1700, 4)
+    for column in range(4):
+        adc[:, column, :] = synthesize(1700, 600, returns, 0.0, 0, 7)
+    configs = [channel(level=18, edge=4000, limit=limit) for limit in (0, 1, 3, 7)]
+    return run_top(sequencer, configs, adc, [[]] * 4, None, 3, limits)
+
+
+def echo_counts(words):
+    counts = [0] * 4
+    for word in words:
+        if word >> 62 == 1:
+            channel = (word >> 59) & 7
+            assert (word >> 56) & 7 == counts[channel]
+            counts[channel] += 1
+    return counts
+
+
+def test_report_limit():
+    assert channel(limit=5).bank_bytes()[1] == 0x05
+    assert channel(limit=0).bank() == channel().bank() and channel().bank() >> 112 == 0
+    assert [ChannelConfig(limit=value).limit_used for value in range(8)] == [8, 1, 2, 3, 4, 5, 6, 7]
+    result = limit_run(None)
+    assert [len(result.channels[0].tables[shot]) for shot in range(3)] == [8, 2, 0]
+    # the ninth and tenth echoes replace weaker entries, so a limit sends the strongest of ten
+    assert result.channels[0].dropped[0] == 0
+    assert [echo_counts(words) for words in result.shot_words] == [[8, 1, 3, 7], [2, 1, 2, 2], [0, 0, 0, 0]]
+    for words in result.shot_words:
+        assert (words[0] >> 9) & 0xFFFF == 0
+        sent = {}
+        for word in words[1:]:
+            sent.setdefault((word >> 59) & 7, []).append(word & ~(7 << 59))
+        for channel_number, channel_words in sent.items():
+            assert channel_words == sent[0][:len(channel_words)]
+    rotated = [[7, 0, 1, 3], [3, 7, 0, 1], [1, 3, 7, 0]]
+    result = limit_run(rotated)
+    assert [echo_counts(words) for words in result.shot_words] == [[7, 8, 1, 3], [2, 2, 2, 1], [0, 0, 0, 0]]
+
+
 def clipped_echo(code, amplitude=6000.0):
     pairs = synthesize(400, 500, [Return(200.375, amplitude, code)], 0.0, 0, None)
     pairs = np.concatenate([constant_pairs(500, 100), pairs])

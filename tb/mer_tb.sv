@@ -199,6 +199,10 @@ module mer_tb;
     bit          previous_core_reset = 0;
     int          readback_expected[int];
 
+    // report limits of each shot, channel n in bits 4n+2:4n
+    logic [31:0] limit_rows[$];
+    bit          limits_active = 0;
+
     // shots kept for the scenario checks
     bit          keep_shots = 0;
     logic [63:0] kept_words[$];
@@ -485,6 +489,31 @@ module mer_tb;
         end
     endfunction
 
+    // echoes held back by a report limit: ranks, the word that carries rpt_last and the lost count
+    function automatic void check_shot_limits(int shot, logic [63:0] words[$]);
+        int channel;
+        int expected_words;
+        logic [31:0] row;
+        row = limit_rows[shot];
+        expected_words = ((shot + 1 < expect_first.size()) ? expect_first[shot + 1] : expect_words.size()) -
+                         expect_first[shot];
+        `CHECK(header_lost(words[0]) == 0,
+               $sformatf("shot %0d: lost count %0d, but no shot was lost and held-back echoes do not count", shot,
+                         header_lost(words[0])));
+        for (int index = 1; index < words.size(); index++) begin
+            channel = word_channel(words[index]);
+            if (word_type(words[index]) == TYPE_ECHO && channel < CHANNEL_COUNT) begin
+                `CHECK(int'(words[index][58:56]) < limit_used(row[4 * channel +: 3]),
+                       $sformatf("shot %0d word %0d: rank %0d sent under the report limit %0d of channel %0d: %s", shot,
+                                 index, words[index][58:56], row[4 * channel +: 3], channel,
+                                 describe_word(words[index])));
+            end
+        end
+        `CHECK(words.size() == expected_words,
+               $sformatf("shot %0d: rpt_last on word %0d, expected on word %0d (limits %0h)", shot, words.size() - 1,
+                         expected_words - 1, row));
+    endfunction
+
     function automatic void finish_shot();
         int shot;
         int lost;
@@ -510,6 +539,9 @@ module mer_tb;
         check_shot_form(shot, shot_words);
         if (model_active && shot < expect_first.size()) begin
             check_shot_model(shot, shot_words);
+            if (limits_active && shot < limit_rows.size()) begin
+                check_shot_limits(shot, shot_words);
+            end
         end
         if (keep_shots) begin
             kept_first.push_back(kept_words.size());
@@ -881,6 +913,15 @@ module mer_tb;
         cycle = core_cycle;
     endtask
 
+    task automatic wait_shot(input int shot, input int limit);
+        longint deadline;
+        deadline = core_cycle + limit;
+        while (strobe_cycles.size() <= shot && core_cycle < deadline) begin
+            @(negedge clk_core);
+        end
+        `CHECK(strobe_cycles.size() > shot, $sformatf("shot %0d did not start within %0d cycles", shot, limit));
+    endtask
+
     task automatic wait_cycle(input longint cycle);
         while (core_cycle < cycle) begin
             @(negedge clk_core);
@@ -1210,6 +1251,162 @@ module mer_tb;
     task automatic test_case();
         power_up(200.0, 240.0);
         run_case(case_name == "" ? test_name : case_name);
+    endtask
+
+    task automatic load_limits(input string name);
+        string lines[$];
+        logic [31:0] row;
+        limit_rows.delete();
+        read_hex_lines({"tests/cases/", name, "/limits.hex"}, lines);
+        foreach (lines[index]) begin
+            void'($sscanf(lines[index], "%h", row));
+            limit_rows.push_back(row);
+        end
+        `CHECK(limit_rows.size() == expect_first.size() && limit_rows.size() > 0,
+               $sformatf("case %s: %0d rows of limits for %0d shots", name, limit_rows.size(), expect_first.size()));
+    endtask
+
+    // report limits changed by applies between shots, and each reset in a shot with limits set
+    task automatic test_limit();
+        string name;
+        int shots;
+        int channel;
+        int changed;
+        int last_change;
+        int reset_shot;
+        int applies;
+        int offset;
+        int close;
+        longint target;
+        logic [127:0] banks[8];
+
+        power_up(200.0, 240.0);
+        name = case_name == "" ? "limit" : case_name;
+        load_case(name);
+        load_limits(name);
+        shots = limit_rows.size();
+        if (shots == 0 || shots != expect_first.size()) begin
+            return;
+        end
+        limits_active = 1'b1;
+        run_case_setup();
+        for (int index = 0; index < CHANNEL_COUNT; index++) begin
+            banks[index] = bank_model[node_of(index)][local_of(index)];
+            `CHECK(banks[index][114:112] == limit_rows[0][4 * index +: 3],
+                   $sformatf("channel %0d: setup bank limit %0d, limits.hex %0d", index, banks[index][114:112],
+                             limit_rows[0][4 * index +: 3]));
+        end
+
+        // first cycle after a window at the partitions' pins, counted from its tx_strobe
+        close = 2 + offset_used(sequencer_bank_expected) + WINDOW_PAIRS;
+
+        // core reset in shot 1, then the banks it keeps applied again
+        wait_shot(1, 2 * period_used(sequencer_bank_expected));
+        if (strobe_cycles.size() < 2) begin
+            return;
+        end
+        wait_cycle(strobe_cycles[1] + close + random_range(-120, 60));
+        core_reset(CORE_RESET_NS);
+        case_t0 = -1;
+        check_core_reset_state("core reset in a shot with report limits");
+        channel = random_channel();
+        check_bank(node_of(channel), local_of(channel), "bank with a report limit after a core reset");
+        for (int node = 1; node < 5; node++) begin
+            apply(node);
+        end
+        reset_report_record();
+        sequencer_expect(SEQUENCER_RUNNING, bank_model[0][0]);
+        case_waiting_t0 = 1'b1;
+        apply(0);
+
+        // the ring reset goes two shots ahead of the last change
+        last_change = 0;
+        for (int shot = 1; shot < shots; shot++) begin
+            if (limit_rows[shot] != limit_rows[shot - 1]) begin
+                last_change = shot;
+            end
+        end
+        reset_shot = last_change - 2;
+        `CHECK(reset_shot >= 1 && limit_rows[reset_shot] == limit_rows[reset_shot - 1] &&
+               limit_rows[reset_shot + 1] == limit_rows[reset_shot],
+               $sformatf("case %s: no two shots without a change before shot %0d for the ring reset", name,
+                         last_change));
+
+        // each change: the banks rewritten, then one apply per node after the previous shot's window
+        applies = 0;
+        for (int shot = 1; shot < shots; shot++) begin
+            if (shot == reset_shot) begin
+                wait_shot(shot, 2 * period_used(sequencer_bank_expected));
+                if (strobe_cycles.size() <= shot) begin
+                    return;
+                end
+                wait_cycle(strobe_cycles[shot] + random_range(10, close));
+                ring_reset(RING_RESET_NS);
+                channel = random_channel();
+                access_after_ring_reset(node_of(channel), 8'(local_of(channel)), 8'd0,
+                                        "bank of a channel with a report limit after a ring reset");
+                ring_read_expect(node_of(channel), 8'(local_of(channel)), 8'd0,
+                                 "report limit byte of the bank after a ring reset");
+            end
+            if (limit_rows[shot] == limit_rows[shot - 1]) begin
+                continue;
+            end
+            for (int node = 1; node < 5; node++) begin
+                changed = 0;
+                for (int bank = 0; bank < LOCAL_CHANNELS; bank++) begin
+                    channel = (node - 1) * LOCAL_CHANNELS + bank;
+                    changed += limit_rows[shot][4 * channel +: 4] != limit_rows[shot - 1][4 * channel +: 4];
+                end
+                if (changed == 0) begin
+                    continue;
+                end
+                for (int bank = 0; bank < LOCAL_CHANNELS; bank++) begin
+                    channel = (node - 1) * LOCAL_CHANNELS + bank;
+                    banks[channel][114:112] = limit_rows[shot][4 * channel +: 3];
+                    write_bank(node, bank, banks[channel]);
+                end
+                wait_shot(shot - 1, 2 * period_used(sequencer_bank_expected));
+                if (strobe_cycles.size() < shot) begin
+                    return;
+                end
+                // the apply times sweep across the sending of the previous shot's tables
+                offset = -40 + 24 * applies + random_range(0, 8);
+                target = strobe_cycles[shot - 1] + close + offset;
+                `CHECK(core_cycle <= target,
+                       $sformatf("shot %0d: bank writes ended %0d cycles after the apply was due", shot,
+                                 core_cycle - target));
+                wait_cycle(target);
+                apply(node);
+                $display("limit: apply of node %0d for shot %0d from %0d to %0d cycles after the window of shot %0d",
+                         node, shot, offset, core_cycle - strobe_cycles[shot - 1] - close, shot - 1);
+                `CHECK(strobe_cycles.size() == shot,
+                       $sformatf("apply of node %0d for shot %0d ended after the shot started", node, shot));
+                applies++;
+            end
+
+            // ring reset after the last change is applied, whose pending limits must still move
+            if (shot == last_change) begin
+                core_cycles(random_range(1, 200));
+                $display("limit: ring reset %0d cycles before the start of shot %0d", strobe_cycles[shot - 1] +
+                         period_used(sequencer_bank_expected) - core_cycle, shot);
+                ring_reset(RING_RESET_NS);
+                channel = random_channel();
+                for (int index = 0; index < CHANNEL_COUNT; index++) begin
+                    if (limit_rows[shot][4 * index +: 3] != limit_rows[shot - 1][4 * index +: 3]) begin
+                        channel = index;
+                    end
+                end
+                access_after_ring_reset(node_of(channel), 8'(local_of(channel)), 8'd0,
+                                        "bank of a channel with a pending report limit after a ring reset");
+                ring_read_expect(node_of(channel), 8'(local_of(channel)), 8'd0,
+                                 "report limit byte of a bank with its limit pending after a ring reset");
+                `CHECK(strobe_cycles.size() == shot,
+                       $sformatf("ring reset after the apply for shot %0d ended after the shot started", shot));
+            end
+        end
+        run_case_finish();
+        `CHECK(delivered_shots >= 1 + shots && lost_total == 0,
+               $sformatf("limit: %0d shots delivered, %0d lost", delivered_shots, lost_total));
     endtask
 
     // ring traffic
@@ -2324,6 +2521,7 @@ module mer_tb;
             "backpressure": test_backpressure();
             "readback", "clipped", "baseline", "counters", "noise": test_case();
             "longperiod": test_longperiod();
+            "limit": test_limit();
             "ring": test_ring();
             "reset_ring": test_reset_ring();
             "reset_core": test_reset_core();

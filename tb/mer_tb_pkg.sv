@@ -18,6 +18,7 @@ package mer_tb_pkg;
     localparam logic [7:0] REGISTER_WALK_HIGH = 8'h22;
 
     localparam int MINIMUM_PERIOD = 640;
+    localparam int WINDOW_PAIRS = 256;
     localparam int MINIMUM_OFFSET = 16;
 
     // report word fields
@@ -101,6 +102,10 @@ package mer_tb_pkg;
         value[111:96] = code3;
         value[127:112] = seed;
         return value;
+    endfunction
+
+    function automatic int limit_used(logic [2:0] limit);
+        return (limit == 3'd0) ? 8 : int'(limit);
     endfunction
 
     function automatic int period_used(logic [127:0] bank);

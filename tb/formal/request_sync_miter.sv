@@ -24,7 +24,7 @@ module request_sync_miter #(
     wire         ring_rst_n;
     wire         request;
     wire [3:0]   operation;
-    wire [120:0] request_data;
+    wire [123:0] request_data;
 
     wire        acknowledge_a, acknowledge_b;
     wire [23:0] response_a, response_b;
@@ -33,6 +33,7 @@ module request_sync_miter #(
     wire [11:0] level_a, level_b, maxlen_a, maxlen_b, strong_a, strong_b, edge_a, edge_b;
     wire [7:0]  holdoff_a, holdoff_b, gain_a, gain_b, alpha_a, alpha_b;
     wire [15:0] offset_a, offset_b;
+    wire [2:0]  limit_a, limit_b;
     wire        walk_request_a, walk_request_b, walk_write_a, walk_write_b;
     wire [7:0]  walk_address_a, walk_address_b;
     wire [15:0] walk_wdata_a, walk_wdata_b;
@@ -67,6 +68,7 @@ module request_sync_miter #(
         .response(response_a), .shot_start(shot_start), .cfg_enable(enable_a), .cfg_k(k_a), .cfg_m(m_a),
         .cfg_level(level_a), .cfg_holdoff(holdoff_a), .cfg_maxlen(maxlen_a), .cfg_strong(strong_a),
         .cfg_gain(gain_a), .cfg_alpha(alpha_a), .cfg_offset(offset_a), .cfg_edge(edge_a),
+        .cfg_report_limit(limit_a),
         .walk_request(walk_request_a), .walk_write(walk_write_a), .walk_address(walk_address_a),
         .walk_wdata(walk_wdata_a), .walk_done(walk_done), .walk_rdata(walk_rdata),
         .detection_count(detection_count), .rejected_count(rejected_count)
@@ -78,6 +80,7 @@ module request_sync_miter #(
         .response(response_b), .shot_start(shot_start), .cfg_enable(enable_b), .cfg_k(k_b), .cfg_m(m_b),
         .cfg_level(level_b), .cfg_holdoff(holdoff_b), .cfg_maxlen(maxlen_b), .cfg_strong(strong_b),
         .cfg_gain(gain_b), .cfg_alpha(alpha_b), .cfg_offset(offset_b), .cfg_edge(edge_b),
+        .cfg_report_limit(limit_b),
         .walk_request(walk_request_b), .walk_write(walk_write_b), .walk_address(walk_address_b),
         .walk_wdata(walk_wdata_b), .walk_done(walk_done), .walk_rdata(walk_rdata),
         .detection_count(detection_count), .rejected_count(rejected_count)
@@ -126,7 +129,7 @@ module request_sync_miter #(
         assert (acknowledge_a == acknowledge_b && response_a == response_b);
         assert (enable_a == enable_b && k_a == k_b && m_a == m_b && level_a == level_b && holdoff_a == holdoff_b);
         assert (maxlen_a == maxlen_b && strong_a == strong_b && gain_a == gain_b && alpha_a == alpha_b);
-        assert (offset_a == offset_b && edge_a == edge_b);
+        assert (offset_a == offset_b && edge_a == edge_b && limit_a == limit_b);
         assert (walk_request_a == walk_request_b && walk_write_a == walk_write_b);
         assert (walk_address_a == walk_address_b && walk_wdata_a == walk_wdata_b);
     end
@@ -145,6 +148,8 @@ module request_sync_miter #(
         assert (u_reference.u_ring_reset_copy.stage1 == u_mutant.u_ring_reset_copy.stage1);
         assert (u_reference.u_ring_reset_copy.stage2 == u_mutant.u_ring_reset_copy.stage2);
         assert (u_reference.g_channel[0].u_channel_config.pending == u_mutant.g_channel[0].u_channel_config.pending);
+        assert (u_reference.g_channel[0].u_channel_config.pending_limit ==
+                u_mutant.g_channel[0].u_channel_config.pending_limit);
         assert (u_reference.g_channel[0].u_channel_config.pending_new ==
                 u_mutant.g_channel[0].u_channel_config.pending_new);
         assert (u_reference.g_channel[0].u_channel_config.u_pending_gate.u_cell.enable_latched ==

@@ -24,14 +24,14 @@ module ring_node_miter (
     wire [7:0]  up_data;
     wire        upstream_request;
     wire [3:0]  upstream_operation;
-    wire [120:0] upstream_data;
+    wire [123:0] upstream_data;
 
     wire        valid_a, write_a, error_a, valid_b, write_b, error_b;
     wire [2:0]  node_a, node_b;
     wire [7:0]  addr_a, data_a, addr_b, data_b;
     wire        request_a, request_b;
     wire [3:0]  operation_a, operation_b;
-    wire [120:0] request_data_a, request_data_b;
+    wire [123:0] request_data_a, request_data_b;
 
     // the previous node of the ring, as in the top
     mer_ring_node #(.CHANNELS(1)) u_upstream (
