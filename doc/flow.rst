@@ -779,14 +779,19 @@ and ports, and fails if a register outside the cones reads a new register.
 It writes ``functional_eco_patch.tcl`` with the cone's cells and nets, each
 cone input given as a released register's pin or a port. A new register
 takes its clock and reset from a released register that shares both in the
-resynthesized netlist, so that it hangs on a leaf of the built tree.
+resynthesized netlist, so that it hangs on the built trees.
 
 ``flow/lib/functional_eco.tcl`` loads the released final database at the
 slow and fast corners, routes it globally, and makes the patch inside
 ``eco_round``. Cone cells get the resynthesized names with ``eco_`` before
 the last part, new registers keep their names, and each changed register's
-data pin moves to its new cone. Gates that are left without a load are
-removed with their diodes, back to the registers. A new cell starts at the
+data pin moves to its new cone. A new register's clock and reset go to the
+leaf of its sibling's tree nearest to the sibling that has room under the
+fanout limit of 8, found by following the tree up through its buffers and
+down again. Gates that are left without a load are removed with their
+diodes, back to the registers. A data net that the patch takes over the
+fanout limit hands its new loads, and as many released ones as it must, to
+an ``sg13g2_buf_2``. A new cell starts at the
 mean place of the cells that it connects to, and the legalizer moves it from
 there with every released cell locked. The routes of every net that gained
 or lost a pin are taken out, clock leaves that gained a register among
@@ -806,7 +811,11 @@ setting of ``flow/LEVEL/``     meaning
 ``eco_added_registers``        patterns that every new register must match
 ``eco_sequential_masters``     masters at which a cone ends
 ``eco_register_data_pins``     pins of a register whose cones the patch copies
-``eco_register_control_pins``  pins that a new register takes from its sibling
+``eco_register_control_pins``  pins that a new register takes from its sibling's
+                               trees
+``eco_max_fanout``             loads of a net at most, 8 as the constraints set
+``eco_buffer_masters``         masters that a tree's buffers have
+``eco_fanout_buffer``          the buffer of a data net over the limit
 ============================== ==================================================
 
 Run record of r16

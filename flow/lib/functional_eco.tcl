@@ -75,6 +75,81 @@ proc eco_cell {name master pins} {
     lappend ::added_cells [$inst getName]
 }
 
+proc buffer {inst} {
+    foreach pattern $::eco_buffer_masters {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::diode} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# the leaf of a buffer tree, clock or reset, nearest to a place among those with room for another
+# load: the tree is followed up through its buffers to the gate or register that drives it, and
+# down again to every leaf
+proc spare_net {net near} {
+    set root $net
+    while {[set inst [driver $root]] ne "" && [buffer $inst]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set root [$iterm getNet]
+            }
+        }
+    }
+    lassign [$near getLocation] near_x near_y
+    set best ""
+    set best_distance 0
+    set pending [list $root]
+    while {[llength $pending]} {
+        set candidate [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set leaf 0
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[buffer $load]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[sequential $load]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf || [loads $candidate] >= $::eco_max_fanout || [driver $candidate] eq ""} continue
+        lassign [[driver $candidate] getLocation] x y
+        set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "functional ECO: no leaf of the tree of [$net getName] has room for another load"
+    }
+    return $best
+}
+
 proc eco_register {name master pins sibling} {
     set db_block [ord::get_db_block]
     if {[$db_block findInst $name] ne "NULL"} {
@@ -83,7 +158,8 @@ proc eco_register {name master pins sibling} {
     set inst [odb::dbInst_create $db_block [[ord::get_db] findMaster $master] $name]
     foreach {pin reference} $pins {
         if {[lindex $reference 0] eq "sibling"} {
-            set net [[[$db_block findInst $sibling] findITerm $pin] getNet]
+            set other [$db_block findInst $sibling]
+            set net [spare_net [[$other findITerm $pin] getNet] $other]
             dict set ::touched_nets [$net getName] $net
         } else {
             set net [patch_net $reference]
@@ -167,6 +243,43 @@ proc sweep {} {
     }
 }
 
+# a net that the patch takes over the fanout limit hands the new loads, and as many released ones
+# as it must, to a buffer
+proc buffer_fanout {} {
+    set db_block [ord::get_db_block]
+    set added [dict create]
+    foreach name $::added_cells {
+        dict set added $name 1
+    }
+    set count 0
+    dict for {name net} $::touched_nets {
+        if {[$db_block findNet $name] ne $net || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[loads $net] <= $::eco_max_fanout} continue
+        set moved {}
+        set kept {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode} continue
+            if {[dict exists $added [[$iterm getInst] getName]]} {
+                lappend moved $iterm
+            } else {
+                lappend kept $iterm
+            }
+        }
+        while {[llength $kept] + 1 > $::eco_max_fanout} {
+            lappend moved [lindex $kept end]
+            set kept [lrange $kept 0 end-1]
+        }
+        set pins [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        incr count
+        set buffer_name [eco_name [file dirname $name]/fanout_$count]
+        insert_buffer -buffer_cell $::eco_fanout_buffer -load_pins [get_pins $pins] -buffer_name $buffer_name \
+            -net_name [eco_name [file dirname $name]/fanout_net_$count]
+        set buffered [[lindex $moved 0] getNet]
+        lappend ::added_cells [[driver $buffered] getName]
+        dict set ::touched_nets [$buffered getName] $buffered
+    }
+}
+
 # new cells start at the mean place of the cells that they connect to, and the legalizer moves
 # them from there, every released cell locked
 proc place_near {} {
@@ -224,6 +337,7 @@ eco_round {
         }
     }
     sweep
+    buffer_fanout
     place_near
     reroute_touched
 }
