@@ -1,6 +1,5 @@
 BLOCK ?= mer_part
 THREADS ?= 8
-RTL_DIR ?= rtl
 BUILD_DIR ?= build/$(BLOCK)
 export BLOCK BUILD_DIR RTL_DIR THREADS
 
@@ -20,12 +19,11 @@ SDC := constraints/$(BLOCK).func.sdc
 RELEASE_PART_DIR := build/mer_part_base
 RELEASE_RTL_DIR := build/rtl-1.0
 RELEASE_RTL_PATCH := flow/mer_part/release_1.0_rtl.patch
-ifeq ($(BUILD_DIR),$(RELEASE_PART_DIR))
-override RTL_DIR := $(RELEASE_RTL_DIR)
-endif
-ifeq ($(BUILD_DIR),build/mer_part)
-ECO_BASE ?= $(RELEASE_PART_DIR)
-endif
+
+# the RTL folder and the ECO's base follow from the level and its folder in each make, and never
+# from a parent make's environment, which would hand the partition's base to the top
+RTL_DIR := $(if $(filter $(RELEASE_PART_DIR),$(BUILD_DIR)),$(RELEASE_RTL_DIR),rtl)
+ECO_BASE := $(if $(filter mer_part/build/mer_part,$(BLOCK)/$(BUILD_DIR)),$(RELEASE_PART_DIR))
 export ECO_BASE
 RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.v)))
 
@@ -37,6 +35,9 @@ HARDENED_VIEWS := $(RELEASE_PART_DIR)/views/mer_part.lef \
 HARDENED_CLOCK := flow/lib/hardened_antennas.tcl flow/lib/test_controls.tcl
 HARDENED_LAYOUTS := build/mer_part/views/mer_part.lef build/mer_part/final.gds
 HARDENED_STREAM := flow/lib/hardened_layout.py
+# the routed ECO times the top flat, with the partition's final netlist and parasitics
+HARDENED_TIMING := $(RELEASE_PART_DIR)/final.v $(RELEASE_PART_DIR)/final_slow.spef
+export HARDENED_DIR := $(RELEASE_PART_DIR)
 endif
 
 # every stage sources these through flow/lib/common.tcl, the levels' clock scripts among them
@@ -75,7 +76,10 @@ $(eval $(call stage_inputs,12_fill,$(FLOW_LIB) flow/lib/fill.tcl,$(BUILD_DIR)/11
 ROUTED_ECO := $(wildcard flow/$(BLOCK)/routed_eco.tcl)
 FINAL_INPUT := $(if $(ECO_BASE),13_functional_eco,$(if $(ROUTED_ECO),13_routed_eco,12_fill))
 export FINAL_INPUT
-$(eval $(call stage_inputs,13_routed_eco,$(FLOW_LIB) flow/lib/routed_eco.tcl $(ROUTED_ECO),$(BUILD_DIR)/12_fill.odb))
+ROUTED_ECO_QUERY := flow/lib/routed_eco_query.tcl tests/timing/flat_design.tcl tests/common/stage_origin.tcl \
+    $(BUILD_DIR)/12_fill_slow.spef
+$(eval $(call stage_inputs,extract_12_fill,$(FLOW_LIB) flow/lib/extract.tcl,$(BUILD_DIR)/12_fill.odb))
+$(eval $(call stage_inputs,13_routed_eco,$(FLOW_LIB) $(SDC) flow/lib/routed_eco.tcl $(ROUTED_ECO) $(ROUTED_ECO_QUERY),$(BUILD_DIR)/12_fill.odb $(BUILD_DIR)/12_fill.spef $(HARDENED_TIMING)))
 
 # a functional ECO on a released final database: the cones of the new and changed registers are
 # drawn from the resynthesized RTL, then patched into the database, placed and routed
@@ -188,8 +192,8 @@ $(BUILD_DIR)/views/$(BLOCK).lef: $(BUILD_DIR)/views/$(BLOCK)_typ.lib
 # RELEASE_PART_BUILT=1 leaves release 1.0's partition alone, for runs beside one another once it
 # is built
 ifeq ($(BLOCK)$(RELEASE_PART_BUILT),mer_top)
-$(HARDENED_VIEWS) &: FORCE
-	$(MAKE) views BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR)
+$(HARDENED_VIEWS) $(HARDENED_TIMING) &: FORCE
+	$(MAKE) views extract BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR) EXTRACT_STAGE=final
 endif
 
 # technology set-up from the installed kit

@@ -710,49 +710,97 @@ Every stage sources ``flow/lib/eco.tcl`` and the level's ``eco.tcl`` through
 ``flow/lib/common.tcl``, so both are among the inputs of every stage after
 synthesis, and a change to either runs the level again from scan insertion.
 
-Scripted edits on the routed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Edits on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A level with a file ``flow/LEVEL/routed_eco.tcl`` runs the stage
 ``13_routed_eco`` (``make eco``) between fill and the final database, and
 ``final`` loads that stage instead of ``12_fill``. Only ``mer_top`` has such a
-file. It sets two values.
+file. It sets the stage's two margins.
 
-============================== ==================================================
-setting                        meaning
-============================== ==================================================
-``routed_eco_cells``           triples of a cell's name, the master that it has in
-                               the routed database, and the master that it gets
-``routed_eco_antenna_margin``  percentage by which the cumulative antenna ratios
+============================== ================================================== ======
+setting                        meaning                                            top
+============================== ================================================== ======
+``routed_eco_setup_margin``    flat setup slack, in ns, below which a path is     0.02
+                               mended
+``routed_eco_antenna_margin``  percentage by which the cumulative antenna ratios  15
                                are tightened for the stage's diode repair
-============================== ==================================================
+============================== ================================================== ======
+
+Besides ``12_fill``, the stage reads the slow corner of that database's own
+extraction, ``12_fill_slow.spef``, which ``make`` writes with
+``flow/lib/extract.tcl`` in a session of its own, and the final netlist and
+slow extraction of the partition that the top is built on,
+``build/mer_part_base/final.v`` and ``final_slow.spef``. All of them are
+among the stage's inputs, so a new partition or a new ``12_fill`` runs the
+stage again. The stage stops unless
+the extraction's list of input checksums names the database that it loads.
+
+Buffers to size
+^^^^^^^^^^^^^^^
 
 The stage, ``flow/lib/routed_eco.tcl``, loads ``12_fill`` at the slow and fast
-corners and stops unless every named cell exists with the named master, so
-that edits written for one run cannot land on another. It routes globally
-with the level's layer adjustments and replaces each cell's master inside
-``eco_round``. It then removes the fill, tightens every layer's cumulative
-antenna ratio by the margin, runs one round of ``repair_antennas`` with
-``sg13g2_antennanp``, routes in detail, checks again at the tightened ratios,
-puts the kit's ratios back and checks once more, places the fill and saves
-the database.
+corners, writes its netlist without the fill cells to ``12_fill.v``, and runs
+the query ``flow/lib/routed_eco_query.tcl`` in an OpenSTA session of its own.
+The query loads the top and the four partition copies as the flat-timing
+check does, with ``tests/timing/flat_design.tcl``, in the functional mode at
+the slow corner, and it stops on a missing file or an unannotated driver as
+that check does. It then mends the paths below the setup margin, the worst
+path first, in these steps.
+
+1. It takes the top's buffers on the worst path below the margin that no
+   earlier step has taken, and keeps those of the weakest drive strength.
+2. It sizes each of them, from the endpoint back, because a buffer's best
+   size depends on the input load of the buffer after it. A buffer gets the
+   size of the kit, outside the don't-use and hold-buffer lists, that gives
+   the highest slack at the driver of its input. That slack is the worst of
+   every path that the buffer's delay or its input load can change. A larger
+   size must gain 1 ps, and a buffer that no size improves keeps its master.
+3. It times the design again and repeats from the first step until no path
+   lies below the margin.
+
+The query sizes buffers alone. A buffer carries no logic, and the repair
+stage has already sized the gates on the top's own timing. A path below the
+margin without a buffer left to size stops the query and the stage. Cells
+inside a partition cannot be sized at the top, so a partition's own path
+below the margin stops the stage as well.
+
+The query writes its steps to ``routed_eco_query.txt``, and the edits, each
+cell with the master that it has and the master that it gets, to
+``routed_eco_edits.txt``. It writes the edits only when it ends without a
+failure. The stage stops on a line of that file that it cannot parse, and on
+a cell that is missing or has another master in the database.
+
+The round
+^^^^^^^^^
+
+The stage routes globally with the level's layer adjustments and replaces
+each master inside ``eco_round``. In the same round it removes the fill,
+tightens every layer's cumulative antenna ratio by the antenna margin, runs
+one round of ``repair_antennas`` with ``sg13g2_antennanp``, routes in detail,
+checks again at the tightened ratios, puts the kit's ratios back and checks
+once more, places the fill and saves the database. A database with no path
+below the setup margin and no net within the antenna margin runs no round
+and is saved as it was loaded.
 
 The ratios are tightened in the session alone because ``repair_antennas``
 applies its ``-ratio_margin`` to the partial ratios only, and every metal
 rule of the kit is cumulative. OpenROAD's check also leaves each gate's
 Metal1 out of the cumulative ratio, which the kit's deck counts.
 
-The stage writes ``routed_eco.txt`` with the cells sized, the nets within the
-margin before and after the repair, the diodes inserted and the violations
-left at the kit's ratios. The nets themselves are in
+The query's slack after sizing is an estimate on the input's routes. The
+round routes every net on a resized cell's pins again, and flat timing of
+the final database (``make flat-timing``) gives the figure that counts.
+
+The stage writes ``routed_eco.txt`` with the flat setup slack and the
+endpoints below the margin before sizing, the buffers sized, the estimate
+after sizing, whether the round ran, the nets within the antenna margin
+before and after the repair, the diodes inserted and the violations left at
+the kit's ratios. The nets themselves are in
 ``routed_eco_antennas_margin.txt``, ``routed_eco_antennas_margin_after.txt``
 and ``routed_eco_antennas.txt``, the router's violations in
 ``routed_eco_drc.rpt``, and the placement check in ``routed_eco_check.txt``.
 The round's own ``eco_route_drc.rpt`` replaces the repair stage's.
-
-The edits name cells of one run's database. A change to any earlier stage
-renames cells, and the stage then stops at its check until the edits are
-written again from the new run's flat timing or taken out.
 
 Functional ECO on a released database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -765,7 +813,11 @@ back by ``flow/mer_part/release_1.0_rtl.patch``. The folder
 ``build/mer_part`` then holds the changed RTL's synthesis and the stage
 ``13_functional_eco``, which ``final`` loads in place of ``12_fill``. The
 Makefile sets ``ECO_BASE`` to the released folder for ``build/mer_part``,
-and builds that folder first when its inputs have changed.
+and builds that folder first when its inputs have changed. The top is built
+on release 1.0's partition: the Makefile sets ``HARDENED_DIR`` to the
+released folder for the top's stages, whose views, netlist and extraction
+they read from there, and only the top's GDS is streamed with the partition
+of ``build/mer_part``.
 
 No tool computes a functional patch, so the stage draws one in two
 sessions. ``flow/lib/eco_cones.tcl`` links the resynthesized netlist, takes

@@ -7,12 +7,12 @@ synth = "build/mer_top/synth.v"
 odb = "build/mer_top/final.odb"
 gds = "build/mer_top/final.gds"
 
-# release 1.1 keeps release 1.0's top database whole and changes only the partition inside it,
-# whose pins and outline its own frozen items hold
+# release 1.1's top is release 1.0's routed database with the stage of scripted edits, which sizes
+# buffers and adds diodes, and the partition of release 1.1 inside it, whose pins and outline its
+# own frozen items hold
 [frozen]
-start = "build/mer_top/final.odb"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+start = "build/mer_top/12_fill.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -22,6 +22,15 @@ proc report_file {name} {
 
 set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
+# a hardened block's views and final netlist come from the folder that the Makefile names, which
+# for the top is release 1.0's partition, and from the block's own build folder otherwise
+proc hardened_dir {name} {
+    if {[info exists ::env(HARDENED_DIR)]} {
+        return $::env(HARDENED_DIR)
+    }
+    return [file join build $name]
+}
+
 proc read_libraries {{corners {slow fast}}} {
     read_lef $::tech_lef
     read_lef $::tech_cell_lef
@@ -29,7 +38,7 @@ proc read_libraries {{corners {slow fast}}} {
         read_lef [file join $::tech_sram_dir lef $macro.lef]
     }
     foreach hardened $::block_hardened {
-        read_lef [file join build $hardened views $hardened.lef]
+        read_lef [file join [hardened_dir $hardened] views $hardened.lef]
     }
 
     define_corners {*}$corners
@@ -40,7 +49,7 @@ proc read_libraries {{corners {slow fast}}} {
             read_liberty -corner $corner [file join $::tech_sram_dir lib ${macro}_[dict get $::tech_sram_corners $corner].lib]
         }
         foreach hardened $::block_hardened {
-            read_liberty -corner $corner [file join build $hardened views ${hardened}_$corner.lib]
+            read_liberty -corner $corner [file join [hardened_dir $hardened] views ${hardened}_$corner.lib]
         }
     }
 }

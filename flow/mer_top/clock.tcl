@@ -261,7 +261,7 @@ proc gated_clock_nets {root_names} {
 # the partition's own insertion delay: the middle of the clock tree paths in its timing view
 proc partition_insertion {port_name corner} {
     set hardened [lindex $::block_hardened 0]
-    set handle [open [file join build $hardened views ${hardened}_$corner.lib]]
+    set handle [open [file join [hardened_dir $hardened] views ${hardened}_$corner.lib]]
     set text [read $handle]
     close $handle
     if {![regexp "pin\\(\"$port_name\"\\).*?min_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\"\\).*?max_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\"\\)" \

@@ -120,8 +120,9 @@ Nothing stands in `signoff/pending`. Besides that:
   of the flow holds 0.786 of nominal capacitance where the sign-off's holds
   0.88. These are set out, with proposed fixes, under Correlation records in
   `doc/flow.rst`.
-- The top's scripted edits name cells of r15's database, and a change to
-  any earlier stage of the top stops them at their check.
+- The top's routed ECO finds the buffers that it sizes on flat timing of
+  its own input, and on r15's database it sizes seven buffers where r16's
+  edits named eight, so the top of release 1.1 is not r16's database.
 - The extra rule decks have not run to their end on the top, and are left
   out there as a release run leaves them out above 10,000 cells.
 - The IR-shares check's default-activity figure comes after the workload
