@@ -7,9 +7,9 @@ synth = "build/mer_top/synth.v"
 odb = "build/mer_top/final.odb"
 gds = "build/mer_top/final.gds"
 
-# release 1.1's top is release 1.0's routed database with the stage of scripted edits, which sizes
-# buffers and adds diodes, and the partition of release 1.1 inside it, whose pins and outline its
-# own frozen items hold
+# the top's final database is its routed database with the stage of scripted edits, which sizes
+# buffers and adds diodes, and with release 1.1's partition inside it, whose pins and outline the
+# partition's own frozen items hold
 [frozen]
 start = "build/mer_top/12_fill.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
