@@ -155,6 +155,11 @@ RL-8  low      R = 3 against a table of two entries.  Echo table now names the m
                The text named the R strongest, which  strongest, and the earlier of equal    3 and 7 against empty, partial and
                are three.                             peaks first.                           full tables, among them 7 against
                                                                                              three entries and 0 against five.
+                                                                                             In shots 9 and 10, limits 0, 1, 2
+                                                                                             and 5 meet full tables that 16 to
+                                                                                             18 echoes entered, eight or more
+                                                                                             of them by replacing the weakest
+                                                                                             entry.
                                                                                              The order of equal peaks is not
                                                                                              exercised.
 RL-9  low      A bank of zeros has its enable bit at  Echo table now speaks of a channel     the eleven runs of release 1.0,

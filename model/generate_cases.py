@@ -782,6 +782,10 @@ def build_limit(channels):
     changes = {3: (0, 4), 4: (1, 6), 5: (2, 2), 6: (3, 5), 7: (0, 0), 8: (1, 1), 11: (2, 7)}
     kinds = ("empty", "partial", "full")
 
+    # shots 9 and 10: trains of rising returns that each enter the table, on two channels a weak one last
+    rising = {9: (16, 16, 16, 16), 10: (18, 16, 17, 16)}
+    weak_last = {9: (), 10: (1, 3)}
+
     # limits per shot, changed by one apply between shots
     limits = [[first_limits[channel % 4] for channel in range(channels)]]
     for shot in range(1, shots):
@@ -796,6 +800,9 @@ def build_limit(channels):
     sizes = [[0] * channels for _ in range(shots)]
     for shot in range(shots):
         for channel in range(channels):
+            if shot in rising:
+                sizes[shot][channel] = rising[shot][channel % 4] + int(channel % 4 in weak_last[shot])
+                continue
             if shot < 3:
                 kind = kinds[(shot + channel) % 3]
             else:
@@ -807,6 +814,17 @@ def build_limit(channels):
         case.configs[channel] = channel_config(edge=3000, limit=first_limits[channel % 4])
         returns = []
         for shot in range(shots):
+            if shot in rising:
+                count = sizes[shot][channel]
+                spacing = 480 // count
+                amplitudes = list(np.geomspace(300.0, 2400.0, rising[shot][channel % 4]))
+                if channel % 4 in weak_last[shot]:
+                    amplitudes.append(200.0)
+                for slot, amplitude in enumerate(amplitudes):
+                    position = 16 + spacing * slot + random.uniform(0, 3)
+                    returns.append(Return(case.window_sample(shot) + position, float(amplitude),
+                                          case.code(shot)))
+                continue
             amplitudes = random.permutation(np.geomspace(250.0, 2400.0, 10))
             slots = sorted(random.choice(10, sizes[shot][channel], replace=False))
             for slot in slots:
@@ -828,7 +846,12 @@ def build_limit(channels):
         "changes by a rewritten bank and an apply between shots, as limits.hex gives",
         f"({listed}); the apply lands after the previous shot's start, and the new limit",
         "holds from the next shot start. No limit changes in shots 9 and 10, and a ring",
-        "reset in shot 9 leaves the limits that the channels hold. A second ring reset",
+        "reset in shot 9 leaves the limits that the channels hold. In shots 9 and 10",
+        "each channel receives a train of 16 to 18 returns of rising amplitude, so that",
+        "every detection enters the table and at least eight of them replace the weakest",
+        "entry of a full table. On channels 1 and 3 a weak return follows the train in",
+        "shot 10, which a full table drops. The limits of those shots are 0, 1, 2 and 5",
+        "on channels 0 to 3. A second ring reset",
         "follows the apply for shot 11 before that shot starts, and the applied limit",
         "still holds from shot 11. Every echo lies below the edge level of 3000, so it",
         "has no edge and no walk entry is written. Held-back echoes are not counted as",
@@ -847,6 +870,17 @@ def build_limit(channels):
         if len(met) != 12:
             raise AssertionError(f"limits and tables met: {sorted(met)}")
         figures = []
+        for shot in sorted(rising):
+            entered = []
+            for channel in range(channels):
+                detections = case.window_detections(channel, shot)
+                entered.append(len(detections) - case.channel_result(channel).dropped[shot])
+                if entered[-1] < 16:
+                    raise AssertionError(f"channel {channel} shot {shot}: only {entered[-1]} echoes enter the table")
+                weak = channel % 4 in weak_last[shot]
+                if weak and detections[-1] in [echo.position for echo in case.tables(channel, shot)]:
+                    raise AssertionError(f"channel {channel} shot {shot}: the weak last echo entered the table")
+            figures.append(f"  shot {shot}: echoes entering the table {entered}")
         for shot in range(shots):
             for channel in range(channels):
                 if len(case.tables(channel, shot)) != min(8, sizes[shot][channel]):
