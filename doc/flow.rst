@@ -870,6 +870,34 @@ setting of ``flow/LEVEL/``     meaning
 ``eco_fanout_buffer``          the buffer of a data net over the limit
 ============================== ==================================================
 
+Run record of r17
+~~~~~~~~~~~~~~~~~
+
+The report limit of release 1.1 changed 13 registers of the partition. The
+record ``runs/r17-partition-functional-eco.rst`` gives the first attempt,
+whose new registers broke the fanout limit, and the fix.
+
+=================================== ==========================================
+figure                              ``mer_part``
+=================================== ==========================================
+registers new, changed              9, 4
+cells added                         56: 43 of the cones, 9 registers and 4
+                                    fanout buffers
+cells removed                       10
+nets routed again                   93 by the stage, 222 by the sign-off's
+                                    count
+router violations                   381 at the first iteration, 0 after the
+                                    fourth
+antenna rounds                      1
+setup, slow (sign-off)              +0.248 ns before, +0.202 ns after
+hold, fast (sign-off)               +0.062 ns before and after
+run time                            16 minutes at 8 threads, with the
+                                    partition's final stage and views
+=================================== ==========================================
+
+Run r17, ``build/mer_part/reports/functional_eco.txt`` and
+``build/mer_part/logs/13_functional_eco.log``.
+
 Run record of r16
 ~~~~~~~~~~~~~~~~~
 

@@ -665,6 +665,35 @@ top's run also needs the partition's own run under
 ``build/signoff/mer_part``, on the same GDS: without it the partition is
 checked inside, and the kit's memory layouts break the 5 nm grid by 1 nm.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the report limit of the specification's Echo table
+section to the partition by a functional ECO on release 1.0's final
+database, and keeps the top's routed database. The partition's ports, pins,
+pin order, outline and clock tree are those of release 1.0, which its
+sign-off holds with ``[frozen]``, and its abstract is byte-identical to
+release 1.0's. The top therefore needs no change for the new partition, and
+its layout is streamed with the new partition's GDS. Its sign-off, flat
+timing and the other checks on the final databases read the new
+partition's views, netlist and extraction.
+
+The top of release 1.1, run r18, is the top's flow run again from its
+sources on release 1.0's partition, with the stage of edits that now finds
+its buffers on flat timing. Its routed and filled database came out byte
+for byte as r15's, which is release 1.0's, so the top keeps its released
+routed database. Only the global route's database file differed in its
+bytes, with r15's timing report, and the detailed route after it was
+byte-identical. On that database the stage sizes seven buffers where r16
+named eight. The top's sign-off holds the final database to
+``12_fill.odb`` with ``[frozen]``: ports, logic, clock tree, pins, pin
+order and outline are kept.
+
+The partition's figures of run r17 are in ``runs/r17-partition-functional-eco.rst``
+and the release run's in ``runs/release-1.1.rst``. The new registers are
+not on any scan chain, so the scan chains and their simulation are those of
+release 1.0.
+
 Functional slack by stage
 -------------------------
 
@@ -898,11 +927,14 @@ above, and prints one line for each step and a count of those that passed.
 Open items
 ----------
 
-Both levels pass their sign-off, the partition in run r13 and the top in
-run r16, and every own check of ``make signoff`` passes on them. Flat setup
-passes by 0.021 ns at ``u_merge/write_data[34]``, on the flow's
-extraction of the top, where the top's own sign-off reads the same logic
-about 3% faster. The global-route estimate of the top reads whole nets 17%
+Both levels of release 1.1 pass their sign-off, the partition in run r17
+and the top in run r18, and every own check of ``make signoff`` passes on
+them. Flat setup passes by 0.025 ns on the top's recovery path from the
+core reset synchronizer to ``u_stream/capture1[31]``, on the flow's
+extraction, and the reason that this top path reads lower with release
+1.1's partition than with release 1.0's was not examined. The flow and the
+sign-off time the top's paths apart for the reasons that the correlation
+records of ``doc/flow.rst`` give. The global-route estimate of the top reads whole nets 17%
 below extraction, and 77.5% of its 200 worst paths lie within 5% (run r15).
 The kit's extra rule decks have not been run to their end on the top's
 GDS. The run records give the figures.

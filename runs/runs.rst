@@ -31,6 +31,8 @@ r14    mer_top   sign-off, extracted    -0.027   -0.027    0.068  --        2   
 r15    mer_top   detailed route         -0.087   -0.719    0.100  0         0     11,009, 279,367
 r15    mer_top   sign-off, extracted    0.159    0.000     0.074  --        0     11,009, 279,655
 r16    mer_top   sign-off, extracted    0.152    0.000     0.075  --        0     11,038, 279,857
+r17    mer_part  sign-off, extracted    0.202    0.000     0.062  --        0     23,452, 432,724
+r18    mer_top   sign-off, extracted    0.253    0.000     0.075  --        0     11,038, 279,909
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -43,7 +45,12 @@ The top of r14 has a die of 3,591.36 x 1,198.26 um, and that of r15 one of
 3,627.84 x 1,209.60 um. Run r16 is r15's top with the stage of scripted
 edits on its routed database. The flow of r13 is at commit ``2609647``, that
 of r15 at ``cbe3c60`` and that of r16 at ``d0e3e4f``, which is release 1.0.
-Each run has its record beside this table.
+Run r17 is r13's partition, rebuilt from release 1.0's RTL, with the report
+limit of release 1.1 made by a functional ECO, and run r18 is r15's top,
+rebuilt byte for byte up to fill, with the stage of edits that finds its
+buffers on flat timing. Both were built by the flow at commit ``9a3fbe4``
+in the release run of 1.1, and r17 also, identical, in the working build
+folder before it. Each run has its record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and
