@@ -122,7 +122,7 @@ endif
 
 # spare cells in clusters on a grid over the standard-cell area, on the routed database
 ifneq ($(SPARES_INPUT),)
-$(eval $(call stage_inputs,$(FINAL_INPUT),$(FLOW_LIB) flow/lib/spares.tcl flow/lib/eco_cells.tcl $(SPARES),$(BUILD_DIR)/$(SPARES_INPUT).odb))
+$(eval $(call stage_inputs,$(FINAL_INPUT),$(FLOW_LIB) flow/lib/spares.tcl flow/lib/spare_mix.tcl flow/lib/eco_cells.tcl $(SPARES),$(BUILD_DIR)/$(SPARES_INPUT).odb))
 endif
 
 # release 1.0's RTL, rewritten only where its content changes

@@ -866,7 +866,6 @@ setting of ``flow/LEVEL/``     meaning
 ``eco_register_control_pins``  pins that a new register takes from its sibling's
                                trees
 ``eco_max_fanout``             loads of a net at most, 8 as the constraints set
-``eco_buffer_masters``         masters that a tree's buffers have
 ``eco_fanout_buffer``          the buffer of a data net over the limit
 ============================== ==================================================
 
@@ -879,8 +878,10 @@ Makefile sets ``SCAN_ECO_BASE`` to ``build/mer_part_11`` for
 ``build/mer_part``, so that the partition's ``final`` loads
 ``15_spares``, built on ``14_scan_eco``, which reads release 1.1's final
 database. The top's ``final`` loads ``14_spares``, built on its own
-``13_routed_eco``. The procedures that the ECO stages share, the search for
-a tree's leaf with room among them, are in ``flow/lib/eco_cells.tcl``.
+``13_routed_eco``. The procedures that the three ECO stages share are in
+``flow/lib/eco_cells.tcl``. They load a released database, walk a buffer
+tree through the buffers that ``eco_buffer_masters`` names, find a tree's
+leaf with room, and run the antenna rounds.
 
 ``flow/lib/scan_eco.tcl`` renames the fanout buffer that release 1.1's
 ECO named with a leading ``./``, and its net, since a SPEF reader does not
@@ -900,8 +901,9 @@ traced lengths to ``scan_chains.txt`` and the links to ``scan_eco.txt``.
 
 ``flow/lib/spares.tcl`` places clusters of spare cells at the centres of a
 grid over the level's region and leaves out the places that fall on a
-memory, a partition or the halo around one. Each cluster holds the level's
-mix, named ``spare_cNN_KIND`` so that a later ECO finds them by query. Every
+memory, a partition or the halo around one. Each cluster holds the mix of
+``flow/lib/spare_mix.tcl``, the same at both levels, named
+``spare_cNN_KIND`` so that a later ECO finds them by query. Every
 input but the registers' clocks is tied, through ``sg13g2_tielo`` or, for
 the pins that ``spare_high_pins`` names, ``sg13g2_tiehi`` cells of the
 cluster, with at most ``spare_tie_fanout`` pins on a tie, and every output
@@ -948,8 +950,10 @@ setting                         meaning
                                 um, as ``make spare-distance`` checks it
 =============================== =================================================
 
-The scan settings are in ``flow/mer_part/scan_eco.tcl`` and the spare
-settings in ``flow/LEVEL/spares.tcl``.
+The scan settings are in ``flow/mer_part/scan_eco.tcl``. The mix, the
+registers' pins, the clock buffer and the fanouts are in
+``flow/lib/spare_mix.tcl``, and the roots, the grid and the distance in
+``flow/LEVEL/spares.tcl``.
 
 Run records of r19 and r20
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

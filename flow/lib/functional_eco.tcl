@@ -3,11 +3,7 @@ source flow/$block/functional_eco.tcl
 source flow/lib/eco_cells.tcl
 
 # the released final database, with the patch that eco_cones.tcl drew from the resynthesized RTL
-read_libraries {slow fast}
-read_db [file join $env(ECO_BASE) final.odb]
-apply_tech_settings
-set ::clock_tree_built 1
-read_constraints
+read_released $env(ECO_BASE)
 set handle [open [file join $build_dir functional_eco_patch.tcl]]
 set patch [split [read $handle] \n]
 close $handle
@@ -255,15 +251,7 @@ eco_round {
     reroute_touched
 }
 
-# antenna rounds as in detailed routing
-set round 0
-while {[check_antennas -report_file [report_file functional_eco_antennas_$round.txt]] && $round < $route_antenna_iterations} {
-    incr round
-    eco_round {
-        repair_antennas $::diode -iterations 1
-    }
-}
-set antennas [check_antennas -report_file [report_file functional_eco_antennas.txt]]
+lassign [antenna_rounds functional_eco] round antennas
 check_placement -verbose -report_file_name [report_file functional_eco_check.txt]
 
 set handle [open [report_file functional_eco.txt] w]

@@ -4,11 +4,7 @@ source flow/$block/scan_eco.tcl
 source flow/lib/eco_cells.tcl
 
 # the released final database, whose chains are the flow's report
-read_libraries {slow fast}
-read_db [file join $env(SCAN_ECO_BASE) final.odb]
-apply_tech_settings
-set ::clock_tree_built 1
-read_constraints
+read_released $env(SCAN_ECO_BASE)
 
 set db_block [ord::get_db_block]
 set diode [lindex [split $tech_diode /] 0]
@@ -34,9 +30,7 @@ proc location {object} {
 }
 
 proc distance {first second} {
-    lassign [location $first] x1 y1
-    lassign [location $second] x2 y2
-    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    return [manhattan [location $first] [location $second]]
 }
 
 # what drives a scan input: the register or scan port behind the buffers and delay cells that
@@ -219,15 +213,7 @@ eco_round {
     }
 }
 
-# antenna rounds as in detailed routing
-set round 0
-while {[check_antennas -report_file [report_file scan_eco_antennas_$round.txt]] && $round < $route_antenna_iterations} {
-    incr round
-    eco_round {
-        repair_antennas [lindex [split $::tech_diode /] 0] -iterations 1
-    }
-}
-set antennas [check_antennas -report_file [report_file scan_eco_antennas.txt]]
+lassign [antenna_rounds scan_eco] round antennas
 check_placement -verbose -report_file_name [report_file scan_eco_check.txt]
 
 # chains traced on the new database, each longer by the registers that joined it

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/spare_mix.tcl
 source flow/$block/spares.tcl
 source flow/lib/eco_cells.tcl
 
@@ -82,18 +83,16 @@ proc tie_pins {prefix level pins x y} {
 # up would delay every register below it, as one of the top's buffer chains did by 0.09 ns.
 proc ungated_leaves {} {
     set db_block [ord::get_db_block]
-    set pending {}
+    set roots {}
     foreach name $::spare_clock_roots {
         set root [$db_block findNet $name]
         if {$root eq "NULL"} {
             error "spares: no clock net $name"
         }
-        lappend pending $root
+        lappend roots $root
     }
     set leaves [dict create]
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
+    foreach net [tree_nets $roots] {
         set registers 0
         set others 0
         set loads 0
@@ -105,21 +104,14 @@ proc ungated_leaves {} {
             if {$master eq [lindex [split $::tech_diode /] 0]} continue
             incr loads
             lappend places [$load getLocation]
-            if {[string match sg13g2_buf_* $master]} {
+            if {[buffer $load] || [[$load getMaster] isBlock]} {
                 incr others
-                foreach output [$load getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
             } elseif {[string match sg13g2_*df* $master]} {
                 incr registers
-            } elseif {[[$load getMaster] isBlock]} {
-                incr others
             }
         }
         set driver [driver $net]
-        if {$registers && !$others && $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$registers && !$others && $driver ne "" && [buffer $driver]} {
             dict set leaves [$net getName] [list $net $loads $places]
         }
     }
@@ -135,8 +127,7 @@ proc hang_on_tree {iterm} {
         lassign $leaf net loads places
         if {$loads >= $::spare_tree_fanout} continue
         foreach place $places {
-            lassign $place pin_x pin_y
-            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            set distance [manhattan $place [list $x $y]]
             if {$best eq "" || $distance < $best_distance} {
                 set best $name
                 set best_distance $distance
@@ -233,15 +224,7 @@ eco_round {
     hold_spares
 }
 
-# antenna rounds as in detailed routing
-set round 0
-while {[check_antennas -report_file [report_file spares_antennas_$round.txt]] && $round < $route_antenna_iterations} {
-    incr round
-    eco_round {
-        repair_antennas [lindex [split $::tech_diode /] 0] -iterations 1
-    }
-}
-set antennas [check_antennas -report_file [report_file spares_antennas.txt]]
+lassign [antenna_rounds spares] round antennas
 check_placement -verbose -report_file_name [report_file spares_check.txt]
 
 # cluster count, their share of the standard-cell area and where each landed

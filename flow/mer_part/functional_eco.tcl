@@ -21,5 +21,4 @@ set eco_added_registers {
 # a new register takes the nearest leaf of its sibling's clock and reset trees that has room under
 # the fanout limit, and a data net that the patch takes over the limit gets a buffer
 set eco_max_fanout 8
-set eco_buffer_masters {sg13g2_buf_*}
 set eco_fanout_buffer sg13g2_buf_2

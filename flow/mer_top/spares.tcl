@@ -1,28 +1,7 @@
-# the partitions' mix, for the same kinds of gate-level fixes
-set spare_mix {
-    flop sg13g2_sdfrbpq_1 2
-    nand2_ sg13g2_nand2_1 2
-    nor2_ sg13g2_nor2_1 2
-    xor2_ sg13g2_xor2_1 1
-    mux2_ sg13g2_mux2_1 1
-    a21oi_ sg13g2_a21oi_1 1
-    inv1_ sg13g2_inv_1 1
-    inv4_ sg13g2_inv_4 1
-    buf1_ sg13g2_buf_1 1
-    buf4_ sg13g2_buf_4 1
-}
-
-# a cluster's spare registers are clocked through its own buffer from the nearest leaf with room
-# under the fanout limit of the ungated trees of the top's own registers, core or ring, below the
-# trunks that feed the partitions, so that a metal-only change needs no clock wire; their data and
-# scan pins are tied low and their resets high until such a change joins them to the logic and to
-# a reset leaf of their clock's domain
+# a cluster's clock buffer hangs on the ungated trees of the top's own registers, core or ring,
+# below the trunks that feed the partitions, so that a metal-only change needs no clock wire, and a
+# reset leaf of the same domain takes the registers' resets then
 set spare_clock_roots {clknet_core_top_regs clknet_ring_top_regs}
-set spare_clock_pins {CLK}
-set spare_clock_buffer sg13g2_buf_2
-set spare_tree_fanout 8
-set spare_high_pins {RESET_B}
-set spare_tie_fanout 8
 
 # clusters on two rows of twelve in the strip above the partitions, between the westmost and the
 # eastmost of the top's registers, since the strip's ends hold no logic and no clock leaf; the

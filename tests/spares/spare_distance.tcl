@@ -2,6 +2,7 @@ set block $env(BLOCK)
 set database $env(SPARES_DB)
 set report $env(SPARES_REPORT)
 source flow/tech/sg13g2.tcl
+source flow/lib/spare_mix.tcl
 source flow/$block/spares.tcl
 if {[info exists env(SPARES_MAX_DISTANCE)]} {
     set spare_max_distance $env(SPARES_MAX_DISTANCE)
