@@ -716,6 +716,9 @@ order and outline, which both sign-offs hold with ``[frozen]`` with the
 spare cells excepted. The stages and their settings are described under
 Scan and spare ECO in ``doc/flow.rst``, and the runs in
 ``runs/r19-partition-scan-spares.rst`` and ``runs/r20-top-spares.rst``.
+The release run at commit ``33521f0`` rebuilt both runs byte for byte from
+a clean checkout and passed every step of ``make signoff``
+(``runs/release-1.2.rst``), and the figures below are those of that run.
 
 Scan of the report limit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1137,10 +1140,10 @@ prints one line for each step and a count of those that passed.
 Open items
 ----------
 
-Both levels of release 1.2 pass their sign-off in the working build folder,
-the partition in run r19 and the top in run r20, and every own check of
-``make signoff`` passed on them, each run on its own; one ``make signoff``
-from a clean checkout has not been run on release 1.2. Flat setup passes by
+Both levels of release 1.2 pass their sign-off, the partition in run r19
+and the top in run r20, and one ``make signoff`` at commit ``33521f0`` from
+a clean checkout with an empty build folder passed every step on them.
+Flat setup passes by
 0.064 ns on the merge's path from ``u_merge/g_link[3].u_link/count[0]`` to
 ``u_merge/write_data[42]``, which read +0.069 ns in release 1.1, on the
 flow's extraction. The flow and the sign-off time the top's paths apart for

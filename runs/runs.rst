@@ -55,8 +55,9 @@ in the release run of 1.1, and r17 also, identical, in the working build
 folder before it. Run r19 is r17's partition, rebuilt byte for byte, with
 the report limit's registers linked into the scan chains and spare cells
 added by ECO stages, and run r20 is r18's top with spare cells added; both
-were built in the working build folder by the flow of release 1.2. Each
-run has its record beside this table.
+were built in the working build folder by the flow of release 1.2, and
+again, byte for byte, in the release run of 1.2 at commit ``33521f0``
+(``release-1.2.rst``). Each run has its record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and

@@ -13,37 +13,35 @@ per partition to one, so the chip has four channels and ten memories.
 
 Both levels are signed off on the die outline of the specification.
 Release 1.1 added a report limit to each channel bank by a functional ECO
-on release 1.0's partition. Release 1.2, whose flow and figures this
-commit holds, completes the partition's scan and adds spare cells to both levels by ECO stages on
-release 1.1's databases, with release 1.1's RTL: the partition's run r19
-and the top's run r20. In the working build folder the partition `mer_part`
-gives SIGNOFF PASS with 30 checks passed, among them `frozen`
-against release 1.1's final database, and the top `mer_top` gives SIGNOFF
-PASS with 31 checks passed, on a die of 3,627.84 x 1,209.60 um.
-Every own check of `make signoff` passed on these databases, each run on
-its own, and nothing stands in `signoff/pending`.
+on release 1.0's partition. Release 1.2 completes the partition's scan and
+adds spare cells to both levels by ECO stages on release 1.1's databases,
+with release 1.1's RTL: the partition's run r19 and the top's run r20.
 
-Release 1.2 is not yet made by one `make signoff` from a clean checkout: the
-figures of runs r19 and r20 are recorded in `runs/signoff.csv` by this
-commit, and that run, at this commit or a later one that changes no flow
-input, comes next, with its record `runs/release-1.2.rst`. Release 1.0 is
-commit `d0e3e4f` (`runs/release-1.0.rst`) and release 1.1 commit `740bb68`
-(`runs/release-1.1.rst`). Neither commit was built again for release 1.2.
-The flow of this commit leaves the inputs of release 1.0's partition
-unchanged, and rebuilt release 1.1's partition on it byte for byte as
-r17's, up to the dates in its GDS. The RTL
-is frozen at commit `051d10a`: from there on an RTL change needs a reason
-from a report, a review or a failing test. Commit `f4479bb` changes the RTL
-after the freeze for the change request of release 1.1, the report limit,
-and release 1.2 changes no RTL, since every new bench case passes on it.
+Release 1.2 was made by one `make signoff` at commit `33521f0`, from a
+clean checkout beside the locked limits with an empty build folder, and
+passed all 16 steps in one pass in 191 minutes (`runs/release-1.2.rst`).
+The partition `mer_part` gives SIGNOFF PASS with 31 checks passed, among
+them `frozen` against release 1.1's final database, and the top `mer_top`
+gives SIGNOFF PASS with 32 checks passed, on a die of 3,627.84 x 1,209.60
+um. Both levels also pass `signoff run --release`. The run rebuilt the
+databases of r19 and r20 byte for byte, and nothing stands in
+`signoff/pending`. Release 1.0 is commit `d0e3e4f`
+(`runs/release-1.0.rst`) and release 1.1 commit `740bb68`
+(`runs/release-1.1.rst`). Neither commit was built again for release 1.2,
+and the release run rebuilt both releases' partitions byte for byte on the
+flow of `33521f0`, up to the dates in their GDS files. The RTL is frozen
+at commit `051d10a`: from there on an RTL change needs a reason from a
+report, a review or a failing test. Commit `f4479bb` changes the RTL after
+the freeze for the change request of release 1.1, the report limit, and
+release 1.2 changes no RTL, since every new bench case passes on it.
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
 ## Targets
 
 Figures of the partition come from run r19 and those of the top from run
-r20, both built in the working build folder by the flow of release 1.2,
-and from their sign-off runs and own checks, unless the row says
+r20, as the release run of release 1.2 at commit `33521f0` rebuilt and
+judged them, with their sign-off runs and own checks, unless the row says
 otherwise.
 
 | target | specification | measured | run |
@@ -145,10 +143,6 @@ The flow's set-up, correlation records and ECO stages are described in
 
 Nothing stands in `signoff/pending`. Besides that:
 
-- Release 1.2 has not been made by one `make signoff` from a clean
-  checkout with an empty build folder; the figures above come from the
-  working build folder, each step run on its own. `signoff run --release`
-  has not been run on release 1.2.
 - Flat setup passes by +0.064 ns (run r20), and the top's own sign-off
   reads its paths faster than the flow does. The flow and the sign-off read
   two revisions of the standard-cell Liberty, whose pin capacitance ranges
@@ -167,13 +161,6 @@ Nothing stands in `signoff/pending`. Besides that:
 - The router of every ECO round also edits the wiring of clock nets that
   the round did not free, at their pins; the frozen clock tree compares
   cells, places and sinks and not wires.
-- `duplicates` finds four pairs of like lines in release 1.2's ECO code:
-  the two levels' spare mix in `flow/LEVEL/spares.tcl`, the loading of the
-  released database in `flow/lib/scan_eco.tcl` and
-  `flow/lib/functional_eco.tcl`, the antenna rounds of `scan_eco.tcl` and
-  `spares.tcl`, and the walk down a clock tree in `flow/lib/eco_cells.tcl`
-  and `spares.tcl`. Merging them changes the stages' inputs, and is left
-  for the change before the release run, which rebuilds every stage.
 - The functional ECO names the registers whose next state the change
   alters in `flow/mer_part/functional_eco.tcl`; the sign-off's equivalence
   check proves the result.
