@@ -133,8 +133,9 @@ Release verdicts
 ----------------
 
 ``signoff run --release`` ran on both levels in the same clone, the
-partition's from 03:13, once its sign-off in the release run had passed,
-and the top's from 03:58, each with its own ``--out`` under
+partition's from 03:12, beside the release run's own sign-off of the
+partition, and the top's from 03:58, after the release run's sign-off of
+the top had passed, each with its own ``--out`` under
 ``build/signoff-release/``. Both reports carry ``release: true``::
 
     SIGNOFF PASS mer_part: 31 passed; not applicable: rebuilt, levels, faults
