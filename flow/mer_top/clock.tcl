@@ -321,31 +321,41 @@ proc insert_clock_delay {inst index} {
     global_route -end_incremental
 }
 
-# delay buffers ahead of the tap until the top's registers reach the partitions' registers
-# at the slow corner: the partitions' pins plus their own insertion, against the top's mean
-# arrival
-proc balance_top_registers {clock port_name tap_name} {
-    set corner slow
-    set insertion [partition_insertion $port_name $corner]
-    set pins [get_pins u_part*/$port_name]
-    set tap [[ord::get_db_block] findInst $tap_name]
+# delay buffers ahead of a clock buffer until the arrival that the measure command returns, with
+# its target, comes within half a buffer's step of the target
+proc delay_clock_buffer {buffer limit measure} {
     set stage 0.1
     set count 0
     while {1} {
         estimate_global_route_parasitics
-        set target [expr {[pin_mean_arrival $pins $corner] + $insertion}]
-        set arrival [mean_clock_arrival $clock $corner]
-        utl::report [format "%s: top registers at %.3f ns, partitions' registers at %.3f ns (pins %.3f, insertion %.3f), %d delay buffers" \
-            $clock $arrival $target [expr {$target - $insertion}] $insertion $count]
+        lassign [{*}$measure $count] arrival target
         if {$count} {
             set stage [expr {max(0.02, $arrival - $previous)}]
         }
-        if {$target - $arrival < $stage / 2 || $count >= 40} break
+        if {$target - $arrival < $stage / 2 || $count >= $limit} break
         set previous $arrival
-        insert_clock_delay $tap $count
+        insert_clock_delay $buffer $count
         incr count
     }
+}
+
+# delay buffers ahead of the tap until the top's registers reach the partitions' registers
+# at the slow corner: the partitions' pins plus their own insertion, against the top's mean
+# arrival
+proc balance_top_registers {clock port_name tap_name} {
+    set insertion [partition_insertion $port_name slow]
+    set pins [get_pins u_part*/$port_name]
+    set tap [[ord::get_db_block] findInst $tap_name]
+    delay_clock_buffer $tap 40 [list top_register_arrival $clock $pins $insertion]
     set_layer_estimate placement
+}
+
+proc top_register_arrival {clock pins insertion count} {
+    set target [expr {[pin_mean_arrival $pins slow] + $insertion}]
+    set arrival [mean_clock_arrival $clock slow]
+    utl::report [format "%s: top registers at %.3f ns, partitions' registers at %.3f ns (pins %.3f, insertion %.3f), %d delay buffers" \
+        $clock $arrival $target [expr {$target - $insertion}] $insertion $count]
+    return [list $arrival $target]
 }
 
 # delay buffers ahead of each report buffer's clock buffer until the memory leads the top's
@@ -353,28 +363,20 @@ proc balance_top_registers {clock port_name tap_name} {
 # them by 1.49 ns once the strip's register tree had been built (r14), against a budget of 0.4 to
 # 0.9 ns.
 proc delay_memory_clocks {} {
-    set corner slow
     foreach memory [memories] {
         set clock_pin [$memory findITerm A_CLK]
         set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
         set pins [get_pins [$memory getName]/A_CLK]
-        set stage 0.1
-        set count 0
-        while {1} {
-            estimate_global_route_parasitics
-            set registers [mean_clock_arrival core_clk $corner]
-            set target [expr {$registers - $::memory_clock_lead}]
-            set arrival [pin_mean_arrival $pins $corner]
-            utl::report [format "%s: clock at %.3f ns, top registers at %.3f ns, target lead %.2f ns, %d delay buffers" \
-                [$memory getName] $arrival $registers $::memory_clock_lead $count]
-            if {$count} {
-                set stage [expr {max(0.02, $arrival - $previous)}]
-            }
-            if {$target - $arrival < $stage / 2 || $count >= 20} break
-            set previous $arrival
-            insert_clock_delay $buffer $count
-            incr count
-        }
+        delay_clock_buffer $buffer 20 [list memory_clock_arrival [$memory getName] $pins]
     }
     set_layer_estimate placement
+}
+
+proc memory_clock_arrival {name pins count} {
+    set registers [mean_clock_arrival core_clk slow]
+    set target [expr {$registers - $::memory_clock_lead}]
+    set arrival [pin_mean_arrival $pins slow]
+    utl::report [format "%s: clock at %.3f ns, top registers at %.3f ns, target lead %.2f ns, %d delay buffers" \
+        $name $arrival $registers $::memory_clock_lead $count]
+    return [list $arrival $target]
 }
