@@ -75,6 +75,15 @@ $(eval $(call stage_inputs,10_detail_route,$(FLOW_LIB) $(SDC) flow/lib/detail_ro
 $(eval $(call stage_inputs,11_extracted_repair,$(FLOW_LIB) $(SDC) flow/lib/extracted_repair.tcl,$(BUILD_DIR)/10_detail_route.odb $(BUILD_DIR)/10_detail_route.spef))
 $(eval $(call stage_inputs,12_fill,$(FLOW_LIB) flow/lib/fill.tcl,$(BUILD_DIR)/11_extracted_repair.odb))
 
+# releases 1.0 to 1.2 were built on fast parasitics at 0.786 of nominal capacitance, where
+# sign-off's fast extraction holds 0.88. The extractions that feed their stages keep the released
+# factor, so that those stages rebuild byte for byte: the detailed routes' of release 1.0's
+# partition and of the top, which their repair stages read, and the final one of release 1.0's
+# partition, whose views the top is built on. Every other extraction, and every one of a new
+# block, writes 0.88.
+RELEASED_EXTRACTIONS := $(RELEASE_PART_DIR)/10_detail_route $(RELEASE_PART_DIR)/final build/mer_top/10_detail_route
+extract_fast = $(if $(filter $(BUILD_DIR)/$(1),$(RELEASED_EXTRACTIONS)),released,corrected)
+
 # a level with edits of its own for the routed database runs them as a stage between fill and the
 # final database
 ROUTED_ECO := $(wildcard flow/$(BLOCK)/routed_eco.tcl)
@@ -92,7 +101,7 @@ endif
 export FINAL_INPUT SPARES_INPUT
 ROUTED_ECO_QUERY := flow/lib/routed_eco_query.tcl tests/timing/flat_design.tcl tests/common/stage_origin.tcl \
     $(BUILD_DIR)/12_fill_slow.spef
-$(eval $(call stage_inputs,extract_12_fill,$(FLOW_LIB) flow/lib/extract.tcl,$(BUILD_DIR)/12_fill.odb))
+$(eval $(call stage_inputs,extract_12_fill,$(FLOW_LIB) flow/lib/extract.tcl,$(BUILD_DIR)/12_fill.odb,$(call extract_fast,12_fill)))
 $(eval $(call stage_inputs,13_routed_eco,$(FLOW_LIB) $(SDC) flow/lib/routed_eco.tcl $(ROUTED_ECO) $(ROUTED_ECO_QUERY),$(BUILD_DIR)/12_fill.odb $(BUILD_DIR)/12_fill.spef $(HARDENED_TIMING)))
 
 # a functional ECO on a released final database: the cones of the new and changed registers are
@@ -176,12 +185,16 @@ eco: $(BUILD_DIR)/13_routed_eco.odb
 
 # parasitics of a routed stage, extracted by openrcx in a session of their own
 EXTRACT_STAGE ?= final
-$(eval $(call stage_inputs,extract_10_detail_route,$(FLOW_LIB) flow/lib/extract.tcl,$(BUILD_DIR)/10_detail_route.odb))
-$(eval $(call stage_inputs,extract_final,$(FLOW_LIB) flow/lib/extract.tcl,$(BUILD_DIR)/final.odb))
+$(eval $(call stage_inputs,extract_10_detail_route,$(FLOW_LIB) flow/lib/extract.tcl,$(BUILD_DIR)/10_detail_route.odb,$(call extract_fast,10_detail_route)))
+$(eval $(call stage_inputs,extract_final,$(FLOW_LIB) flow/lib/extract.tcl,$(BUILD_DIR)/final.odb,$(call extract_fast,final)))
 extract: $(BUILD_DIR)/$(EXTRACT_STAGE).spef
 $(BUILD_DIR)/%.spef: $(BUILD_DIR)/extract_%.inputs
-	EXTRACT_STAGE=$* $(OPENROAD) flow/lib/extract.tcl > $(BUILD_DIR)/logs/extract_$*.log 2>&1 \
+	EXTRACT_STAGE=$* EXTRACT_FAST=$(call extract_fast,$*) $(OPENROAD) flow/lib/extract.tcl > $(BUILD_DIR)/logs/extract_$*.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/logs/extract_$*.log; exit 1; }
+
+# the corner files are written with the nominal one
+$(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_fast.spef: $(BUILD_DIR)/%.spef
+	@test -f $@
 
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 
@@ -210,7 +223,7 @@ $(BUILD_DIR)/reports/placement.png: $(BUILD_DIR)/image.inputs
 # (VIEW_STAGE=7_detail_place writes them from the placement, so that the top can start earlier)
 VIEW_CORNERS := typ slow fast
 VIEW_STAGE ?= final
-$(eval $(call stage_inputs,views,$(FLOW_LIB) $(SDC) flow/lib/views.tcl flow/lib/timing_model.tcl,$(BUILD_DIR)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/final.spef)))
+$(eval $(call stage_inputs,views,$(FLOW_LIB) $(SDC) flow/lib/views.tcl flow/lib/timing_model.tcl,$(BUILD_DIR)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/final.spef $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef)))
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).lib)
 $(BUILD_DIR)/views/$(BLOCK)_%.lib: $(BUILD_DIR)/views.inputs
 	VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/lib/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 \
@@ -403,7 +416,7 @@ SIGNOFF_BESIDE := part-final signoff-part
 SIGNOFF_STREAM := top-final
 SIGNOFF_TOP := signoff-top ir-shares handoff-final
 SIGNOFF_DECK := antenna-top
-SIGNOFF_CHECKS := scan-final spares-final xsim-final flat-timing clock-report part-correlation part-margins
+SIGNOFF_CHECKS := spef-check scan-final spares-final xsim-final flat-timing clock-report part-correlation part-margins
 SIGNOFF_STEPS := $(SIGNOFF_FIRST) top-build $(SIGNOFF_BESIDE) $(SIGNOFF_STREAM) $(SIGNOFF_TOP) $(SIGNOFF_DECK) \
     $(SIGNOFF_CHECKS)
 BESIDE_JOBS ?= 4
