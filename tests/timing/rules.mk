@@ -7,7 +7,8 @@ CLOCK_CORNERS := slow fast
 session_mode = $(word 1,$(subst _, ,$(1)))
 session_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad clock-report-skew-bad clock-report-margin-bad
+.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad clock-report-skew-bad clock-report-margin-bad \
+    clock-report-spares-bad
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -83,6 +84,24 @@ clock-report-margin-bad:
 	    && grep -q "^FAIL: write setup margin .* below the floor of 5.0 ns" $(FLAT_DIR)/bad/clock_margin.log \
 	    && echo "clock-report-margin-bad: the clock report failed on the write margin alone"
 
+# the report on copies of both netlists in which one spare cluster's clock buffer has lost its
+# input must fail on those clusters' registers, and on no other cluster
+clock-report-spares-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	sed '/^ *sg13g2_buf_2 spare_c05_clockbuf /,/;/ s/\.A([^)]*)/.A()/' build/mer_top/final.v > $(FLAT_DIR)/bad/mer_top_cut_spare_clock.v
+	sed '/^ *sg13g2_buf_2 spare_c11_clockbuf /,/;/ s/\.A([^)]*)/.A()/' build/mer_part/final.v > $(FLAT_DIR)/bad/mer_part_cut_spare_clock.v
+	@! cmp -s build/mer_top/final.v $(FLAT_DIR)/bad/mer_top_cut_spare_clock.v || { echo "clock-report-spares-bad: no spare_c05_clockbuf in the top"; exit 1; }
+	@! cmp -s build/mer_part/final.v $(FLAT_DIR)/bad/mer_part_cut_spare_clock.v || { echo "clock-report-spares-bad: no spare_c11_clockbuf in the partition"; exit 1; }
+	@FLAT_CORNER=slow FLAT_TOP_NETLIST=$(FLAT_DIR)/bad/mer_top_cut_spare_clock.v FLAT_PART_NETLIST=$(FLAT_DIR)/bad/mer_part_cut_spare_clock.v \
+	    CLOCK_REPORT=$(FLAT_DIR)/bad/clock_report_spares.txt \
+	    $(FLAT_STA) tests/timing/clock_report.tcl > $(FLAT_DIR)/bad/clock_spares.log 2>&1; \
+	    status=$$?; grep "^FAIL: spare cluster" $(FLAT_DIR)/bad/clock_spares.log; \
+	    test $$status -ne 0 \
+	    && grep -q "^FAIL: spare cluster c05 of mer_top: 2 of its 2 spare registers have no clock arrival" $(FLAT_DIR)/bad/clock_spares.log \
+	    && grep -q "^FAIL: spare cluster c11 of mer_part in u_part0: 2 of its 2 spare registers have no clock arrival" $(FLAT_DIR)/bad/clock_spares.log \
+	    && test $$(grep -c "^FAIL: spare cluster" $(FLAT_DIR)/bad/clock_spares.log) -eq 2 \
+	    && echo "clock-report-spares-bad: the clock report failed on the spare clusters without a clock"
+
 # setup and hold of every saved stage of a level, timed as the flow times it (scan_en free) and
 # in the functional mode, from the databases in SLACK_SOURCE; nothing there is written or rebuilt.
 # A routed stage is timed on the extraction of its own database: the flow's where its list of
@@ -109,7 +128,8 @@ stage-slack:
 	        tclsh tests/timing/stage_slack_table.tcl
 
 # a routed stage without an extraction of its own is extracted here as make extract does, from a
-# link to its database
+# link to its database, with the corrected fast factor unless SLACK_EXTRACT_FAST=released
+SLACK_EXTRACT_FAST ?= corrected
 stage-slack-extract-%:
 	@test -f $(SLACK_SOURCE)/$*.odb || { echo "stage-slack: no database $(SLACK_SOURCE)/$*.odb"; exit 1; }
 	@sum=$$(md5sum $(SLACK_SOURCE)/$*.odb | cut -d' ' -f1); \
@@ -117,7 +137,8 @@ stage-slack-extract-%:
 	    rm -f $(SLACK_DIR)/extract/extract_$*.inputs; \
 	    ln -sfn $(abspath $(SLACK_SOURCE)/$*.odb) $(SLACK_DIR)/extract/$*.odb; \
 	    echo "stage-slack: extracting $(SLACK_SOURCE)/$*.odb"; \
-	    EXTRACT_STAGE=$* BUILD_DIR=$(SLACK_DIR)/extract $(SLACK_OPENROAD) flow/lib/extract.tcl > $(SLACK_DIR)/extract/extract_$*.log 2>&1 \
+	    EXTRACT_STAGE=$* EXTRACT_FAST=$(SLACK_EXTRACT_FAST) BUILD_DIR=$(SLACK_DIR)/extract $(SLACK_OPENROAD) flow/lib/extract.tcl \
+	        > $(SLACK_DIR)/extract/extract_$*.log 2>&1 \
 	        || { tail -5 $(SLACK_DIR)/extract/extract_$*.log; exit 1; }; \
 	    echo "$$sum  $(SLACK_SOURCE)/$*.odb" > $(SLACK_DIR)/extract/extract_$*.inputs
 
