@@ -14,6 +14,20 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*"]
 reason = "the spare cells are new, and their registers new sinks of the released tree, each cluster's behind its own buffer on a leaf with room; the report limit's nine registers become scan registers of the same name and stay sinks of their leaves"
 
+# every corner reads the kit's standard-cell Liberty, the files that the flow, the partition's
+# views and flat timing read, in place of sign-off's own copy of an earlier revision
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -16,6 +16,20 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["spare_*"]
 reason = "spare cells, new in release 1.2, with their inputs tied or, for the registers, clocked through each cluster's own buffer from a leaf with room, and their outputs open"
 
+# every corner reads the kit's standard-cell Liberty, the files that the flow, the partition's
+# views and flat timing read, in place of sign-off's own copy of an earlier revision
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
