@@ -1,7 +1,9 @@
 # static IR drop of each level and their sum, on the final databases and their extraction
 # (make extract EXTRACT_STAGE=final for each level first); the partition's feeds are the top's vias.
 # The judged drop takes the activity of the workload from each level's sign-off run on the same
-# database, and the drop with OpenSTA's default activity is reported beside it.
+# database, and the drop with OpenSTA's default activity is reported beside it. Each activity is
+# analyzed in an OpenROAD session of its own (tests/power/ir_pass.tcl), since a default pass that
+# followed the workload's in one session kept the input activity found with no clocks defined.
 IR_DIR := build/power
 IR_FEEDS_DIR := $(IR_DIR)/feeds
 IR_PART := mer_part
