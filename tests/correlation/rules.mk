@@ -26,7 +26,9 @@ rc-correlation:
 
 # the generator of the correlated per-layer values, run once for each level, since the top's
 # Metal4 and Metal5 wires extract 15% and 55% above the partition's; RC_WRITE_LAYERS narrows the
-# layers taken from the run. Their own check is make rc-correlation.
+# layers taken from the run. Their own check is make rc-correlation. CORRELATED_TECH on the command
+# line writes a file that no stage reads, which starts from the level's entry in the flow's file and
+# is judged with RC_SETTINGS.
 RC_WRITE_LAYERS ?=
 rc-correlate-write:
 	@mkdir -p $(CORRELATION_DIR)
@@ -37,11 +39,14 @@ rc-correlate-write:
 	    || { tail -5 $(CORRELATION_DIR)/rc_correlate_write.log; exit 1; }
 	@head -1 $(CORRELATED_TECH)
 
-# the correlated values with Metal3's capacitance cut by a fifth must fail on Metal3 and pass Metal2
+# the correlated values with Metal3's capacitance cut by a fifth must fail on Metal3 and pass Metal2.
+# The values skewed are those of CORRELATED_TECH, so that a level whose flow values already fail on
+# Metal3, as the top's do, is skewed from values of its own that pass.
 rc-correlation-bad:
 	@mkdir -p $(CORRELATION_DIR)
 	@rm -f $(BUILD_DIR)/reports/rc_correlation_broken.txt
 	@ROUTED_STAGE=$(ROUTED_STAGE) CORRELATION_DIR=$(CORRELATION_DIR) RC_SETTINGS=tests/correlation/skewed_layer_rc.tcl \
+	    RC_SKEWED_BASE=$(CORRELATED_TECH) \
 	    RC_REPORT=rc_correlation_broken.txt $(OPENROAD) tests/correlation/rc_correlation.tcl \
 	    > $(CORRELATION_DIR)/rc_correlation_broken.log 2>&1; \
 	    status=$$?; grep -E "^(Metal|layer|nets|paths|rc-correlation)" $(BUILD_DIR)/reports/rc_correlation_broken.txt; \
@@ -75,7 +80,8 @@ stage-margins:
 	exit $$status
 
 # the functional check against an extraction whose capacitances are scaled up threefold must fail
-# at every stage, on the endpoint lists that stage-margins wrote
+# at every stage, on the endpoint lists that stage-margins wrote; and a routed database that does not
+# descend from their detailed route, the global route itself here, must stop it before any timing
 MARGIN_BAD_SPEF := $(CORRELATION_DIR)/margins/scaled.spef
 stage-margins-bad:
 	@test -f $(CORRELATION_DIR)/margins/func-9_global_route.txt || { echo "stage-margins-bad: run make stage-margins first"; exit 1; }
@@ -88,3 +94,8 @@ stage-margins-bad:
 	    && grep -q "^stage-margins func: FAIL, [0-9]* endpoints met a stage margin" $(BUILD_DIR)/reports/stage_margins_broken.txt \
 	    && test $$(awk '$$1 ~ /^(placement|clock_tree|global_route)$$/ && $$5 > 0' $(BUILD_DIR)/reports/stage_margins_broken.txt | wc -l) -eq 3 \
 	    && echo "stage-margins-bad: the check failed on the scaled extraction"
+	@$(call margin_step,func,extracted,MARGIN_SPEF=$(MARGIN_BAD_SPEF) ROUTED_STAGE=9_global_route,_unlinked); \
+	    status=$$?; tail -1 $(CORRELATION_DIR)/margins/func-extracted_unlinked.log; \
+	    test $$status -ne 0 \
+	    && grep -q "does not descend from $(BUILD_DIR)/10_detail_route.odb" $(CORRELATION_DIR)/margins/func-extracted_unlinked.log \
+	    && echo "stage-margins-bad: the check stopped on a routed database outside the listed run"

@@ -1,4 +1,4 @@
-source flow/tech/sg13g2_correlated.tcl
+source $::env(RC_SKEWED_BASE)
 
 # the correlated values with Metal3's capacitance cut by a fifth
 set skewed {}

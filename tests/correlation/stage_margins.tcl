@@ -30,6 +30,40 @@ if {$stage eq "extracted"} {
     }
 }
 
+# the databases of this build folder that a stage's input list holds at their present checksum
+proc input_stages {stage} {
+    set inputs [file join $::build_dir $stage.inputs]
+    if {![file exists $inputs]} {
+        return {}
+    }
+    set handle [open $inputs]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set found {}
+    foreach line $lines {
+        if {[regexp {^[0-9a-f]{32}  (\S+)\.odb$} $line -> path] && [file dirname $path] eq $::build_dir} {
+            set name [file tail $path]
+            if {$name ni $found && [made_from $inputs $path.odb]} {
+                lappend found $name
+            }
+        }
+    }
+    return $found
+}
+
+# the routed database must descend from the detailed route that the endpoint lists lead to, through
+# the input list of each stage between them, which on the top are repair, fill, routed ECO and spares
+if {$stage eq "extracted"} {
+    set chain [list $routed_stage]
+    while {[lindex $chain end] ne "10_detail_route"} {
+        set parents [input_stages [lindex $chain end]]
+        if {[llength $parents] != 1 || [lindex $parents 0] in $chain} {
+            error "[stage_db $routed_stage] does not descend from [stage_db 10_detail_route] by the stages' input lists, stopped at [lindex $chain end] with [llength $parents] input databases"
+        }
+        lappend chain [lindex $parents 0]
+    }
+}
+
 # constraints of the mode as sign-off reads them, with scan_en held at 0 in the functional mode: the
 # flow leaves it free, and its paths into the ring domain's scan pins are timed in no mode
 proc read_mode_constraints {mode tree_built} {
@@ -116,6 +150,7 @@ say "margins (ns): $margins ($margins_source)"
 set worst [tcl::mathfunc::min {*}[dict values $slacks]]
 say [format "extracted: %s with %s, %d endpoints, worst setup slack %.3f ns, %d drivers without a net unannotated" \
     [stage_db $routed_stage] $spef_file [dict size $slacks] $worst $unannotated]
+say "stages from the detailed route, by their input lists: [join [lreverse $chain] { to }]"
 say ""
 say [format "%-14s %-15s %10s %11s %12s %10s %10s" stage parasitics endpoints "met margin" "neg. routed" "not timed" "stage wns"]
 
