@@ -416,12 +416,13 @@ SIGNOFF_BESIDE := part-final signoff-part
 SIGNOFF_STREAM := top-final
 SIGNOFF_TOP := signoff-top ir-shares handoff-final
 SIGNOFF_DECK := antenna-top
-SIGNOFF_CHECKS := spef-check scan-final spares-final xsim-final flat-timing clock-report part-correlation part-margins
+SIGNOFF_CHECKS := spef-check scan-final spares-final xsim-final flat-timing clock-report part-correlation part-margins \
+    top-margins eco-clocks
 SIGNOFF_STEPS := $(SIGNOFF_FIRST) top-build $(SIGNOFF_BESIDE) $(SIGNOFF_STREAM) $(SIGNOFF_TOP) $(SIGNOFF_DECK) \
     $(SIGNOFF_CHECKS)
 BESIDE_JOBS ?= 4
 .PHONY: signoff part-base part-final top-build top-final signoff-part signoff-top scan-final xsim-final antenna-top \
-    part-correlation part-margins handoff-final
+    part-correlation part-margins top-margins eco-clocks handoff-final
 part-base:
 	$(MAKE) final views BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR) THREADS=$(THREADS)
 	$(MAKE) extract BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR) EXTRACT_STAGE=final THREADS=$(THREADS)
@@ -443,6 +444,11 @@ signoff-part:
 
 signoff-top:
 	signoff run signoff/mer_top.toml --out build/signoff/mer_top -j $(SIGNOFF_JOBS)
+
+# the kit's extra rule decks on the top's GDS, which take hours and stay out of make signoff
+.PHONY: decks-top
+decks-top:
+	signoff run signoff/mer_top.decks.toml --only drc --out build/signoff/mer_top-decks -j $(SIGNOFF_JOBS)
 
 # every scan check runs, so that one failing level hides no result of the other
 scan-final:
@@ -472,6 +478,14 @@ part-correlation:
 
 part-margins:
 	$(MAKE) stage-margins BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR)
+
+# the top's stage margins, judged on its final database through the routed ECO and the spares
+top-margins:
+	$(MAKE) stage-margins BLOCK=mer_top BUILD_DIR=build/mer_top
+
+# the clock wiring that each ECO stage changed, and the arrival it moved
+eco-clocks:
+	$(MAKE) eco-clock-wires
 
 signoff:
 	@mkdir -p build/signoff/logs; rm -f build/signoff/logs/*.status; \
