@@ -7,9 +7,10 @@ levels run the same Tcl flow on OpenROAD, one database a stage under
 ``build/LEVEL``, as the Coupar-MER integration notes give it in their section
 Flow. This manual gives the technology set-up that every stage reads, the
 correlation of the flow's wire estimate with OpenRCX extraction, and the ECO
-stage on the routed database, with the records of run r11, the last run that
-completed both levels. A block that follows uses the same set-up and repeats
-the correlation for itself.
+stage on the routed database, with the records of run r11 and of the runs
+after it, and release 1.3's corrections of the set-up in run r21. A block
+that follows uses the same set-up and repeats the correlation for itself, as
+Starting a new block gives it.
 
 Technology set-up
 -----------------
@@ -239,6 +240,75 @@ The target passes only when the committed set-up passes and the copy fails on
 these four items and on its difference from the generator's output, and on no
 other item.
 
+Liberty and extraction at the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every session of the flow reads the kit's standard-cell Liberty of each
+corner that it loads, ``sg13g2_stdcell_CORNER.lib`` under ``PDK_ROOT``,
+revision 0.1.4. Since release 1.3 the sign-off configurations of both levels
+name the same three files by ``[[corner]]`` entries with ``lib``, written
+with ``$PDK_ROOT`` so that the repository names no machine path. The
+sign-off, the flow, the partition's timing views and flat timing therefore
+read one revision, and the sign-off's own copy of revision 0.1.3 is no
+longer read. The records under Delay calculation against the sign-off give
+what the two revisions changed.
+
+``make extract`` runs ``flow/lib/extract.tcl`` in a session of its own on a
+routed database. OpenRCX extracts it once with the kit's pattern rules, which
+hold a nominal corner only, and the script writes three files from that one
+extraction.
+
+==================== ======================================= =====================
+file                 capacitance of every net                written after
+==================== ======================================= =====================
+``STAGE.spef``       nominal                                 the extraction
+``STAGE_slow.spef``  1.12 of nominal                         ``adjust_rc`` by 1.12
+``STAGE_fast.spef``  0.88 of nominal                         ``adjust_rc`` by 0.88
+==================== ======================================= =====================
+
+The factors are those of the sign-off's extraction with the same rules.
+``adjust_rc`` scales the extracted values and does not compound, so each
+call takes its factor against nominal. Releases 1.0 to 1.2 divided the fast
+factor by the slow one and so wrote their fast files at 0.786 of nominal.
+
+Release 1.3 keeps the databases of release 1.2, and the released stages are
+not run again on the corrected extraction. The Makefile keeps both apart
+with the list ``RELEASED_EXTRACTIONS``, which names the extractions that
+feed a released stage, and every other extraction takes the corrected
+factor. The last line of each extraction's list of inputs names its factor,
+``released`` or ``corrected``, so that a change of factor extracts again,
+and a released stage that reads the file still rebuilds byte for byte.
+
+============================================= =========== =========================================
+extraction                                    fast factor read by
+============================================= =========== =========================================
+``build/mer_part_base/10_detail_route``       released    the repair stage of release 1.0's partition
+``build/mer_part_base/final``                 released    that partition's views, on which the top
+                                                          is built
+``build/mer_top/10_detail_route``             released    the top's repair stage
+``build/mer_top/12_fill``                     corrected   the top's routed ECO, which reads the
+                                                          nominal and slow files only
+``build/mer_part/final``, ``build/mer_top/``  corrected   the partition's views for the top's
+``final``                                                 sign-off and the hand-off, flat timing,
+                                                          the clock report and the IR shares
+============================================= =========== =========================================
+
+A new block has no released stage, so the list names nothing of it and all
+its extractions are corrected. ``make stage-slack`` extracts a stage without
+an extraction of its own with the corrected factor, or with the released one
+when ``SLACK_EXTRACT_FAST=released`` is given.
+
+``make spef-check`` (``tests/extraction/``) reads every SPEF in the folders
+of release 1.0's partition, release 1.2's partition and the top. It holds the
+total capacitance of every net of each corner file to its nominal file at
+the factor that the extraction's list of inputs names, within 1e-4. A corner
+file without its nominal file, a nominal file without both corner files, a
+list that names no factor, a net missing from one file or a name map that
+differs fails the check. ``make spef-check-bad`` holds release 1.0's
+partition to the corrected factor and passes only when the check fails on its
+two fast files, which are release 1.2's as that release built them, and on
+no slow file.
+
 Correlation records
 -------------------
 
@@ -396,6 +466,33 @@ global route   0.05   global routing 10436      10431      0          10432     
 0.086 ns after the clock tree and 0.003 ns at global route, and at placement
 it equals the placement report's WNS below.
 
+Release 1.3 records the top's margins the same way, on the endpoint lists of
+its placement, clock tree and global route against its final database and
+slow extraction (``make top-margins``, run r21). The final database descends
+from the detailed route through the repair, fill, routed ECO and spare
+stages, and the check follows that chain through the stages' lists of
+inputs before it times anything. The functional mode's worst extracted
+slack is +0.064 ns over 8,219 endpoints, and the shift mode's +5.170 ns over
+8,217.
+
+============== ====== ============== ========== ========== ========== ========== ========== ==========
+stage          margin parasitics     functional functional functional shift      shift      shift
+               (ns)                  endpoints  met margin negative   endpoints  met margin negative
+                                                           extracted                        extracted
+============== ====== ============== ========== ========== ========== ========== ========== ==========
+placement      0.15   placement      8207       8206       0          8207       8207       0
+clock tree     0.10   placement      8219       8219       0          8215       8215       0
+global route   0.05   global routing 8219       8219       0          8215       8215       0
+============== ====== ============== ========== ========== ========== ========== ========== ==========
+
+``mer_top``, r21, ``build/mer_top/reports/stage_margins_func.txt`` and
+``stage_margins_shift.txt``. The functional mode's worst stage slack was
+-0.078 ns at placement, +0.144 ns after the clock tree and +0.159 ns at
+global route. The partition's margins, read again in run r21 on the
+corrected extraction, pass in both modes with a worst extracted slack of
++0.070 ns and +4.863 ns, as in release 1.2, since the check reads the slow
+file alone.
+
 The flow's own stage reports time the functional constraints with
 ``scan_en`` free. They give the following setup WNS and TNS and worst hold
 slack, at the slow and fast corners (run r11,
@@ -504,44 +601,55 @@ timing time one corner a session and choose
 ``u_merge/g_link[3].u_link/entry_data[2][25]``. Port paths in the flow's
 stages thus read up to about 0.01 ns apart from the sign-off.
 
-The flow's figures are the pessimistic ones, and ``make flat-timing`` holds
-the design to them. The proposal is to let the sign-off read the kit's
-Liberty of each corner through a ``[[corner]]`` entry with ``lib`` in
-``signoff/mer_top.toml`` and ``signoff/mer_part.toml``, so that the
-sign-off, the flow and the partition views read one revision. Measured in a
-scratch session of one corner with the sign-off's parasitics, the top's
-setup slack would become +0.021 ns at the slow corner, and its hold slack
-+0.051 ns at the fast corner on ``u_merge/g_link[0].u_link/entry_data[1][62]``
-(with the fast parasitics below), where the sign-off now reads +0.075 ns.
-The change was not made and the sign-off was not run with it.
+The flow's figures were the pessimistic ones, and ``make flat-timing`` held
+the design to them. Release 1.3 lets the sign-off read the kit's Liberty of
+each corner through ``[[corner]]`` entries in ``signoff/mer_top.toml`` and
+``signoff/mer_part.toml``. On the unchanged databases of release 1.2 the
+sign-off now reads the top's setup at +0.064 ns on
+``u_merge/write_data[42]``, equal to flat timing, and its hold at +0.051 ns
+on ``u_merge/g_link[0].u_link/entry_data[1][62]``, as the scratch sessions
+of r16 gave it. The partition's setup moves further, from +0.285 ns to
++0.081 ns on the divider's path from ``u_channel0/u_baseline/y1[0]`` to
+``u_channel0/u_edge/u_divider1/operand_numerator[12]``, and its hold from
++0.063 ns to +0.042 ns at the memory's ``A_ADDR[4]`` (run r21).
 
 Fast-corner extraction
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/lib/extract.tcl`` writes the slow extraction after
+Up to release 1.2, ``flow/lib/extract.tcl`` wrote the slow extraction after
 ``adjust_rc -cc_factor 1.12 -gndc_factor 1.12`` and then the fast one after
 ``adjust_rc`` with 0.88 / 1.12, on the understanding that the factors
 compound. They do not, since ``adjust_rc`` scales the extracted values each
-time. Every ``*_fast.spef`` of both levels holds 0.7857 of the nominal
-capacitance on every net (2,999 nets compared on the top's ``final_fast.spef``),
-where the sign-off's fast extraction holds 0.88. Flat timing, the clock
-report, the repair stage's hold and the partition's fast view all read the
-fast corner with about 11% less wire capacitance than the sign-off.
+time. Every ``*_fast.spef`` of both levels held 0.7857 of the nominal
+capacitance on every net, where the sign-off's fast extraction holds 0.88.
+Flat timing, the clock report, the repair stage's hold and the partition's
+fast view all read the fast corner with about 11% less wire capacitance than
+the sign-off.
 
-A scratch extraction of the top's ``final.odb`` with the same commands and
-``adjust_rc -cc_factor 0.88 -gndc_factor 0.88`` for the fast file writes
-0.88 of nominal, and the slow file is unchanged. The effect, measured in
-scratch sessions, is the following. The change belongs to a stage script
-and reruns extraction and the views, so it stands as a proposal.
+Release 1.3 writes the fast file at 0.88 of nominal, as Liberty and
+extraction at the corners gives it, and keeps 0.786 only where a released
+stage reads the file. The figures below read the released databases with
+each fast file. The left column is release 1.2's run at commit ``33521f0``
+and, for the repair stage, ``make stage-slack`` on its output extracted with
+the released factor; the right column is run r21.
 
-====================================================== ============== ==============
-figure                                                 fast at 0.786  fast at 0.88
-====================================================== ============== ==============
-flat hold, functional mode, fast corner (ns)           +0.046         +0.049
-flat setup, functional mode, fast corner (ns)          +2.499         +2.476
-top hold on ``entry_data[1][62]``, sign-off's Liberty  +0.088         +0.075
-top hold on ``entry_data[1][62]``, kit's Liberty       +0.065         +0.051
-====================================================== ============== ==============
+========================================================= ============== ==============
+figure                                                    fast at 0.786  fast at 0.88
+========================================================= ============== ==============
+flat hold, functional mode, fast corner (ns)              +0.045         +0.049
+flat setup, functional mode, fast corner (ns)             +2.497         +2.468
+clock report, fast corner, core clock over the die (ns)   0.899 to 1.313 0.923 to 1.358
+repair stage's output, ``mer_part``, worst hold (ns)      +0.039         +0.042
+repair stage's output, ``mer_top``, worst hold (ns)       +0.065         +0.051
+========================================================= ============== ==============
+
+The repair stage left no hold miss that the lighter file hid. Its worst hold
+path at the top, into ``u_merge/g_link[0].u_link/entry_data[1][62]``, has
+0.014 ns less than the stage read, and the partition's worst, at its memory's
+``A_ADDR[4]``, 0.003 ns more. The routed ECO and the spare stages after the
+repair did not move that path at the top, where the sign-off reads +0.051 ns
+on it in run r21. Flat setup at the slow corner and the slow and nominal
+files are unchanged.
 
 Wire capacitance of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,10 +708,64 @@ The whole nets would pass, and the paths would fail further. The 200 worst
 paths of the new estimate are the report stream's paths from ``rpt_ready``,
 whose sparser nets it now reads up to 12% slow. The spread of about 5%
 between paths is the spread of track use in the strip, and no single value
-per layer brings the top's 200 worst paths within 5%. The top's entry is
-therefore left as it is, the path judgement at the top stays recorded and
-not judged, and the entry should be written again only with a change that
-reruns the top in any case.
+per layer brings the top's 200 worst paths within 5%.
+
+Release 1.3 judges the top's correlation on its released routed database,
+``build/mer_top/10_detail_route.odb``, and its own extraction (run r21).
+That database is r15's, which r20 and the release runs rebuilt byte for
+byte. It holds the routes of the nets that the estimate timed, before the
+repair, the fill, the routed ECO and the spares. The values are fit and
+judged on that same database, so that each layer's mean ratio of 1.000
+holds by construction. ``make rc-correlate-write BLOCK=mer_top
+CORRELATED_TECH=tests/correlation/mer_top_correlated.tcl`` writes them into
+a file that no stage reads, and ``make rc-correlation BLOCK=mer_top
+RC_SETTINGS=tests/correlation/mer_top_correlated.tcl`` judges them. The
+released top's stages were built with the held values and were not run
+again with the new ones, and ``flow/tech/sg13g2_correlated.tcl`` is
+unchanged. The derivative judges its own values on a new layout.
+
+Three attempts followed the fit, each from the paths that it left outside
+5%. The first fit Metal3 on the nets of the 200 worst paths alone, each net
+weighted by the paths through it. The second kept the fitted values and
+lowered Metal3's global-route factor, so that global routes read Metal3 at
+the report stream's extracted value. The third raised Metal5's factor as
+well, since the paths still outside use Metal5 and the report stream does
+not. The attempts' values are scratch files of run r21 and are not
+committed.
+
+========================== ========== ========== ========== ========== ==========
+figure                     held       fitted     attempt 1  attempt 2  attempt 3
+========================== ========== ========== ========== ========== ==========
+Metal3 capacitance (fF/um, 0.1623     0.2038     0.1773     0.2038     0.2038
+nominal)
+Metal3, Metal5 global-     1.011,     0.998,     0.998,     0.808,     0.808,
+route factor               0.993      1.002      1.002      1.002      1.346
+layers within 10%          2 of 5     5 of 5     4 of 5     5 of 5     5 of 5
+whole nets                 0.832      0.989      0.904      0.989      0.989
+paths within 5%            77.5%      54.5%      74.0%      79.0%      83.0%
+lowest and highest ratio   0.850,     0.926,     0.887,     0.858,     0.900,
+                           1.040      1.124      1.068      1.048      1.073
+========================== ========== ========== ========== ========== ==========
+
+The best figure, 83.0%, is a compensation and not a capacitance. Metal5
+reads 35% above its extraction there, and both factors of attempts 2 and 3
+leave their meaning, routed length over estimated length, and were tuned on
+the paths they are judged on. Attempt 2's 79.0% is the best figure with
+values that stand for the wires, and neither goes into the flow. What limits
+every attempt is Metal3. On the merge's ``write_data`` paths, the capture
+paths and the sequencer's, 51% to 64% of the wire is Metal3 at 0.216 to
+0.222 fF/um, and on the report stream's paths from ``rpt_ready`` Metal3
+extracts at 0.169 fF/um. Each group alone would read within about 1% at its
+own value, and under any one value they lie 0.10 to 0.15 apart, which is
+wider than the 5% window. The path judgement of the top therefore stays
+open in ``signoff/pending`` as a project row, ``rc-correlation:mer_top``.
+
+A later block's set-up measures its values on a routed database of the
+floorplan that it will release and runs the block again with them, keeps
+the track use of its timing-critical routing even and below about half, by
+floorplan area and the layer adjustments of global routing, and otherwise
+judges its paths by class and leaves the closure to repair on extraction,
+with stage margins that cover the measured spread.
 
 Correlating a following block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -709,6 +871,49 @@ level        held nets
 Every stage sources ``flow/lib/eco.tcl`` and the level's ``eco.tcl`` through
 ``flow/lib/common.tcl``, so both are among the inputs of every stage after
 synthesis, and a change to either runs the level again from scan insertion.
+
+Clock wiring in the ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held nets keep their wires out of the round's own removal, but the
+router of the round still edits the wiring of clock nets that it did not
+free, at their pins, and the frozen clock tree of the sign-off compares
+cells, places and sinks and not wires. ``make eco-clock-wires``
+(``tests/eco/``) compares each ECO stage's database with its input database.
+It finds the clock nets by OpenSTA's clock network, reduces each net's wire
+to a sorted list of segments, vias and patches, and reports the nets whose
+wiring changed. It times both databases on their own extraction at the slow
+and fast corners, made in the session as ``make extract`` makes it, and
+reports the largest change of propagated clock arrival at the loads of the
+changed nets. Changed wiring is reported and does not fail the check, which
+fails only where it cannot compare: a missing database, no clock net, a load
+without an arrival or an extraction without wire capacitance on a routed
+clock net. ``make eco-clock-wires-bad`` destroys one clock net's wire, adds a
+stub to another and renames a third in a copy of ``14_scan_eco``, and passes
+only when a comparison in which no clock wire may change fails on those
+nets alone.
+
+The stages of release 1.2, in run r21:
+
+=============================== ========== ======= ===================== ======================================
+stage, against its input        clock nets changed largest change, slow, load
+                                           wiring  fast (ns)
+=============================== ========== ======= ===================== ======================================
+partition ``13_functional_eco`` 986        72      +0.017, +0.007        ``u_config/u_handshake/``
+against release 1.0's final                                              ``staged_data[102]``
+partition ``14_scan_eco``       986        42      +0.004, +0.003        ``u_config/g_channel[0].``
+against release 1.1's final                                              ``u_channel_config/pending_limit[2]``
+partition ``15_spares``         986, 1007  90      +0.026, +0.009        ``u_channel0/u_cfar/left_window[79]``
+top ``13_routed_eco``           875        1       +0.000, +0.000        ``clkbuf_leaf_2_clknet_core_top``
+top ``14_spares``               875, 893   33      +0.084, +0.024        ``u_port0/link_data[49]``
+=============================== ========== ======= ===================== ======================================
+
+The spare stages' changes come mostly from the leaves that feed the
+clusters' buffers: the top's ``clknet_leaf_71_clknet_core_top_regs`` grew
+from 29.0 um to 860.6 um, and the partition's
+``clknet_leaf_181_clk_core_regs`` from 19.7 um to 196.8 um. The 21 and 18
+nets added are the clusters' own clock nets. The sign-off of each stage
+timed its result, so these changes are inside its slack figures.
 
 Edits on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1065,3 +1270,106 @@ the top's routing and antennas, and the stage log
 diodes. The partition's ``eco_route_drc.rpt`` is older than r11's repair stage
 and is not from r11. The stage reports no violation counts or slack after the
 round.
+
+Starting a new block
+--------------------
+
+The block that follows Coupar-MER on this process starts from release 1.3's
+set-up. This section gives what it takes over unchanged, what it measures on
+its own floorplan before it trusts its timing, the order of the commands, and
+the known limits of the set-up with the runs that show them.
+
+What the block inherits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ==========================================================
+item                             where it is and what it holds
+================================ ==========================================================
+technology set-up                ``flow/tech/sg13g2.tcl``, written by ``make tech`` from the
+                                 kit and held to it by ``make tech-check``: the site, the
+                                 corners, the don't-use, hold, clock, tie, fill and decap
+                                 cells, the tracks, the routing layers Metal2 to TopMetal2
+                                 and the rail layer Metal1
+standard-cell Liberty            the kit's revision 0.1.4 of each corner, read by every
+                                 stage, the views, flat timing and, by ``[[corner]]``
+                                 entries, the sign-off
+extraction and its corners       OpenRCX with the kit's pattern rules, nominal, slow at
+                                 1.12 and fast at 0.88 of nominal, all corrected for a new
+                                 block (Liberty and extraction at the corners)
+flow library                     ``flow/lib``: the stage scripts, ``common.tcl`` with the
+                                 loading of a stage at its corners, the scan insertion and
+                                 the views written one corner a session
+ECO and spare stages             ``eco.tcl``, ``eco_cells.tcl``, ``eco_cones.tcl``,
+                                 ``functional_eco.tcl``, ``scan_eco.tcl``, ``spares.tcl``
+                                 and ``spare_mix.tcl`` in ``flow/lib``
+project checks                   ``tests/``: flat timing, the clock report, IR shares,
+                                 correlation and stage margins, scan and reset
+                                 simulations, spare distance, the strict antenna deck, the
+                                 SPEF check, the ECO clock wiring and the hand-off views
+================================ ==========================================================
+
+What the block measures itself
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-layer wire values and the global-route factors of a level hold only
+for the floorplan that they were measured on. The top's values, measured on
+r11's strip of about 348 um, read whole nets at 0.832 of extraction on the
+released strip of 204 um (r15), so a block measures its own.
+
+* Per-layer resistance and capacitance, and the global-route factors, on a
+  routed database of the floorplan that it will release.
+* The correlation of the estimate with extraction, judged as under
+  Correlating a following block.
+* Its stage margins against extracted slack, in every sign-off mode.
+* The distance from its registers to the spare cells, once its spare grid
+  is set.
+
+Order of commands
+~~~~~~~~~~~~~~~~~
+
+1. ``make tech-check`` on the installed kit.
+2. The block's own files: ``flow/B/setup.tcl``, ``floorplan.tcl``,
+   ``clock.tcl`` and ``eco.tcl``, ``constraints/B.func.sdc`` and
+   ``B.shift.sdc``, and ``signoff/B.toml`` with the three ``[[corner]]``
+   entries of the sign-off configurations here.
+3. ``make place BLOCK=B`` and ``make check BLOCK=B``, then
+   ``signoff run signoff/B.toml --early build/B/7_detail_place.odb``.
+4. ``make route BLOCK=B`` and ``make extract BLOCK=B
+   EXTRACT_STAGE=10_detail_route``.
+5. ``make rc-correlate-write BLOCK=B`` and ``make rc-correlation BLOCK=B``.
+   ``flow/tech/sg13g2_correlated.tcl`` is an input of every stage of every
+   level, so writing the block's entry there runs every other level in that
+   tree again. ``CORRELATED_TECH`` on the command line writes a file that no
+   stage reads, to be judged through ``RC_SETTINGS`` first.
+6. ``make final BLOCK=B`` from ``2_scan_replace`` with the block's entry,
+   ``make extract BLOCK=B EXTRACT_STAGE=final`` and ``EXTRACT_STAGE=``
+   ``10_detail_route``, and ``make rc-correlation BLOCK=B`` again.
+7. ``make stage-margins BLOCK=B``, and ``make spef-check`` with the block's
+   folder added to ``SPEF_DIRS`` in ``tests/extraction/rules.mk``.
+8. ``signoff run signoff/B.toml``, then the project checks on the final
+   database.
+
+Known limits
+~~~~~~~~~~~~
+
+=================================================== ===================================================== ====
+limit                                               measured                                              run
+=================================================== ===================================================== ====
+one capacitance per layer does not follow the       the top's 200 worst paths: 77.5% within 5% on the     r15,
+coupling of a dense strip                           held values, 83.0% at best after three attempts       r21
+the kit's Liberty gives input pins capacitance      the partition's sign-off setup +0.081 ns, against     r21
+ranges, which sign-off reads since release 1.3      +0.285 ns on sign-off's own copy of revision 0.1.3
+the released stages' fast extractions hold 0.786    ``make spef-check`` holds each listed file to 0.786   r21
+of nominal
+OpenSTA's default activity overstates power         VDD drop of both levels 1.901% on the default, 0.166% r21
+                                                    on the workload, which is judged
+the router of an ECO round also edits clock wires   largest arrival change +0.084 ns at the slow corner,  r21
+that the round did not free                         at the top's spare stage
+spare registers are clocked after the registers     up to +0.259 ns at the slow corner (top cluster       r21
+around them                                         c06), +0.234 ns in the partition
+the global route's database is not repeatable byte  two bytes of stored gcell data differ between two     r21
+for byte                                            builds, with the same guides; the detailed route and
+                                                    every stage after it are byte for byte
+the kit's extra rule decks on a large GDS           the slowest two took 85 minutes each on the top's     r21
+                                                    GDS and 27 and 21 minutes on the partition's
+=================================================== ===================================================== ====

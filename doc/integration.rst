@@ -804,6 +804,33 @@ of the top is the core reset synchronizer's first stage, at 230.8 um. The
 clusters are the highlighted cells of the pictures
 ``runs/r19-mer_part-spares.png`` and ``runs/r20-mer_top-spares.png``.
 
+Each cluster's spare registers are clocked later than the registers that
+they would stand in for, since the cluster's buffer adds a stage below the
+leaf. ``make clock-report`` gives, at both corners, each cluster's spare
+register arrival against the mean arrival of the functional registers of the
+same clock within the level's spare distance, the partition's in
+``u_part0``, and lists a cluster that lies more than the designed skew of
+0.65 ns from them. The partition has no designed skew of its own, so the
+report takes the top's for both levels.
+
+========================================= ===================== =====================
+figure, run r21                           ``mer_part``          ``mer_top``
+========================================= ===================== =====================
+spare registers after their neighbours,   +0.118 to +0.234 ns   +0.059 to +0.259 ns
+slow corner
+the same, fast corner                     +0.047 to +0.088 ns   +0.008 to +0.089 ns
+functional registers within the spare     63 to 947             20 to 817
+distance of a cluster
+clusters beyond the designed skew         none                  none
+========================================= ===================== =====================
+
+Seven clusters lie more than 0.2 ns late at the slow corner, the
+partition's c06, c18 and c20 and the top's c06, c07, c14 and c15. Their
+buffer stage gives 0.145 to 0.209 ns of it and the leaf's own lateness at
+most 0.071 ns. A metal-only change that uses a spare register times it with
+this lateness, which takes hold margin from the paths that it captures and
+setup margin from those that it launches.
+
 The enable of the second slot gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1091,7 +1118,8 @@ target               check
                      output paths by name
 ``clock-report``     clock arrival at the registers and memories of the top and of each
                      partition copy, and their skew over the die, at the slow and fast
-                     corners
+                     corners; each spare cluster's registers against the registers
+                     within the level's spare distance
 ``ir-shares``        static drop of each level with ``analyze_power_grid`` on the kit's
                      resistances, the partition fed at the top's TopVia2 cuts; each
                      level within 1.5% of the supply and the sum within 3%
@@ -1101,7 +1129,8 @@ target               check
                      within 5%)
 ``stage-margins``    every endpoint that met its stage's setup margin at placement,
                      clock tree or global route has a positive slack on the slow
-                     extraction of the final database, in both sign-off modes
+                     extraction of the final database, in both sign-off modes, at
+                     both levels
 ``scan-final``,      the scan shift simulation and the check of registers on no chain on
 ``xsim-final``       both final netlists, and the reset simulation
 ``antenna-strict``   the kit's antenna deck on the top's GDS, changed as the sign-off
@@ -1110,13 +1139,23 @@ target               check
 ``spare-distance``   the distance from every register of a level to its nearest spare
                      cell, held to the level's ``spare_max_distance``, each cluster
                      holding the level's mix and every spare register clocked
+``spef-check``       every SPEF of each level against its nominal file on every net,
+                     the slow file at 1.12 and the fast at the factor that its
+                     extraction names
+``eco-clock-wires``  the clock nets whose wiring each ECO stage changed against its
+                     input database, and the clock arrival it moved at both corners
 ==================== ===================================================================
 
 Flat timing takes its port budgets from the same ``at_mean_arrival``
 reference as the top's constraints, but over the registers of the whole
-die, so its port paths are not the top's own sign-off paths. IR shares use
-OpenSTA's default activity, which gives the partition 119 mW against
-18.2 mW on the bench's workload, so the drops are pessimistic.
+die, so its port paths are not the top's own sign-off paths. IR shares are
+judged on the workload's activity from each level's sign-off run, and the
+drop with OpenSTA's default activity is reported beside it. Each activity is
+analyzed in a session of its own, since a default pass after the workload's
+in one session kept the input toggle rate that OpenSTA had fixed before the
+clocks were defined, and read 169 mW for the partition where a session of
+its own reads 133 mW. Both orders of the passes now give the same figures
+(run r21).
 
 The kit's deck counts a diode for every gate of a net as soon as the net
 reaches one anywhere, even through a higher metal, so it passes most of the
@@ -1143,19 +1182,22 @@ Open items
 Both levels of release 1.2 pass their sign-off, the partition in run r19
 and the top in run r20, and one ``make signoff`` at commit ``33521f0`` from
 a clean checkout with an empty build folder passed every step on them.
-Flat setup passes by
-0.064 ns on the merge's path from ``u_merge/g_link[3].u_link/count[0]`` to
-``u_merge/write_data[42]``, which read +0.069 ns in release 1.1, on the
-flow's extraction. The flow and the sign-off time the top's paths apart for
-the reasons that the correlation records of ``doc/flow.rst`` give. The
-global-route estimate of the top reads whole nets 17% below extraction, and
-77.5% of its 200 worst paths lie within 5% (run r15). The kit's extra rule
-decks have not been run to their end on the top's GDS. The spare cells have
-not been used in a metal-only change. The run records give the figures.
+Release 1.3 judges the same databases on the corrected set-up in run r21,
+where both levels pass their sign-off with the kit's Liberty at every corner
+and the fast extraction at 0.88 of nominal. Flat setup passes by 0.064 ns on
+the merge's path from ``u_merge/g_link[3].u_link/count[0]`` to
+``u_merge/write_data[42]``, and the top's sign-off now reads the same
+figure. The top's 200 worst paths are not within 5% of extraction, 83.0% at
+best, for the reasons that the flow notes give under Wire capacitance of the
+top. The spare cells have not been used in a metal-only change. The run
+records give the figures.
 
 The detailed route's own timing report takes the global routes without the
 global-route factors, and reads the partition 0.328 ns short where its
 extraction reads 0.000 ns in the functional mode. On the flow's extraction
 the partition's final database reads +0.070 ns in the functional mode,
-where sign-off reads +0.248 ns, and the cause of that difference was not
-examined.
+where sign-off read +0.248 ns on its own copy of the standard-cell Liberty.
+The difference is the Liberty revision, as the flow notes give it under
+Delay calculation against the sign-off, and since release 1.3 the sign-off
+reads the kit's revision, on which release 1.2's partition reads +0.081 ns
+(run r21).

@@ -35,6 +35,8 @@ r17    mer_part  sign-off, extracted    0.202    0.000     0.062  --        0   
 r18    mer_top   sign-off, extracted    0.253    0.000     0.075  --        0     11,038, 279,909
 r19    mer_part  sign-off, extracted    0.285    0.000     0.063  --        0     23,852, 438,765
 r20    mer_top   sign-off, extracted    0.249    0.000     0.074  --        0     11,380, 284,971
+r21    mer_part  sign-off, extracted    0.081    0.000     0.042  --        0     23,852, 438,765
+r21    mer_top   sign-off, extracted    0.064    0.000     0.051  --        0     11,380, 284,971
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -57,7 +59,10 @@ the report limit's registers linked into the scan chains and spare cells
 added by ECO stages, and run r20 is r18's top with spare cells added; both
 were built in the working build folder by the flow of release 1.2, and
 again, byte for byte, in the release run of 1.2 at commit ``33521f0``
-(``release-1.2.rst``). Each run has its record beside this table.
+(``release-1.2.rst``). Run r21 judges r19's and r20's databases again on
+release 1.3's set-up, with the fast extraction at 0.88 of nominal and the
+kit's Liberty read by the sign-off, in the working build folder; no database
+changed. Each run has its record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and

@@ -9,11 +9,11 @@ mer_part,core_area_um2,801965
 mer_part,die_area_um2,829544
 mer_part,excepted_endpoints,7594
 mer_part,exceptions,19
-mer_part,hold_slack_ns,0.06333
+mer_part,hold_slack_ns,0.041804
 mer_part,max_delays_ns,47.5
 mer_part,period_ns,7.5
-mer_part,power_mw,18.4306
-mer_part,setup_slack_ns,0.285056
+mer_part,power_mw,18.6066
+mer_part,setup_slack_ns,0.081331
 mer_part,synth_cells,19773
 mer_part,timed_endpoints,20926
 mer_part,wire_length_um,1.04089e+06
@@ -27,11 +27,11 @@ mer_top,core_area_um2,4.31504e+06
 mer_top,die_area_um2,4.38824e+06
 mer_top,excepted_endpoints,5752
 mer_top,exceptions,23
-mer_top,hold_slack_ns,0.074053
+mer_top,hold_slack_ns,0.050739
 mer_top,max_delays_ns,47.5
 mer_top,period_ns,7.5
-mer_top,power_mw,81.9419
-mer_top,setup_slack_ns,0.24855
+mer_top,power_mw,82.7014
+mer_top,setup_slack_ns,0.064451
 mer_top,synth_cells,5809
 mer_top,timed_endpoints,16436
 mer_top,wire_length_um,1.41246e+06

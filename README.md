@@ -23,32 +23,45 @@ passed all 16 steps in one pass in 191 minutes (`runs/release-1.2.rst`).
 The partition `mer_part` gives SIGNOFF PASS with 31 checks passed, among
 them `frozen` against release 1.1's final database, and the top `mer_top`
 gives SIGNOFF PASS with 32 checks passed, on a die of 3,627.84 x 1,209.60
-um. Both levels also pass `signoff run --release`. The run rebuilt the
-databases of r19 and r20 byte for byte, and nothing stands in
-`signoff/pending`. Release 1.0 is commit `d0e3e4f`
-(`runs/release-1.0.rst`) and release 1.1 commit `740bb68`
-(`runs/release-1.1.rst`). Neither commit was built again for release 1.2,
-and the release run rebuilt both releases' partitions byte for byte on the
-flow of `33521f0`, up to the dates in their GDS files. The RTL is frozen
-at commit `051d10a`: from there on an RTL change needs a reason from a
-report, a review or a failing test. Commit `f4479bb` changes the RTL after
-the freeze for the change request of release 1.1, the report limit, and
-release 1.2 changes no RTL, since every new bench case passes on it.
+um. Both levels also pass `signoff run --release`. Release 1.0 is commit
+`d0e3e4f` (`runs/release-1.0.rst`) and release 1.1 commit `740bb68`
+(`runs/release-1.1.rst`). The RTL is frozen at commit `051d10a`: from
+there on an RTL change needs a reason from a report, a review or a failing
+test. Commit `f4479bb` changes the RTL after the freeze for the change
+request of release 1.1, the report limit, and releases 1.2 and 1.3 change
+no RTL.
+
+Release 1.3 corrects the set-up that implementation and sign-off share and
+signs both levels off again on it, with release 1.2's databases unchanged
+(run r21, `runs/r21-corrected-setup.rst`). The fast extraction holds 0.88
+of nominal capacitance, as the sign-off's does, where releases 1.0 to 1.2
+held 0.786. The sign-off reads the kit's standard-cell Liberty of each
+corner, the revision that the flow and the partition's views read. The
+top's wire values are measured on its released routed database and its
+correlation and stage margins are judged there. In run r21 both levels
+give SIGNOFF PASS with the kit's Liberty at every corner, the partition
+with 30 checks passed and the top with 31, the record check standing aside
+in the runs that wrote the figures with `--record`. No check failed on the
+corrected set-up, so no ECO stage was added, and the databases of release
+1.3 are release 1.2's byte for byte. The release run of release 1.3 has
+not been made yet.
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
 ## Targets
 
-Figures of the partition come from run r19 and those of the top from run
-r20, as the release run of release 1.2 at commit `33521f0` rebuilt and
-judged them, with their sign-off runs and own checks, unless the row says
-otherwise.
+Figures come from run r21, which judged release 1.2's databases again on
+the set-up of commit `74e2430`, with the sign-off runs and own checks of
+both levels. Those databases are the partition's run r19 and the top's run
+r20, as the release run of release 1.2 at commit `33521f0` rebuilt them.
+Beside each timing figure stands, in brackets, release 1.2's on the old
+set-up, from that release run at commit `33521f0`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | die area | partition at most 840,000 um2, die at most 4,400,000 um2 | `mer_part` 864.00 x 960.12 um, 829,544 um2; die 3,627.84 x 1,209.60 um, 4,388,235 um2 | r19, r20 |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | setup slack `mer_part` +0.285 ns, `mer_top` +0.253 to +0.249 ns (extracted); flat +0.064 ns (`make flat-timing`) | r19, r20 |
-| hold, fast corner, 0.05 ns uncertainty | no negative slack | `mer_part` +0.063 ns, `mer_top` +0.075 to +0.074 ns, flat +0.045 ns | r19, r20 |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.5 ns | setup slack at sign-off `mer_part` +0.081 ns (+0.285 ns), `mer_top` +0.064 ns (+0.249 ns); flat +0.064 ns (+0.064 ns, `make flat-timing`) | r21 (r19, r20) |
+| hold, fast corner, 0.05 ns uncertainty | no negative slack | at sign-off `mer_part` +0.042 ns (+0.063 ns), `mer_top` +0.051 ns (+0.074 ns); flat +0.049 ns (+0.045 ns) | r21 (r19, r20) |
 | ring clock | 40 ns | met at both levels in both modes | r19, r20 |
 | report stream | one report per cycle, none lost | 100% burst, 0 lost (bench run `workload`) | r20 |
 | report limit | R strongest entries of each table, 0 acting as 8 | bench runs `limit` and `limit` with `applies` pass at both levels | r19, r20 |
@@ -60,17 +73,20 @@ otherwise.
 | top's own cells | 12,000 planned, 24,000 ceiling | 5,809 synthesized, 11,380 placed | r20 |
 | partition starting utilization | 56% | 55.8% | r12 |
 | channels between partitions | at most 30 um | 30 um | r12 |
-| static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.087%, `mer_top` 0.077% on the worse rail (sign-off, workload); both levels together 0.166% on VDD (`make ir-shares`); power 18.43 mW a partition, 81.94 mW at the top with its memories | r19, r20 |
-| designed skew of the report buffers | 0.4 to 0.9 ns, write setup margin at least 0.5 ns | 0.738 ns, 1.858 ns (`make clock-report`) | r20 |
-| RC correlation, capacitance | 10% | mean ratio 0.987 to 1.015 per layer on Metal2 to Metal5, whole nets 0.992 (partition) | r13 |
-| RC correlation, path delay | 5% on the 200 worst paths | 200 of 200 within 5%, mean 0.998 (partition); top 77.5%, whole nets 0.832 (recorded, not judged) | r13, r15 |
-| stage margins against extracted timing | no negative extracted slack | none in either mode (partition) | r13 |
-| DRC, LVS, antennas | clean | clean at both levels on the sign-off's decks; the strict antenna deck on the top's GDS clean, 0 violations over 31 rules (`make antenna-top`) | r19, r20 |
+| static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.088%, `mer_top` 0.077% on the worse rail (sign-off, workload); both levels together 0.166% on VDD on the workload's activity (`make ir-shares`), and 1.901% with OpenSTA's default activity, not judged; power 18.61 mW (18.43 mW) a partition, 82.70 mW (81.94 mW) at the top with its memories and partitions, on the kit's typical Liberty | r21 (r19, r20) |
+| designed skew of the report buffers | 0.4 to 0.9 ns, write setup margin at least 0.5 ns | 0.738 ns (0.738 ns), 1.858 ns (1.858 ns) (`make clock-report`); no spare cluster's registers more than that skew from their neighbours | r21 (r20) |
+| RC correlation, capacitance | 10% | partition: mean ratio 0.987 to 1.015 per layer on Metal2 to Metal5, whole nets 0.992; top, with values fit on the same database: 1.000 on every layer, whole nets 0.989 | r13, r21 |
+| RC correlation, path delay | 5% on the 200 worst paths | partition 200 of 200 within 5%, mean 0.998; top 54.5% with the fitted values and 83.0% at best after three attempts, missed (open item) | r13, r21 |
+| stage margins against extracted timing | no negative extracted slack | none in either mode at either level | r13, r21 |
+| DRC, LVS, antennas | clean | clean at both levels on the sign-off's decks; the kit's six extra rule decks clean on the partition's GDS and on the top's (`make decks-top`); the strict antenna deck on the top's GDS clean, 0 violations over 31 rules (`make antenna-top`) | r19, r20, r21 |
 | slew, capacitance, fanout | within limits | clean at both levels | r19, r20 |
 
-The correlation and stage-margin rows hold for r19 as well, since its
-stages up to release 1.0's final database are r13's, rebuilt byte for byte,
-and `make part-correlation` and `make part-margins` passed again on them.
+The partition's correlation and stage-margin rows hold for r19 as well,
+since its stages up to release 1.0's final database are r13's, rebuilt byte
+for byte, and `make part-correlation` and `make part-margins` passed again on
+them in run r21 with the same figures. The top's values are fit and judged
+on the same routed database, and the released top's stages were built with
+the earlier values and were not run again with the new ones.
 
 ## Layout of the repository
 
@@ -125,10 +141,19 @@ stages (`part-correlation`, `part-margins`), the scan shift and reset
 simulations of the final netlists with the check that lists each register
 on no chain (`scan-final`), the distance from each register to its nearest
 spare cell (`spares-final`), the strict antenna deck on the top's GDS
-(`antenna-top`), and the hand-off views with their check (`handoff-final`).
+(`antenna-top`), every SPEF against its nominal file (`spef-check`), the
+top's stage margins (`top-margins`), the clock wiring that each ECO stage
+changed (`eco-clocks`), and the hand-off views with their check
+(`handoff-final`).
 It prints each step's result and wall time. `THREADS`
 sets the thread count (8 by default, with which every signed-off database
 was built).
+
+`make decks-top` runs the kit's extra rule decks on the top's GDS with the
+sign-off command's drc check alone, since `make signoff` leaves them out at
+the top, as a release run does above 10,000 cells; on a shared machine the
+slowest deck took 85 minutes and the whole check 91 minutes (run r21). The partition's sign-off runs
+them in every run that is not a release.
 
 `make stage-slack BLOCK=LEVEL` times every saved stage database of a level
 as the flow does and in the functional mode, and `make cases` regenerates
@@ -141,26 +166,36 @@ The flow's set-up, correlation records and ECO stages are described in
 
 ## Open items
 
-Nothing stands in `signoff/pending`. Besides that:
+One row stands in `signoff/pending`, a project row that the sign-off does
+not judge: the top's 200 worst paths are not within 5% of extraction. With
+values fit on its released routed database 54.5% are, and 83.0% at best
+after three attempts (run r21). Metal3 extracts 0.169 fF/um on the report
+stream's paths and 0.216 to 0.222 fF/um on the merge's and the sequencer's,
+and one value per layer cannot serve both within 5%. Wire capacitance of the
+top in `doc/flow.rst` gives the attempts and what a later block's set-up
+does instead. Besides that:
 
-- Flat setup passes by +0.064 ns (run r20), and the top's own sign-off
-  reads its paths faster than the flow does. The flow and the sign-off read
-  two revisions of the standard-cell Liberty, whose pin capacitance ranges
-  differ, and every fast extraction of the flow holds 0.786 of nominal
-  capacitance where the sign-off's holds 0.88. Both are set out, with
-  proposed fixes that are not applied, under Correlation records in
-  `doc/flow.rst`.
-- The top's correlation is recorded and not judged: its estimate reads
-  whole nets at 0.832 of extraction, and 77.5% of its 200 worst paths lie
-  within 5% (run r15). The cause is coupling in the top's strip, which one
-  capacitance per layer cannot follow.
+- The release run of release 1.3 has not been made. Releases 1.0, 1.1 and
+  1.2 have not been built again from their commits.
 - The top's spare registers hang on leaves that already had other sinks,
   and the farthest cluster buffer lies 368.3 um from its leaf, since the
-  top's register trees had only 24 leaves with room. No metal-only change
-  on the spares has been tried at either level.
+  top's register trees had only 24 leaves with room. The spare registers of
+  seven clusters are clocked more than 0.2 ns after their neighbours at the
+  slow corner (`make clock-report`, run r21). No metal-only change on the
+  spares has been tried at either level.
 - The router of every ECO round also edits the wiring of clock nets that
-  the round did not free, at their pins; the frozen clock tree compares
-  cells, places and sinks and not wires.
+  the round did not free. `make eco-clock-wires` reports it: the largest
+  arrival change is +0.084 ns at the slow corner, in the top's spare stage
+  (run r21). The frozen clock tree compares cells, places and sinks and not
+  wires.
+- The static IR target is judged on the workload's activity, which the
+  sign-off takes from its simulation of the sustained workload on the final
+  netlist and which the requirements name as the source of activity for
+  power. OpenSTA's default activity toggles each input 0.1 times a clock
+  period whatever the design does, and gives the partition 133 mW against
+  18.6 mW on the workload. Its drop, 1.901% on VDD for both levels in either
+  order of the passes (run r21), is reported beside the judged one and not
+  judged.
 - The functional ECO names the registers whose next state the change
   alters in `flow/mer_part/functional_eco.tcl`; the sign-off's equivalence
   check proves the result.
@@ -179,10 +214,3 @@ Nothing stands in `signoff/pending`. Besides that:
   the next change of the top.
 - The case `counters` no longer writes a walk curve, which DR-6 does not
   use, so that the twelve runs stay under 40 s together.
-- The extra rule decks have not run to their end on the top, and are left
-  out there as a release run leaves them out above 10,000 cells.
-- The IR-shares check's default-activity figure comes after the workload
-  pass in the same session and reads higher than a session of its own did
-  (167 mW against 119 mW for the partition).
-- `flow/mer_top/clock.tcl` repeats one loop of delay buffers in two
-  procedures, left as they were.
