@@ -46,6 +46,13 @@ The sign-off of each level, ``signoff run signoff/LEVEL.toml --record``::
     figures: ... power_mw=82.701 period_ns=7.5 setup_slack_ns=0.064451 hold_slack_ns=0.050739 ...
     SIGNOFF PASS mer_top: 31 passed; not applicable: rebuilt, faults, record
 
+Both levels then passed ``signoff run signoff/LEVEL.toml --release`` on the
+same databases, with the project's row for the top's correlation in
+``signoff/pending``::
+
+    SIGNOFF PASS mer_part: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mer_top: 32 passed; not applicable: rebuilt, faults
+
 The worst paths at sign-off::
 
     setup/func/slow_1p08V_125C pass 0.081331 ns, u_channel0/u_baseline/y1[0]$_DFF_PN0_/Q to u_channel0/u_edge/u_divider1/operand_numerator[12]$_DFF_PN0_/D
