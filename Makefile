@@ -439,11 +439,15 @@ top-final:
 	$(MAKE) final BLOCK=mer_top BUILD_DIR=build/mer_top THREADS=$(THREADS)
 	$(MAKE) extract BLOCK=mer_top BUILD_DIR=build/mer_top EXTRACT_STAGE=final THREADS=$(THREADS)
 
+# RELEASE=1 judges both levels by the release bars, so that a release run gives its verdicts in
+# the same pass
+SIGNOFF_RELEASE := $(if $(RELEASE),--release)
+
 signoff-part:
-	signoff run signoff/mer_part.toml --out build/signoff/mer_part -j $(SIGNOFF_JOBS)
+	signoff run signoff/mer_part.toml $(SIGNOFF_RELEASE) --out build/signoff/mer_part -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/mer_top.toml --out build/signoff/mer_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/mer_top.toml $(SIGNOFF_RELEASE) --out build/signoff/mer_top -j $(SIGNOFF_JOBS)
 
 # the kit's extra rule decks on the top's GDS, which take hours and stay out of make signoff
 .PHONY: decks-top
