@@ -856,6 +856,26 @@ Spacing the patch's nets away only let another patch net take the freed
 track, so the scan ECO routes the enable itself again with a free track on
 each side (a non-default rule of 0.5 um spacing on Metal2 to Metal5).
 
+Release 1.3
+-----------
+
+Release 1.3 changes the set-up that implementation and sign-off share and
+no database. The fast extraction holds 0.88 of nominal capacitance, the
+sign-off reads the kit's standard-cell Liberty at every corner, and the
+top's wire values are measured on its released routed database, as the
+flow notes give them under Liberty and extraction at the corners and Wire
+capacitance of the top. Run r21 judged release 1.2's databases on that
+set-up, and no check of either level failed, so no ECO stage was added.
+The partition's views are written again from the corrected extraction, and
+of them only the fast view changed. The hand-off views are written again
+as well.
+
+``make signoff RELEASE=1`` runs both sign-offs with ``--release``. The
+release run of release 1.3 at commit ``96112d7`` did so from a clean
+checkout with an empty build folder, built every database of release 1.2
+again byte for byte but the global routes, and passed all 19 steps in 149
+minutes (``runs/release-1.3.rst``).
+
 Functional slack by stage
 -------------------------
 
@@ -1184,7 +1204,9 @@ and the top in run r20, and one ``make signoff`` at commit ``33521f0`` from
 a clean checkout with an empty build folder passed every step on them.
 Release 1.3 judges the same databases on the corrected set-up in run r21,
 where both levels pass their sign-off with the kit's Liberty at every corner
-and the fast extraction at 0.88 of nominal. Flat setup passes by 0.064 ns on
+and the fast extraction at 0.88 of nominal, and its release run at commit
+``96112d7`` built them again and passed every step with the release
+verdicts of both levels. Flat setup passes by 0.064 ns on
 the merge's path from ``u_merge/g_link[3].u_link/count[0]`` to
 ``u_merge/write_data[42]``, and the top's sign-off now reads the same
 figure. The top's 200 worst paths are not within 5% of extraction, 83.0% at

@@ -62,7 +62,9 @@ again, byte for byte, in the release run of 1.2 at commit ``33521f0``
 (``release-1.2.rst``). Run r21 judges r19's and r20's databases again on
 release 1.3's set-up, with the fast extraction at 0.88 of nominal and the
 kit's Liberty read by the sign-off, in the working build folder; no database
-changed. Each run has its record beside this table.
+changed. The release run of release 1.3 at commit ``96112d7`` built them
+again, byte for byte but the global routes, and gave r21's figures
+(``release-1.3.rst``). Each run has its record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and

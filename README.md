@@ -44,8 +44,11 @@ with 30 checks passed and the top with 31, the record check standing aside
 in the runs that wrote the figures with `--record`, and both pass
 `signoff run --release` with 31 and 32 checks passed. No check failed on the
 corrected set-up, so no ECO stage was added, and the databases of release
-1.3 are release 1.2's byte for byte. The release run of release 1.3 has
-not been made yet.
+1.3 are release 1.2's byte for byte. The release run of release 1.3, one
+`make signoff RELEASE=1` at commit `96112d7` from a clean checkout beside
+the locked limits with an empty build folder, built them again and passed
+all 19 steps in one pass in 149 minutes, both sign-offs with the release
+bars (`runs/release-1.3.rst`).
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
@@ -55,6 +58,8 @@ Figures come from run r21, which judged release 1.2's databases again on
 the set-up of commit `74e2430`, with the sign-off runs and own checks of
 both levels. Those databases are the partition's run r19 and the top's run
 r20, as the release run of release 1.2 at commit `33521f0` rebuilt them.
+The release run of release 1.3 at commit `96112d7` built the same
+databases and gave the same figures.
 Beside each timing figure stands, in brackets, release 1.2's on the old
 set-up, from that release run at commit `33521f0`.
 
@@ -148,7 +153,8 @@ changed (`eco-clocks`), and the hand-off views with their check
 (`handoff-final`).
 It prints each step's result and wall time. `THREADS`
 sets the thread count (8 by default, with which every signed-off database
-was built).
+was built), and `RELEASE=1` runs both sign-offs with `--release`, as a
+release run does.
 
 `make decks-top` runs the kit's extra rule decks on the top's GDS with the
 sign-off command's drc check alone, since `make signoff` leaves them out at
