@@ -141,6 +141,78 @@ own check                   figure
                             and 880 of the top, each within 1 ps
 =========================== ===================================================
 
+Earlier releases from their own commits
+---------------------------------------
+
+Each earlier release was built again after the release run, from its own
+commit in a clone of its own, with ``THREADS=8`` and the release run's
+environment. The builds ran side by side, two at a time, and their times
+are not comparable with the release run's. Each build ran the targets of
+its commit's ``make signoff`` that build the databases, and none of its
+checks.
+
+Release 1.0, commit ``d0e3e4f``, was built from an empty build folder by
+``make part-final`` and then ``make top-final``: its partition from its
+RTL in 45 minutes, and the top on it in 123 minutes, 47 of them in its
+stage of scripted edits, as in run r16.
+
+Releases 1.1 and 1.2 keep the Makefile's lists of input checksums, by
+which a stage runs again when the content of its inputs differs from that
+which built the database in the folder. Release 1.2, commit ``889f8bc``,
+was built in a copy of the release run's build folder, and release 1.1,
+commit ``740bb68``, in a copy of release 1.2's build, each by the same
+targets as its release run, ``part-base``, then ``top-build`` beside
+``part-final``, then ``top-final``. ``make`` then ran these stages again:
+
+=========== ======================================================== =======
+release     stages run again, and why                                minutes
+=========== ======================================================== =======
+1.2         the extractions and views of release 1.0's partition,     102
+            since ``extract.tcl`` differs, and its repair stage,
+            whose extraction was written anew; the extraction and
+            views of release 1.2's partition; every stage of the top
+            from scan replacement to its final database, since
+            ``flow/mer_top/clock.tcl`` differs
+1.1         release 1.1's partition from synthesis through the        18
+            functional ECO to its GDS, extraction and views, since
+            the ECO's scripts differ; the top's final database, its
+            extraction and its GDS, with release 1.1's partition
+            inside
+=========== ======================================================== =======
+
+The stages that did not run had inputs of the same content as those that
+built the database in the folder, since release 1.3 changed neither their
+scripts nor the stages ahead of them. Release 1.1's top had the same
+inputs as release 1.2's, so that its stages up to ``13_routed_eco`` come
+from release 1.2's build.
+
+Each build was compared with ``cmp`` against the databases of its release:
+
+=========== ============================== ==========================================
+release     compared with                  result
+=========== ============================== ==========================================
+1.0         release 1.0's partition (r13)  every stage database, ``final.odb``,
+            in the release run above, the  ``final.v``, ``final.def`` and the views
+            top's stages up to fill (r15)  identical but ``9_global_route.odb``; GDS
+            there, and the md5 of r16's    and SPEF up to their dates; the top's
+            ``13_routed_eco.odb`` in run   stages from ``2_scan_replace.odb`` to
+            record r18                     ``12_fill.odb`` identical, and
+                                           ``13_routed_eco.odb`` and ``final.odb``
+                                           of md5 ``220d601d``, r16's
+1.1         release 1.1's run at           every database, netlist, DEF, view and
+            ``9a3fbe4``                    ``scan_chains.txt`` identical but the two
+                                           ``9_global_route.odb``; GDS and SPEF up to
+                                           their dates
+1.2         release 1.2's run at           every database, netlist, DEF, view and
+            ``33521f0``                    ``scan_chains.txt`` identical but the
+                                           top's ``9_global_route.odb``; GDS and SPEF
+                                           up to their dates
+=========== ============================== ==========================================
+
+Release 1.2's build writes its partition's fast view from the extraction at
+0.786 of nominal, as release 1.2 did, and so gives release 1.2's view and
+not release 1.3's.
+
 What failed or went unchecked
 -----------------------------
 
@@ -148,3 +220,7 @@ What failed or went unchecked
   another thread count.
 * The extra rule decks did not run in the release run, as above.
 * ``9_global_route.odb`` is not repeatable byte for byte at either level.
+* Release 1.0's top GDS was not compared, since no copy of r16's GDS is
+  kept. Releases 1.1 and 1.2 were built in seeded folders, so their stages
+  whose inputs were unchanged did not run again, as listed above.
+* No check or sign-off ran on the rebuilt earlier releases.

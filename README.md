@@ -48,7 +48,10 @@ corrected set-up, so no ECO stage was added, and the databases of release
 `make signoff RELEASE=1` at commit `96112d7` from a clean checkout beside
 the locked limits with an empty build folder, built them again and passed
 all 19 steps in one pass in 149 minutes, both sign-offs with the release
-bars (`runs/release-1.3.rst`).
+bars (`runs/release-1.3.rst`). Releases 1.0, 1.1 and 1.2 were then built
+again from their own commits, release 1.0 from an empty build folder and
+the others in folders seeded from the release run, and each database came
+out byte for byte as released but the global routes.
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
@@ -182,8 +185,11 @@ and one value per layer cannot serve both within 5%. Wire capacitance of the
 top in `doc/flow.rst` gives the attempts and what a later block's set-up
 does instead. Besides that:
 
-- The release run of release 1.3 has not been made. Releases 1.0, 1.1 and
-  1.2 have not been built again from their commits.
+- The global route's database is not repeatable byte for byte at either
+  level: two builds of the same stage differ in a few bytes of the router's
+  stored gcell data, with the same guides. The detailed route and every
+  stage after it came out byte for byte in each rebuild so far
+  (`runs/release-1.3.rst`).
 - The top's spare registers hang on leaves that already had other sinks,
   and the farthest cluster buffer lies 368.3 um from its leaf, since the
   top's register trees had only 24 leaves with room. The spare registers of
