@@ -49,9 +49,10 @@ corrected set-up, so no ECO stage was added, and the databases of release
 the locked limits with an empty build folder, built them again and passed
 all 19 steps in one pass in 149 minutes, both sign-offs with the release
 bars (`runs/release-1.3.rst`). Releases 1.0, 1.1 and 1.2 were then built
-again from their own commits, release 1.0 from an empty build folder and
-the others in folders seeded from the release run, and each database came
-out byte for byte as released but the global routes.
+again from their own commits, release 1.0 from an empty build folder,
+release 1.2 in a copy of the release run's folder and release 1.1 in a copy
+of release 1.2's, and each database came out byte for byte as released but
+the global routes.
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
