@@ -13,6 +13,11 @@ TECH := flow/tech/sg13g2.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 SDC := constraints/$(BLOCK).func.sdc
 
+# the derivative's two level modules stand in rtl/mer8, apart from the shared RTL, so that release
+# 1.3's levels read the files that they were synthesized from. Its levels read a folder that holds
+# both.
+DERIVATIVE_RTL_DIR := build/rtl-mer8
+
 # release 1.0's partition is built in a folder of its own from the RTL of that release, which is
 # the current RTL with the change request of release 1.1 taken back by a patch. The partition of
 # release 1.1 is that database with the change made by a functional ECO, in a folder of its own
@@ -25,11 +30,12 @@ RELEASE11_PART_DIR := build/mer_part_11
 
 # the RTL folder and the ECOs' bases follow from the level and its folder in each make, and never
 # from a parent make's environment, which would hand the partition's base to the top
-RTL_DIR := $(if $(filter $(RELEASE_PART_DIR),$(BUILD_DIR)),$(RELEASE_RTL_DIR),rtl)
+RTL_DIR := $(if $(filter $(RELEASE_PART_DIR),$(BUILD_DIR)),$(RELEASE_RTL_DIR),$(if $(filter mer8_%,$(BLOCK)),$(DERIVATIVE_RTL_DIR),rtl))
 ECO_BASE := $(if $(filter mer_part/$(RELEASE11_PART_DIR),$(BLOCK)/$(BUILD_DIR)),$(RELEASE_PART_DIR))
 SCAN_ECO_BASE := $(if $(filter mer_part/build/mer_part,$(BLOCK)/$(BUILD_DIR)),$(RELEASE11_PART_DIR))
 export ECO_BASE SCAN_ECO_BASE
-RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.v)))
+RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.v))) \
+    $(if $(filter $(DERIVATIVE_RTL_DIR),$(RTL_DIR)),$(patsubst rtl/mer8/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/mer8/*.v))))
 
 # the top is implemented on release 1.0's partition, and its layout is streamed with the partition
 # of release 1.2, which keeps that partition's pins and outline
@@ -144,6 +150,18 @@ $(RTL) &: $(RELEASE_RTL_PATCH) FORCE
 	    cmp -s $$file $(RELEASE_RTL_DIR)/$$(basename $$file) || cp $$file $(RELEASE_RTL_DIR)/; \
 	done
 	@rm -rf $(RELEASE_RTL_DIR).new
+endif
+
+# the derivative's RTL, rewritten only where its content changes
+ifeq ($(RTL_DIR),$(DERIVATIVE_RTL_DIR))
+$(RTL) &: FORCE
+	@mkdir -p $(DERIVATIVE_RTL_DIR)
+	@for file in rtl/*.v rtl/mer8/*.v; do \
+	    cmp -s $$file $(DERIVATIVE_RTL_DIR)/$$(basename $$file) || cp $$file $(DERIVATIVE_RTL_DIR)/; \
+	done
+	@for file in $(DERIVATIVE_RTL_DIR)/*.v; do \
+	    test -f rtl/$$(basename $$file) || test -f rtl/mer8/$$(basename $$file) || rm $$file; \
+	done
 endif
 $(eval $(call stage_inputs,final,$(FLOW_LIB) flow/lib/final.tcl,$(BUILD_DIR)/$(FINAL_INPUT).odb))
 $(eval $(call stage_inputs,final_gds,flow/lib/stream.py $(HARDENED_STREAM) $(HARDENED_LAYOUTS),$(BUILD_DIR)/final.odb))

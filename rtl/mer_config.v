@@ -119,6 +119,8 @@ module mer_config #(
     assign done = (start & ((kind == APPLY) | (kind == SNAPSHOT))) | walk_finish;
 
     // pending and shadow configuration
+    // An apply loads the pending registers of the channel that it names and
+    // leaves the other channel's pending and shadow registers alone.
     wire apply = start & (kind == APPLY);
 
     generate
@@ -127,7 +129,7 @@ module mer_config #(
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .scan_en     (scan_en),
-                .apply       (apply),
+                .apply       ((CHANNELS == 1) ? apply : apply & (channel == channel_index)),
                 .fields      (staged_data[97*channel_index+96:97*channel_index]),
                 .limit_field (staged_data[97*CHANNELS+24+3*channel_index +: 3]),
                 .shot_start  (shot_start),

@@ -66,7 +66,7 @@ module mer_ring_node #(
     wire       channel = frame_addr[3];
     wire       channel_exists = (CHANNELS > 1) | ~channel;
     wire       bank_address = (frame_addr[7:1] == 7'd0) & ((CHANNELS > 1) | ~frame_addr[0]);
-    wire       apply_address = (frame_addr == 8'h02);
+    wire       apply_address = (CHANNELS == 1) ? (frame_addr == 8'h02) : (frame_addr[7:1] == 7'd1);
     wire       counter_address = (frame_addr[7:4] == 4'h1) & (frame_addr[2:0] <= 3'd5) & channel_exists;
     wire       walk_zone = (frame_addr[7:4] == 4'h2) & (frame_addr[2:0] <= 3'd2) & channel_exists;
     wire       counter_rejected = (frame_addr[2:0] >= 3'd3);
@@ -233,7 +233,8 @@ module mer_ring_node #(
     wire bank_channel = (CHANNELS > 1) & frame_addr[0];
 
     assign operation[1:0] = apply_access ? APPLY : snapshot_access ? SNAPSHOT : walk_read_access ? WALK_READ : WALK_WRITE;
-    assign operation[2] = zone_channel;
+    // with two channels each local channel has an apply of its own, 0x02 and 0x03
+    assign operation[2] = (CHANNELS == 1) ? zone_channel : (apply_access ? frame_addr[0] : zone_channel);
     assign operation[3] = counter_rejected;
     // the report limits sit above the walk fields, so that the other request bits keep their places
     assign request_data = {bank_limits, pointer[8*zone_channel +: 8], frame_data, low_byte[8*zone_channel +: 8], bank_fields};
