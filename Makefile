@@ -50,6 +50,19 @@ HARDENED_TIMING := $(RELEASE_PART_DIR)/final.v $(RELEASE_PART_DIR)/final_slow.sp
 export HARDENED_DIR := $(RELEASE_PART_DIR)
 endif
 
+# the derivative's top is implemented on its own partition's views, from its placement or its
+# final database (VIEW_STAGE), and streamed with that partition's layout
+DERIVATIVE_PART_DIR := build/mer8_part
+ifeq ($(BLOCK),mer8_top)
+HARDENED_VIEWS := $(DERIVATIVE_PART_DIR)/views/mer8_part.lef \
+    $(DERIVATIVE_PART_DIR)/views/mer8_part_slow.lib $(DERIVATIVE_PART_DIR)/views/mer8_part_fast.lib
+HARDENED_CLOCK := flow/lib/hardened_antennas.tcl flow/lib/test_controls.tcl
+HARDENED_LAYOUTS := $(DERIVATIVE_PART_DIR)/views/mer8_part.lef $(DERIVATIVE_PART_DIR)/final.gds
+HARDENED_STREAM := flow/lib/hardened_layout.py
+HARDENED_TIMING := $(DERIVATIVE_PART_DIR)/final.v $(DERIVATIVE_PART_DIR)/final_slow.spef
+export HARDENED_DIR := $(DERIVATIVE_PART_DIR)
+endif
+
 # every stage sources these through flow/lib/common.tcl, the levels' clock scripts among them
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/geometry.tcl flow/lib/eco.tcl flow/lib/clock_fanout.tcl \
     $(HARDENED_CLOCK) $(TECH) flow/tech/sg13g2_correlated.tcl $(BLOCK_SETUP)
