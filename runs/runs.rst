@@ -37,6 +37,7 @@ r19    mer_part  sign-off, extracted    0.285    0.000     0.063  --        0   
 r20    mer_top   sign-off, extracted    0.249    0.000     0.074  --        0     11,380, 284,971
 r21    mer_part  sign-off, extracted    0.081    0.000     0.042  --        0     23,852, 438,765
 r21    mer_top   sign-off, extracted    0.064    0.000     0.051  --        0     11,380, 284,971
+r22    mer8_part synthesis              --       --        --     --        --    38,644 cells
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -64,7 +65,8 @@ release 1.3's set-up, with the fast extraction at 0.88 of nominal and the
 kit's Liberty read by the sign-off, in the working build folder; no database
 changed. The release run of release 1.3 at commit ``96112d7`` built them
 again, byte for byte but the global routes, and gave r21's figures
-(``release-1.3.rst``). Each run has its record beside this table.
+(``release-1.3.rst``). Run r22 is the first synthesis of the eight-channel
+derivative's partition ``mer8_part``. Each run has its record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and
