@@ -342,18 +342,22 @@ ci:
 # from the placed databases, and NETLIST (with PART_NETLIST at the top) takes the final ones
 NETLIST_STAGE ?= 7_detail_place
 SCANCHK_DIR := build/scanchk/$(NETLIST_STAGE)
-PART_NETLIST ?= $(SCANCHK_DIR)/mer_part.v
+# the partition and top of the block's product: the derivative's for its levels
+PART_LEVEL := $(if $(filter mer8_%,$(BLOCK)),mer8_part,mer_part)
+TOP_LEVEL := $(if $(filter mer8_%,$(BLOCK)),mer8_top,mer_top)
+PART_NETLIST ?= $(SCANCHK_DIR)/$(PART_LEVEL).v
 # the check of unchained registers reads the flow's own final.v at the final stage
 ifeq ($(origin NETLIST),undefined)
 NETLIST = $(SCANCHK_DIR)/$(BLOCK).v
-XSIM_NETLIST = $(SCANCHK_DIR)/mer_top.v
+XSIM_NETLIST = $(SCANCHK_DIR)/$(TOP_LEVEL).v
 UNCHAINED_NETLIST = $(if $(filter final,$(NETLIST_STAGE)),$(BUILD_DIR)/final.v,$(NETLIST))
 else
 XSIM_NETLIST = $(NETLIST)
 UNCHAINED_NETLIST = $(NETLIST)
 endif
-ifeq ($(BLOCK),mer_top)
-SCAN_PARTITION := --partition-netlist $(PART_NETLIST) --partition-chains build/mer_part/reports/scan_chains.txt
+ifeq ($(BLOCK),$(TOP_LEVEL))
+SCAN_PARTITION := --partition-netlist $(PART_NETLIST) --partition-chains build/$(PART_LEVEL)/reports/scan_chains.txt \
+    --partition-name $(PART_LEVEL)
 endif
 
 .PHONY: scan-sim scan-sim-bad xsim xsim-bad
@@ -378,7 +382,7 @@ scan-sim-bad: $(NETLIST) $(if $(SCAN_PARTITION),$(PART_NETLIST))
 	$(PYTHON_EXE) tests/cases/scan_cut_link.py $(if $(SCAN_PARTITION),$(PART_NETLIST),$(NETLIST)) $(SCANCHK_DIR)/bad/$(BLOCK)_cut.v 3 200
 	$(PYTHON_EXE) tests/scan/scan_shift.py --block $(BLOCK) --chains $(BUILD_DIR)/reports/scan_chains.txt \
 	    $(if $(SCAN_PARTITION),--netlist $(NETLIST) --partition-netlist $(SCANCHK_DIR)/bad/$(BLOCK)_cut.v \
-	    --partition-chains build/mer_part/reports/scan_chains.txt,--netlist $(SCANCHK_DIR)/bad/$(BLOCK)_cut.v) \
+	    --partition-chains build/$(PART_LEVEL)/reports/scan_chains.txt --partition-name $(PART_LEVEL),--netlist $(SCANCHK_DIR)/bad/$(BLOCK)_cut.v) \
 	    --work $(SCANCHK_DIR)/scan_$(BLOCK)_bad --report $(BUILD_DIR)/reports/scan_sim_broken.txt; \
 	    status=$$?; test $$status -ne 0 \
 	    && test $$(grep -c "FAIL$$" $(BUILD_DIR)/reports/scan_sim_broken.txt) -eq $(if $(SCAN_PARTITION),4,1) \
@@ -388,8 +392,8 @@ scan-sim-bad: $(NETLIST) $(if $(SCAN_PARTITION),$(PART_NETLIST))
 # registers on no scan chain: each chain is traced from its scan_in port to its scan_out port, and
 # every register off the chains needs an entry in the reasons file
 UNCHAINED_REASONS := tests/scan/unchained_reasons.txt
-ifeq ($(BLOCK),mer_top)
-UNCHAINED_PARTITION := --partition-chains build/mer_part/reports/scan_chains.txt
+ifeq ($(BLOCK),$(TOP_LEVEL))
+UNCHAINED_PARTITION := --partition-chains build/$(PART_LEVEL)/reports/scan_chains.txt --partition-name $(PART_LEVEL)
 UNCHAINED_BAD_CHAIN := 33
 else
 UNCHAINED_BAD_CHAIN := 3
@@ -423,17 +427,17 @@ scan-unchained-bad: $(filter $(SCANCHK_DIR)/%,$(UNCHAINED_NETLIST))
 	    && echo "scan-unchained-bad: the check failed on the cut chain alone and listed $$cut"
 
 xsim: $(XSIM_NETLIST) $(PART_NETLIST)
-	$(PYTHON_EXE) tests/scan/reset_xsim.py --netlist $(XSIM_NETLIST) --partition-netlist $(PART_NETLIST) \
-	    --work $(SCANCHK_DIR)/xsim --report build/mer_top/reports/xsim.txt
+	$(PYTHON_EXE) tests/scan/reset_xsim.py --block $(TOP_LEVEL) --netlist $(XSIM_NETLIST) --partition-netlist $(PART_NETLIST) \
+	    --work $(SCANCHK_DIR)/xsim_$(TOP_LEVEL) --report build/$(TOP_LEVEL)/reports/xsim.txt
 
 # the reset simulation of a copy whose rpt_valid register has lost its reset must fail on rpt_valid
 xsim-bad: $(XSIM_NETLIST) $(PART_NETLIST)
 	@mkdir -p $(SCANCHK_DIR)/bad
-	$(PYTHON_EXE) tests/cases/xsim_lost_reset.py $(XSIM_NETLIST) $(SCANCHK_DIR)/bad/mer_top_lost_reset.v rpt_valid
-	$(PYTHON_EXE) tests/scan/reset_xsim.py --netlist $(SCANCHK_DIR)/bad/mer_top_lost_reset.v --partition-netlist $(PART_NETLIST) \
-	    --work $(SCANCHK_DIR)/xsim_bad --report build/mer_top/reports/xsim_broken.txt; \
+	$(PYTHON_EXE) tests/cases/xsim_lost_reset.py $(XSIM_NETLIST) $(SCANCHK_DIR)/bad/$(TOP_LEVEL)_lost_reset.v rpt_valid
+	$(PYTHON_EXE) tests/scan/reset_xsim.py --block $(TOP_LEVEL) --netlist $(SCANCHK_DIR)/bad/$(TOP_LEVEL)_lost_reset.v \
+	    --partition-netlist $(PART_NETLIST) --work $(SCANCHK_DIR)/xsim_bad_$(TOP_LEVEL) --report build/$(TOP_LEVEL)/reports/xsim_broken.txt; \
 	    status=$$?; test $$status -ne 0 \
-	    && grep -q "^rpt_valid *[1-9]" build/mer_top/reports/xsim_broken.txt \
+	    && grep -q "^rpt_valid *[1-9]" build/$(TOP_LEVEL)/reports/xsim_broken.txt \
 	    && echo "xsim-bad: the reset simulation failed on the lost reset"
 include $(wildcard tests/*/rules.mk)
 

@@ -90,7 +90,7 @@ set failed [catch {
     set ::env(FLAT_MODE) func
     source tests/timing/flat_design.tcl
 
-    line "Clock arrival of mer_top with [llength $copies] copies of mer_part, $corner corner, $mode mode"
+    line "Clock arrival of $top_level with [llength $copies] copies of $part_level, $corner corner, $mode mode"
     line "sta [sta::version], flat netlists with extracted parasitics, propagated clocks, 5% early and late derates"
     line "Arrivals count from the clock port and are the mean of early and late, in ns."
     line ""
@@ -261,10 +261,10 @@ set failed [catch {
     # one copy stands for all
     set spare_copy [setting CLOCK_SPARE_COPY u_part0]
     if {$spare_copy ni $copies} {
-        error "CLOCK_SPARE_COPY names $spare_copy, which is no copy of mer_part ($copies)"
+        error "CLOCK_SPARE_COPY names $spare_copy, which is no copy of $part_level ($copies)"
     }
-    set spare_levels [list mer_part $spare_copy [setting FLAT_PART_DEF build/mer_part/final.def] \
-        mer_top top [setting FLAT_TOP_DEF build/mer_top/final.def]]
+    set spare_levels [list $part_level $spare_copy [setting FLAT_PART_DEF build/$part_level/final.def] \
+        $top_level top [setting FLAT_TOP_DEF build/$top_level/final.def]]
     set spare_settings [interp create]
     $spare_settings eval [list source flow/lib/spare_mix.tcl]
     set spare_clock_pins [$spare_settings eval {set spare_clock_pins}]
@@ -504,7 +504,7 @@ set failed [catch {
 if {$failed} {
     fail "stopped: $message"
 }
-set report_path [setting CLOCK_REPORT build/mer_top/reports/clock_report_$corner.txt]
+set report_path [setting CLOCK_REPORT build/[setting FLAT_TOP_LEVEL mer_top]/reports/clock_report_$corner.txt]
 set summary "clock report $corner:"
 if {[info exists statistics]} {
     foreach clock {core_clk ring_clk} {

@@ -56,19 +56,22 @@ proc fmt {value} {
 
 set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
-set top_netlist [setting FLAT_TOP_NETLIST build/mer_top/final.v]
-set part_netlist [setting FLAT_PART_NETLIST build/mer_part/final.v]
+# the top and its partition, those of the four-channel releases unless the derivative's are named
+set top_level [setting FLAT_TOP_LEVEL mer_top]
+set part_level [setting FLAT_PART_LEVEL mer_part]
+set top_netlist [setting FLAT_TOP_NETLIST build/$top_level/final.v]
+set part_netlist [setting FLAT_PART_NETLIST build/$part_level/final.v]
 # the extraction's corner files, its nominal capacitance 12% higher (slow) or lower (fast)
-set top_spef [setting FLAT_TOP_SPEF build/mer_top/final_$corner.spef]
-set part_spef [setting FLAT_PART_SPEF build/mer_part/final_$corner.spef]
+set top_spef [setting FLAT_TOP_SPEF build/$top_level/final_$corner.spef]
+set part_spef [setting FLAT_PART_SPEF build/$part_level/final_$corner.spef]
 # a copy may be given a parasitics file of its own, as "u_part2 FILE"
 set copy_spefs [setting FLAT_COPY_SPEFS {}]
-set sdc constraints/mer_top.$mode.sdc
+set sdc constraints/$top_level.$mode.sdc
 
 # libraries of the corner
 source flow/tech/sg13g2.tcl
 set memories {}
-foreach level {mer_part mer_top} {
+foreach level [list $part_level $top_level] {
     source flow/$level/setup.tcl
     lappend memories {*}$block_memories
 }
@@ -96,14 +99,14 @@ foreach library $libraries {
 # both netlists, the partition a module of the top
 read_verilog $part_netlist
 read_verilog $top_netlist
-link_design mer_top
-set copies [lsort [lmap cell [get_cells -quiet -filter "ref_name == mer_part" *] {get_full_name $cell}]]
+link_design $top_level
+set copies [lsort [lmap cell [get_cells -quiet -filter "ref_name == $part_level" *] {get_full_name $cell}]]
 if {![llength $copies]} {
-    error "$top_netlist holds no instance of mer_part"
+    error "$top_netlist holds no instance of $part_level"
 }
 dict for {copy path} $copy_spefs {
     if {$copy ni $copies} {
-        error "FLAT_COPY_SPEFS names $copy, which is no copy of mer_part ($copies)"
+        error "FLAT_COPY_SPEFS names $copy, which is no copy of $part_level ($copies)"
     }
 }
 

@@ -69,7 +69,7 @@ proc port_groups {ports side} {
 set failed [catch {
     source tests/timing/flat_design.tcl
 
-    line "Flat timing of mer_top with [llength $copies] copies of mer_part, $mode mode, $corner corner"
+    line "Flat timing of $top_level with [llength $copies] copies of $part_level, $mode mode, $corner corner"
     line "sta [sta::version], one corner, propagated clocks, on-chip variation"
     line ""
     line "Inputs"
@@ -252,7 +252,7 @@ set failed [catch {
 if {$failed} {
     fail "stopped: $message"
 }
-set report_path [setting FLAT_REPORT build/mer_top/reports/flat_${mode}_$corner.txt]
+set report_path [setting FLAT_REPORT build/[setting FLAT_TOP_LEVEL mer_top]/reports/flat_${mode}_$corner.txt]
 set summary "flat $mode $corner:"
 if {[info exists setup_wns]} {
     append summary [format " setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $setup_wns $setup_tns $hold_wns $hold_tns]
