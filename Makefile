@@ -556,3 +556,104 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed in $$(( ($$(date +%s) - began + 30) / 60 )) min"; \
 	test $$failed -eq 0
+
+# the derivative, Coupar-MER8: its partition from the RTL to GDS and views, then its top on those
+# views beside the partition's sign-off, then the top's sign-off, the strict antenna deck and the
+# project's checks side by side. Every step runs, and the last line counts them.
+MER8_FIRST := mer8-part-final
+MER8_BESIDE := mer8-signoff-part mer8-part-correlation mer8-part-margins
+MER8_TOP := mer8-signoff-top mer8-ir-shares mer8-handoff
+MER8_DECK := mer8-antenna-top
+MER8_CHECKS := mer8-spef-check mer8-scan-final mer8-spares-final mer8-xsim-final mer8-flat-timing mer8-clock-report \
+    mer8-top-margins
+MER8_STEPS := $(MER8_FIRST) mer8-top-final $(MER8_BESIDE) $(MER8_TOP) $(MER8_DECK) $(MER8_CHECKS)
+MER8_LOGS := build/signoff/mer8-logs
+.PHONY: signoff-mer8 $(MER8_STEPS)
+
+mer8-part-final:
+	$(MAKE) final views BLOCK=mer8_part BUILD_DIR=build/mer8_part THREADS=$(THREADS)
+	$(MAKE) extract BLOCK=mer8_part BUILD_DIR=build/mer8_part EXTRACT_STAGE=final THREADS=$(THREADS)
+
+mer8-top-final:
+	$(MAKE) final BLOCK=mer8_top BUILD_DIR=build/mer8_top THREADS=$(THREADS)
+	$(MAKE) extract BLOCK=mer8_top BUILD_DIR=build/mer8_top EXTRACT_STAGE=final THREADS=$(THREADS)
+
+mer8-signoff-part:
+	signoff run signoff/mer8_part.toml --out build/signoff/mer8_part -j $(SIGNOFF_JOBS)
+
+mer8-signoff-top:
+	signoff run signoff/mer8_top.toml --out build/signoff/mer8_top -j $(SIGNOFF_JOBS)
+
+mer8-part-correlation:
+	$(MAKE) rc-correlation BLOCK=mer8_part BUILD_DIR=build/mer8_part
+
+mer8-part-margins:
+	$(MAKE) stage-margins BLOCK=mer8_part BUILD_DIR=build/mer8_part
+
+mer8-top-margins:
+	$(MAKE) stage-margins BLOCK=mer8_top BUILD_DIR=build/mer8_top
+
+mer8-ir-shares:
+	$(MAKE) ir-shares IR_PART=mer8_part IR_TOP=mer8_top IR_DIR=build/power/mer8
+
+mer8-handoff:
+	$(MAKE) handoff handoff-check HANDOFF_LEVELS="mer8_part mer8_top" HANDOFF_DIR=build/handoff/mer8
+
+mer8-antenna-top:
+	$(MAKE) antenna-strict BLOCK=mer8_top BUILD_DIR=build/mer8_top
+
+mer8-spef-check:
+	$(MAKE) spef-check SPEF_DIRS="build/mer8_part build/mer8_top"
+
+mer8-scan-final:
+	@failed=0; \
+	for check in scan-sim scan-unchained; do \
+	    for level in mer8_part mer8_top; do \
+	        $(MAKE) --no-print-directory $$check BLOCK=$$level BUILD_DIR=build/$$level NETLIST_STAGE=final \
+	            || { failed=$$((failed + 1)); echo "mer8-scan-final: $$check of $$level failed"; }; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+mer8-spares-final:
+	$(MAKE) spare-distance BLOCK=mer8_part BUILD_DIR=build/mer8_part
+	$(MAKE) spare-distance BLOCK=mer8_top BUILD_DIR=build/mer8_top
+
+mer8-xsim-final:
+	$(MAKE) xsim BLOCK=mer8_top BUILD_DIR=build/mer8_top NETLIST_STAGE=final
+
+mer8-flat-timing:
+	$(MAKE) flat-timing FLAT_DIR=build/flat/mer8 FLAT_TOP_LEVEL=mer8_top FLAT_PART_LEVEL=mer8_part
+
+mer8-clock-report:
+	$(MAKE) clock-report FLAT_DIR=build/flat/mer8 FLAT_TOP_LEVEL=mer8_top FLAT_PART_LEVEL=mer8_part
+
+signoff-mer8:
+	@mkdir -p $(MER8_LOGS); rm -f $(MER8_LOGS)/*.status; \
+	steps() { \
+	    for step in "$$@"; do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) $$SIGNOFF_JOBS_SETTING > $(MER8_LOGS)/$$step.log 2>&1; \
+	        then result=passed; else result=failed; fi; \
+	        echo "$$result $$(( ($$(date +%s) - start + 30) / 60 ))" > $(MER8_LOGS)/$$step.status; \
+	    done; \
+	}; \
+	began=$$(date +%s); \
+	steps $(MER8_FIRST); \
+	steps mer8-top-final & \
+	SIGNOFF_JOBS_SETTING="SIGNOFF_JOBS=$(BESIDE_JOBS)" steps $(MER8_BESIDE); \
+	wait; \
+	steps $(MER8_TOP) & \
+	steps $(MER8_DECK) & \
+	steps $(MER8_CHECKS); \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(MER8_STEPS); do \
+	    read result minutes < $(MER8_LOGS)/$$step.status || result=failed; \
+	    echo "signoff-mer8: $$step $$result ($$minutes min)"; \
+	    if test "$$result" = passed; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); tail -15 $(MER8_LOGS)/$$step.log; fi; \
+	    grep -h "^SIGNOFF " $(MER8_LOGS)/$$step.log || true; \
+	done; \
+	echo "$$passed passed, $$failed failed in $$(( ($$(date +%s) - began + 30) / 60 )) min"; \
+	test $$failed -eq 0
