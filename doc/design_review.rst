@@ -208,6 +208,50 @@ RL-11 low      The field R shares its name with the   Cycle numbering now writes
                                                       c.
 ===== ======== ====================================== ====================================== ==================================
 
+Review of the eight-channel derivative
+--------------------------------------
+
+The plan of Coupar-MER8 was reviewed against the requirements in the same
+way, across ordinary operation, limits and mode changes, and budgets. Its
+two findings are below. Their fixes are in the specification's section on
+Coupar-MER8 and in the interface.
+
+===== ======== ====================================== ====================================== ==================================
+id    severity failing case                           fix                                    covered by
+===== ======== ====================================== ====================================== ==================================
+DV-1  high     The top's worst path of release 1.3 is The report buffers keep the gap of     placement of ``mer8_top`` at the
+               not registered at both ends. It runs   ``mer_top``, about 1,080 um, centred   slow corner, with ``write_data``,
+               from a link buffer's count through the on the middle channel. The four link   the link counts and the report
+               round robin and the word multiplexer   buffers stand together beside the      stream's gates against the
+               into ``write_data``, +0.064 ns at      merge, so the long wire runs from each placement margin, then flat timing
+               sign-off with 6.62 ns of data path on  partition's port register to its link  of the routed die at both corners,
+               its twin. With the report buffers      buffer, flop to flop. If placed timing with the figures in the run
+               spread to follow the wider partitions' still puts these paths below the       record. Neither has run yet.
+               north pins, their gap grows from 1,077 placement margin, the link's head word
+               um to about 1,521 um, the outer link   and valid are registered ahead of the
+               lies 1.81 mm from the merge's centre   round robin, at the cost of one cycle
+               instead of 1.34 mm, and at 0.16 to     (Timing budgets of Coupar-MER8).
+               0.46 ns per mm the slack becomes -0.01
+               to -0.15 ns. The 66 ``rpt_*`` pins
+               would also spread over 1.5 mm, where
+               ``rpt_ready`` to the stream's gates
+               already missed flat timing by 0.053 to
+               0.073 ns at 1.07 mm (runs r10 and
+               r11).
+DV-2  medium   One apply (0x02) copies every bank of  Each local channel has an apply of its the derivative's bench runs on
+               its node. With two channels, the host  own, 0x02 for local channel 0 and 0x03 ``mer8_top`` at P = 640. After a
+               restores channel 2P after a ring reset for local channel 1, and an apply      ring reset alone, channel 2P is
+               alone and applies it, which also loads never touches the other channel's      restored and applied alone, and
+               channel 2P + 1's cleared bank and      pending or shadow registers. With one  channel 2P + 1 runs on with its
+               stops that running channel for one or  channel 0x03 is unlisted, and          configuration and counts. An apply
+               more shots (a shot every 4.8 us at P = ``mer_part`` is unchanged. The         of channel 2P between two writes
+               640, about 8 us to restore one bank),  interface gives the registers and the  of channel 2P + 1's bank loads
+               and its baseline loads again when it   outcome of each case below.            nothing into 2P + 1. Each channel
+               is enabled. An apply between two                                              is applied in the first ring cycle
+               writes of channel 2P + 1's bank loads                                         after each reset ends.
+               that bank shifted.
+===== ======== ====================================== ====================================== ==================================
+
 Cases of the partition floorplan for one channel
 ------------------------------------------------
 

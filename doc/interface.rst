@@ -2,8 +2,9 @@ Coupar-MER interface
 ====================
 
 This is what is seen at the ports and registers of ``mer_top`` and of the
-partition ``mer_part``. The function behind it is given in the
-specification (:doc:`plan`).
+partition ``mer_part``, and of the eight-channel derivative ``mer8_top``
+with its partition ``mer8_part`` of two channels. The function behind it is
+given in the specification (:doc:`plan`).
 
 Top ports
 ---------
@@ -57,11 +58,26 @@ sends no frame and ends in the next cycle with the error bit and read data
 0. A write returns its own byte in ``ring_rdata``. Requests
 while ``ring_busy`` is high are ignored.
 
+The ports of ``mer8_top`` are those of ``mer_top`` with a wider
+``adc_data``:
+
+========================== ===== ===== ======== ===========================
+port                       dir   width clock    meaning
+========================== ===== ===== ======== ===========================
+``adc_data``               in    192   clk_core channel ``n`` (0 to 7) in
+                                                bits ``24n+23:24n``, first
+                                                sample in the low 12 bits
+========================== ===== ===== ======== ===========================
+
+Its scan ports give bits ``8P+7:8P`` to ``u_partP``'s chains and bits 35:32
+to the top's own, as in ``mer_top``.
+
 Partition ports
 ---------------
 
 The partition's ports are registered inside it. The top connects them as
-the table gives.
+the table gives. ``mer8_part`` has the same ports with a wider
+``adc_data``.
 
 ========================== ===== ===== ======== =============================
 port                       dir   width clock    meaning
@@ -69,8 +85,10 @@ port                       dir   width clock    meaning
 ``clk_core``, ``clk_ring`` in    1              clocks
 ``rst_core_n``,            in    1              resets, from the top's pins
 ``rst_ring_n``
-``adc_data``               in    24    clk_core local channel ``L`` in
-                                                bits ``24L+23:24L``
+``adc_data``               in    24/48 clk_core local channel ``L`` in
+                                                bits ``24L+23:24L``, 24
+                                                bits in ``mer_part`` and
+                                                48 in ``mer8_part``
 ``shot_start``             in    1     clk_core one cycle per shot
 ``shot_code``              in    16    clk_core the shot's code, valid with
                                                 ``shot_start``
@@ -111,7 +129,9 @@ Every word carries its type in bits 63:62 and its channel in bits 61:59, so
 that each word can be parsed alone. A partition sends its local channel in
 bit 59 and zeros in bits 61:60, and the top writes the channel number
 ``n = P * CHANNELS + L`` into bits 61:59. With one channel per partition
-that number is the partition's number ``P``.
+that number is the partition's number ``P``. In ``mer8_top`` a partition
+drives bit 59 with its local channel, 0 or 1, and the top writes ``2P + L``
+into bits 61:59.
 
 Header (type 0):
 
@@ -135,7 +155,7 @@ Echo (type 1):
 bits    field   content
 ======= ======= ===========================================================
 63:62   type    1
-61:59   channel channel 0 to 3
+61:59   channel channel 0 to 3, or 0 to 7 in ``mer8_top``
 58:56   rank    place in the echo table, 0 for the strongest
 55      noedge  no leading edge was found
 54:37   range   range in 1/16 sample from the window start, signed
@@ -175,8 +195,9 @@ Ring registers
 
 Addresses are the low eight bits of ``ring_addr``. An access to an address
 that the table does not list returns the error bit and read data 0, and
-changes nothing. Registers of local channel 1 (0x01, 0x18 to 0x1D and
-0x28 to 0x2A) exist only with ``CHANNELS`` = 2, so the built partition
+changes nothing. Registers of local channel 1 (the bank at 0x01, its
+apply at 0x03, its counters at 0x18 to 0x1D and its walk zone at 0x28 to
+0x2A) exist only with ``CHANNELS`` = 2, in ``mer8_part``. ``mer_part``
 answers them as unlisted. Reads of write-only registers return 0 without
 error.
 
@@ -187,7 +208,8 @@ address  access register                                             core
 ======== ====== ==================================================== ======
 0x00     r/w    bank of local channel 0                              no
 0x01     r/w    bank of local channel 1                              no
-0x02     w      apply the node's channel banks                       yes
+0x02     w      apply the bank of local channel 0                    yes
+0x03     w      apply the bank of local channel 1                    yes
 0x10     r      detections, channel 0, bits 7:0 (snapshot)           yes
 0x11     r      detections, channel 0, bits 15:8 of the snapshot     no
 0x12     r      detections, channel 0, bits 23:16 of the snapshot    no
@@ -207,6 +229,14 @@ address  access register                                             core
 0x28-2A  r/w    as 0x20 to 0x22 for channel 1
 ======== ====== ==================================================== ======
 
+An apply copies the bank of the local channel that its address names into
+that channel's pending registers, and never touches the other channel's
+pending or shadow registers. Each channel's pending registers then move to
+its shadow registers at the next shot start, or at once while that channel
+is disabled, so the two channels of a partition take their banks
+independently. In ``mer_part``, 0x02 applies the one bank and 0x03 is
+unlisted.
+
 Top node (node 0):
 
 ======== ====== ==================================================== ======
@@ -217,8 +247,9 @@ address  access register                                             core
 0x03     r/w    readback: a write of ``c`` arms a readback of        yes
                 channel ``c[2:0]``, a read returns bit 7 armed and
                 bits 2:0 the channel; a channel number of four times
-                ``CHANNELS`` or more (4 or more as built) is
-                answered with the error bit
+                ``CHANNELS`` or more (4 or more in ``mer_top``) is
+                answered with the error bit, and ``mer8_top``
+                takes every number from 0 to 7
 ======== ====== ==================================================== ======
 
 The readback arm is held in the core domain and is cleared when a shot
@@ -273,15 +304,54 @@ Requests that meet
 ================================ ============================================
 case                             outcome
 ================================ ============================================
-apply while a shot runs          the banks are copied at once and take effect
-                                 at the next shot start; a channel that is
-                                 disabled takes them at once
+apply while a shot runs          the bank that the apply names is copied at
+                                 once and takes effect at the next shot
+                                 start; a channel that is disabled takes it
+                                 at once
 second apply before the shot     the second replaces the first in the
 start                            pending registers; a first apply that found
                                  the channel disabled has already taken
                                  effect, and the second takes effect at the
                                  next shot start
 bank write after an apply        no effect until the next apply
+apply of one local channel       the named channel's bank is loaded, and the
+(``mer8_part``)                  other channel's pending and shadow registers
+                                 keep their values, so the other channel runs
+                                 on unchanged
+applies of both local channels   each takes effect at the first shadow load
+around a shot start              after the core has performed it, so the two
+                                 channels can change at different shots
+apply of one channel between two the named channel's bank is loaded; the
+writes of the other channel's    other channel's pending and shadow registers
+bank                             and its partly written bank are unchanged,
+                                 and that bank takes effect only at its own
+                                 apply after its last write
+apply of a channel between two   the bank is copied as it stands, shifted by
+writes of its own bank           the bytes written so far; the host writes
+                                 all 16 bytes before it applies
+ring reset alone, then one       both banks are zero after the reset, and
+channel's bank restored and      both channels keep their pending and shadow
+applied                          registers; the restored channel takes its
+                                 bank, and the other runs on with its shadow
+                                 configuration and its counters, with an
+                                 apply of it that was still pending moving at
+                                 the next shot start
+apply in the first ring cycle    performed, since ``ring_busy`` is low only
+after a ring reset ends          once the ring is out of reset; the named
+                                 channel's cleared bank, with its enable bit
+                                 at 0, is loaded, so that channel stops at
+                                 the next shot start or, if disabled, stays
+                                 stopped, and the other channel is unchanged
+apply in the first ring cycle    performed at every node; the reset left both
+after a core reset ends          channels disabled with cleared pending
+                                 registers, so the named channel takes its
+                                 bank at once and the other stays disabled
+                                 until its own apply; an access that the
+                                 master accepts in the ring cycle in which
+                                 ``rst_core_n`` rises can still find the
+                                 node's copy of the core's reset state
+                                 asserted, and it then ends with the error
+                                 bit and changes nothing
 counter snapshot during a        the snapshot holds every detection made up
 detection                        to the core cycle of the copy, and the copy
                                  is of one cycle

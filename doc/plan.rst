@@ -285,8 +285,9 @@ is sent with is the one in the channel's shadow registers, which change
 only at a shot start or, for a disabled channel, at once. At ``P`` = 640
 and ``D`` = 255 a window closes after pair ``T(n) + 512``, detections end
 by cycle ``T(n) + 560``, and the merge has taken every table by cycle
-``T(n) + 596`` as built (``T(n) + 628`` with two channels per partition),
-ahead of the shadow load at the end of cycle ``T(n) + 643``. An apply that
+``T(n) + 596`` as built, ahead of the shadow load at the end of cycle
+``T(n) + 643``. With two channels per partition the merge takes more words,
+and Shot timing of Coupar-MER8 below works their cycles. An apply that
 lands while a table is being sent therefore leaves that table's limit
 unchanged, and the new limit holds from the next shot start.
 
@@ -596,3 +597,255 @@ die              85,400            10
 
 The counts are those of the first synthesis, per module, in the run
 records.
+
+Coupar-MER8
+-----------
+
+Coupar-MER8 is the eight-channel receiver of the requirements, built from
+the same RTL as a derivative and released as 2.0. It keeps the function,
+clocks, modes, port prefixes and port budgets of release 1.3 and gives each
+partition two channels, so the chip has eight channels and 18 memories.
+Releases 1.0 to 1.3 keep one channel per partition, because a partition of
+two channels synthesized to 38,620 cells against the planned 17,500 (see
+the start of this document), and they are not changed by the derivative.
+
+================ ===================================== ==========================================
+level            instances                             contents
+================ ===================================== ==========================================
+``mer8_part``    ``u_part0`` to ``u_part3``, west to   two channels (``CHANNELS`` = 2), ring node,
+                 east                                  report port, shot input, spare cells,
+                                                       2 x 256x32 and 2 x 256x16 memories
+``mer8_top``     one                                   sequencer, report merge with its four link
+                                                       buffers, 2 x 256x64 report buffers, report
+                                                       stream, ring master, top node, spare cells
+================ ===================================== ==========================================
+
+``mer8_part`` is ``mer_part`` with ``CHANNELS`` = 2, written as a module of
+its own because the top instantiates a hardened partition without a
+parameter override. ``u_partP`` serves channels ``2P`` (local channel 0) and
+``2P + 1`` (local channel 1). ``mer8_top`` is ``mer_top`` with ``CHANNELS``
+= 2 and ``mer8_part`` in place of ``mer_part``. Both stand in ``rtl/mer8``,
+apart from the shared RTL, so that the levels of release 1.3 still
+synthesize from the files they were built from. Ports, report words and
+registers are given in the interface description.
+
+Sizes of Coupar-MER8
+~~~~~~~~~~~~~~~~~~~~
+
+================ ========= ========== ================= ======== ===========
+level            planned   expected   first synthesis   memories ``cells``
+================ ========= ========== ================= ======== ===========
+``mer8_part``    17,500    38,700     38,644            4        35,000
+``mer8_top`` own 12,000    7,000      not recorded      2        24,000
+die              82,000    162,000                      18
+================ ========= ========== ================= ======== ===========
+
+The planned sizes are the requirements'. The limits keep them, with twice
+each as the ``cells`` setting, and the sign-off's size check allows
+synthesized cells up to 1.5 times that setting, 52,500 for the partition
+and 36,000 for the top. The expected sizes are the corrected plan. The
+partition's is the first synthesis of two channels with the report limit
+added, and the top's is the corrected 6,600 of ``mer_top`` with some room,
+since its units change only in the channel field and the readback decode.
+The die's is four partitions and the top.
+
+The first synthesis of ``mer8_part`` (``make synth BLOCK=mer8_part``, run
+r22) counted 38,644 cells without the memories, above the ``cells`` setting
+and within the size check's allowance. The top's first synthesis is not yet recorded.
+
+The floorplans below are the plan's estimates. Their areas come from the
+one-channel partition, 327,000 um2 of synthesized cells and about 370,000
+um2 after scan replacement, doubled less the ring node, report port and
+shot input that two channels share, and from 155,200 um2 of memories
+(2 x 49,489 and 2 x 28,127 um2). At 56% the partition's core is about
+1.57 mm2. The run record of the derivative's first full pass replaces
+these figures, and the outline then joins the limits as a goal.
+
+Partition floorplan of Coupar-MER8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is about 1.16 mm wide and 1.36 mm high, in a die of about 1.18 x
+1.37 mm, set by the starting utilization of 56% and by the die's 3:1 ratio.
+Local channel 0 takes the west half and local channel 1 the east half,
+mirrored about the partition's vertical centre line.
+
+Each half has its waveform memory (416.64 x 118.78 um) flush with its north
+corner and its walk memory (236.8 x 118.78 um) flush with its side edge
+below it, with 40 um between the two rows. Every memory has its pins on its
+south edge across its whole width, and every read bus goes into a register
+at the macro's pins. The walk memory's top edge faces the outer 236.8 um of
+the waveform memory's pin edge, so more than half of the waveform memory's
+pins leave sideways through the 40 um gap, which holds about 95 tracks on
+each of Metal3 and Metal5.
+
+The north gap between the two waveform memories is about 320 um wide. It
+holds ``clk_core`` and the 86 ``shot_*`` and ``rpt_*`` pins at about 3.5 um
+pitch, with the shot input and the report port below them. The shot
+broadcast runs from there to both halves, about 600 um. The 48 ADC pins lie
+along the south edge, 24 under the middle of each half, at about 14.7 um
+pitch. Each channel's correlator, CFAR, baseline and edge units occupy the
+south and middle of its half, with its capture unit and echo table toward
+its memories. ``ring_in_*``, ``rst_core_n``, ``rst_ring_n``, ``clk_ring``
+and ``scan_*`` are on the west edge below the walk memory, and
+``ring_out_*`` on the east edge. The ring node stands near the west edge
+with the configuration that both channels share.
+
+The grid is that of ``mer_part``: Metal1 rails, Metal5 straps over every
+memory across its Metal4 supply pins, and TopMetal1 straps and pins at the
+partition's pitch. Signals route on Metal1 to Metal5. Rows stay free for
+hold delay cells beside the ADC input registers and under each memory's pin
+edge, the 40 um gaps included. Spare clusters are placed with the design at
+placement, with the mix and the distance rule of release 1.2, and not by a
+later ECO.
+
+The partition's known risk stands here in full. Four memory strips block
+Metal1 to Metal4 beside the correlators' adder trees and the 48-bit ADC
+bus, at 56%.
+
+Top floorplan of Coupar-MER8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four partitions stand in a row above the south edge, separated by
+29.76 um channels, with the top's port buffers in the rows below them, as
+in ``mer_top``. The strip above them holds the top's own cells and the two
+report buffers (784.48 x 118.78 um each), flush with the north edge, pins
+facing south, with the output stage between them at the ``rpt_*`` pins.
+The buffers keep ``mer_top``'s gap of about 1,080 um, centred on the middle
+channel, and do not follow the wider partitions' north pins (review row
+DV-1). The four link buffers of the merge stand together beside the merge,
+between the report buffers, so that the long wire from each partition's
+port register to its link buffer runs from flop to flop and the merge's
+round robin and word multiplexer stay local. The ring master is at the west
+end and the sequencer at the east end, beside the ``tx_*`` pins.
+
+The strip's height is the largest of three figures:
+
+* The top's own cells, about 7,000, and the report buffers need about
+  170 um at the 52% of ``mer_top``.
+* The die's 3:1 ratio over the row of partitions gives about 200 um.
+* Under each report buffer's inner end, the band between the partitions'
+  north edge and the buffer's pin edge carries every horizontal wire of the
+  strip on Metal3 and Metal5, on tracks 0.42 um apart of which global
+  routing keeps 10% and 5% free. About 400 nets crossed the first buffer's
+  inner end on the placement of run r14. In ``mer8_top`` the north pins of
+  ``u_part1`` lie partly under the west buffer and those of ``u_part2``
+  under the east one, so the report link of a middle partition crosses
+  there as well, about 460 nets in all. They need a band of about 104 um.
+  With the buffer's 118.78 um, less the 15.12 um margin above the
+  partitions that the strip does not count, the strip is about 210 um.
+
+The band sets the strip at about 210 um, and the die is about 4.87 x
+1.62 mm (7.9 mm2), a little wider than the row of partitions.
+
+The grid, the layers and the port sides are those of ``mer_top``. The ring
+ports, ``scan_en``, ``scan_mode`` and every scan port but those of
+``u_part0`` enter on the west edge beside the strip, 92 pins at about
+2.2 um pitch. The west edge is about 400 um longer than ``mer_top``'s.
+Each 29.76 um channel carries about 21 vertical nets against about 90 free
+tracks.
+
+Clocking of Coupar-MER8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, their ports and the modes are those of ``mer_top``.
+``clk_core`` enters in the middle channel at the south edge and runs north
+to an H-tree in the strip that feeds the four partitions' clock pins at
+equal length. The partitions stand about 1,210 um apart against 894 um in
+``mer_top``, so the H-tree is about a third wider, with bars and arms a
+third longer, and the trunk is about 400 um longer. The partition's constraints start from the
+source latency of ``mer_part``, and both the partitions' source latency and
+the delay buffers that set the report buffers' designed early clock are
+derived again from the built tree, as the integration notes describe for
+``mer_top``. The skew budget of the report buffers does not change.
+
+Shot timing of Coupar-MER8
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With two channels per partition the merge takes up to 4 (8 x 2 + 1) = 68
+echo and end words a shot (review row RL-10). The table below follows one
+shot at ``P`` = 640 and ``D`` = 255 through the RTL, with full tables in
+all eight channels and report limits of 0, the case with the most words.
+Cycles count from ``T(n)`` as in Shot timing, and an event is given in the
+cycle in which its signal is high.
+
+=================== ==========================================================
+cycle               event
+=================== ==========================================================
+``T(n) + 257``      ``shot_window`` at the partitions' pins (``tw``)
+``T(n) + 512``      last pair of the window (``tw + 255``)
+``T(n) + 513``      the top's window close, with which the merge takes a
+                    report buffer and registers the shot's header
+``T(n) + 542``      each channel's close marker reaches its echo table behind
+                    the window's last possible echo (``tw + 285``)
+``T(n) + 543``      every table starts to send, and each report port takes
+                    the entries of local channel 0 first
+``T(n) + 544``      the first echo word of each partition on its ``rpt_data``
+                    pins
+``T(n) + 545``      that word in the port register above the partition
+``T(n) + 546``      the merge takes its first word from a link buffer
+``T(n) + 613``      the merge takes the 68th word, the last end word
+``T(n) + 614``      the shot is complete, and its buffer is queued for the
+                    report stream (without a readback)
+``T(n) + 642``      ``shot_start`` of shot ``n + 1`` at the partitions' pins
+``T(n) + 643``      shadow load of shot ``n + 1``, at the end of the cycle
+=================== ==========================================================
+
+With full tables the merge takes one word in every cycle from
+``T(n) + 546``, while the link buffers' ready, registered at the top and
+again in the partition, holds back the words that it cannot take yet.
+Fewer entries or lower limits only end the merge earlier. Every event from
+the window's open on moves with ``tw``, so the last word is taken by
+``tw + 356``, and at ``P`` = 640 the tables are taken ahead of the shadow
+load for every window offset.
+
+The specification's bound is later than the RTL's cycles. Shot timing lets
+the detections run until ``T(n) + 560``, and 68 words at one a cycle then
+end by ``T(n) + 628``, which is still ahead of the shadow load at the end of
+``T(n) + 643``. The RTL's close marker leaves at ``T(n) + 542``, so the
+merge has taken every table by ``T(n) + 613``. An apply that lands while
+the tables are sent therefore leaves their limits unchanged.
+
+With a readback, the partition that holds the channel starts its reads
+after its own end word, and the merge passes the waveform words after all
+four end words. With full tables the last of the 256 reads falls in cycle
+``T(n) + 864`` at the latest, 37 cycles before the first capture write of
+the next window in cycle ``T(n) + 901``. In the specification's terms the
+tables and a readback of one read a cycle use 372 of the 384 cycles from
+the window's close to the next window's open.
+
+Timing budgets of Coupar-MER8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths of ``mer_top`` that change with the wider die are these.
+
+======================================== =========================== ===========================
+path                                     ``mer_top``                 ``mer8_top``
+======================================== =========================== ===========================
+sequencer to the farthest partition's    about 3.3 mm                about 4.4 mm
+shot pins
+port register of an outer partition to   about 1.3 mm                about 1.8 mm
+its link buffer beside the merge
+link buffer count through the round      +0.064 ns at sign-off (run  local to the merge, at most
+robin and word multiplexer to            r21), the top's worst path  about 0.3 mm
+``write_data``
+``rpt_ready`` to the report stream's     1.07 mm of pins between the unchanged, with the gap kept
+gates                                    buffers
+report buffers to ``rpt_*``              unchanged                   unchanged
+``tx_*`` from the sequencer at the east  unchanged                   unchanged
+end
+======================================== =========================== ===========================
+
+Every path that crosses the die is registered at both ends, so each is one
+buffered wire of up to about 4.4 mm. By estimate the shot broadcast takes
+about 2.0 ns at the slow corner, and ``rpt_ready``, which runs about 2.0 mm
+to an outer partition, about 0.9 ns of its 2.2 ns budget. The top's worst path of release 1.3 is
+not of that kind. It runs from a link buffer's count through the round
+robin and the word multiplexer into the report buffer's write register,
+with 6.62 ns of data path, and at 0.16 to 0.46 ns per mm any added wire
+takes its margin, which is why the link buffers stand beside the merge. If
+placed timing at the slow corner still puts these paths below the placement
+margin, the link's head word and valid are registered ahead of the round
+robin. That costs one cycle, after which the tables are taken by
+``T(n) + 629`` in the specification's terms and a readback needs 373 of its
+384 cycles. The partition's worst path of release 1.3, from the baseline to
+the divider, lies inside one channel and is expected again in each half.
