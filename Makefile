@@ -13,6 +13,15 @@ TECH := flow/tech/sg13g2.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 SDC := constraints/$(BLOCK).func.sdc
 
+# the derivative's partition sources mer_part's constraints and its floorplan, clock and ECO
+# files, places its spare clusters with the design, and places its cells driven by timing
+ifeq ($(BLOCK),mer8_part)
+SDC += constraints/mer_part.func.sdc
+GLOBAL_PLACE_SCRIPT := flow/lib/global_place_timing.tcl
+BLOCK_SETUP += flow/mer_part/floorplan.tcl flow/mer_part/clock.tcl flow/mer_part/eco.tcl \
+    flow/mer8_part/spares.tcl flow/lib/spare_mix.tcl $(GLOBAL_PLACE_SCRIPT)
+endif
+
 # the derivative's two level modules stand in rtl/mer8, apart from the shared RTL, so that release
 # 1.3's levels read the files that they were synthesized from. Its levels read a folder that holds
 # both.
@@ -61,6 +70,8 @@ HARDENED_LAYOUTS := $(DERIVATIVE_PART_DIR)/views/mer8_part.lef $(DERIVATIVE_PART
 HARDENED_STREAM := flow/lib/hardened_layout.py
 HARDENED_TIMING := $(DERIVATIVE_PART_DIR)/final.v $(DERIVATIVE_PART_DIR)/final_slow.spef
 export HARDENED_DIR := $(DERIVATIVE_PART_DIR)
+# its floorplan and clock files source the four-channel top's where they are the same
+BLOCK_SETUP += flow/mer_top/floorplan.tcl flow/mer_top/clock.tcl flow/lib/spare_mix.tcl flow/mer8_top/spares.tcl
 endif
 
 # every stage sources these through flow/lib/common.tcl, the levels' clock scripts among them
@@ -187,6 +198,14 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
 	$(OPENROAD) flow/lib/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl > $(BUILD_DIR)/logs/$*.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/logs/$*.log; exit 1; }
 
+# the derivative's partition places by its own global placement script, an input of its stages
+# with its set-up
+ifneq ($(GLOBAL_PLACE_SCRIPT),)
+$(BUILD_DIR)/6_global_place.odb: $(BUILD_DIR)/6_global_place.inputs
+	$(OPENROAD) $(GLOBAL_PLACE_SCRIPT) > $(BUILD_DIR)/logs/6_global_place.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/6_global_place.log; exit 1; }
+endif
+
 # stages
 synth: $(BUILD_DIR)/synth.v
 scan: $(BUILD_DIR)/2_scan_replace.odb
@@ -311,6 +330,12 @@ bench-top:
 bench-part:
 	signoff run signoff/mer_part.toml --only lock,design,bench,coverage --out build/ci/part_bench -j $(SIGNOFF_JOBS)
 
+bench-mer8-top:
+	signoff run signoff/mer8_top.toml --only lock,design,bench,coverage,mutants --out build/ci/mer8_top_bench -j $(SIGNOFF_JOBS)
+
+bench-mer8-part:
+	signoff run signoff/mer8_part.toml --only lock,design,bench,coverage --out build/ci/mer8_part_bench -j $(SIGNOFF_JOBS)
+
 early-part:
 	$(MAKE) place BLOCK=mer_part BUILD_DIR=$(RELEASE_PART_DIR) THREADS=$(THREADS)
 	signoff run signoff/mer_part.toml --early $(RELEASE_PART_DIR)/7_detail_place.odb --out build/ci/part_early -j $(SIGNOFF_JOBS)
@@ -324,15 +349,48 @@ early-top:
 proofs:
 	python3 tb/formal/prove_survivors.py --out build/proofs
 
-CI_STEPS := model-test cases-rebuilt proofs bench-top bench-part ci-flow early-part early-top
-.PHONY: cases model-test cases-rebuilt proofs bench-top bench-part early-part early-top ci
+# the derivative's partition through placement with its target check, and the early sign-off of
+# both derivative levels
+ci-flow-mer8:
+	$(MAKE) place check BLOCK=mer8_part BUILD_DIR=build/mer8_part THREADS=$(THREADS)
+
+early-mer8-part:
+	$(MAKE) place BLOCK=mer8_part BUILD_DIR=build/mer8_part THREADS=$(THREADS)
+	signoff run signoff/mer8_part.toml --early build/mer8_part/7_detail_place.odb --out build/ci/mer8_part_early -j $(SIGNOFF_JOBS)
+
+early-mer8-top:
+	$(MAKE) synth BLOCK=mer8_top BUILD_DIR=build/mer8_top
+	signoff run signoff/mer8_top.toml --early build/mer8_top/synth.v --out build/ci/mer8_top_early -j $(SIGNOFF_JOBS)
+
+# the flow steps and the bench steps run side by side, each lane one step after another, the flow
+# on THREADS and the benches on CI_BENCH_JOBS; every step runs, and the last line counts them
+CI_FLOW_STEPS := ci-flow early-part early-top ci-flow-mer8 early-mer8-part early-mer8-top
+CI_BENCH_STEPS := model-test cases-rebuilt proofs bench-top bench-part bench-mer8-top bench-mer8-part
+CI_STEPS := $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
+CI_BENCH_JOBS ?= 6
+.PHONY: cases model-test cases-rebuilt proofs bench-top bench-part bench-mer8-top bench-mer8-part early-part early-top ci ci-flow-mer8 early-mer8-part \
+    early-mer8-top
 ci:
-	@mkdir -p build/ci/logs; passed=0; failed=0; \
+	@mkdir -p build/ci/logs; rm -f build/ci/logs/*.status; \
+	lane() { \
+	    jobs=$$1; shift; \
+	    for step in "$$@"; do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) SIGNOFF_JOBS=$$jobs > build/ci/logs/$$step.log 2>&1; \
+	        then result=passed; else result=failed; fi; \
+	        echo "$$result $$(( $$(date +%s) - start ))" > build/ci/logs/$$step.status; \
+	    done; \
+	}; \
+	lane $(THREADS) $(CI_FLOW_STEPS) & \
+	lane $(CI_BENCH_JOBS) $(CI_BENCH_STEPS); \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > build/ci/logs/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    read result seconds < build/ci/logs/$$step.status || result=failed; \
+	    if test "$$result" = passed; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed ($$seconds s)"; \
 	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step failed"; tail -25 build/ci/logs/$$step.log; \
+	        failed=$$((failed + 1)); echo "ci: $$step failed ($$seconds s)"; tail -25 build/ci/logs/$$step.log; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -58,7 +58,7 @@
     }
   ],
   "bench": {
-    "top": "mer_tb",
+    "top": "mer8_tb",
     "files": [
       "rtl/mer_sram_256x64.v",
       "rtl/mer_sequencer.v",
@@ -70,17 +70,18 @@
       "rtl/mer_top_node.v",
       "rtl/mer8/mer8_top.v",
       "tb/mer_tb_pkg.sv",
-      "tb/mer_tb.sv"
+      "tb/mer_tb.sv",
+      "tb/mer8_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/mer8"
     ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3",
-      "+test=readback",
+      "+test=readback +then=merge",
       "+test=clipped +ready=random +seed=4",
       "+test=baseline +then=counters",
       "+test=limit +seed=9 +then=applies",

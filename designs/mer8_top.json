@@ -67,20 +67,21 @@
     }
   ],
   "bench": {
-    "top": "mer_tb",
+    "top": "mer8_tb",
     "files": [
       "tb/mer_tb_pkg.sv",
-      "tb/mer_tb.sv"
+      "tb/mer_tb.sv",
+      "tb/mer8_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/mer8"
     ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3",
-      "+test=readback",
+      "+test=readback +then=merge",
       "+test=clipped +ready=random +seed=4",
       "+test=baseline +then=counters",
       "+test=limit +seed=9 +then=applies",

@@ -6,7 +6,7 @@ import textwrap
 import numpy as np
 
 from mer_channel import ChannelConfig, find_edges, report_limit
-from mer_shot import (CHANNELS_PER_PARTITION, PARTITIONS, RunPlan, SequencerConfig, adc_line, run_top,
+from mer_shot import (PARTITIONS, RunPlan, SequencerConfig, adc_line, run_top,
                       schedule, setup_writes, word_type)
 from mer_stimulus import FULL_SCALE, Return, pulse_signal, synthesize
 
@@ -935,7 +935,7 @@ def build_applies(channels):
     # shot 17 and RL-5 in shot 18, each by one apply of the bench
     first = (2, 5, 0, 3)
     changes = {5: {0: 6}, 6: {1: 1}, 12: {0: 3, 1: 4}, 13: {3: 2}, 17: {2: 2}, 18: {2: 6}, 19: {0: 7}}
-    limits = [[first[channel % 4] for channel in range(channels)]]
+    limits = [[first[channel] if channel < 4 else 0 for channel in range(channels)]]
     for shot in range(1, shots):
         row = list(limits[-1])
         for channel, limit in changes.get(shot, {}).items():
@@ -987,6 +987,19 @@ def build_applies(channels):
         returns.append(Return(window + 342.25, 1000.0, case.code(shot)))
     case.set_channel(3, 600, returns, 0.0, 0, decay_shift=None)
 
+    # channels 4 to 7: full tables sent whole
+    for channel in range(4, channels):
+        random = np.random.RandomState(12000 + channel)
+        case.configs[channel] = channel_config(edge=3000)
+        returns = []
+        for shot in range(shots):
+            amplitudes = random.permutation(np.geomspace(250.0, 2400.0, 10))
+            for slot in range(10):
+                position = 20 + 46 * slot + random.uniform(0, 8)
+                returns.append(Return(case.window_sample(shot) + position, float(amplitudes[slot]),
+                                      case.code(shot)))
+        case.set_channel(channel, 500 + 20 * channel, returns, 2.0, 12100 + channel, noise_until=noise_end(case))
+
     case.purpose = [
         "The sequencer starts at the minimum period of 640 cycles with a window offset",
         "of 255. Each change of a report limit is a rewritten bank and one apply, made by",
@@ -1016,6 +1029,12 @@ def build_applies(channels):
         "Every echo lies below the edge level (3000, and 4000 on channel 3), so no walk",
         "entry is written.",
     ]
+    if channels > 4:
+        case.purpose += [
+            "Channels 4 to 7 receive ten returns a window, like channels 0 and 1, and send",
+            "their full tables with a limit of 0. Channels 0 and 1, and 2 and 3, share a",
+            "partition, and each change is applied to its own channel alone.",
+        ]
 
     def report():
         figures = []
@@ -1056,6 +1075,72 @@ def build_applies(channels):
     return case
 
 
+def build_merge(channels):
+    sequencer = sequencer_config(seed=0x6B1D, period=640, offset=255)
+    shots = 12
+    plan = RunPlan(alternatives={(10, 1): 0})
+    case = Case("merge", "full tables on every channel at P = 640 and D = 255 (RL-10 with two channels)",
+                channels, sequencer, shots, lines_for(sequencer, shots, plan), plan)
+
+    # the first change is applied while the tables of the shot before are sent, the others after the
+    # merge has taken every table and before the shadow load
+    changes = {8: {0: 3}, 9: {channels - 1: 1}, 10: {1: 2}}
+    limits = [[0] * channels]
+    for shot in range(1, shots):
+        row = list(limits[-1])
+        for channel, limit in changes.get(shot, {}).items():
+            row[channel] = limit
+        limits.append(row)
+    case.limits = limits
+
+    for channel in range(channels):
+        random = np.random.RandomState(13000 + channel)
+        case.configs[channel] = channel_config(edge=3000)
+        returns = []
+        for shot in range(shots):
+            amplitudes = random.permutation(np.geomspace(300.0, 2400.0, 10))
+            for slot in range(10):
+                position = 20 + 46 * slot + random.uniform(0, 8)
+                returns.append(Return(case.window_sample(shot) + position, float(amplitudes[slot]),
+                                      case.code(shot)))
+        case.set_channel(channel, 500 + 20 * channel, returns, 2.0, 13100 + channel, noise_until=noise_end(case))
+
+    case.purpose = [
+        "Every channel receives ten returns in every window at the minimum period of 640",
+        "cycles and a window offset of 255, so every table holds eight echoes and, with",
+        "every limit at 0, the merge takes 64 echo words and four end words a shot. The",
+        "bench rewrites three banks and applies each channel alone. Channel 0's limit of",
+        "3 is applied while the tables of shot 7 are sent and holds from shot 8. The",
+        f"limit of 1 of channel {channels - 1} (local channel 1 of the last partition on the ring)",
+        "is applied in shot 8 by an access that ends after the cycle by which the merge",
+        "has taken every table and before tx_strobe of shot 9, and holds from shot 9.",
+        "Channel 1's limit of 2 (local channel 1 of the first partition) is applied in",
+        "shot 9 by an access that starts after that cycle and spans tx_strobe of shot",
+        "10, so it holds from shot 10 or 11 (limits.hex gives both). The tables of the",
+        "shot in which an apply lands are sent whole.",
+    ]
+
+    def report():
+        figures = []
+        for shot in range(shots):
+            sizes = [len(case.tables(channel, shot)) for channel in range(channels)]
+            if sizes != [8] * channels:
+                raise AssertionError(f"shot {shot}: table sizes {sizes}, expected full tables")
+            sent = [str(min(report_limit(limits[shot][channel]), 8)) for channel in range(channels)]
+            words = sum(min(report_limit(limit), 8) for limit in limits[shot]) + PARTITIONS
+            for (alternative_shot, channel), limit in plan.alternatives.items():
+                if alternative_shot == shot:
+                    sent[channel] += f" or {min(report_limit(limit), 8)}"
+                    words = max(words, words - min(report_limit(limits[shot][channel]), 8) +
+                                min(report_limit(limit), 8))
+            figures.append(f"  shot {shot}: limits {limits[shot]}, echoes sent [{', '.join(sent)}], "
+                           f"up to {words} echo and end words")
+        case.figures = figures
+
+    case.report = report
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "readback": build_readback,
@@ -1069,36 +1154,67 @@ BUILDERS = {
 }
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                         "..", "tests", "cases"))
-    parser.add_argument("--channels-per-partition", type=int, choices=(1, 2), default=CHANNELS_PER_PARTITION)
-    parser.add_argument("cases", nargs="*")
-    arguments = parser.parse_args()
-    channels = PARTITIONS * arguments.channels_per_partition
-    names = arguments.cases or list(BUILDERS)
-    os.makedirs(arguments.output, exist_ok=True)
-    with open(os.path.join(arguments.output, "README"), "w") as handle:
+# the cases of mer_top in tests/cases, those of mer8_top in a folder of their own below it
+FOLDERS = {1: "", 2: "mer8"}
+DERIVATIVE_BUILDERS = {"merge": build_merge}
+
+
+def builders_for(per_partition):
+    return {**BUILDERS, **DERIVATIVE_BUILDERS} if per_partition == 2 else dict(BUILDERS)
+
+
+def write_readme(output, per_partition, builders):
+    channels = PARTITIONS * per_partition
+    with_limits = [name for name in builders if name in ("limit", "applies", "merge")]
+    with open(os.path.join(output, "README"), "w") as handle:
         handle.write(GENERATED + "\n\n")
-        handle.write(f"The cases are for {channels} channels ({arguments.channels_per_partition} per partition).\n")
+        handle.write(f"The cases are for {channels} channels ({per_partition} per partition).\n")
         handle.write("Each folder holds one case: setup.hex (ring writes before the run), adc.hex\n")
         handle.write("(adc_data from the first tx_strobe on), expect.hex (report words of the\n")
         handle.write("checked shots), counters.hex (counters after the run) and case.txt.\n")
-        handle.write("The cases limit and applies add limits.hex, one line per shot with the report\n")
+        listed = " and ".join([", ".join(with_limits[:-1]), with_limits[-1]])
+        handle.write(f"The cases {listed} add limits.hex, one line per shot with the report\n")
         handle.write("limit that each channel's table is sent with, channel n in hex digit n from the\n")
-        handle.write("right. In applies, hex digit n + 4 with its bit 3 set gives a second limit that\n")
-        handle.write("the shot may be sent with, and the expected words hold the longer of the two.\n\n")
-        for name in BUILDERS:
+        alternatives = " and ".join(name for name in ("applies", "merge") if name in builders)
+        handle.write(f"right. In {alternatives}, hex digit n + {channels} with its bit 3 set gives a second limit that\n")
+        handle.write("the shot may be sent with, and the expected words hold the longer of the two.\n")
+        for count, folder in FOLDERS.items():
+            if count != per_partition and folder:
+                handle.write(f"The folder {folder} holds the cases for {PARTITIONS * count} channels "
+                             f"({count} per partition).\n")
+        handle.write("\n")
+        for name in builders:
             handle.write(f"{name}\n")
-    for name in names:
-        case = BUILDERS[name](channels)
+
+
+def write_cases(output, per_partition, names):
+    channels = PARTITIONS * per_partition
+    builders = builders_for(per_partition)
+    os.makedirs(output, exist_ok=True)
+    write_readme(output, per_partition, builders)
+    for name in names or list(builders):
+        if name not in builders:
+            continue
+        case = builders[name](channels)
         case.run()
         if case.report:
             case.report()
-        case.write(arguments.output)
+        case.write(output)
         words = sum(len(shot) for shot in case.result.shot_words)
-        print(f"{name}: {case.lines} lines, {case.shots} shots, {words} words")
+        print(f"{channels} channels, {name}: {case.lines} lines, {case.shots} shots, {words} words")
+
+
+def main():
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output")
+    parser.add_argument("--channels-per-partition", type=int, choices=(1, 2))
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    counts = [arguments.channels_per_partition] if arguments.channels_per_partition else list(FOLDERS)
+    for per_partition in counts:
+        output = arguments.output or os.path.join(root, FOLDERS[per_partition])
+        write_cases(output, per_partition, arguments.cases)
 
 
 if __name__ == "__main__":

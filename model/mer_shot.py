@@ -168,9 +168,10 @@ def setup_writes(channel_configs, walks, readback_channel, sequencer):
             for byte in channel_configs[channel].bank_bytes():
                 writes.append(ring_write(partition + 1, REGISTER_BANK + local, byte))
 
-    # partition applies
+    # channel applies, 0x02 and 0x03 with two channels a partition
     for partition in range(PARTITIONS):
-        writes.append(ring_write(partition + 1, REGISTER_APPLY, 0))
+        for local in range(per_partition):
+            writes.append(ring_write(partition + 1, REGISTER_APPLY + local, 0))
 
     # walk curves
     for channel, entries in enumerate(walks):

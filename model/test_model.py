@@ -253,7 +253,9 @@ def test_bank_byte_order_and_setup_order():
     assert writes[-1] == ring_write(0, 2, 0) and len(writes) == 89
     assert f"{ring_write(4, 0x22, 0xFF):05x}" == "422ff"
     writes = setup_writes([config] * 8, [[]] * 7 + [[-2]], 7, sequencer)
-    assert writes[16] == ring_write(1, 1, 0) and writes[132] == ring_write(4, 0x28, 0)
+    assert writes[16] == ring_write(1, 1, 0)
+    assert writes[128:136] == [ring_write(node, 2 + local, 0) for node in range(1, 5) for local in range(2)]
+    assert writes[136] == ring_write(4, 0x28, 0)
 
 
 def idle_adc(lines, channels, value=600):

@@ -2,26 +2,11 @@
 
 module mer_tb;
 
-    import mer_tb_pkg::*;
-
-    // channels per partition and on the chip
-    localparam int LOCAL_CHANNELS = 1;
-    localparam int CHANNEL_COUNT = 4 * LOCAL_CHANNELS;
-
-    // run options
-    string test_name;
-    string case_name;
-    string then_name;
-    string ready_name;
-    real core_period = 7.5;
-    int seed;
-
-    // ports
     logic         clk_core;
     logic         rst_core_n;
     logic         clk_ring;
     logic         rst_ring_n;
-    logic [24 * CHANNEL_COUNT - 1:0] adc_data;
+    logic [95:0]  adc_data;
     wire          rpt_valid;
     logic         rpt_ready;
     wire  [63:0]  rpt_data;
@@ -66,6 +51,80 @@ module mer_tb;
         .scan_in    (scan_in),
         .scan_out   (scan_out)
     );
+
+    mer_bench #(
+        .LOCAL_CHANNELS (1)
+    ) bench (
+        .clk_core   (clk_core),
+        .rst_core_n (rst_core_n),
+        .clk_ring   (clk_ring),
+        .rst_ring_n (rst_ring_n),
+        .adc_data   (adc_data),
+        .rpt_valid  (rpt_valid),
+        .rpt_ready  (rpt_ready),
+        .rpt_data   (rpt_data),
+        .rpt_last   (rpt_last),
+        .tx_strobe  (tx_strobe),
+        .tx_code    (tx_code),
+        .ring_req   (ring_req),
+        .ring_write (ring_write),
+        .ring_addr  (ring_addr),
+        .ring_wdata (ring_wdata),
+        .ring_busy  (ring_busy),
+        .ring_done  (ring_done),
+        .ring_rdata (ring_rdata),
+        .ring_error (ring_error),
+        .scan_en    (scan_en),
+        .scan_mode  (scan_mode),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+endmodule
+
+// checks shared by the benches of mer_top and mer8_top
+module mer_bench #(
+    parameter int LOCAL_CHANNELS = 1
+) (
+    output logic                               clk_core,
+    output logic                               rst_core_n,
+    output logic                               clk_ring,
+    output logic                               rst_ring_n,
+    output logic [96 * LOCAL_CHANNELS - 1:0]     adc_data,
+    input  logic                               rpt_valid,
+    output logic                               rpt_ready,
+    input  logic [63:0]                        rpt_data,
+    input  logic                               rpt_last,
+    input  logic                               tx_strobe,
+    input  logic [15:0]                        tx_code,
+    output logic                               ring_req,
+    output logic                               ring_write,
+    output logic [10:0]                        ring_addr,
+    output logic [7:0]                         ring_wdata,
+    input  logic                               ring_busy,
+    input  logic                               ring_done,
+    input  logic [7:0]                         ring_rdata,
+    input  logic                               ring_error,
+    output logic                               scan_en,
+    output logic                               scan_mode,
+    output logic [35:0]                        scan_in,
+    input  logic [35:0]                        scan_out
+);
+
+    import mer_tb_pkg::*;
+
+    localparam int CHANNEL_COUNT = 4 * LOCAL_CHANNELS;
+
+    // the model's cases for this channel count
+    localparam string CASE_FOLDER = LOCAL_CHANNELS == 2 ? "tests/cases/mer8/" : "tests/cases/";
+
+    // run options
+    string test_name;
+    string case_name;
+    string then_name;
+    string ready_name;
+    real core_period = 7.5;
+    int seed;
 
     // minimum reset lengths
     localparam real CORE_RESET_NS = 120.0;
@@ -187,6 +246,7 @@ module mer_tb;
     bit          in_shot = 0;
     logic [63:0] shot_words[$];
     longint      shot_first_cycle = 0;
+    longint      header_cycles[int];
     int          previous_shot = 0;
     int          last_delivered_shot = 0;
     int          delivered_shots = 0;
@@ -203,7 +263,7 @@ module mer_tb;
 
     // report limits of each shot, channel n in bits 4n+2:4n, and in bits 4(n+4)+3:4(n+4) a second limit
     // that the shot may be sent with, marked by bit 3
-    logic [31:0] limit_rows[$];
+    logic [8 * CHANNEL_COUNT - 1:0] limit_rows[$];
     bit          limits_active = 0;
     int          limit_shortfall = 0;
     int          limit_taken[int];
@@ -571,7 +631,7 @@ module mer_tb;
     function automatic void check_shot_limits(int shot, logic [63:0] words[$]);
         int channel;
         int expected_words;
-        logic [31:0] row;
+        logic [8 * CHANNEL_COUNT - 1:0] row;
         row = limit_rows[shot];
         expected_words = ((shot + 1 < expect_first.size()) ? expect_first[shot + 1] : expect_words.size()) -
                          expect_first[shot] - limit_shortfall;
@@ -631,6 +691,7 @@ module mer_tb;
                 kept_words.push_back(shot_words[index]);
             end
         end
+        header_cycles[shot] = shot_first_cycle;
         previous_shot = shot;
         last_delivered_shot = shot;
         delivered_shots++;
@@ -923,10 +984,6 @@ module mer_tb;
         end
     endtask
 
-    task automatic apply(input int node);
-        ring_put(node, REGISTER_APPLY, 8'd0);
-    endtask
-
     function automatic int node_of(int channel);
         return channel / LOCAL_CHANNELS + 1;
     endfunction
@@ -934,6 +991,26 @@ module mer_tb;
     function automatic int local_of(int channel);
         return channel % LOCAL_CHANNELS;
     endfunction
+
+    // each local channel has an apply of its own with two channels, 0x02 and 0x03
+    function automatic logic [7:0] apply_register(int channel);
+        return REGISTER_APPLY + 8'(local_of(channel));
+    endfunction
+
+    task automatic apply_channel(input int channel);
+        ring_put(node_of(channel), apply_register(channel), 8'd0);
+    endtask
+
+    // every bank of a node
+    task automatic apply(input int node);
+        if (node == NODE_TOP) begin
+            ring_put(node, REGISTER_APPLY, 8'd0);
+        end else begin
+            for (int local_channel = 0; local_channel < LOCAL_CHANNELS; local_channel++) begin
+                apply_channel((node - 1) * LOCAL_CHANNELS + local_channel);
+            end
+        end
+    endtask
 
     function automatic int random_channel();
         return random_range(0, CHANNEL_COUNT - 1);
@@ -1153,7 +1230,7 @@ module mer_tb;
         string folder;
         logic [24 * CHANNEL_COUNT - 1:0] wide;
         logic [63:0] word;
-        folder = {"tests/cases/", name, "/"};
+        folder = {CASE_FOLDER, name, "/"};
         adc_lines.delete();
         expect_words.delete();
         expect_first.delete();
@@ -1339,9 +1416,9 @@ module mer_tb;
 
     task automatic load_limits(input string name);
         string lines[$];
-        logic [31:0] row;
+        logic [8 * CHANNEL_COUNT - 1:0] row;
         limit_rows.delete();
-        read_hex_lines({"tests/cases/", name, "/limits.hex"}, lines);
+        read_hex_lines({CASE_FOLDER, name, "/limits.hex"}, lines);
         foreach (lines[index]) begin
             void'($sscanf(lines[index], "%h", row));
             limit_rows.push_back(row);
@@ -1355,7 +1432,6 @@ module mer_tb;
         string name;
         int shots;
         int channel;
-        int changed;
         int last_change;
         int reset_shot;
         int applies;
@@ -1435,20 +1511,12 @@ module mer_tb;
             if (limit_rows[shot] == limit_rows[shot - 1]) begin
                 continue;
             end
-            for (int node = 1; node < 5; node++) begin
-                changed = 0;
-                for (int bank = 0; bank < LOCAL_CHANNELS; bank++) begin
-                    channel = (node - 1) * LOCAL_CHANNELS + bank;
-                    changed += limit_rows[shot][4 * channel +: 4] != limit_rows[shot - 1][4 * channel +: 4];
-                end
-                if (changed == 0) begin
+            for (channel = 0; channel < CHANNEL_COUNT; channel++) begin
+                if (limit_rows[shot][4 * channel +: 4] == limit_rows[shot - 1][4 * channel +: 4]) begin
                     continue;
                 end
-                for (int bank = 0; bank < LOCAL_CHANNELS; bank++) begin
-                    channel = (node - 1) * LOCAL_CHANNELS + bank;
-                    banks[channel][114:112] = limit_rows[shot][4 * channel +: 3];
-                    write_bank(node, bank, banks[channel]);
-                end
+                banks[channel][114:112] = limit_rows[shot][4 * channel +: 3];
+                write_bank(node_of(channel), local_of(channel), banks[channel]);
                 wait_shot(shot - 1, 2 * period_used(sequencer_bank_expected));
                 if (strobe_cycles.size() < shot) begin
                     return;
@@ -1460,11 +1528,11 @@ module mer_tb;
                        $sformatf("shot %0d: bank writes ended %0d cycles after the apply was due", shot,
                                  core_cycle - target));
                 wait_cycle(target);
-                apply(node);
-                $display("limit: apply of node %0d for shot %0d from %0d to %0d cycles after the window of shot %0d",
-                         node, shot, offset, core_cycle - strobe_cycles[shot - 1] - close, shot - 1);
+                apply_channel(channel);
+                $display("limit: apply of channel %0d for shot %0d from %0d to %0d cycles after the window of shot %0d",
+                         channel, shot, offset, core_cycle - strobe_cycles[shot - 1] - close, shot - 1);
                 `CHECK(strobe_cycles.size() == shot,
-                       $sformatf("apply of node %0d for shot %0d ended after the shot started", node, shot));
+                       $sformatf("apply of channel %0d for shot %0d ended after the shot started", channel, shot));
                 applies++;
             end
 
@@ -1494,15 +1562,15 @@ module mer_tb;
     endtask
 
     // apply of a bank at a cycle, which must end before the next shot starts
-    task automatic apply_at(input int node, input longint cycle, input string what);
+    task automatic apply_at(input int node, input logic [7:0] register, input longint cycle, input string what);
         int count;
         `CHECK(core_cycle <= cycle, $sformatf("%s: the bank writes ended %0d cycles after the apply was due", what,
                                               core_cycle - cycle));
         wait_cycle(cycle);
         count = strobe_cycles.size();
-        apply(node);
-        $display("applies: %s, apply of node %0d in core cycles %0d to %0d", what, node, accept_core_cycle,
-                 done_core_cycle);
+        ring_put(node, register, 8'd0);
+        $display("applies: %s, apply of node %0d register %02x in core cycles %0d to %0d", what, node, register,
+                 accept_core_cycle, done_core_cycle);
         `CHECK(strobe_cycles.size() == count, $sformatf("%s: the apply of node %0d ended after the next shot started",
                                                         what, node));
     endtask
@@ -1549,10 +1617,10 @@ module mer_tb;
         banks[1][114:112] = 3'd1;
         write_bank(node_of(1), local_of(1), banks[1]);
         wait_shot(4, 5 * MINIMUM_PERIOD);
-        apply_at(node_of(0), strobe_cycles[4] + close - 10, "limit of channel 0 at the close of shot 4");
+        apply_at(node_of(0), apply_register(0), strobe_cycles[4] + close - 10, "limit of channel 0 at the close of shot 4");
         duration = int'(done_cycle - accept_cycle + 1);
         wait_shot(5, 2 * MINIMUM_PERIOD);
-        apply_at(node_of(1), strobe_cycles[5] + close + 10, "limit of channel 1 at the close of shot 5");
+        apply_at(node_of(1), apply_register(1), strobe_cycles[5] + close + 10, "limit of channel 1 at the close of shot 5");
 
         // RL-7: three applies around tx_strobe of shot 12, ending before it, spanning it and starting after it
         banks[0][114:112] = 3'd3;
@@ -1564,15 +1632,15 @@ module mer_tb;
         wait_shot(SPAN_SHOT - 1, 8 * MINIMUM_PERIOD);
         lead = int'((duration + 3) * RING_PERIOD / core_period);
         due = strobe_cycles[SPAN_SHOT - 1] + MINIMUM_PERIOD;
-        apply_at(node_of(0), due - lead, "limit of channel 0 before the start of shot 12");
+        apply_at(node_of(0), apply_register(0), due - lead, "limit of channel 0 before the start of shot 12");
         `CHECK(done_core_cycle < due, $sformatf("the apply before shot 12 ended in cycle %0d, at or after its start %0d",
                                                 done_core_cycle, due));
-        apply(node_of(1));
+        apply_channel(1);
         wait_shot(SPAN_SHOT, MINIMUM_PERIOD);
         `CHECK(accept_core_cycle < strobe_cycles[SPAN_SHOT] && done_core_cycle > strobe_cycles[SPAN_SHOT],
                $sformatf("the apply of channel 1 from cycle %0d to %0d does not span the start of shot 12 in cycle %0d",
                          accept_core_cycle, done_core_cycle, strobe_cycles[SPAN_SHOT]));
-        apply_at(node_of(3), core_cycle, "limit of channel 3 after the start of shot 12");
+        apply_at(node_of(3), apply_register(3), core_cycle, "limit of channel 3 after the start of shot 12");
         `CHECK(accept_core_cycle > strobe_cycles[SPAN_SHOT],
                "the apply of channel 3 started before the start of shot 12");
 
@@ -1585,7 +1653,7 @@ module mer_tb;
         arm_readback(0, LATE_READBACK_SHOT);
         late_readback_shot = LATE_READBACK_SHOT;
         wait_shot(LATE_READBACK_SHOT, 2 * MINIMUM_PERIOD);
-        apply_at(0, strobe_cycles[LATE_READBACK_SHOT] + 100, "window offset of 16 from shot 16");
+        apply_at(NODE_TOP, REGISTER_APPLY, strobe_cycles[LATE_READBACK_SHOT] + 100, "window offset of 16 from shot 16");
         arm_readback(0, LATE_READBACK_SHOT + 1);
         wait_shot(LATE_READBACK_SHOT + 1, MINIMUM_PERIOD);
         sequencer_bank_expected = sequence_bank;
@@ -1595,16 +1663,16 @@ module mer_tb;
         banks[2][114:112] = 3'd2;
         write_bank(node_of(2), local_of(2), banks[2]);
         wait_shot(ENABLE_SHOT, 2 * period_used(sequence_bank));
-        apply_at(node_of(2), strobe_cycles[ENABLE_SHOT] + 20, "enable of channel 2 with a limit of 2");
+        apply_at(node_of(2), apply_register(2), strobe_cycles[ENABLE_SHOT] + 20, "enable of channel 2 with a limit of 2");
         banks[2][114:112] = 3'd6;
         banks[2][95:80] = 16'd2000;
         write_bank(node_of(2), local_of(2), banks[2]);
-        apply_at(node_of(2), core_cycle, "second bank of channel 2 in shot 17");
+        apply_at(node_of(2), apply_register(2), core_cycle, "second bank of channel 2 in shot 17");
 
         // RL-5: a ring reset after the core has taken an apply, in the access's last ring cycles
         banks[0][114:112] = 3'd7;
         write_bank(node_of(0), local_of(0), banks[0]);
-        access_with_reset(RESET_RING, duration - 4, 1'b1, node_of(0), REGISTER_APPLY, 8'd0, rdata, error, status);
+        access_with_reset(RESET_RING, duration - 4, 1'b1, node_of(0), apply_register(0), 8'd0, rdata, error, status);
         `CHECK(status == ACCESS_LOST, $sformatf("ring reset %0d ring cycles into an apply: status %0d, expected the access lost",
                                                 duration - 4, status));
         access_after_ring_reset(node_of(0), 8'(local_of(0)), 8'd0, "bank after a ring reset late in an apply");
@@ -1659,9 +1727,188 @@ module mer_tb;
         check_core_reset_state("core reset while a shot is sent");
     endtask
 
+    // RL-10: the merge takes every table of a shot, 4 (8 CHANNELS + 1) echo and end words, in the cycles
+    // between the detections' end and the shadow load of the next shot
+    localparam int DETECTION_CYCLES = 48;
+    localparam int MERGE_WORDS = 4 * (8 * LOCAL_CHANNELS + 1);
+
+    // an apply of an unchanged bank in shot 'shot', started 'start' cycles after its tx_strobe, gives the
+    // cycle, counted from that strobe, in which an access started at the same ring phase ends
+    task automatic trial_apply(input int channel, input int shot, input int start, output int ending);
+        wait_shot(shot, 2 * MINIMUM_PERIOD);
+        `CHECK(core_cycle <= strobe_cycles[shot] + start,
+               $sformatf("merge: the trial apply of channel %0d was due %0d cycles ago", channel,
+                         core_cycle - strobe_cycles[shot] - start));
+        wait_cycle(strobe_cycles[shot] + start);
+        apply_channel(channel);
+        ending = int'(done_core_cycle - strobe_cycles[shot]);
+        $display("merge: trial apply of channel %0d in shot %0d from T(n) + %0d to T(n) + %0d", channel, shot,
+                 accept_core_cycle - strobe_cycles[shot], ending);
+        `CHECK(strobe_cycles.size() == shot + 1,
+               $sformatf("merge: the trial apply of channel %0d ran into shot %0d", channel, shot + 1));
+    endtask
+
+    task automatic play_merge();
+        int shots;
+        int close;
+        int merge_taken;
+        int shadow_load;
+        int period;
+        int offset;
+        int start;
+        int ending;
+        int trial_shot;
+        int lead;
+        int words;
+        int change_shot[$];
+        int change_channel[$];
+        int end_start[int];
+        longint strobe;
+        logic [127:0] banks[CHANNEL_COUNT];
+
+        load_case("merge");
+        load_limits("merge");
+        shots = limit_rows.size();
+        if (shots == 0 || shots != expect_first.size()) begin
+            return;
+        end
+        for (int shot = 1; shot < shots; shot++) begin
+            for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+                if (limit_rows[shot][4 * channel +: 4] != limit_rows[shot - 1][4 * channel +: 4]) begin
+                    change_shot.push_back(shot);
+                    change_channel.push_back(channel);
+                end
+            end
+        end
+        `CHECK(change_shot.size() >= 2 && change_shot[0] >= 2,
+               $sformatf("case merge: %0d limit changes, the first in shot %0d", change_shot.size(),
+                         change_shot.size() > 0 ? change_shot[0] : -1));
+        if (change_shot.size() < 2) begin
+            return;
+        end
+        limits_active = 1'b1;
+        header_cycles.delete();
+        run_case_setup();
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            banks[channel] = bank_model[node_of(channel)][local_of(channel)];
+        end
+
+        // cycles counted from tx_strobe of shot n, from the specification's shot timing
+        period = period_used(sequencer_bank_expected);
+        offset = offset_used(sequencer_bank_expected);
+        close = 2 + offset + WINDOW_PAIRS - 1;
+        merge_taken = close + DETECTION_CYCLES + MERGE_WORDS;
+        shadow_load = period + 3;
+        $display("merge: P %0d, D %0d: window closes after pair T(n) + %0d, detections end by T(n) + %0d, %0d echo and end words taken by T(n) + %0d, shadow load at the end of T(n) + %0d",
+                 period, offset, close, close + DETECTION_CYCLES, MERGE_WORDS, merge_taken, shadow_load);
+        `CHECK(merge_taken < shadow_load,
+               $sformatf("merge: tables taken by T(n) + %0d, not ahead of the shadow load at T(n) + %0d", merge_taken,
+                         shadow_load));
+        if (period == MINIMUM_PERIOD && offset == 255) begin
+            `CHECK(merge_taken == (LOCAL_CHANNELS == 2 ? 628 : 596) && shadow_load == 643,
+                   $sformatf("merge: T(n) + %0d and T(n) + %0d against the specification's 628 (596 as built) and 643",
+                             merge_taken, shadow_load));
+        end
+        `CHECK(expect_first[1] - expect_first[0] == 1 + 8 * CHANNEL_COUNT,
+               $sformatf("case merge: shot 0 has %0d words, expected a header and %0d echoes",
+                         expect_first[1] - expect_first[0], 8 * CHANNEL_COUNT));
+
+        // An access that starts at the same cycle after tx_strobe ends at the same cycle in every shot,
+        // since P = 640 core cycles is 120 ring cycles, so a trial one shot ahead sets the start of the
+        // first late apply, which must end before tx_strobe of the next shot so that its shot is known.
+        // The second starts after the merge has taken every table and spans that tx_strobe, so it holds
+        // from either shot after it.
+        trial_shot = 0;
+        for (int index = 1; index < 2; index++) begin
+            for (int attempt = 0; attempt < 3 && !end_start.exists(index); attempt++) begin
+                start = 100 + 149 * attempt + 5 * index;
+                trial_apply(change_channel[index], trial_shot, start, ending);
+                lead = 16 * ((merge_taken - ending + 15) / 16);
+                if (ending < merge_taken && ending + lead < period) begin
+                    end_start[index] = start + lead;
+                end
+            end
+            `CHECK(end_start.exists(index), $sformatf("merge: no start of the apply of channel %0d ends between T(n) + %0d and T(n) + %0d",
+                                                      change_channel[index], merge_taken, period - 1));
+            trial_shot++;
+        end
+
+        // new limits
+        for (int index = 0; index < change_shot.size(); index++) begin
+            banks[change_channel[index]][114:112] = limit_rows[change_shot[index]][4 * change_channel[index] +: 3];
+            write_bank(node_of(change_channel[index]), local_of(change_channel[index]), banks[change_channel[index]]);
+        end
+
+        // the first while the tables are sent, the others after the merge has taken them
+        for (int index = 0; index < change_shot.size(); index++) begin
+            wait_shot(change_shot[index] - 1, 4 * period);
+            if (strobe_cycles.size() < change_shot[index]) begin
+                return;
+            end
+            strobe = strobe_cycles[change_shot[index] - 1];
+            start = index == 0 ? close + 1 : index == 1 ? end_start[index] : merge_taken;
+            `CHECK(core_cycle <= strobe + start,
+                   $sformatf("merge: the apply of channel %0d was due %0d cycles ago", change_channel[index],
+                             core_cycle - strobe - start));
+            wait_cycle(strobe + start);
+            apply_channel(change_channel[index]);
+            $display("merge: apply of channel %0d (node %0d, register %02x) in shot %0d from T(n) + %0d to T(n) + %0d",
+                     change_channel[index], node_of(change_channel[index]), apply_register(change_channel[index]),
+                     change_shot[index] - 1, accept_core_cycle - strobe, done_core_cycle - strobe);
+            if (index < 2) begin
+                `CHECK(accept_core_cycle > strobe + close && done_core_cycle < strobe + period,
+                       $sformatf("merge: apply of channel %0d from T(n) + %0d to T(n) + %0d, not between the close at T(n) + %0d and the next tx_strobe",
+                                 change_channel[index], accept_core_cycle - strobe, done_core_cycle - strobe, close));
+            end
+            if (index == 1) begin
+                `CHECK(done_core_cycle >= strobe + merge_taken,
+                       $sformatf("merge: apply of channel %0d ended at T(n) + %0d, before the merge has taken every table at T(n) + %0d",
+                                 change_channel[index], done_core_cycle - strobe, merge_taken));
+            end
+            if (index == 2) begin
+                `CHECK(accept_core_cycle > strobe + merge_taken && done_core_cycle > strobe + period,
+                       $sformatf("merge: apply of channel %0d from T(n) + %0d to T(n) + %0d does not start after T(n) + %0d and span the next tx_strobe",
+                                 change_channel[index], accept_core_cycle - strobe, done_core_cycle - strobe, merge_taken));
+            end
+        end
+        limit_taken.delete();
+        run_case_finish();
+        if (change_shot.size() > 2) begin
+            $display("merge: the apply of channel %0d that spans tx_strobe took effect at shot %0d", change_channel[2],
+                     limit_taken.exists(8 * change_shot[2] + change_channel[2]) &&
+                     limit_taken[8 * change_shot[2] + change_channel[2]] == 1 ? change_shot[2] + 1 : change_shot[2]);
+            `CHECK(limit_taken.exists(8 * change_shot[2] + change_channel[2]) &&
+                   limit_taken[8 * change_shot[2] + change_channel[2]] >= 0,
+                   "merge: the shot of the apply that spans tx_strobe is not known from its table");
+        end
+
+        // A shot is queued for the stream only once the merge has taken every table, so a header on rpt_data
+        // by T(n) + 628, with rpt_ready high, shows that the merge took all 68 echo and end words by then.
+        for (int shot = 0; shot < shots && shot < strobe_cycles.size(); shot++) begin
+            words = shot + 1 < expect_first.size() ? expect_first[shot + 1] - expect_first[shot] :
+                    expect_words.size() - expect_first[shot];
+            `CHECK(header_cycles.exists(shot), $sformatf("merge: shot %0d not delivered", shot));
+            if (header_cycles.exists(shot)) begin
+                $display("merge: shot %0d, %0d words, header on rpt_data at T(n) + %0d", shot, words,
+                         header_cycles[shot] - strobe_cycles[shot]);
+                `CHECK(header_cycles[shot] > strobe_cycles[shot] + close,
+                       $sformatf("merge: the header of shot %0d left at T(n) + %0d, before its window closed", shot,
+                                 header_cycles[shot] - strobe_cycles[shot]));
+                if (words == 1 + 8 * CHANNEL_COUNT) begin
+                    `CHECK(header_cycles[shot] <= strobe_cycles[shot] + merge_taken,
+                           $sformatf("merge: the header of shot %0d with full tables left at T(n) + %0d, after T(n) + %0d",
+                                     shot, header_cycles[shot] - strobe_cycles[shot], merge_taken));
+                end
+            end
+        end
+        limits_active = 1'b0;
+    endtask
+
     task automatic play_case(input string name);
         if (name == "applies") begin
             play_applies();
+        end else if (name == "merge") begin
+            play_merge();
         end else begin
             run_case(name);
         end
@@ -1710,7 +1957,7 @@ module mer_tb;
             end else if (LOCAL_CHANNELS == 1) begin
                 unlisted = '{8'h01, 8'h03, 8'h16, 8'h18, 8'h1D, 8'h23, 8'h28, 8'h2A, 8'h80};
             end else begin
-                unlisted = '{8'h03, 8'h16, 8'h1E, 8'h23, 8'h2B, 8'h80};
+                unlisted = '{8'h04, 8'h0F, 8'h16, 8'h1E, 8'h23, 8'h2B, 8'h80};
             end
             foreach (unlisted[position]) begin
                 ring_access(1'b0, nodes[index], unlisted[position], 8'd0, rdata, error, status);
@@ -1734,11 +1981,14 @@ module mer_tb;
             end
         end
 
-        // write-only apply reads 0
+        // write-only applies read 0
         for (int node = 0; node < 5; node++) begin
-            ring_access(1'b0, node, REGISTER_APPLY, 8'd0, rdata, error, status);
-            `CHECK(status == ACCESS_DONE && !error && rdata == 8'd0,
-                   $sformatf("read of apply, node %0d: error %0d data %02x", node, error, rdata));
+            for (int register = 0; register < (node == 0 ? 1 : LOCAL_CHANNELS); register++) begin
+                ring_access(1'b0, node, REGISTER_APPLY + 8'(register), 8'd0, rdata, error, status);
+                `CHECK(status == ACCESS_DONE && !error && rdata == 8'd0,
+                       $sformatf("read of apply %02x, node %0d: error %0d data %02x", REGISTER_APPLY + 8'(register),
+                                 node, error, rdata));
+            end
         end
         for (int node = 0; node < 5; node++) begin
             for (int register = 0; register < (node == 0 ? 1 : LOCAL_CHANNELS); register++) begin
@@ -1828,9 +2078,9 @@ module mer_tb;
             apply_shot[node] = -1;
         end
 
-        // one partition apply per shot at a random cycle
+        // one partition apply per shot at a random cycle, and with two channels a readback of each channel
         for (int step = 0; step < 8; step++) begin
-            readback_channel = ((step + 1) % 4) * LOCAL_CHANNELS + step % LOCAL_CHANNELS;
+            readback_channel = LOCAL_CHANNELS == 1 ? (step + 1) % 4 : (3 * step + 2) % CHANNEL_COUNT;
             arm_readback(readback_channel, strobe_cycles.size());
             if (step < 4) begin
                 wait_cycle(cycle + random_range(20, 700));
@@ -2045,7 +2295,7 @@ module mer_tb;
         write_bank(node, local_of(channel), bank);
         ring_cycles(1);
         cycle = ring_cycle;
-        apply(node);
+        apply_channel(channel);
         duration = int'(done_cycle - accept_cycle + 1);
         `CHECK(duration <= CORE_ACCESS_LIMIT, $sformatf("apply at a period of 4000 took %0d ring cycles", duration));
         ring_read(node, counter_register(channel, 1'b0), value_a[7:0]);
@@ -2066,7 +2316,7 @@ module mer_tb;
         `CHECK(value_d == value_c,
                $sformatf("deferral: channel %0d still counts after the shot start (%0d, %0d)", channel, value_c,
                          value_d));
-        apply(node);
+        apply_channel(channel);
         core_cycles(1500);
         read_counter(channel, 1'b0, value_e);
         `CHECK(value_e > value_d,
@@ -2183,6 +2433,10 @@ module mer_tb;
         test_snapshot();
         $display("ring: apply deferral");
         test_deferral();
+        if (LOCAL_CHANNELS == 2) begin
+            $display("ring: apply of one channel inside a bank write of the other");
+            apply_in_bank_write();
+        end
         $display("ring: offset limit");
         test_offset_limit();
     endtask
@@ -2458,6 +2712,233 @@ module mer_tb;
 
     localparam int LAST_OFFSET = 20;
 
+
+    // DV-2: one apply for each local channel
+    // Every channel runs on the pulse train with a bank that detects each pulse, so a channel that runs
+    // counts in every few cycles and one that stops holds its count.
+    function automatic logic [127:0] counting_bank();
+        return own_channel_bank(1'b1, 12, 4095, 100, 8, 100);
+    endfunction
+
+    // A channel that starts on the pulse train may load its baseline from a pulse, and with k = 12 it
+    // then detects nothing for thousands of cycles, so the input holds its constant while channels start.
+    task automatic pause_pulses();
+        stimulus_mode = STIMULUS_CONSTANT;
+    endtask
+
+    task automatic resume_pulses();
+        core_cycles(40);
+        stimulus_mode = STIMULUS_PULSES;
+    endtask
+
+    task automatic start_counting(input bit start_sequence);
+        model_active = 1'b0;
+        limits_active = 1'b0;
+        allow_lost = 1'b0;
+        keep_shots = 1'b0;
+        ready_mode = READY_ALWAYS;
+        pulse_spacing = 16;
+        pulse_amplitude = 1500;
+        stimulus_constant = constant_input(1000);
+        stimulus_change_cycle = -1;
+        if (start_sequence) begin
+            start_sequencer(own_sequencer_bank(MINIMUM_PERIOD, 20, 16'h2B5D));
+        end
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            write_bank(node_of(channel), local_of(channel), counting_bank());
+        end
+        pause_pulses();
+        for (int node = 1; node < 5; node++) begin
+            apply(node);
+        end
+        resume_pulses();
+    endtask
+
+    // whether a channel's detection counter moves over 'cycles' core cycles
+    task automatic counter_moves(input int channel, input int cycles, output bit moves, output logic [23:0] value);
+        logic [23:0] first;
+        read_counter(channel, 1'b0, first);
+        core_cycles(cycles);
+        read_counter(channel, 1'b0, value);
+        moves = value != first;
+    endtask
+
+    // counters of both channels of a partition after the next shot start
+    task automatic check_pair_counting(input int partition, input bit first_moves, input bit second_moves,
+                                       input string what);
+        bit moves;
+        logic [23:0] value;
+        longint cycle;
+        wait_strobe(2 * MINIMUM_PERIOD, cycle);
+        core_cycles(40);
+        for (int local_channel = 0; local_channel < LOCAL_CHANNELS; local_channel++) begin
+            counter_moves(partition * LOCAL_CHANNELS + local_channel, 300, moves, value);
+            `CHECK(moves == (local_channel == 0 ? first_moves : second_moves),
+                   $sformatf("%s: channel %0d %0s counting (detections %0d)", what, partition * LOCAL_CHANNELS + local_channel,
+                             moves ? "is still" : "is not", value));
+        end
+    endtask
+
+    // (a) after a ring reset alone, channel 2P restored and applied alone while 2P + 1 runs on its shadow
+    task automatic restore_one_channel();
+        int partition;
+        logic [23:0] counted_first;
+        logic [23:0] counted_later;
+        longint cycle;
+        partition = random_range(0, 3);
+        core_cycles(random_range(1, MINIMUM_PERIOD));
+        ring_reset(RING_RESET_NS);
+        access_after_ring_reset(partition + 1, 8'h01, 8'd0, "bank of channel 2P + 1 after a ring reset alone");
+        read_counter(2 * partition + 1, 1'b0, counted_first);
+        write_bank(partition + 1, 0, counting_bank());
+        apply_channel(2 * partition);
+        $display("DV-2: channel %0d restored and applied alone after a ring reset", 2 * partition);
+        check_pair_counting(partition, 1'b1, 1'b1, "channel 2P applied alone after a ring reset");
+        wait_strobe(2 * MINIMUM_PERIOD, cycle);
+        read_counter(2 * partition + 1, 1'b0, counted_later);
+        `CHECK(counted_later > counted_first,
+               $sformatf("DV-2: channel %0d counted %0d to %0d across two shot starts after the apply of channel %0d",
+                         2 * partition + 1, counted_first, counted_later, 2 * partition));
+        ring_read_expect(partition + 1, 8'h01, 8'd0, "bank of channel 2P + 1, not restored");
+        write_bank(partition + 1, 1, counting_bank());
+        apply_channel(2 * partition + 1);
+    endtask
+
+    // (b) an apply of channel 2P between two bank writes of channel 2P + 1: a load of the half-written
+    // bank would take its enable bit from the alpha byte, which is even, and stop channel 2P + 1
+    task automatic apply_in_bank_write();
+        int partition;
+        int written;
+        logic [127:0] quiet;
+        partition = random_range(0, 3);
+        written = 7;
+        quiet = own_channel_bank(1'b1, 12, 4095, 100, 8, 16'hFFFF);
+        write_bank(partition + 1, 1, counting_bank());
+        apply_channel(2 * partition + 1);
+        write_bank(partition + 1, 0, quiet);
+        for (int index = 15; index > 15 - written; index--) begin
+            ring_put(partition + 1, 8'h01, quiet[8 * index +: 8]);
+        end
+        apply_channel(2 * partition);
+        for (int index = 15 - written; index >= 0; index--) begin
+            ring_put(partition + 1, 8'h01, quiet[8 * index +: 8]);
+        end
+        $display("DV-2: channel %0d applied after %0d of 16 bank writes of channel %0d", 2 * partition, written,
+                 2 * partition + 1);
+        check_pair_counting(partition, 1'b0, 1'b1, "apply of channel 2P inside a bank write of channel 2P + 1");
+        apply_channel(2 * partition + 1);
+        check_pair_counting(partition, 1'b0, 1'b0, "apply of channel 2P + 1 after its bank write");
+        write_bank(partition + 1, 0, counting_bank());
+        write_bank(partition + 1, 1, counting_bank());
+        apply(partition + 1);
+        core_cycles(MINIMUM_PERIOD);
+    endtask
+
+    // (c) an apply of one channel in the first ring cycle after a reset ends
+    task automatic apply_after_reset(input int kind, input int channel);
+        int partition;
+        int other;
+        logic [7:0] rdata;
+        bit error;
+        int status;
+        bit moves;
+        logic [23:0] value;
+        longint cycle;
+        string what;
+        partition = channel / LOCAL_CHANNELS;
+        other = partition * LOCAL_CHANNELS + 1 - local_of(channel);
+        what = $sformatf("apply of channel %0d in the first ring cycle after %s", channel,
+                         kind == RESET_CORE ? "the core reset ends" : kind == RESET_RING ? "the ring reset ends" :
+                         "both resets end");
+        core_cycles(random_range(1, MINIMUM_PERIOD));
+        #(random_range(1, 39));
+        pause_pulses();
+        fork
+            begin
+                case (kind)
+                    RESET_CORE: core_reset(CORE_RESET_NS);
+                    RESET_RING: ring_reset(RING_RESET_NS);
+                    default: both_reset(CORE_RESET_NS, RING_RESET_NS, 0.0);
+                endcase
+            end
+            begin
+                #1;
+                if (kind == RESET_CORE) begin
+                    wait (rst_core_n);
+                end else begin
+                    host_hold = 1'b1;
+                end
+                ring_access(1'b1, node_of(channel), apply_register(channel), 8'd0, rdata, error, status);
+                host_hold = 1'b0;
+            end
+        join
+        resume_pulses();
+        $display("DV-2: %s: accepted in ring cycle %0d, error %0d", what, accept_cycle, error);
+        `CHECK(status == ACCESS_DONE && (kind != RESET_RING || !error),
+               $sformatf("%s: status %0d error %0d", what, status, error));
+        case (kind)
+            RESET_RING: begin
+                // the cleared bank stops the channel at the next shot start, and the other runs on
+                check_pair_counting(partition, local_of(channel) == 1, local_of(channel) == 0, what);
+            end
+            RESET_CORE: begin
+                // Every shadow enable is clear and the banks are kept, so a performed apply starts the channel at
+                // once. The sequencer is started again for its code, without which the correlation has no
+                // positive peak.
+                sequencer_expect(SEQUENCER_RUNNING, bank_model[0][0]);
+                apply(0);
+                wait_strobe(2 * MINIMUM_PERIOD, cycle);
+                core_cycles(40);
+                counter_moves(channel, 300, moves, value);
+                `CHECK(moves == !error, $sformatf("%s: channel %0d %0s counting after an apply answered with error %0d",
+                                                  what, channel, moves ? "is" : "is not", error));
+                counter_moves(other, 300, moves, value);
+                `CHECK(!moves && value == 24'd0, $sformatf("%s: channel %0d, not applied, counted to %0d", what, other,
+                                                           value));
+            end
+            default: begin
+                // The bank is cleared, so the channel stays disabled whatever the answer. The sequencer runs
+                // again first, so that a channel enabled by a stale bank would count.
+                start_sequencer(own_sequencer_bank(MINIMUM_PERIOD, 20, 16'h2B5D));
+                wait_strobe(2 * MINIMUM_PERIOD, cycle);
+                core_cycles(40);
+                counter_moves(channel, 300, moves, value);
+                `CHECK(!moves && value == 24'd0, $sformatf("%s: channel %0d counted to %0d", what, channel, value));
+                counter_moves(other, 300, moves, value);
+                `CHECK(!moves && value == 24'd0, $sformatf("%s: channel %0d counted to %0d", what, other, value));
+            end
+        endcase
+
+        // running again
+        case (kind)
+            RESET_RING: begin
+                write_bank(node_of(channel), local_of(channel), counting_bank());
+                pause_pulses();
+                apply_channel(channel);
+                resume_pulses();
+            end
+            RESET_CORE: begin
+                pause_pulses();
+                for (int node = 1; node < 5; node++) begin
+                    apply(node);
+                end
+                resume_pulses();
+            end
+            default: begin
+                start_counting(1'b0);
+            end
+        endcase
+    endtask
+
+    task automatic applies_after_resets(input int kind);
+        if (kind != RESET_RING) begin
+            start_counting(sequencer_mode != SEQUENCER_RUNNING);
+        end
+        for (int local_channel = 0; local_channel < LOCAL_CHANNELS; local_channel++) begin
+            apply_after_reset(kind, random_range(0, 3) * LOCAL_CHANNELS + local_channel);
+        end
+    endtask
+
     // ring reset alone
     task automatic test_reset_ring();
         logic [7:0] rdata;
@@ -2521,6 +3002,13 @@ module mer_tb;
         current = 0;
         for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
             apply_with_ring_reset(offset, banks, current);
+        end
+
+        // DV-2 after a ring reset alone
+        if (LOCAL_CHANNELS == 2) begin
+            start_counting(1'b0);
+            restore_one_channel();
+            applies_after_resets(RESET_RING);
         end
     endtask
 
@@ -2604,6 +3092,11 @@ module mer_tb;
         core_reset(CORE_RESET_NS);
         ring_cycles(4);
         check_core_reset_state("after a core reset with a readback armed");
+
+        // DV-2 after a core reset alone
+        if (LOCAL_CHANNELS == 2) begin
+            applies_after_resets(RESET_CORE);
+        end
     endtask
 
     // random start state
@@ -2717,6 +3210,11 @@ module mer_tb;
             walk_write_with_reset(RESET_BOTH, channel, offset);
         end
         check_core_reset_state("after the transfers");
+
+        // DV-2 after both resets
+        if (LOCAL_CHANNELS == 2) begin
+            applies_after_resets(RESET_BOTH);
+        end
     endtask
 
     // watchdog

@@ -1,0 +1,1 @@
+source flow/mer_part/eco.tcl
