@@ -349,10 +349,10 @@ early-top:
 proofs:
 	python3 tb/formal/prove_survivors.py --out build/proofs
 
-# the derivative's partition through placement with its target check, and the early sign-off of
-# both derivative levels
+# the derivative's partition through placement with its target check and that check on a broken
+# copy, and the early sign-off of both derivative levels
 ci-flow-mer8:
-	$(MAKE) place check BLOCK=mer8_part BUILD_DIR=build/mer8_part THREADS=$(THREADS)
+	$(MAKE) place check check-bad BLOCK=mer8_part BUILD_DIR=build/mer8_part THREADS=$(THREADS)
 
 early-mer8-part:
 	$(MAKE) place BLOCK=mer8_part BUILD_DIR=build/mer8_part THREADS=$(THREADS)

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 
-# port sides of each level, by pattern
+# port sides of each level, by pattern; the derivative's levels keep the four-channel levels' sides
 set pin_sides {
     mer_part {
         adc_data* south clk_core north shot_* north rpt_* north ring_in_* west clk_ring west
@@ -11,6 +11,9 @@ set pin_sides {
         scan_* west clk_ring west rst_ring_n west
     }
 }
+dict set pin_sides mer8_part [dict get $pin_sides mer_part]
+dict set pin_sides mer8_top [dict get $pin_sides mer_top]
+set partition_level [expr {$block in {mer_part mer8_part}}]
 set limits_file [file join signoff $block.limits.toml]
 
 set failures {}
@@ -176,11 +179,11 @@ proc check_memories {} {
         if {$orientation ne $expected} {
             fail "memory [$inst getName] is $orientation, target $expected"
         }
-        if {[microns [$box yMax]] < $y2 - $::tech_row_height * 40 && $::block eq "mer_top"} {
+        if {[microns [$box yMax]] < $y2 - $::tech_row_height * 40 && !$::partition_level} {
             fail "report buffer [$inst getName] is not at the north edge"
         }
     }
-    if {$::block eq "mer_part"} {
+    if {$::partition_level} {
         set rows {}
         foreach inst [memories] {
             set side [memory_column $inst]
@@ -282,10 +285,14 @@ proc check_chains {} {
             fail "chains of $port are unbalanced: $lengths"
         }
     }
+    # spare registers placed with the design keep their scan pins tied and stay off the chains
     set unchained 0
+    set spares 0
     foreach inst [$db_block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[dict exists $::scan_flop_map $master]} {
+        if {[string match spare_c* [$inst getName]]} {
+            incr spares [expr {$master in [dict values $::scan_flop_map]}]
+        } elseif {[dict exists $::scan_flop_map $master]} {
             fail "flop [$inst getName] has no scan twin"
         } elseif {$master in [dict values $::scan_flop_map] && ![dict exists $seen [$inst getName]]} {
             incr unchained
@@ -293,6 +300,9 @@ proc check_chains {} {
     }
     if {$unchained} {
         fail "$unchained scan flops are on no chain"
+    }
+    if {$spares} {
+        puts "spare registers: $spares, on no chain"
     }
 }
 
