@@ -70,8 +70,12 @@ HARDENED_LAYOUTS := $(DERIVATIVE_PART_DIR)/views/mer8_part.lef $(DERIVATIVE_PART
 HARDENED_STREAM := flow/lib/hardened_layout.py
 HARDENED_TIMING := $(DERIVATIVE_PART_DIR)/final.v $(DERIVATIVE_PART_DIR)/final_slow.spef
 export HARDENED_DIR := $(DERIVATIVE_PART_DIR)
-# its floorplan and clock files source the four-channel top's where they are the same
+# its floorplan and clock files source the four-channel top's where they are the same, and its
+# floorplan places the spare clusters
 BLOCK_SETUP += flow/mer_top/floorplan.tcl flow/mer_top/clock.tcl flow/lib/spare_mix.tcl flow/mer8_top/spares.tcl
+# every stage reads the partition's views, and scan replacement gives the same database on new timing
+# views, so each stage takes the views among its inputs while the partition is still being built
+BLOCK_SETUP += $(HARDENED_VIEWS)
 endif
 
 # every stage sources these through flow/lib/common.tcl, the levels' clock scripts among them

@@ -6,7 +6,7 @@ import textwrap
 import numpy as np
 
 from mer_channel import ChannelConfig, find_edges, report_limit
-from mer_shot import (PARTITIONS, RunPlan, SequencerConfig, adc_line, run_top,
+from mer_shot import (PARTITIONS, RING_READ, RunPlan, SequencerConfig, adc_line, run_top,
                       schedule, setup_writes, word_type)
 from mer_stimulus import FULL_SCALE, Return, pulse_signal, synthesize
 
@@ -107,8 +107,10 @@ class Case:
         full = run_top(self.sequencer, self.configs, self.adc, walks, self.readback, self.shots, self.limits,
                        self.plan)
         self.walks = []
+        self.lookups = []
         for channel in range(self.channels):
             lookups = full.channels[channel].lookups
+            self.lookups.append(set(lookups))
             if lookups:
                 entries = (max(lookups) // 8 + 1) * 8
                 self.walks.append(walks[channel][:entries])
@@ -143,7 +145,12 @@ class Case:
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         banks = [self.setup_configs.get(channel, config) for channel, config in enumerate(self.configs)]
-        writes = setup_writes(banks, self.walks, self.readback, self.sequencer)
+
+        # The eight-channel cases pass the walk entries that no detection looks up with one read each,
+        # which takes about a third off their set-up on the ring. The four-channel cases keep the
+        # writes of release 1.3.
+        lookups = self.lookups if self.channels == 2 * PARTITIONS else None
+        writes = setup_writes(banks, self.walks, self.readback, self.sequencer, lookups)
         with open(os.path.join(folder, "setup.hex"), "w") as handle:
             for write in writes:
                 handle.write(f"{write:05x}\n")
@@ -168,9 +175,9 @@ class Case:
                     digits = 2 * self.channels if self.plan.alternatives else self.channels
                     handle.write(f"{value:0{digits}x}\n")
         with open(os.path.join(folder, "case.txt"), "w") as handle:
-            handle.write(self.text(len(writes), words))
+            handle.write(self.text(len(writes), words, sum(1 for write in writes if write & RING_READ)))
 
-    def text(self, setup_count, words):
+    def text(self, setup_count, words, setup_reads=0):
         echo_count = sum(1 for word in words if word_type(word) == 1)
         waveform_count = sum(1 for word in words if word_type(word) == 2)
         lines = [GENERATED, "", f"{self.name}: {self.title}", ""]
@@ -180,8 +187,11 @@ class Case:
                      f"period {self.sequencer.period_used} cycles "
                      f"(register {self.sequencer.period}), window offset "
                      f"{self.sequencer.offset_used} (register {self.sequencer.offset})")
+        accesses = f"{setup_count} ring writes"
+        if setup_reads:
+            accesses = f"{setup_count - setup_reads} ring writes and {setup_reads} reads"
         lines.append(f"  expect.hex: {len(words)} words ({self.shots} headers, {echo_count} echoes, "
-                     f"{waveform_count} waveform words); setup.hex: {setup_count} ring writes")
+                     f"{waveform_count} waveform words); setup.hex: {accesses}")
         readbacks = [f"channel {self.readback}, shot 0"] if self.readback is not None else []
         readbacks += [f"channel {channel}, shot {shot} (armed during the run)"
                       for shot, channel in sorted(self.plan.readbacks.items())]
@@ -390,12 +400,36 @@ def build_clipped(channels):
     shots = 8
     case = Case("clipped", "clipped and widened returns under the four codes (DR-2)", channels,
                 sequencer, shots, lines_for(sequencer, shots))
+
+    # with eight channels, a readback of a channel that no other case reads back
+    if channels == 8:
+        case.readback = 4
     ladders = ((0.8, 1.4, 2.2), (1.0, 1.8, 2.8))
     positions = (60.375, 200.375, 340.375)
     wide = 150.25
     narrow, weak = 120.0, 350.25
     merged = 440.5
     groups = channels // 4
+    flat_return, early_return = 12, 480
+    aheads = (8, 8, 7, 9)
+
+    # Eight channels only: the ends of the lead search. A flat pulse lies above the edge level from
+    # 10 to 2 samples ahead of a return, so that no rising crossing precedes the return's own, and a
+    # single-chip pulse crosses the level 8, 8, 7 and 9 samples ahead of another return, at even and
+    # odd peaks in turn. The flat pulse's own detection falls before the window opens, so that it
+    # looks up no walk entry, and both returns lie clear of the ladders.
+    def span_returns(shot, clip_amplitude):
+        if groups == 1:
+            return []
+        window = case.window_sample(shot)
+        parity = shot % 2
+        flat = window + flat_return + parity
+        early = window + early_return + parity
+        return [Return(flat - 10, 2500.0, 0x8000, widening=8.0, label="flat"),
+                Return(flat, 0.9 * clip_amplitude, case.code(shot)),
+                Return(early - aheads[shot % 4], 2500.0, 0x8000, label="early"),
+                Return(early, 0.9 * clip_amplitude, case.code(shot))]
+
     for group in range(groups):
         first = 4 * group
         baseline = 500 + 120 * group
@@ -412,11 +446,15 @@ def build_clipped(channels):
                 if offset == 1:
                     returns.append(Return(case.window_sample(shot) + merged, 1.5 * clip_amplitude,
                                           case.code(shot), widening=4.0))
+                returns += span_returns(shot, clip_amplitude)
             case.set_channel(first + offset, baseline, returns, 0.0, 0)
 
         # widened three-sample pulses
-        returns = [Return(case.window_sample(shot) + wide + phase, 1.05 * clip_amplitude, case.code(shot),
-                          widening=2.0) for shot in range(shots)]
+        returns = []
+        for shot in range(shots):
+            returns.append(Return(case.window_sample(shot) + wide + phase, 1.05 * clip_amplitude, case.code(shot),
+                                  widening=2.0))
+            returns += span_returns(shot, clip_amplitude)
         case.set_channel(first + 2, baseline, returns, 3.0, 6006 + group, noise_until=noise_end(case))
 
         # two-sample pulses and a weak echo
@@ -425,6 +463,7 @@ def build_clipped(channels):
             returns.append(Return(case.window_sample(shot) + narrow + group, 1.05 * clip_amplitude,
                                   case.code(shot), widening=1.0))
             returns.append(Return(case.window_sample(shot) + weak, 300.0, case.code(shot)))
+            returns += span_returns(shot, clip_amplitude)
         case.set_channel(first + 3, baseline, returns, 3.0, 6007 + group, noise_until=noise_end(case))
 
     case.purpose = [
@@ -458,10 +497,44 @@ def build_clipped(channels):
             "and the widened pulses 0.3125 sample later and the two-sample pulses one sample",
             "later; there the three-sample pulses reach chip 4's pulse under codes 2 and 3,",
             "and their width grows.",
+            "Every channel also receives, at window positions 12 and 480 (13 and 481 in odd",
+            "shots), a return of 0.9 times the clipping amplitude with a pulse of 2500 LSB",
+            "ahead of it. At 12 a flat pulse stays above the edge level from 10 to 2 samples",
+            "ahead of the peak, so the lead is the return's own. At 480 a single-chip pulse",
+            "crosses the level 8, 8, 7 and 9 samples ahead in shots 0 to 3 and again in 4 to 7,",
+            "so the lead is that pulse's, at the first sample of the search span and the one",
+            "after it, and the return's own where the pulse lies outside the span. Shot 0",
+            "reads back channel 4.",
         ]
+
+    def span_check(channel, shot):
+        result = case.channel_result(channel)
+        samples = result.y.reshape(-1)
+        level = case.configs[channel].edge
+        parity = shot % 2
+        found = []
+        for start, ahead in ((flat_return, 0), (early_return, aheads[shot % 4])):
+            echo = nearest_echo(case.tables(channel, shot), start + parity, 0)
+            if echo is None or echo.no_edge:
+                raise AssertionError(f"channel {channel} shot {shot}: no echo with an edge at {start + parity}")
+            point = echo.sample
+            rising = next(sample for sample in range(point - 8, point + 9)
+                          if samples[sample - 1] < level <= samples[sample])
+            wanted = point - ahead if ahead <= 8 else point
+            if rising != wanted:
+                raise AssertionError(f"channel {channel} shot {shot}: first crossing {rising - point} from the peak")
+            if ahead == 0 and np.any(samples[point - 10:point - 1] < level):
+                raise AssertionError(f"channel {channel} shot {shot}: the flat pulse falls below the edge level")
+            found.append(f"{echo.position}:{rising - point}")
+        return found
 
     def report():
         figures = []
+        if groups > 1:
+            for channel in range(channels):
+                found = [span_check(channel, shot) for shot in range(shots)]
+                figures.append(f"  channel {channel} lead search ends (position:first crossing from the peak): "
+                               f"{found}")
         for group in range(groups):
             first = 4 * group
             phase = 0.3125 * group
@@ -522,9 +595,11 @@ def build_baseline(channels):
     if channels == 4:
         settings = [(0, 5, 56), (4, 7, 14), (8, 8, 7), (15, 13, 0)]
     else:
-        settings = [(2, 5, 56), (3, 6, 28), (4, 7, 14), (6, 7, 14), (8, 8, 7), (10, 9, 3), (15, 10, 2), (0, 13, 0)]
+        settings = [(2, 5, 56), (3, 6, 28), (4, 7, 14), (6, 7, 14), (8, 8, 7), (15, 10, 2), (10, 9, 3), (0, 13, 0)]
     idle = 2048
     clip_amplitude = FULL_SCALE - idle
+    if channels == 8:
+        case.readback = 6
     step_first, step_last = 150, 2150
     first, second, weak = 100.3, 160.3, 400.6
 
@@ -563,6 +638,8 @@ def build_baseline(channels):
         "baseline has not followed the step down by then, and with m = 5 the fast tail",
         "is matched only roughly by one area term per strong pulse.",
     ]
+    if case.readback is not None:
+        case.purpose.append(f"Shot 0 reads back channel {case.readback} across the rising step.")
 
     def report():
         prefix = case.result.prefix
@@ -1178,6 +1255,9 @@ def write_readme(output, per_partition, builders):
         alternatives = " and ".join(name for name in ("applies", "merge") if name in builders)
         handle.write(f"right. In {alternatives}, hex digit n + {channels} with its bit 3 set gives a second limit that\n")
         handle.write("the shot may be sent with, and the expected words hold the longer of the two.\n")
+        if per_partition == 2:
+            handle.write("A setup.hex line with bit 19 set is a ring read: a read of a walk entry's high\n")
+            handle.write("byte passes an entry that no detection looks up.\n")
         for count, folder in FOLDERS.items():
             if count != per_partition and folder:
                 handle.write(f"The folder {folder} holds the cases for {PARTITIONS * count} channels "

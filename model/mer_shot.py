@@ -153,11 +153,20 @@ def word_type(word):
     return word >> 62
 
 
+RING_READ = 1 << 19
+
+
 def ring_write(node, register, data):
     return (node << 16) | (register << 8) | data
 
 
-def setup_writes(channel_configs, walks, readback_channel, sequencer):
+def ring_read(node, register):
+    return RING_READ | (node << 16) | (register << 8)
+
+
+def setup_writes(channel_configs, walks, readback_channel, sequencer, lookups=None):
+    """with lookups, one set of widths per channel, an entry that no detection looks up is passed by a
+    read of the high byte, which moves the pointer in one ring access instead of two"""
     writes = []
 
     # channel banks
@@ -180,7 +189,12 @@ def setup_writes(channel_configs, walks, readback_channel, sequencer):
         node = channel // per_partition + 1
         base = 8 * (channel % per_partition)
         writes.append(ring_write(node, REGISTER_WALK_POINTER + base, 0))
-        for entry in entries:
+        if lookups is not None:
+            entries = entries[:max(lookups[channel]) + 1]
+        for index, entry in enumerate(entries):
+            if lookups is not None and index not in lookups[channel]:
+                writes.append(ring_read(node, REGISTER_WALK_HIGH + base))
+                continue
             entry &= 0xFFFF
             writes.append(ring_write(node, REGISTER_WALK_LOW + base, entry & 0xFF))
             writes.append(ring_write(node, REGISTER_WALK_HIGH + base, entry >> 8))

@@ -7,7 +7,7 @@ from mer_channel import (ChannelConfig, Echo, FreezeState, baseline_next, cfar_d
                          find_edges, run_channel, run_detection, table_insert, undershoot_next,
                          unheld_intervals)
 from mer_shot import (RunPlan, SequencerConfig, adc_line, code_sent, echo_word, header_word, lfsr_next,
-                      ring_write, run_top, schedule, setup_writes, waveform_words, Shot)
+                      ring_read, ring_write, run_top, schedule, setup_writes, waveform_words, Shot)
 from mer_stimulus import Return, synthesize
 
 CODE = 0x8735
@@ -256,6 +256,13 @@ def test_bank_byte_order_and_setup_order():
     assert writes[16] == ring_write(1, 1, 0)
     assert writes[128:136] == [ring_write(node, 2 + local, 0) for node in range(1, 5) for local in range(2)]
     assert writes[136] == ring_write(4, 0x28, 0)
+
+    # entries that no detection looks up are passed by reads, and the curve ends at the last one looked up
+    writes = setup_writes([config] * 8, [[]] * 7 + [[5, 6, 7, 8]], 7, sequencer, [set()] * 7 + [{1, 2}])
+    assert writes[136:142] == [ring_write(4, 0x28, 0), ring_read(4, 0x2A), ring_write(4, 0x29, 6),
+                               ring_write(4, 0x2A, 0), ring_write(4, 0x29, 7), ring_write(4, 0x2A, 0)]
+    assert writes[142] == ring_write(0, 3, 7)
+    assert f"{ring_read(4, 0x2A):05x}" == "c2a00"
 
 
 def idle_adc(lines, channels, value=600):

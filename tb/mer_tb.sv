@@ -1263,7 +1263,7 @@ module mer_bench #(
                setup_lines.size() > 0,
                $sformatf("case %s incomplete: %0d setup lines, %0d adc lines, %0d shots, %0d counters", name,
                          setup_lines.size(), adc_lines.size(), expect_first.size(), expect_counters.size()));
-        $display("case %s: %0d setup writes, %0d adc lines, %0d shots, %0d words", name, setup_lines.size(),
+        $display("case %s: %0d setup accesses, %0d adc lines, %0d shots, %0d words", name, setup_lines.size(),
                  adc_lines.size(), expect_first.size(), expect_words.size());
     endtask
 
@@ -1272,6 +1272,7 @@ module mer_bench #(
         int node;
         logic [7:0] register;
         logic [7:0] data;
+        logic [7:0] rdata;
         if (adc_lines.size() == 0 || expect_first.size() == 0) begin
             return;
         end
@@ -1290,6 +1291,12 @@ module mer_bench #(
                 `CHECK(node == 0 && register == REGISTER_APPLY, "last setup write is not the sequencer apply");
                 sequencer_expect(SEQUENCER_RUNNING, bank_model[0][0]);
                 case_waiting_t0 = 1'b1;
+            end
+
+            // bit 19 marks a read, which passes a walk entry that the case never looks up
+            if (setup_lines[index][19]) begin
+                ring_read(node, register, rdata);
+                continue;
             end
             ring_put(node, register, data);
             if (node == 0 && register == REGISTER_READBACK) begin
@@ -2251,6 +2258,80 @@ module mer_bench #(
         end
     endtask
 
+    // A run starts unfrozen. The channel is frozen on the pulse train, with the longest hold-off, when a
+    // shot start disables it, and its enabled bank is applied right after that shot start, on a quiet
+    // input. The window that it then captures must carry no freeze flag.
+    task automatic restart_frozen(input int channel);
+        logic [127:0] frozen_bank;
+        logic [63:0] word;
+        logic [23:0] pair;
+        logic [23:0] expected_pair;
+        logic [1:0] flags;
+        longint start;
+        longint cycle;
+        int period;
+        int shot;
+        int position;
+        int first;
+        bit running;
+
+        period = int'(strobe_cycles[$] - strobe_cycles[$ - 1]);
+        frozen_bank = channel_bank(1'b1, 12, 12, 100, 255, 4095, 4095, 0, 8, 100, 2048);
+        write_bank(node_of(channel), local_of(channel), frozen_bank);
+        apply_channel(channel);
+        wait_strobe(period + 100, start);
+
+        // disabled by the next shot start, and the enabled bank written back for the apply after it
+        frozen_bank[0] = 1'b0;
+        write_bank(node_of(channel), local_of(channel), frozen_bank);
+        apply_channel(channel);
+        frozen_bank[0] = 1'b1;
+        write_bank(node_of(channel), local_of(channel), frozen_bank);
+        shot = strobe_cycles.size();
+        arm_readback(channel, shot);
+        `CHECK(core_cycle < start + period - 600,
+               $sformatf("restart: banks written %0d cycles after the shot start, too late for a period of %0d",
+                         core_cycle - start, period));
+
+        // pulses for 600 cycles before the shot start only, so that the freeze interval is short
+        keep_shots = 1'b1;
+        stimulus_mode = STIMULUS_CONSTANT;
+        wait_cycle(start + period - 600);
+        stimulus_mode = STIMULUS_PULSES;
+        wait_cycle(start + period - 10);
+        stimulus_mode = STIMULUS_CONSTANT;
+        wait_strobe(100, cycle);
+        apply_channel(channel);
+        wait_delivered(shot, period);
+        stimulus_mode = STIMULUS_PULSES;
+
+        // zeros until the channel runs, then the constant pair without flags
+        position = kept_index(shot);
+        if (position < 0 || kept_count[position] < 129) begin
+            fail($sformatf("restart: shot %0d with the readback of channel %0d not kept", shot, channel));
+        end else begin
+            first = kept_first[position] + kept_count[position] - 128;
+            expected_pair = stimulus_constant[24 * channel +: 24];
+            running = 1'b0;
+            for (int index = 0; index < 256; index++) begin
+                word = kept_words[first + index / 2];
+                flags = index % 2 ? word[51:50] : word[25:24];
+                pair = index % 2 ? word[49:26] : word[23:0];
+                if (pair != 24'd0) begin
+                    running = 1'b1;
+                end
+                `CHECK(flags == 2'b00 && (running ? pair == expected_pair : pair == 24'd0),
+                       $sformatf("restart of channel %0d, frozen when its run ended: window index %0d pair %06x flags %0d",
+                                 channel, index, pair, flags));
+            end
+            `CHECK(running, $sformatf("restart: channel %0d did not run in the window of shot %0d", channel, shot));
+        end
+        kept_words.delete();
+        kept_first.delete();
+        kept_count.delete();
+        kept_number.delete();
+    endtask
+
     // DR-8 deferral at a period of 4,000 cycles
     task automatic test_deferral();
         longint cycle;
@@ -2322,6 +2403,8 @@ module mer_bench #(
         `CHECK(value_e > value_d,
                $sformatf("deferral: disabled channel %0d did not take the rewritten bank at once (%0d, %0d)", channel,
                          value_d, value_e));
+
+        restart_frozen(2 % CHANNEL_COUNT);
 
         // sequencer period applied mid-shot, then rewritten
         wait_strobe(4100, start);
@@ -2413,6 +2496,88 @@ module mer_bench #(
         check_counters_equal(held, "offset of 65535 on the pulse train");
     endtask
 
+    // A gain of 0 leaves the undershoot at 0 through a strong pulse. The channel starts its run on odd
+    // sums, so y is -1 and 0 exactly, and a freeze level of 0 turns any undershoot left after the pulse
+    // into freeze flags beyond the hold-off.
+    task automatic strong_pulse_without_gain(input int channel);
+        logic [127:0] bank;
+        logic [24 * CHANNEL_COUNT - 1:0] quiet;
+        logic [24 * CHANNEL_COUNT - 1:0] pulse;
+        logic [63:0] word;
+        logic [23:0] pair;
+        logic [1:0] flags;
+        logic [1:0] expected;
+        longint cycle;
+        int shot;
+        int position;
+        int first;
+        int pulse_pairs;
+        int since_pulse;
+
+        quiet = odd_sum_input(1000);
+        pulse = quiet;
+        for (int index = 0; index < CHANNEL_COUNT; index++) begin
+            pulse[24 * index +: 12] += 12'd1000;
+            pulse[24 * index + 12 +: 12] += 12'd1000;
+        end
+        stimulus_mode = STIMULUS_CONSTANT;
+        stimulus_constant = quiet;
+        stimulus_change_cycle = -1;
+
+        // stopped at a shot start, then started again on the odd sums
+        bank = channel_bank(1'b0, 6, 8, 0, 8, 100, 200, 0, 8, 16'hFFFF, 2048);
+        write_bank(node_of(channel), local_of(channel), bank);
+        apply_channel(channel);
+        wait_strobe(2000, cycle);
+        bank[0] = 1'b1;
+        write_bank(node_of(channel), local_of(channel), bank);
+        apply_channel(channel);
+
+        // four pulse pairs early in the next window, which is read back
+        keep_shots = 1'b1;
+        shot = strobe_cycles.size();
+        arm_readback(channel, shot);
+        wait_strobe(2000, cycle);
+        stimulus_next = pulse;
+        stimulus_change_cycle = cycle + 80;
+        wait_cycle(cycle + 84);
+        stimulus_next = quiet;
+        wait_delivered(shot, 2000);
+        stimulus_change_cycle = -1;
+
+        // strong and frozen on the pulse, frozen for the hold-off of 8 pairs, then clear
+        position = kept_index(shot);
+        if (position < 0 || kept_count[position] < 129) begin
+            fail($sformatf("gain 0: shot %0d with the readback of channel %0d not kept", shot, channel));
+        end else begin
+            first = kept_first[position] + kept_count[position] - 128;
+            pulse_pairs = 0;
+            since_pulse = 1000;
+            for (int index = 0; index < 256; index++) begin
+                word = kept_words[first + index / 2];
+                flags = index % 2 ? word[51:50] : word[25:24];
+                pair = index % 2 ? word[49:26] : word[23:0];
+                if (pair == pulse[24 * channel +: 24]) begin
+                    pulse_pairs++;
+                    since_pulse = 0;
+                    expected = 2'b11;
+                end else begin
+                    since_pulse++;
+                    expected = since_pulse <= 8 ? 2'b01 : 2'b00;
+                end
+                `CHECK(flags == expected && (pair == pulse[24 * channel +: 24] || pair == quiet[24 * channel +: 24]),
+                       $sformatf("gain 0: channel %0d window index %0d pair %06x flags %0d, expected flags %0d",
+                                 channel, index, pair, flags, expected));
+            end
+            `CHECK(pulse_pairs >= 3 && pulse_pairs <= 5,
+                   $sformatf("gain 0: %0d pulse pairs in the window of shot %0d", pulse_pairs, shot));
+        end
+        kept_words.delete();
+        kept_first.delete();
+        kept_count.delete();
+        kept_number.delete();
+    endtask
+
     task automatic test_ring();
         logic [23:0] zeros[2 * CHANNEL_COUNT];
         power_up(200.0, 240.0);
@@ -2439,6 +2604,8 @@ module mer_bench #(
         end
         $display("ring: offset limit");
         test_offset_limit();
+        $display("ring: strong pulse at an undershoot gain of 0");
+        strong_pulse_without_gain(4 % CHANNEL_COUNT);
     endtask
 
     // DR-8 at the long period
