@@ -13,12 +13,14 @@ TECH := flow/tech/sg13g2.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 SDC := constraints/$(BLOCK).func.sdc
 
-# the derivative's partition sources mer_part's constraints and its floorplan, clock and ECO
-# files, places its spare clusters with the design, and places its cells driven by timing
+# the derivative's partition sources mer_part's set-up, constraints and floorplan, clock and ECO
+# files, and its own wire values, places its spare clusters with the design, and places its cells
+# driven by timing
 ifeq ($(BLOCK),mer8_part)
 SDC += constraints/mer_part.func.sdc
 GLOBAL_PLACE_SCRIPT := flow/lib/global_place_timing.tcl
-BLOCK_SETUP += flow/mer_part/floorplan.tcl flow/mer_part/clock.tcl flow/mer_part/eco.tcl \
+SETUP_SOURCES := flow/mer_part/setup.tcl flow/tech/sg13g2_correlated_mer8.tcl
+BLOCK_SETUP += $(SETUP_SOURCES) flow/mer_part/floorplan.tcl flow/mer_part/clock.tcl flow/mer_part/eco.tcl \
     flow/mer8_part/spares.tcl flow/lib/spare_mix.tcl $(GLOBAL_PLACE_SCRIPT)
 endif
 
@@ -95,7 +97,7 @@ $(BUILD_DIR)/$(1).inputs: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_inputs,synth,flow/lib/synth.tcl flow/lib/abc.script $(TECH) flow/$(BLOCK)/setup.tcl,$(RTL),$(RTL_DIR)))
+$(eval $(call stage_inputs,synth,flow/lib/synth.tcl flow/lib/abc.script $(TECH) flow/$(BLOCK)/setup.tcl $(SETUP_SOURCES),$(RTL),$(RTL_DIR)))
 $(eval $(call stage_inputs,2_scan_replace,$(FLOW_LIB) flow/lib/scan_replace.tcl,$(BUILD_DIR)/synth.v $(HARDENED_VIEWS)))
 $(eval $(call stage_inputs,3_floorplan,$(FLOW_LIB) $(SDC) flow/lib/floorplan.tcl,$(BUILD_DIR)/2_scan_replace.odb))
 $(eval $(call stage_inputs,4_macros_pins,$(FLOW_LIB) flow/lib/macros_pins.tcl,$(BUILD_DIR)/3_floorplan.odb))
