@@ -38,6 +38,16 @@ r20    mer_top   sign-off, extracted    0.249    0.000     0.074  --        0   
 r21    mer_part  sign-off, extracted    0.081    0.000     0.042  --        0     23,852, 438,765
 r21    mer_top   sign-off, extracted    0.064    0.000     0.051  --        0     11,380, 284,971
 r22    mer8_part synthesis              --       --        --     --        --    38,644 cells
+r23 A  mer8_part detailed placement     -0.355   -6.767    --     --        --    43,552, 772,873
+r23 B  mer8_part detailed placement     0.000    0.000     --     --        --    43,382, 770,499
+r23 B  mer8_part detailed route         -0.720   -271.621  0.047  0         0     46,414, 841,805
+r23 B  mer8_part sign-off, extracted    0.236    0.000     0.021  --        0     46,423, 842,299
+r24 2  mer8_top  global route           -2.545   -640.791  0.101  0         --    13,081, 322,530
+r24 2  mer8_top  detailed route         -2.545   -640.880  0.101  0         0     13,121, 322,747
+r24 4  mer8_top  detailed placement     0.000    0.000     --     --        --    9,647, 250,055
+r24 4  mer8_top  global route           -1.933   -496.726  0.100  0         --    13,190, 324,863
+r25    mer8_part detailed placement     0.000    0.000     --     --        --    43,312, 769,874
+r25    mer8_part detailed route         -1.137   -503.339  0.049  0         0     46,198, 839,240
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -66,7 +76,16 @@ kit's Liberty read by the sign-off, in the working build folder; no database
 changed. The release run of release 1.3 at commit ``96112d7`` built them
 again, byte for byte but the global routes, and gave r21's figures
 (``release-1.3.rst``). Run r22 is the first synthesis of the eight-channel
-derivative's partition ``mer8_part``. Each run has its record beside this table.
+derivative's partition ``mer8_part``, and run r23 takes that partition from
+its RTL to GDS and sign-off, placed by wirelength in A and by timing-driven
+global placement in B. Its flow figures include the crossings from
+``scan_en`` into ring-domain registers, which give every negative figure of
+B's detailed route. Run r24 takes the derivative's top ``mer8_top`` through
+global route on the partition's provisional views (run 2) and on r23's
+final views (run 4), and routes run 2's global route to GDS and sign-off in
+a folder of its own. Run r25 builds r23's partition again on wire values
+measured on r23's routed database, with a functional setup repair first at
+the tree and the global route. Each run has its record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and

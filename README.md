@@ -54,6 +54,13 @@ release 1.2 in a copy of the release run's folder and release 1.1 in a copy
 of release 1.2's, and each database came out byte for byte as released but
 the global routes.
 
+Coupar-MER8 is the eight-channel derivative of the requirements, built in
+this repository from the same RTL and to be released as 2.0: four
+partitions `mer8_part` of two channels each under the top `mer8_top`, with
+18 memories. Its first full pass is under way and it is not signed off; the
+section on the derivative below says what stands and what is open. Release
+1.3 is unchanged by it.
+
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
 ## Targets
@@ -98,6 +105,86 @@ them in run r21 with the same figures. The top's values are fit and judged
 on the same routed database, and the released top's stages were built with
 the earlier values and were not run again with the new ones.
 
+## The eight-channel derivative
+
+Coupar-MER8 keeps the function, clocks, modes, port prefixes and port
+budgets of release 1.3 and gives each partition two channels, as the
+requirements plan. Its levels are `mer8_part`, the partition module with
+`CHANNELS` = 2, and `mer8_top`, with `adc_data[191:0]`; both stand in
+`rtl/mer8`, and each local channel has its own apply (0x02 and 0x03,
+review row DV-2). The specification's section on Coupar-MER8 in
+`doc/plan.rst` gives its levels, sizes, floorplans, clocking and shot
+timing, and `doc/interface.rst` its ports and registers. The limits
+`signoff/mer8_part.limits.toml` and `signoff/mer8_top.limits.toml` hold
+no die goal yet.
+
+Release 1.3 stays as released. Its three netlists, synthesized again after
+the derivative's RTL had landed, equal the release run's byte for byte
+(run r22), since the derivative's modules stand apart from `rtl/*.v` and
+the per-channel apply elaborates to release 1.3's logic with one channel.
+No file that a stage of release 1.3 reads has changed but
+`tests/timing/flat_design.tcl`, which now takes the levels by name; the
+top's routed ECO stage, the one stage that reads it, was built again on it
+from the release run's databases and gave the release run's database byte
+for byte (md5 `32eb6add`).
+
+| item | figure | run |
+|---|---|---|
+| `mer8_part` cells at the first synthesis | 38,644 (r01: 38,620; plan: 38,700) | r22 |
+| `mer8_top` own cells at synthesis | 5,771 | r24 |
+| partition outline at 56.0% starting utilization | 1,186.56 x 1,345.68 um, 1,596,733 um2 | r23 |
+| die outline, three times as wide as high | 4,881.60 x 1,629.18 um, 7,953,002 um2 | r24 |
+| bench on `mer8_top` | 12 runs, 16 of 16 items; RL-10 with 68 words a shot, the header on `rpt_data` at T(n) + 618 against T(n) + 628; DV-2 cases pass and fail on broken RTL; workload burst 100%, 0 lost | this commit |
+| coverage, mutants | `mer8_top` 99.19% of lines, 98.42% of branches, mutants 26 of 30 and 20 of 20; `mer8_part` 99.26% and 98.24% | this commit |
+| partition placement, slow corner | setup met (+0.221 ns on the flow's estimate) with timing-driven global placement | r23 |
+| partition on its own wire values | capacitance within 10% on every layer (0.986 to 0.998) and over whole nets (0.989); paths 0.5% within 5%, all 200 of them `scan_en` crossings that sign-off holds constant | r25 |
+| partition sign-off, first pass | setup +0.236 ns at the slow corner, +4.988 ns in the shift mode, hold +0.021 ns at the fast corner; DRC with the extra decks, LVS, antennas, electrical, power and IR pass; the gate-level and mutant runs were still going at the stop, so there is no verdict | r23 |
+| top at placement (DV-1) | `write_data` +0.158 ns, link counts +0.297 ns, `rpt_ready` to the stream +0.093 ns against the margin of 0.15 ns | r24 |
+| top at global route | no overflow, setup -1.933 ns (flow's figure) | r24 |
+| top sign-off, first pass (run 2 routed) | one endpoint misses setup by 0.059 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 3.07 ns against 1.2 ns, two slew and one fanout miss, LVS stops on the unsigned partition; no verdict at the stop | r24 |
+
+The derivative has its own build target, `make signoff-mer8`, which builds
+both levels from a clean checkout and runs both sign-offs and the project's
+checks on them. It has not been run yet.
+
+Open for the derivative, besides every row of `signoff/pending` that names
+a `mer8_` level:
+
+- The top of the first pass was routed from run 2's global route, placed
+  and routed on provisional partition views, in a folder of its own. Run
+  4, on the partition's final views, stops at global route, where the
+  flow's figure is -1.933 ns, most of it on `scan_en` paths that both
+  sign-off modes hold constant. The report stream's clock gates are clocked
+  0.86 ns before the top's mean, and hold repair put a delay cell of about
+  0.72 ns on `rpt_ready` (r24).
+- The partitions' source latency in `constraints/mer8_part.*.sdc` is
+  `mer_part`'s 1.2 ns, where the derivative's tree gives 1.5 to 1.7 ns at
+  the slow corner, and the report buffers' early clock (0.44 to 0.65 ns on
+  the estimates) is not judged on a routed tree. Both are to be set from
+  the routed tree.
+- The flow times `scan_en` with a fifth of the core period, which cannot be
+  met across the derivative's partition and die. The paths do not count at
+  sign-off, but they take the flow's repair; the partition's tree and
+  global-route stages therefore repair setup first with `scan_en` held.
+- The top's wire values, correlation and stage margins, and the
+  partition's stage margins, are not measured. The partition's own values
+  hold its first pass to extraction, with values fit on the same database.
+- The derivative's own checks at the top (flat timing, clock report, IR
+  shares, scan and reset simulations, strict antenna deck, SPEF check and
+  hand-off views) have not run. On the partition the scan shift
+  simulation, the unchained-register check and the spare distance passed
+  (r23).
+- `rtl/mer8/mer8_top.v` repeats `rtl/mer_top.v` with the partition module
+  and the channel count changed, so that release 1.3's netlist stays as it
+  is; `flow/lib/global_place_timing.tcl` repeats the stock placement stage
+  with one option, for the same reason.
+- Two of `mer8_top`'s surviving mutants cannot reach an output by reasoning
+  (the capture memory's enable, a lockout branch of the freeze unit) and two
+  more (a configuration offset and a correlation stage never reset) are
+  proved for release 1.3's draw only; none has a proof for the derivative.
+- The DV-2 check of an apply in the first ring cycle after both resets end
+  has not been seen to fail on a broken copy of its own.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -122,12 +209,13 @@ GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 The test command is `make ci`. It runs the model's self-test, regenerates
 the cases and compares them with the committed ones, runs the proofs that
-the surviving mutants change no output, runs `signoff` on both levels for the
-lock, the design description, the bench and its coverage, and on the top
-for the mutant draw, places `mer_part` and holds the placement to the
-floorplan and scan targets, shows that check failing on a broken
-floorplan, and runs `signoff run --early` on each level. Its last line
-counts the steps that passed and failed.
+the surviving mutants change no output, runs `signoff` on all four levels
+for the lock, the design description, the bench and its coverage, and on
+both tops for the mutant draw, places `mer_part` and `mer8_part` and holds
+each placement to the floorplan and scan targets, shows that check failing
+on a broken floorplan, and runs `signoff run --early` on each level. The
+flow steps and the bench steps run in two lanes side by side. Its last
+line counts the steps that passed and failed.
 
 `make final BLOCK=mer_part BUILD_DIR=build/mer_part_base` runs the flow
 for release 1.0's partition from that release's RTL to the routed database
@@ -159,6 +247,13 @@ It prints each step's result and wall time. `THREADS`
 sets the thread count (8 by default, with which every signed-off database
 was built), and `RELEASE=1` runs both sign-offs with `--release`, as a
 release run does.
+
+`make signoff-mer8` does the same for the derivative: it builds
+`mer8_part` from its RTL to GDS and views, then `mer8_top` on those views
+beside the partition's sign-off, its correlation and stage margins, and
+then the top's sign-off, IR shares and hand-off beside the strict antenna
+deck and the other checks, each on the derivative's levels. It has not
+been run yet.
 
 `make decks-top` runs the kit's extra rule decks on the top's GDS with the
 sign-off command's drc check alone, since `make signoff` leaves them out at
@@ -213,8 +308,8 @@ does instead. Besides that:
 - The functional ECO names the registers whose next state the change
   alters in `flow/mer_part/functional_eco.tcl`; the sign-off's equivalence
   check proves the result.
-- Of the report limit's review, RL-10 is not exercised with two channels
-  per partition. RL-5 is covered by a ring reset after the partition has
+- Of the report limit's review, RL-10 is exercised with two channels per
+  partition on the derivative's bench only. RL-5 is covered by a ring reset after the partition has
   passed the apply's frame on, and a reset between the core's apply and the
   ring side's sight of the acknowledge runs only in `reset_ring`, which
   accepts either outcome there. RL-3's second apply cannot land before the
