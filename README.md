@@ -184,6 +184,11 @@ a `mer8_` level:
   proved for release 1.3's draw only; none has a proof for the derivative.
 - The DV-2 check of an apply in the first ring cycle after both resets end
   has not been seen to fail on a broken copy of its own.
+- Continuous integration's aim of 20 minutes is not kept: `make ci` passed
+  13 of 13 steps on a clean clone of `eed8cf6` in 53 minutes, on a machine
+  that ran two sign-offs and a flow run beside it, of which the
+  derivative's top bench with its mutant draw took 25 minutes. Its time on
+  a machine of its own was not measured.
 
 ## Layout of the repository
 
