@@ -285,8 +285,12 @@ behind the ring tap's delay buffers::
 
 The run, ``signoff run signoff/mer8_top.toml -j 3``, was still in its DRC,
 gate-level and mutant checks when the session stopped, so it gave no
-verdict. Every check that ended passed but slack, electrical, clocks and
-LVS, which stand in ``signoff/pending``.
+verdict. Every check that ended passed but slack, electrical, clocks,
+LVS and DRC, which stand in ``signoff/pending``. DRC found Metal1 pin
+shapes off the kit's 5 nm drawing grid, so some cell of the top stands off
+that grid::
+
+    fail rule/metal1_pin_Offgrid: 6144 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (4831.96, 1275.62) in mer8_top
 
 .. image:: r24-mer8_top-routed.png
    :width: 620

@@ -141,7 +141,7 @@ for byte (md5 `32eb6add`).
 | partition sign-off, first pass | setup +0.236 ns at the slow corner, +4.988 ns in the shift mode, hold +0.021 ns at the fast corner; DRC with the extra decks, LVS, antennas, electrical, power and IR pass; the gate-level and mutant runs were still going at the stop, so there is no verdict | r23 |
 | top at placement (DV-1) | `write_data` +0.158 ns, link counts +0.297 ns, `rpt_ready` to the stream +0.093 ns against the margin of 0.15 ns | r24 |
 | top at global route | no overflow, setup -1.933 ns (flow's figure) | r24 |
-| top sign-off, first pass (run 2 routed) | one endpoint misses setup by 0.059 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 3.07 ns against 1.2 ns, two slew and one fanout miss, LVS stops on the unsigned partition; no verdict at the stop | r24 |
+| top sign-off, first pass (run 2 routed) | one endpoint misses setup by 0.059 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 3.07 ns against 1.2 ns, two slew and one fanout miss, 6,144 Metal1 pin shapes off the 5 nm grid, LVS stops on the unsigned partition; no verdict at the stop | r24 |
 
 The derivative has its own build target, `make signoff-mer8`, which builds
 both levels from a clean checkout and runs both sign-offs and the project's
