@@ -185,10 +185,10 @@ a `mer8_` level:
 - The DV-2 check of an apply in the first ring cycle after both resets end
   has not been seen to fail on a broken copy of its own.
 - Continuous integration's aim of 20 minutes is not kept: `make ci` passed
-  13 of 13 steps on a clean clone of `eed8cf6` in 53 minutes, on a machine
-  that ran two sign-offs and a flow run beside it, of which the
-  derivative's top bench with its mutant draw took 25 minutes. Its time on
-  a machine of its own was not measured.
+  13 of 13 steps on a clean clone of `3a35d00` in 36 minutes, on a machine
+  that ran two sign-offs beside it, of which the derivative's top bench
+  with its mutant draw took 16 minutes. Its time on a machine of its own
+  was not measured.
 
 ## Layout of the repository
 
