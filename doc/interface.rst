@@ -352,6 +352,14 @@ after a core reset ends          channels disabled with cleared pending
                                  node's copy of the core's reset state
                                  asserted, and it then ends with the error
                                  bit and changes nothing
+apply in the first ring cycle    performed without the error bit, since
+after both resets end together   ``ring_busy`` falls three ring cycles after
+                                 the ring reset ends, when the node's copy of
+                                 the core's reset state has released; the
+                                 named channel's cleared bank is loaded, both
+                                 channels stay disabled, and a bank written
+                                 afterwards takes effect only at its own
+                                 channel's apply
 counter snapshot during a        the snapshot holds every detection made up
 detection                        to the core cycle of the copy, and the copy
                                  is of one cycle

@@ -3025,7 +3025,8 @@ module mer_bench #(
                 case (kind)
                     RESET_CORE: core_reset(CORE_RESET_NS);
                     RESET_RING: ring_reset(RING_RESET_NS);
-                    default: both_reset(CORE_RESET_NS, RING_RESET_NS, 0.0);
+                    // the core reset is held as long as the ring reset, so that both end in the same instant
+                    default: both_reset(RING_RESET_NS, RING_RESET_NS, 0.0);
                 endcase
             end
             begin
@@ -3041,7 +3042,9 @@ module mer_bench #(
         join
         resume_pulses();
         $display("DV-2: %s: accepted in ring cycle %0d, error %0d", what, accept_cycle, error);
-        `CHECK(status == ACCESS_DONE && (kind != RESET_RING || !error),
+        // An access starts only once ring_busy falls, three ring cycles after the ring reset ends, when the node's
+        // copy of the core reset has released too, so only a core reset alone may end it with the error bit.
+        `CHECK(status == ACCESS_DONE && (kind == RESET_CORE || !error),
                $sformatf("%s: status %0d error %0d", what, status, error));
         case (kind)
             RESET_RING: begin
@@ -3064,8 +3067,11 @@ module mer_bench #(
                                                            value));
             end
             default: begin
-                // The bank is cleared, so the channel stays disabled whatever the answer. The sequencer runs
-                // again first, so that a channel enabled by a stale bank would count.
+                // The apply loads a cleared bank into cleared registers and shows nothing of its own. Both banks
+                // of the partition are then written without an apply, and a channel that takes one counts once the
+                // sequencer runs again, as does a channel enabled by a stale bank.
+                write_bank(node_of(channel), local_of(channel), counting_bank());
+                write_bank(node_of(channel), local_of(other), counting_bank());
                 start_sequencer(own_sequencer_bank(MINIMUM_PERIOD, 20, 16'h2B5D));
                 wait_strobe(2 * MINIMUM_PERIOD, cycle);
                 core_cycles(40);

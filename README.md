@@ -182,8 +182,15 @@ a `mer8_` level:
   (the capture memory's enable, a lockout branch of the freeze unit) and two
   more (a configuration offset and a correlation stage never reset) are
   proved for release 1.3's draw only; none has a proof for the derivative.
-- The DV-2 check of an apply in the first ring cycle after both resets end
-  has not been seen to fail on a broken copy of its own.
+- After both resets end together, an apply loads a cleared bank into
+  cleared registers, so an apply that is lost without the error bit, or
+  sent to the wrong channel, leaves no trace there. The DV-2 check of that
+  case now requires the apply to end without the error bit and no channel
+  to count after both banks are written without an apply. It failed on two
+  broken copies (counter snapshots that also load pending registers, and a
+  node that answers the first core access after a reset with the error
+  bit), each of which the ring-alone or core-alone runs also catch; no
+  fault that only this case sees was found.
 - Continuous integration's aim of 20 minutes is not kept: `make ci` passed
   13 of 13 steps on a clean clone of `3a35d00` in 36 minutes, on a machine
   that ran two sign-offs beside it, of which the derivative's top bench
