@@ -59,6 +59,20 @@ def mutant_sources():
         "                total <= 18'd0;\n            end else begin\n                total <= total_next;\n"
         "            end\n        end\n    end")
 
+    # the middle vector of the registered carry-save sum without its reset
+    text = rtl("mer_correlation_sum.v")
+    text = edit(text, "module mer_correlation_sum (", "module mer_correlation_sum_stage (")
+    text = edit(text, "            stage_b <= 18'd0;\n", "")
+    text = edit(text, "            stage_b <= {level5_carry[16:0], 1'b0};\n", "")
+    sources["mer_correlation_sum_stage.v"] = edit(
+        text, "    // level 6 and the final adder", "    always @(posedge clk) begin\n"
+        "        stage_b <= {level5_carry[16:0], 1'b0};\n    end\n\n    // level 6 and the final adder")
+
+    # bad input: bit 1 of that vector stuck at 0, which leaves the sum short by 2 whenever the bit is set
+    sources["bad/mer_correlation_sum_stage.v"] = edit(
+        text, "    // level 6 and the final adder", "    always @(posedge clk) begin\n"
+        "        stage_b <= {level5_carry[16:1], 1'b0, 1'b0};\n    end\n\n    // level 6 and the final adder")
+
     text = rtl("mer_correlator.v")
     text = edit(text, "module mer_correlator (", "module mer_correlator_mutant (")
     sources["mer_correlator_mutant.v"] = edit(text, "            mer_correlation_sum u_sum (",
@@ -100,6 +114,21 @@ def mutant_sources():
     text = rtl("mer_config.v")
     text = edit(text, "module mer_config #(", "module mer_config_mutant #(")
     sources["mer_config_mutant.v"] = edit(text, "    mer_handshake_core #(", "    mer_handshake_core_mutant #(")
+    # the offset's shadow register of one channel without its reset
+    text = rtl("mer_channel_config.v")
+    text = edit(text, "module mer_channel_config (", "module mer_channel_config_mutant (")
+    text = edit(text, "            cfg_offset <= 16'd0;\n", "")
+    text = edit(text, "            cfg_offset <= pending[84:69];\n", "")
+    sources["mer_channel_config_mutant.v"] = edit(
+        text, "endmodule", "    always @(posedge shadow_clk) begin\n        cfg_offset <= pending[84:69];\n"
+        "    end\n\nendmodule")
+
+    # bad input: the enable bit loses its reset as well, so the channel runs on through a core reset
+    text = edit(text, "            cfg_enable <= 1'b0;\n", "")
+    text = edit(text, "            cfg_enable <= pending[0];\n", "")
+    sources["bad/mer_channel_config_mutant.v"] = edit(
+        text, "endmodule", "    always @(posedge shadow_clk) begin\n        cfg_enable <= pending[0];\n"
+        "        cfg_offset <= pending[84:69];\n    end\n\nendmodule")
     return sources
 
 
@@ -135,17 +164,26 @@ REQUEST_SYNC = rtl_files("mer_sync.v", "mer_reset_sync.v", "mer_clock_gate.v", "
 SHOT = rtl_files("mer_shot_input.v") + [("mer_shot_input_mutant.v", None)] + bench_files("shot_input_miter.sv")
 SHOT_BAD = rtl_files("mer_shot_input.v") + [("mer_shot_input_mutant.v", "bad/mer_shot_input_mutant.v")] + \
     bench_files("shot_input_miter.sv")
+CONFIG_OFFSET = rtl_files("mer_clock_gate.v", "mer_carry_save_adder.v", "mer_prefix_adder.v", "mer_channel_config.v",
+                          "mer_cfar.v") + [("mer_channel_config_mutant.v", None)] + \
+    bench_files("clock_gate_model.v", "channel_config_miter.sv")
+CONFIG_OFFSET_BAD = CONFIG_OFFSET[:-3] + [("mer_channel_config_mutant.v", "bad/mer_channel_config_mutant.v")] + \
+    CONFIG_OFFSET[-2:]
+SUM_STAGE = rtl_files("mer_carry_save_adder.v", "mer_prefix_adder.v", "mer_correlation_sum.v", "mer_cfar.v") + \
+    [("mer_correlation_sum_stage.v", None)] + bench_files("correlation_stage_miter.sv")
+SUM_STAGE_BAD = SUM_STAGE[:-2] + [("mer_correlation_sum_stage.v", "bad/mer_correlation_sum_stage.v")] + SUM_STAGE[-1:]
 
 # these invariants hold in a few steps, and a deeper base case takes minutes
 DEPTHS = {"sum_scan_free": 4, "sum_scan_free_bad": 4, "ring_node_hold": 4, "ring_node_hold_bad": 12,
-          "trail_window": 4, "request_sync": 4, "request_sync_bad": 24}
+          "trail_window": 4, "request_sync": 4, "request_sync_bad": 24, "config_offset": 4, "config_offset_bad": 4,
+          "sum_stage": 4, "sum_stage_bad": 8}
 
 # a failing variant on one stimulus is a bounded check of the steps where it fails
 # Its outputs differ in step 53. Checking every earlier step as well takes twice as long.
 BOUNDED = {"trail_window_bad": (54, 52)}
 
 # started first, since they take the longest
-LONGEST = {"sum_scan_free", "trail_window", "trail_window_bad"}
+LONGEST = {"sum_scan_free", "trail_window", "trail_window_bad", "sum_stage"}
 
 # read by Yosys's own reader, which knows the solver's step as a clock
 GLOBAL_CLOCK = "step_delay.v"
@@ -171,6 +209,10 @@ PROOFS = [
     ("trail_window_bad", "edge_miter", "-G SPACING=0 -G STIMULUS=1", EDGE, "FAIL"),
     ("request_sync", "request_sync_miter", "", REQUEST_SYNC, "PASS"),
     ("request_sync_bad", "request_sync_miter", "-G CLOCK_RATIO=0", REQUEST_SYNC, "FAIL"),
+    ("config_offset", "channel_config_miter", "", CONFIG_OFFSET, "PASS"),
+    ("config_offset_bad", "channel_config_miter", "", CONFIG_OFFSET_BAD, "FAIL"),
+    ("sum_stage", "correlation_stage_miter", "", SUM_STAGE, "PASS"),
+    ("sum_stage_bad", "correlation_stage_miter", "", SUM_STAGE_BAD, "FAIL"),
 ]
 
 

@@ -179,9 +179,15 @@ a `mer8_` level:
   is; `flow/lib/global_place_timing.tcl` repeats the stock placement stage
   with one option, for the same reason.
 - Two of `mer8_top`'s surviving mutants cannot reach an output by reasoning
-  (the capture memory's enable, a lockout branch of the freeze unit) and two
-  more (a configuration offset and a correlation stage never reset) are
-  proved for release 1.3's draw only; none has a proof for the derivative.
+  (the capture memory's enable, a lockout branch of the freeze unit) and
+  have no proof. The other two, the offset's shadow register and the odd
+  phase's middle carry-save vector without their reset, are proved
+  equivalent at the outputs in `make proofs` (22 of 22 as expected, each
+  new proof with a bad variant that fails). The second proof assumes that
+  both correlations are zero for seven cycles after a core reset, which
+  rests on reading the RTL and a simulation of every code, not on a proof,
+  and compares `peak` only in cycles with a detection, as the edge unit
+  reads it while `scan_en` is low.
 - After both resets end together, an apply loads a cleared bank into
   cleared registers, so an apply that is lost without the error bit, or
   sent to the wrong channel, leaves no trace there. The DV-2 check of that
