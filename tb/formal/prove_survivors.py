@@ -129,6 +129,35 @@ def mutant_sources():
     sources["bad/mer_channel_config_mutant.v"] = edit(
         text, "endmodule", "    always @(posedge shadow_clk) begin\n        cfg_enable <= pending[0];\n"
         "        cfg_offset <= pending[84:69];\n    end\n\nendmodule")
+
+    # the waveform memory's enable with the write term stuck at 1, so the memory reads in every cycle without a write
+    text = rtl("mer_capture.v")
+    text = edit(text, "module mer_capture (", "module mer_capture_mutant (")
+    sources["mer_capture_mutant.v"] = edit(text, "        .enable  (write_enable | wave_read),\n",
+                                           "        .enable  (1'b1 | wave_read),\n")
+
+    # the freeze unit's active input stuck at 1 in the logic of the lockout flag only
+    text = rtl("mer_freeze.v")
+    text = edit(text, "module mer_freeze (", "module mer_freeze_mutant (")
+    lockout = edit(text, "            length <= 12'd0;\n            lockout <= 1'b0;\n"
+                   "        end else if (!active) begin\n",
+                   "            length <= 12'd0;\n        end else if (!active) begin\n")
+    lockout = edit(lockout, "            lockout <= 1'b0;\n        end else if (lockout) begin\n"
+                   "            freeze_flag <= 1'b0;\n            lockout <= over;\n",
+                   "        end else if (lockout) begin\n            freeze_flag <= 1'b0;\n")
+    lockout = edit(lockout, "                hold <= 8'd0;\n                lockout <= over;\n",
+                   "                hold <= 8'd0;\n")
+    sources["mer_freeze_mutant.v"] = edit(
+        lockout, "    assign freeze = freeze_flag;", "    always @(posedge clk or negedge rst_n) begin\n"
+        "        if (!rst_n) begin\n            lockout <= 1'b0;\n        end else if (!1'b1) begin\n"
+        "            lockout <= 1'b0;\n        end else if (lockout) begin\n            lockout <= over;\n"
+        "        end else if (extend) begin\n            if (too_long) begin\n                lockout <= over;\n"
+        "            end\n        end\n    end\n\n    assign freeze = freeze_flag;")
+
+    # bad input: active stuck at 1 in the logic of every register of the unit, so a freeze runs on
+    # after the corrected samples stop
+    sources["bad/mer_freeze_mutant.v"] = edit(text, "        end else if (!active) begin\n",
+                                              "        end else if (!1'b1) begin\n")
     return sources
 
 
@@ -172,11 +201,17 @@ CONFIG_OFFSET_BAD = CONFIG_OFFSET[:-3] + [("mer_channel_config_mutant.v", "bad/m
 SUM_STAGE = rtl_files("mer_carry_save_adder.v", "mer_prefix_adder.v", "mer_correlation_sum.v", "mer_cfar.v") + \
     [("mer_correlation_sum_stage.v", None)] + bench_files("correlation_stage_miter.sv")
 SUM_STAGE_BAD = SUM_STAGE[:-2] + [("mer_correlation_sum_stage.v", "bad/mer_correlation_sum_stage.v")] + SUM_STAGE[-1:]
+CAPTURE = rtl_files("mer_clock_gate.v", "mer_sram_256x32.v", "mer_capture.v") + [("mer_capture_mutant.v", None)] + \
+    bench_files("clock_gate_model.v", "capture_miter.sv")
+FREEZE = rtl_files("mer_carry_save_adder.v", "mer_prefix_adder.v", "mer_right_shifter.v", "mer_undershoot.v",
+                   "mer_freeze.v", "mer_baseline.v") + [("mer_freeze_mutant.v", None)] + bench_files("freeze_miter.sv")
+FREEZE_BAD = FREEZE[:-2] + [("mer_freeze_mutant.v", "bad/mer_freeze_mutant.v")] + FREEZE[-1:]
 
 # these invariants hold in a few steps, and a deeper base case takes minutes
 DEPTHS = {"sum_scan_free": 4, "sum_scan_free_bad": 4, "ring_node_hold": 4, "ring_node_hold_bad": 12,
           "trail_window": 4, "request_sync": 4, "request_sync_bad": 24, "config_offset": 4, "config_offset_bad": 4,
-          "sum_stage": 4, "sum_stage_bad": 8}
+          "sum_stage": 4, "sum_stage_bad": 8, "capture_read": 4, "capture_read_bad": 12, "freeze_lockout": 4,
+          "freeze_lockout_bad": 14}
 
 # a failing variant on one stimulus is a bounded check of the steps where it fails
 # Its outputs differ in step 53. Checking every earlier step as well takes twice as long.
@@ -213,6 +248,10 @@ PROOFS = [
     ("config_offset_bad", "channel_config_miter", "", CONFIG_OFFSET_BAD, "FAIL"),
     ("sum_stage", "correlation_stage_miter", "", SUM_STAGE, "PASS"),
     ("sum_stage_bad", "correlation_stage_miter", "", SUM_STAGE_BAD, "FAIL"),
+    ("capture_read", "capture_miter", "", CAPTURE, "PASS"),
+    ("capture_read_bad", "capture_miter", "-G GAP_FREE=0", CAPTURE, "FAIL"),
+    ("freeze_lockout", "freeze_miter", "", FREEZE, "PASS"),
+    ("freeze_lockout_bad", "freeze_miter", "", FREEZE_BAD, "FAIL"),
 ]
 
 

@@ -178,16 +178,17 @@ a `mer8_` level:
   and the channel count changed, so that release 1.3's netlist stays as it
   is; `flow/lib/global_place_timing.tcl` repeats the stock placement stage
   with one option, for the same reason.
-- Two of `mer8_top`'s surviving mutants cannot reach an output by reasoning
-  (the capture memory's enable, a lockout branch of the freeze unit) and
-  have no proof. The other two, the offset's shadow register and the odd
-  phase's middle carry-save vector without their reset, are proved
-  equivalent at the outputs in `make proofs` (22 of 22 as expected, each
-  new proof with a bad variant that fails). The second proof assumes that
-  both correlations are zero for seven cycles after a core reset, which
-  rests on reading the RTL and a simulation of every code, not on a proof,
-  and compares `peak` only in cycles with a detection, as the edge unit
-  reads it while `scan_en` is low.
+- The four surviving mutants of `mer8_top`'s draw are proved equivalent
+  at the outputs in `make proofs` (26 of 26 as expected, each new proof
+  with a bad variant that fails): the capture memory's enable held on, the
+  freeze unit's lockout with `active` stuck at 1, and the offset's shadow
+  register and the odd phase's middle carry-save vector without their
+  reset. Three proofs rest on assumptions that are argued and not proved:
+  `scan_en` low, a readback read that meets a capture write only after a
+  read in the cycle before (from the report port's timing and one bench
+  case), and both correlations zero for seven cycles after a core reset
+  (from the RTL and a simulation of every code). The sign-off's mutant
+  count does not take proofs, so its figure stays 26 of 30.
 - After both resets end together, an apply loads a cleared bank into
   cleared registers, so an apply that is lost without the error bit, or
   sent to the wrong channel, leaves no trace there. The DV-2 check of that
