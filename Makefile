@@ -13,11 +13,9 @@ TECH := flow/tech/sg13g2.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 SDC := constraints/$(BLOCK).func.sdc
 
-# the derivative's partition sources mer_part's set-up, constraints and floorplan, clock and ECO
-# files, and its own wire values, places its spare clusters with the design, and places its cells
-# driven by timing
+# the derivative's partition sources mer_part's set-up, floorplan, clock and ECO files, and its own
+# wire values, places its spare clusters with the design, and places its cells driven by timing
 ifeq ($(BLOCK),mer8_part)
-SDC += constraints/mer_part.func.sdc
 GLOBAL_PLACE_SCRIPT := flow/lib/global_place_timing.tcl
 SETUP_SOURCES := flow/mer_part/setup.tcl flow/tech/sg13g2_correlated_mer8.tcl
 BLOCK_SETUP += $(SETUP_SOURCES) flow/mer_part/floorplan.tcl flow/mer_part/clock.tcl flow/mer_part/eco.tcl \

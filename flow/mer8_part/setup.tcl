@@ -13,5 +13,8 @@ set floorplan_channel 29.76
 set floorplan_top_strip 264.56
 
 # wire values of this level, measured on its own routed partition. They stand in a file of their
-# own because every stage of release 1.3 reads flow/tech/sg13g2_correlated.tcl.
-source flow/tech/sg13g2_correlated_mer8.tcl
+# own because every stage of release 1.3 reads flow/tech/sg13g2_correlated.tcl. A session that reads
+# the set-up only for its memories, as flat timing does, has no level in hand and skips them.
+if {[info exists block]} {
+    source flow/tech/sg13g2_correlated_mer8.tcl
+}
