@@ -226,14 +226,14 @@ DV-1  high     The top's worst path of release 1.3 is The report buffers keep th
                into ``write_data``, +0.064 ns at      merge, so the long wire runs from each placement margin, then flat timing
                sign-off with 6.62 ns of data path on  partition's port register to its link  of the routed die at both corners,
                its twin. With the report buffers      buffer, flop to flop. If placed timing with the figures in the run
-               spread to follow the wider partitions' still puts these paths below the       record. Neither has run yet.
-               north pins, their gap grows from 1,077 placement margin, the link's head word
-               um to about 1,521 um, the outer link   and valid are registered ahead of the
-               lies 1.81 mm from the merge's centre   round robin, at the cost of one cycle
-               instead of 1.34 mm, and at 0.16 to     (Timing budgets of Coupar-MER8).
-               0.46 ns per mm the slack becomes -0.01
-               to -0.15 ns. The 66 ``rpt_*`` pins
-               would also spread over 1.5 mm, where
+               spread to follow the wider partitions' still puts these paths below the       records. Runs r24 and r26 give
+               north pins, their gap grows from 1,077 placement margin, the link's head word them: the merge's paths meet the
+               um to about 1,521 um, the outer link   and valid are registered ahead of the  margin at placement, the stream's
+               lies 1.81 mm from the merge's centre   round robin, at the cost of one cycle  ``capture1`` holds +0.141 ns against
+               instead of 1.34 mm, and at 0.16 to     (Timing budgets of Coupar-MER8).       0.15 ns, and on the routed die the
+               0.46 ns per mm the slack becomes -0.01                                        report buffers' inputs keep
+               to -0.15 ns. The 66 ``rpt_*`` pins                                            +1.888 ns and ``rpt_ready`` +0.173
+               would also spread over 1.5 mm, where                                          ns at the slow corner.
                ``rpt_ready`` to the stream's gates
                already missed flat timing by 0.053 to
                0.073 ns at 1.07 mm (runs r10 and

@@ -48,6 +48,9 @@ r24 4  mer8_top  detailed placement     0.000    0.000     --     --        --  
 r24 4  mer8_top  global route           -1.933   -496.726  0.100  0         --    13,190, 324,863
 r25    mer8_part detailed placement     0.000    0.000     --     --        --    43,312, 769,874
 r25    mer8_part detailed route         -1.137   -503.339  0.049  0         0     46,198, 839,240
+r26    mer8_part sign-off, extracted    -0.294   -1.437    0.045  --        0     --, 840,430
+r26    mer8_top  detailed route         -2.258   -554.786  0.100  0         0     13,227, 324,872
+r26    mer8_top  sign-off, extracted    -0.013   -0.013    0.007  --        0     --, 328,410
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -85,7 +88,11 @@ global route on the partition's provisional views (run 2) and on r23's
 final views (run 4), and routes run 2's global route to GDS and sign-off in
 a folder of its own. Run r25 builds r23's partition again on wire values
 measured on r23's routed database, with a functional setup repair first at
-the tree and the global route. Each run has its record beside this table.
+the tree and the global route. Run r26 is the derivative's build target
+from a clean checkout: it built r25's partition again byte for byte, the
+top on that partition's views, and both sign-offs; a dash in its cell
+count marks a count that the sign-off does not give. Each run has its
+record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and

@@ -131,49 +131,52 @@ for byte (md5 `32eb6add`).
 | item | figure | run |
 |---|---|---|
 | `mer8_part` cells at the first synthesis | 38,644 (r01: 38,620; plan: 38,700) | r22 |
-| `mer8_top` own cells at synthesis | 5,771 | r24 |
+| `mer8_top` own cells at synthesis | 5,769 | r26 |
 | partition outline at 56.0% starting utilization | 1,186.56 x 1,345.68 um, 1,596,733 um2 | r23 |
 | die outline, three times as wide as high | 4,881.60 x 1,629.18 um, 7,953,002 um2 | r24 |
-| bench on `mer8_top` | 12 runs, 16 of 16 items; RL-10 with 68 words a shot, the header on `rpt_data` at T(n) + 618 against T(n) + 628; DV-2 cases pass and fail on broken RTL; workload burst 100%, 0 lost | this commit |
-| coverage, mutants | `mer8_top` 99.19% of lines, 98.42% of branches, mutants 26 of 30 and 20 of 20; `mer8_part` 99.26% and 98.24% | this commit |
-| partition placement, slow corner | setup met (+0.221 ns on the flow's estimate) with timing-driven global placement | r23 |
-| partition on its own wire values | capacitance within 10% on every layer (0.986 to 0.998) and over whole nets (0.989); paths 0.5% within 5%, all 200 of them `scan_en` crossings that sign-off holds constant | r25 |
-| partition sign-off, first pass | setup +0.236 ns at the slow corner, +4.988 ns in the shift mode, hold +0.021 ns at the fast corner; DRC with the extra decks, LVS, antennas, electrical, power and IR pass; the gate-level and mutant runs were still going at the stop, so there is no verdict | r23 |
-| top at placement (DV-1) | `write_data` +0.158 ns, link counts +0.297 ns, `rpt_ready` to the stream +0.093 ns against the margin of 0.15 ns | r24 |
-| top at global route | no overflow, setup -1.933 ns (flow's figure) | r24 |
-| top sign-off, first pass (run 2 routed) | one endpoint misses setup by 0.059 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 3.07 ns against 1.2 ns, two slew and one fanout miss, 6,144 Metal1 pin shapes off the 5 nm grid, LVS stops on the unsigned partition; no verdict at the stop | r24 |
+| bench on `mer8_top` | 12 runs, 16 of 16 items; RL-10 with 68 words a shot, the header on `rpt_data` at T(n) + 618 against T(n) + 628; DV-2 cases pass and fail on broken RTL; workload burst 100%, 0 lost | r26 |
+| coverage, mutants | `mer8_top` 99.19% of lines, 98.42% of branches, mutants 26 of 30 and 20 of 20; `mer8_part` 99.26% and 98.24%, mutants 27 of 30 and 17 of 20 | r26 |
+| partition on its own wire values | capacitance within 10% on every layer (0.986 to 0.998) and over whole nets (0.989); paths 0.5% within 5%, all 200 of them `scan_en` crossings that sign-off holds constant | r25, r26 |
+| partition sign-off | setup -0.294 ns at the slow corner on 11 endpoints, two memory pins over their slew and load limits, no figures recorded; the other 26 checks pass, DRC with the kit's extra decks, LVS, gate-level simulation and mutants among them | r26 |
+| top at placement (DV-1) | worst functional endpoint, the report stream's `capture1[11]`, +0.141 ns against the margin of 0.15 ns; the two failing endpoints are `scan_en` pins | r26 |
+| top at global route | no overflow, setup -2.252 ns (flow's figure, `scan_en` paths) | r26 |
+| top sign-off | one endpoint misses setup by 0.013 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 2.78 ns against 1.2 ns, one clock-slew, one slew and one fanout miss, the partition not signed off, no figures recorded; DRC and LVS pass with the partition taken as a black box on its own passed run; the other checks pass | r26 |
+| flat timing on the routed die (DV-1) | slow corner -0.294 ns on 36 endpoints, all the partitions' echo-table gates; `rpt_ready` +0.173 ns, the report buffers' inputs +1.888 ns; fast corner hold +0.007 ns | r26 |
 
 The derivative has its own build target, `make signoff-mer8`, which builds
 both levels from a clean checkout and runs both sign-offs and the project's
-checks on them. It has not been run yet.
+checks on them. It ran once, from a clean clone of `76236ff` with nothing
+else of the flow on the machine, in 251 minutes: 7 steps passed and 9
+failed, each step's time in `runs/r26-mer8-build-target.rst`. Three of the
+failed steps (flat timing, the clock report and the hand-off) stopped on
+faults of the project's checks, which `477ef88` mends. They ran again on
+the run's databases after it: the hand-off passed, flat timing fails on the
+partition's setup miss alone, and the clock report on the spare clusters'
+clocks.
 
 Open for the derivative, besides every row of `signoff/pending` that names
 a `mer8_` level:
 
-- The top of the first pass was routed from run 2's global route, placed
-  and routed on provisional partition views, in a folder of its own. Run
-  4, on the partition's final views, stops at global route, where the
-  flow's figure is -1.933 ns, most of it on `scan_en` paths that both
-  sign-off modes hold constant. The report stream's clock gates are clocked
-  0.86 ns before the top's mean, and hold repair put a delay cell of about
-  0.72 ns on `rpt_ready` (r24).
+- The partition's repair after extraction works on `scan_en` crossings
+  first, which the flow times on a fifth of the core period and which
+  cannot be met across the derivative. The tree and global-route stages
+  repair setup with `scan_en` held, and that stage does not yet; 23
+  endpoints met a stage margin and end below zero (r26).
+- The top's ring tap is balanced against the partitions' ring registers,
+  and its delay buffers put the ring master at 6.5 ns against a mean of
+  3.7 ns. The report stream's clock gates are clocked about 0.86 ns before
+  the top's mean. Both need a change of the top's clock tree (r24, r26).
 - The partitions' source latency in `constraints/mer8_part.*.sdc` is
-  `mer_part`'s 1.2 ns, where the derivative's tree gives 1.5 to 1.7 ns at
-  the slow corner, and the report buffers' early clock (0.44 to 0.65 ns on
-  the estimates) is not judged on a routed tree. Both are to be set from
-  the routed tree.
-- The flow times `scan_en` with a fifth of the core period, which cannot be
-  met across the derivative's partition and die. The paths do not count at
-  sign-off, but they take the flow's repair; the partition's tree and
-  global-route stages therefore repair setup first with `scan_en` held.
-- The top's wire values, correlation and stage margins, and the
-  partition's stage margins, are not measured. The partition's own values
-  hold its first pass to extraction, with values fit on the same database.
-- The derivative's own checks at the top (flat timing, clock report, IR
-  shares, scan and reset simulations, strict antenna deck, SPEF check and
-  hand-off views) have not run. On the partition the scan shift
-  simulation, the unchained-register check and the spare distance passed
-  (r23).
+  `mer_part`'s 1.2 ns, where the built tree gives 1.52 ns at the slow
+  corner, and the report buffers lead the top's registers by 0.44 ns
+  (r26). Both are to be set from the routed tree. The derivative's
+  constraints are whole copies of the four-channel files until then.
+- The top's wire values and correlation are not measured. The partition's
+  paths fail the correlation on the `scan_en` crossings alone.
+- The top's IR pass stops on pins that do not hold the workload's toggle
+  density (5.7% against the check's 5%); the cause is not found.
+- `runs/signoff.csv` has no figures of either derivative level; they are
+  to be recorded once the levels close.
 - `rtl/mer8/mer8_top.v` repeats `rtl/mer_top.v` with the partition module
   and the channel count changed, so that release 1.3's netlist stays as it
   is; `flow/lib/global_place_timing.tcl` repeats the stock placement stage
@@ -271,8 +274,8 @@ release run does.
 `mer8_part` from its RTL to GDS and views, then `mer8_top` on those views
 beside the partition's sign-off, its correlation and stage margins, and
 then the top's sign-off, IR shares and hand-off beside the strict antenna
-deck and the other checks, each on the derivative's levels. It has not
-been run yet.
+deck and the other checks, each on the derivative's levels. Its one run
+took 251 minutes on eight threads (run r26).
 
 `make decks-top` runs the kit's extra rule decks on the top's GDS with the
 sign-off command's drc check alone, since `make signoff` leaves them out at
@@ -291,14 +294,17 @@ The flow's set-up, correlation records and ECO stages are described in
 
 ## Open items
 
-One row stands in `signoff/pending`, a project row that the sign-off does
-not judge: the top's 200 worst paths are not within 5% of extraction. With
+Of release 1.3, one row stands in `signoff/pending`, a project row that the
+sign-off does not judge: the top's 200 worst paths are not within 5% of
+extraction. With
 values fit on its released routed database 54.5% are, and 83.0% at best
 after three attempts (run r21). Metal3 extracts 0.169 fF/um on the report
 stream's paths and 0.216 to 0.222 fF/um on the merge's and the sequencer's,
 and one value per layer cannot serve both within 5%. Wire capacitance of the
 top in `doc/flow.rst` gives the attempts and what a later block's set-up
-does instead. Besides that:
+does instead. The derivative's rows follow it, those of the sign-off
+under the level's name and those of the project's checks under the check's
+name (run r26). Besides that:
 
 - The global route's database is not repeatable byte for byte at either
   level: two builds of the same stage differ in a few bytes of the router's
