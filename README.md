@@ -180,7 +180,11 @@ a `mer8_` level:
 - `rtl/mer8/mer8_top.v` repeats `rtl/mer_top.v` with the partition module
   and the channel count changed, so that release 1.3's netlist stays as it
   is; `flow/lib/global_place_timing.tcl` repeats the stock placement stage
-  with one option, for the same reason.
+  with one option, for the same reason. The derivative's constraints are
+  whole copies of the four-channel files until their latencies change, and
+  the four new miters in `tb/formal` repeat the older miters' instance and
+  check blocks (62 pairs in `duplicates --change --base 76236ff`, all in
+  `tb/formal`).
 - The four surviving mutants of `mer8_top`'s draw are proved equivalent
   at the outputs in `make proofs` (26 of 26 as expected, each new proof
   with a bad variant that fails): the capture memory's enable held on, the
