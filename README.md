@@ -206,10 +206,12 @@ a `mer8_` level:
   bit), each of which the ring-alone or core-alone runs also catch; no
   fault that only this case sees was found.
 - Continuous integration's aim of 20 minutes is not kept: `make ci` passed
-  13 of 13 steps on a clean clone of `3a35d00` in 36 minutes, on a machine
-  that ran two sign-offs beside it, of which the derivative's top bench
-  with its mutant draw took 16 minutes. Its time on a machine of its own
-  was not measured.
+  13 of 13 steps on a clean clone of `477ef88` with an empty HOME in 34
+  minutes, with only flat timing and hand-off checks of one or two
+  processes beside it in its first quarter hour. Its two lanes end with
+  the derivative's top bench and mutant draw (952 s) and the four-channel
+  top's (627 s), and the derivative's partition through placement takes
+  429 s.
 
 ## Layout of the repository
 
