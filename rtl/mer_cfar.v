@@ -343,15 +343,20 @@ module mer_cfar (
 
     reg [23:0] scaled_sum;
     reg [23:0] scaled_carry;
+    reg [15:0] offset_delay;
     reg [20:0] threshold;
 
+    // offset is delayed with the product, so that a shot-start load never
+    // pairs one bank's alpha with the other bank's offset
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scaled_sum <= 24'd0;
             scaled_carry <= 24'd0;
+            offset_delay <= 16'd0;
         end else begin
             scaled_sum <= scale_sum_f;
             scaled_carry <= {scale_carry_f[22:0], 1'b0};
+            offset_delay <= offset;
         end
     end
 
@@ -370,7 +375,7 @@ module mer_cfar (
     ) u_threshold_compress (
         .a({1'b0, scaled_sum[23:4]}),
         .b({1'b0, scaled_carry[23:4]}),
-        .c({5'd0, offset}),
+        .c({5'd0, offset_delay}),
         .sum(threshold_sum),
         .carry(threshold_carry)
     );

@@ -346,37 +346,51 @@ module mer_edge (
 
     assign walk_done = ring_stage[2];
 
+    // memory pins
+    // The registers on the walk memory's pins are reset at a clock edge only.
+    // An asynchronous clear reaches them at different times, and a store cut
+    // by a core reset could then write an entry that the host did not address.
     wire memory_address_clk;
 
     mer_clock_gate u_memory_address_gate (
         .clk         (clk),
-        .enable      (lookup | ring_issue),
+        .enable      (lookup | ring_issue | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (memory_address_clk)
     );
 
-    reg [7:0] memory_address;
+    reg [7:0]  memory_address;
+    reg [15:0] memory_wdata;
 
-    always @(posedge memory_address_clk or negedge rst_n) begin
+    always @(posedge memory_address_clk) begin
         if (!rst_n) begin
             memory_address <= 8'd0;
+            memory_wdata <= 16'd0;
         end else begin
             memory_address <= lookup ? width : walk_address;
+            memory_wdata <= walk_wdata;
         end
     end
 
     reg memory_enable;
     reg memory_write;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            memory_enable <= 1'b0;
+            memory_write <= 1'b0;
+        end else begin
+            memory_enable <= lookup | ring_issue;
+            memory_write <= ring_issue & walk_write;
+        end
+    end
+
     reg read_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            memory_enable <= 1'b0;
-            memory_write <= 1'b0;
             read_pending <= 1'b0;
         end else begin
-            memory_enable <= lookup | ring_issue;
-            memory_write <= ring_issue & walk_write;
             read_pending <= memory_enable & ~memory_write;
         end
     end
@@ -388,7 +402,7 @@ module mer_edge (
         .enable  (memory_enable),
         .write   (memory_write),
         .address (memory_address),
-        .wdata   (walk_wdata),
+        .wdata   (memory_wdata),
         .rdata   (memory_rdata)
     );
 

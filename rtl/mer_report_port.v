@@ -33,8 +33,9 @@ module mer_report_port #(
     reg         out_valid;
     reg         pending_valid;
     reg  [58:0] pending_word;
-    reg         readback_armed;
     reg         readback_channel;
+    reg         next_armed;
+    reg         next_channel;
     reg         reads_done;
     reg  [1:0]  in_flight;
     reg         arrival_odd;
@@ -56,13 +57,15 @@ module mer_report_port #(
     wire slot_free = out_free & ~pending_valid;
 
     // readback of the window
+    // The next window can start while this shot's waveform is still being
+    // read, so its arm waits in next_armed and is taken over at the end word.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            readback_armed <= 1'b0;
-            readback_channel <= 1'b0;
+            next_armed <= 1'b0;
+            next_channel <= 1'b0;
         end else if (window_start) begin
-            readback_armed <= |readback;
-            readback_channel <= (CHANNELS > 1) & readback[CHANNELS-1];
+            next_armed <= |readback;
+            next_channel <= (CHANNELS > 1) & readback[CHANNELS-1];
         end
     end
 
@@ -75,6 +78,15 @@ module mer_report_port #(
     wire        table_done = table_take & table_channel_end;
     wire        finish_take = (state == FINISH) & slot_free;
     wire        last_channel = (CHANNELS == 1) | table_channel;
+
+    // channel of the waveform being sent
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            readback_channel <= 1'b0;
+        end else if (finish_take) begin
+            readback_channel <= next_channel;
+        end
+    end
 
     // waveform reads, two per word
     // A word's reads start only while the output slot, the spare word and the
@@ -114,7 +126,7 @@ module mer_report_port #(
                 end
                 FINISH: begin
                     if (finish_take) begin
-                        state <= readback_armed ? WAVE : TABLE;
+                        state <= next_armed ? WAVE : TABLE;
                     end
                 end
                 default: begin
