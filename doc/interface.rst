@@ -55,8 +55,9 @@ The host starts one ring access in each ``clk_ring`` cycle in which
 high from the next cycle through the cycle of ``ring_done``, so a new
 access can start in the cycle after ``ring_done``. An access to node 5 to 7
 sends no frame and ends in the next cycle with the error bit and read data
-0. A write returns its own byte in ``ring_rdata``. Requests
-while ``ring_busy`` is high are ignored.
+0. A write that ends without the error bit returns its own byte in
+``ring_rdata``, and every access that ends with the error bit returns read
+data 0. Requests while ``ring_busy`` is high are ignored.
 
 The ports of ``mer8_top`` are those of ``mer_top`` with a wider
 ``adc_data``:
@@ -199,7 +200,7 @@ changes nothing. Registers of local channel 1 (the bank at 0x01, its
 apply at 0x03, its counters at 0x18 to 0x1D and its walk zone at 0x28 to
 0x2A) exist only with ``CHANNELS`` = 2, in ``mer8_part``. ``mer_part``
 answers them as unlisted. Reads of write-only registers return 0 without
-error.
+error. Writes to read-only registers are answered as unlisted.
 
 Partition node (nodes 1 to 4 for ``u_part0`` to ``u_part3``):
 
@@ -229,6 +230,10 @@ address  access register                                             core
 0x28-2A  r/w    as 0x20 to 0x22 for channel 1
 ======== ====== ==================================================== ======
 
+A store that ends with the error bit leaves the pointer unchanged and the
+entry at the pointer undefined until it is stored again, and a fetch that
+ends with the error bit leaves the fetched copy unchanged.
+
 An apply copies the bank of the local channel that its address names into
 that channel's pending registers, and never touches the other channel's
 pending or shadow registers. Each channel's pending registers then move to
@@ -246,9 +251,11 @@ address  access register                                             core
 0x02     w      apply the sequencer bank                             yes
 0x03     r/w    readback: a write of ``c`` arms a readback of        yes
                 channel ``c[2:0]``, a read returns bit 7 armed and
-                bits 2:0 the channel; a channel number of four times
-                ``CHANNELS`` or more (4 or more in ``mer_top``) is
-                answered with the error bit, and ``mer8_top``
+                bits 2:0 the channel last written (0 after a core
+                reset), also once a shot has taken the arm; a
+                channel number of four times ``CHANNELS`` or more
+                (4 or more in ``mer_top``) is answered with the
+                error bit and changes nothing, and ``mer8_top``
                 takes every number from 0 to 7
 ======== ====== ==================================================== ======
 

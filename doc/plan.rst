@@ -192,7 +192,8 @@ one sample. The correlation at sample ``s`` is::
 ``c`` is an 18-bit signed value. It is computed for every sample, two per
 cycle. ``c(2t)`` and ``c(2t + 1)`` use the code of the latest shot ``n``
 with ``T(n) <= t`` (see shot timing), so the code changes at a fixed sample
-whatever the depth of the pipeline. The window opens at least 18 cycles
+whatever the depth of the pipeline. Until the first shot after a core reset,
+``c`` uses the code 0. The window opens at least 18 cycles
 after the shot starts, so every correlation that a detection in the window
 depends on uses the shot's code.
 
@@ -317,6 +318,12 @@ judges each interval on the freeze flag delayed by its fixed detection
 latency, so that a detection and its own return are compared in the same
 cycle. Both counters are cleared only by ``rst_core_n``.
 
+Detections and freeze intervals that reach a run's last 24 pairs may or may
+not be counted, and the counters hold from 32 cycles after the run ends.
+Outside the windows, a detection whose pair lies in the 32 cycles before a
+shot-start load is judged with either the old or the new alpha and offset,
+never one of each.
+
 Shot timing
 -----------
 
@@ -386,7 +393,10 @@ the end words. The shot is complete when all four end words have arrived
 and, for a readback, all 128 waveform words. The buffer is then queued for
 the report stream, and the shot's last word is sent with ``rpt_last``.
 
-There are two report buffers, one that fills and one that drains. A shot
+There are two report buffers, one that fills and one that drains. A buffer
+is free again once the report stream has read its last word into its
+output stage of four words, so that word can still wait for ``rpt_ready``.
+A shot
 whose window closes while neither buffer is free is lost: its words are
 taken from the partitions and discarded, and the lost-shot count rises by
 one. The partitions are never held by the host. The next header that is
@@ -464,9 +474,15 @@ holds with the error bit, so the ring never waits on a domain in reset.
 An apply copies the node's banks into pending registers in the core domain.
 In a partition, a channel's pending registers move to the shadow registers
 that the logic uses at the end of the cycle after ``shot_start`` is on the
-pins, or at once while the channel's shadow enable is 0. At the top, the
-pending sequencer registers move to the shadow registers in the cycle in
-which the next shot is due, or at once while the sequencer is stopped. A
+pins, or at once while the channel's shadow enable is 0. In a running
+channel the freeze and strong decisions of pairs from ``T(n) + 2`` on, and
+the undershoot term of a strong pulse whose first pair that is not strong
+is ``T(n) + 2`` or later, use the new L, H, N, S and G, and the baseline
+and undershoot take the new k and m from the update at the end of cycle
+``T(n) + 5``. At the top, the pending sequencer registers move to the
+shadow registers in the cycle in which the next shot is due, and that shot
+starts with the new codes, offset and period, or does not start when the
+new run bit is 0. While the sequencer is stopped they move at once. A
 channel that runs while the sequencer is stopped therefore keeps its
 configuration until the next shot. A second
 apply before that replaces the pending values. Writes to a bank after an
