@@ -170,17 +170,21 @@ module mer_edge (
     always @(posedge stage_a_clk or negedge rst_n) begin
         if (!rst_n) begin
             lead_select <= 18'd0;
-            lead_found <= 1'b0;
             detection_index <= 8'd0;
             detection_phase <= 1'b0;
             detection_peak <= 16'd0;
         end else begin
             lead_select <= lead_first;
-            lead_found <= lead_earlier;
             detection_index <= window_count;
             detection_phase <= detection_odd;
             detection_peak <= detection_odd ? peak1 : peak0;
         end
+    end
+
+    // lead_found selects the walk memory's address and has no reset, see the
+    // memory pins below; it is read only with valid_b
+    always @(posedge stage_a_clk) begin
+        lead_found <= lead_earlier;
     end
 
     // stage b: trailing edge, the first falling crossing within 16 samples of the leading one
@@ -347,14 +351,18 @@ module mer_edge (
     assign walk_done = ring_stage[2];
 
     // memory pins
-    // The registers on the walk memory's pins are reset at a clock edge only.
-    // An asynchronous clear reaches them at different times, and a store cut
-    // by a core reset could then write an entry that the host did not address.
+    // The walk memory keeps its entries through a core reset, so no register
+    // on its pins or behind its address and data is cleared asynchronously.
+    // A clear that reaches such registers at different times could otherwise
+    // let a store cut by the reset write an entry that the host did not
+    // address. The address and data registers have no reset, so a reset near
+    // the edge that loads them cannot mix their bits, and enable and write are
+    // cleared at a clock edge, where either mix of the two is harmless.
     wire memory_address_clk;
 
     mer_clock_gate u_memory_address_gate (
         .clk         (clk),
-        .enable      (lookup | ring_issue | ~rst_n),
+        .enable      (lookup | ring_issue),
         .test_enable (scan_en),
         .gated_clk   (memory_address_clk)
     );
@@ -363,13 +371,8 @@ module mer_edge (
     reg [15:0] memory_wdata;
 
     always @(posedge memory_address_clk) begin
-        if (!rst_n) begin
-            memory_address <= 8'd0;
-            memory_wdata <= 16'd0;
-        end else begin
-            memory_address <= lookup ? width : walk_address;
-            memory_wdata <= walk_wdata;
-        end
+        memory_address <= lookup ? width : walk_address;
+        memory_wdata <= walk_wdata;
     end
 
     reg memory_enable;
@@ -436,18 +439,26 @@ module mer_edge (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_a <= 1'b0;
-            valid_b <= 1'b0;
             valid_c <= 1'b0;
             valid_read <= 1'b0;
             valid_walk <= 1'b0;
             valid_range <= 1'b0;
         end else begin
             valid_a <= detection;
-            valid_b <= valid_a;
             valid_c <= valid_b;
             valid_read <= valid_c;
             valid_walk <= valid_read;
             valid_range <= valid_walk;
+        end
+    end
+
+    // valid_b enables the walk lookup and is cleared at a clock edge, see the
+    // memory pins above
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_b <= 1'b0;
+        end else begin
+            valid_b <= valid_a;
         end
     end
 

@@ -66,7 +66,8 @@ module channel_config_miter (
     end
 
     // the offsets differ from a core reset to the next shadow load, in which time the channel does not run
-    // After that load only the threshold differs, for one cycle, before the run has its first eligible pair.
+    // After that load only the delayed offset and then the threshold differ, for one cycle each, before the
+    // run has its first eligible pair.
     always @* if (reset_seen) begin
         assert (u_reference.pending == u_mutant.pending);
         assert (u_reference.pending_limit == u_mutant.pending_limit);
@@ -95,8 +96,12 @@ module channel_config_miter (
             assert (!enable_a && !u_reference_cfar.run_previous && u_reference_cfar.run_age == 5'd0);
             assert (u_reference_cfar.eligible == 23'd0);
         end
+        if (u_reference_cfar.offset_delay != u_mutant_cfar.offset_delay) begin
+            assert (!u_reference_cfar.run_previous && u_reference_cfar.run_age == 5'd0);
+            assert (u_reference_cfar.eligible == 23'd0);
+        end
         if (u_reference_cfar.threshold != u_mutant_cfar.threshold) begin
-            assert (!u_reference_cfar.run_previous && u_reference_cfar.eligible == 23'd0);
+            assert (u_reference_cfar.run_age == 5'd0 && u_reference_cfar.eligible == 23'd0);
         end
     end
 

@@ -82,6 +82,7 @@ module correlation_stage_miter (
     // the sum differs in the first cycle after the reset only, and the difference has left the CFAR
     // by cycle 19, long before the first eligible pair
     always @* if (reset_seen) begin
+        assert (u_reference_cfar.offset_delay == u_mutant_cfar.offset_delay);
         assert (u_reference.stage_a == u_mutant.stage_a);
         assert (u_reference.stage_c == u_mutant.stage_c);
         assert (u_reference_cfar.magnitude0 == u_mutant_cfar.magnitude0);
