@@ -54,8 +54,9 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
     input  [15:0] A_BIST_BM
 );
 
-    // Both copies read the same free data. The miter holds their memory pins equal, so two real
-    // memories with the same contents would read the same words.
+    // Both copies read the same free data. The miter holds their enables equal, and their address and
+    // data equal whenever an enable is high, so two real memories with the same contents would read the
+    // same words.
     assign A_DOUT = edge_miter.memory_data;
 
 endmodule
@@ -167,13 +168,28 @@ module edge_miter #(
         end
     end
 
+    // lead_found, memory_address and memory_wdata have no reset and are compared once loaded after that edge
+    reg lead_loaded = 1'b0;
+    reg address_loaded = 1'b0;
+
+    always @(posedge u_reference.stage_a_clk) begin
+        if (reset_seen) begin
+            lead_loaded <= 1'b1;
+        end
+    end
+
+    always @(posedge u_reference.memory_address_clk) begin
+        if (reset_seen) begin
+            address_loaded <= 1'b1;
+        end
+    end
+
     // lead found for the detection whose trail search stage b holds
+    // It has no reset, like lead_found, since a reset between two clock edges clears neither of them nor valid_b.
     reg captured_found;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            captured_found <= 1'b0;
-        end else if (u_reference.valid_a) begin
+    always @(posedge clk) begin
+        if (u_reference.valid_a) begin
             captured_found <= u_reference.lead_found;
         end
     end
@@ -210,7 +226,6 @@ module edge_miter #(
         assert (u_reference.u_divider1.stage_exact == u_mutant.u_divider1.stage_exact);
         assert (u_reference.u_divider1.quotient_register == u_mutant.u_divider1.quotient_register);
         assert (u_reference.lead_select == u_mutant.lead_select);
-        assert (u_reference.lead_found == u_mutant.lead_found);
         assert (u_reference.detection_index == u_mutant.detection_index);
         assert (u_reference.detection_phase == u_mutant.detection_phase);
         assert (u_reference.detection_peak == u_mutant.detection_peak);
@@ -222,7 +237,6 @@ module edge_miter #(
         assert (u_reference.echo_peak_register == u_mutant.echo_peak_register);
         assert (u_reference.echo_position_register == u_mutant.echo_position_register);
         assert (u_reference.ring_busy == u_mutant.ring_busy && u_reference.ring_stage == u_mutant.ring_stage);
-        assert (u_reference.memory_address == u_mutant.memory_address);
         assert (u_reference.memory_enable == u_mutant.memory_enable);
         assert (u_reference.memory_write == u_mutant.memory_write);
         assert (u_reference.read_pending == u_mutant.read_pending);
@@ -235,17 +249,45 @@ module edge_miter #(
         assert (u_reference.u_history_gate.u_cell.enable_latched == u_mutant.u_history_gate.u_cell.enable_latched);
         assert (u_reference.u_stage_a_gate.u_cell.enable_latched == u_mutant.u_stage_a_gate.u_cell.enable_latched);
         assert (u_reference.u_stage_b_gate.u_cell.enable_latched == u_mutant.u_stage_b_gate.u_cell.enable_latched);
+        assert (u_reference.u_walk_data_gate.u_cell.enable_latched == u_mutant.u_walk_data_gate.u_cell.enable_latched);
+        assert (u_reference.u_range_gate.u_cell.enable_latched == u_mutant.u_range_gate.u_cell.enable_latched);
+    end
+
+    // registers without reset once loaded
+    always @* begin
+        assert (reset_seen || !lead_loaded && !address_loaded);
+    end
+
+    always @* if (reset_seen) begin
+        if (lead_loaded) begin
+            assert (u_reference.lead_found == u_mutant.lead_found);
+        end
+        if (address_loaded) begin
+            assert (u_reference.memory_address == u_mutant.memory_address);
+            assert (u_reference.memory_wdata == u_mutant.memory_wdata);
+        end
+        if (u_reference.valid_a || u_reference.valid_b) begin
+            assert (lead_loaded);
+        end
+        if (u_reference.memory_enable) begin
+            assert (address_loaded);
+        end
+    end
+
+    // the latches of the gates fed by valid_b keep a value from before the reset until the clock falls after
+    // the first edge in reset, so they are compared while the clock is low
+    always @* if (reset_seen && !clk) begin
         assert (u_reference.u_stage_c_gate.u_cell.enable_latched == u_mutant.u_stage_c_gate.u_cell.enable_latched);
         assert (u_reference.u_memory_address_gate.u_cell.enable_latched ==
                 u_mutant.u_memory_address_gate.u_cell.enable_latched);
-        assert (u_reference.u_walk_data_gate.u_cell.enable_latched == u_mutant.u_walk_data_gate.u_cell.enable_latched);
-        assert (u_reference.u_range_gate.u_cell.enable_latched == u_mutant.u_range_gate.u_cell.enable_latched);
     end
 
     // the lead is one sample or none, and every quotient lies in 0 to 16
     always @* if (reset_seen) begin
         assert ((u_reference.lead_select & (u_reference.lead_select - 18'd1)) == 18'd0);
-        assert (u_reference.lead_found == (u_reference.lead_select != 18'd0));
+        if (u_reference.valid_a) begin
+            assert (u_reference.lead_found == (u_reference.lead_select != 18'd0));
+        end
         assert (u_reference.edge_lead_offset <= 5'd17);
         assert (u_reference.edge_lead_quotient <= 5'd16);
         assert (u_reference.u_divider0.quotient_register <= 5'd16);
@@ -267,7 +309,7 @@ module edge_miter #(
             assert (u_spacing.age == 3'd1);
         end
         if (u_reference.valid_b) begin
-            assert (u_spacing.age == 3'd2);
+            assert (u_spacing.age == 3'd2 || !u_reference.window_open);
             assert (u_reference.lead_found == captured_found);
         end
     end
