@@ -369,7 +369,7 @@ early-mer8-top:
 # the flow steps and the bench steps run side by side, each lane one step after another, the flow
 # on THREADS and the benches on CI_BENCH_JOBS; every step runs, and the last line counts them. The
 # flow lane ends first, and the benches' mutant draws then take the whole machine.
-CI_FLOW_STEPS := ci-flow early-part early-top ci-flow-mer8 early-mer8-part early-mer8-top
+CI_FLOW_STEPS := ci-flow early-part early-top ci-flow-mer8 memory-pins-levels early-mer8-part early-mer8-top
 CI_BENCH_STEPS := model-test cases-rebuilt proofs bench-top bench-part bench-mer8-top bench-mer8-part
 CI_STEPS := $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 CI_BENCH_JOBS ?= 8
