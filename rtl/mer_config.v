@@ -106,9 +106,34 @@ module mer_config #(
         end
     endgenerate
 
-    assign walk_write = (kind == WALK_WRITE);
-    assign walk_address = staged_data[97*CHANNELS+23:97*CHANNELS+16];
-    assign walk_wdata = staged_data[97*CHANNELS+15:97*CHANNELS];
+    // walk access held for the channel
+    // The walk memory keeps its entries through a core reset. Its address and
+    // data come from these registers, which have no reset, because the staged
+    // request is cleared asynchronously and its bits would reach the memory's
+    // pins in any mix. A reset near the start edge can mix these registers
+    // too, but it then clears walk_request before the channel issues the walk.
+    wire walk_clk;
+
+    mer_clock_gate u_walk_gate (
+        .clk         (clk),
+        .enable      (walk_start),
+        .test_enable (scan_en),
+        .gated_clk   (walk_clk)
+    );
+
+    reg        walk_write_held;
+    reg [7:0]  walk_address_held;
+    reg [15:0] walk_wdata_held;
+
+    always @(posedge walk_clk) begin
+        walk_write_held <= kind == WALK_WRITE;
+        walk_address_held <= staged_data[97*CHANNELS+23:97*CHANNELS+16];
+        walk_wdata_held <= staged_data[97*CHANNELS+15:97*CHANNELS];
+    end
+
+    assign walk_write = walk_write_held;
+    assign walk_address = walk_address_held;
+    assign walk_wdata = walk_wdata_held;
 
     // counter and walk answers
     wire [23:0] detections = (CHANNELS > 1 && channel) ? detection_count[24*CHANNELS-1:24*CHANNELS-24] : detection_count[23:0];

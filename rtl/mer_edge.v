@@ -357,7 +357,9 @@ module mer_edge (
     // let a store cut by the reset write an entry that the host did not
     // address. The address and data registers have no reset, so a reset near
     // the edge that loads them cannot mix their bits, and enable and write are
-    // cleared at a clock edge, where either mix of the two is harmless.
+    // cleared at a clock edge, where either mix of the two is harmless. The
+    // walk address and data come from registers without reset in the
+    // configuration unit.
     wire memory_address_clk;
 
     mer_clock_gate u_memory_address_gate (

@@ -91,17 +91,14 @@ module mer_handshake_core #(
     end
 
     // request staging
-    // The staged request is cleared at a clock edge, with the gate open during
-    // reset. Its data can drive a memory that keeps its contents through a core
-    // reset, and must not change between edges while a request stands.
     mer_clock_gate u_staging_gate (
         .clk         (clk),
-        .enable      (capture | ~rst_n),
+        .enable      (capture),
         .test_enable (test_enable),
         .gated_clk   (staging_clk)
     );
 
-    always @(posedge staging_clk) begin
+    always @(posedge staging_clk or negedge rst_n) begin
         if (!rst_n) begin
             staged_operation <= {OPERATION_WIDTH{1'b0}};
             staged_data <= {REQUEST_WIDTH{1'b0}};
