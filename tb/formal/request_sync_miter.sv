@@ -130,8 +130,39 @@ module request_sync_miter #(
         assert (enable_a == enable_b && k_a == k_b && m_a == m_b && level_a == level_b && holdoff_a == holdoff_b);
         assert (maxlen_a == maxlen_b && strong_a == strong_b && gain_a == gain_b && alpha_a == alpha_b);
         assert (offset_a == offset_b && edge_a == edge_b && limit_a == limit_b);
-        assert (walk_request_a == walk_request_b && walk_write_a == walk_write_b);
-        assert (walk_address_a == walk_address_b && walk_wdata_a == walk_wdata_b);
+        assert (walk_request_a == walk_request_b);
+
+        // the channel issues a walk access only while walk_request is high
+        if (walk_request_a) begin
+            assert (walk_write_a == walk_write_b && walk_address_a == walk_address_b && walk_wdata_a == walk_wdata_b);
+        end
+    end
+
+    // the held walk registers have no reset and are the same once a walk start has loaded them
+    reg walk_loaded = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (reset_seen && u_reference.walk_start) begin
+            walk_loaded <= 1'b1;
+        end
+    end
+
+    always @* begin
+        if (walk_loaded) begin
+            assert (reset_seen);
+        end
+    end
+
+    always @* if (reset_seen) begin
+        assert (u_reference.u_walk_gate.u_cell.enable_latched == u_mutant.u_walk_gate.u_cell.enable_latched);
+        if (walk_loaded) begin
+            assert (u_reference.walk_write_held == u_mutant.walk_write_held);
+            assert (u_reference.walk_address_held == u_mutant.walk_address_held);
+            assert (u_reference.walk_wdata_held == u_mutant.walk_wdata_held);
+        end
+        if (walk_request_a) begin
+            assert (walk_loaded);
+        end
     end
 
     // every register and clock gate but the first request stage is the same
