@@ -321,9 +321,11 @@ signal and clock net with more than 50 um of routed wire. On each layer, a
 net's part of at least 10 um is estimated as the layer's capacitance per um
 times the net's routed length on the layer, and its extraction is the ground
 and coupling capacitance that OpenRCX gives the net's segments on that layer.
-The check judges the mean ratio of estimate to extraction on each layer and
-over whole nets, and the data-path delay of the 200 worst setup paths on the
-global-route estimate against the same paths on the slow extraction.
+The check judges each net's estimate, the sum of its parts over every layer,
+against its extraction, and the data-path delay of the 200 worst setup paths
+on the global-route estimate against the same paths on the slow extraction.
+It reports each layer's mean ratio and the share of its parts within 10%,
+and writes each net's ratio to ``rc_net_ratios.txt`` beside its log.
 ``make stage-margins`` takes each endpoint's setup slack at placement, after
 the clock tree and at global route, and its slack on the slow extraction of
 the final database, in the functional mode (with ``scan_en`` at 0, as
@@ -801,7 +803,7 @@ endpoint lists of step 5.
 
 The block's correlation is accepted when these hold.
 
-* Every layer's mean ratio, and the whole-net mean ratio, is within 10%.
+* Every compared net's estimate is within 10% of its extraction.
 * Each of the 200 worst setup paths is within 5%.
 * No endpoint that met its stage margin has a negative extracted slack, in
   either mode.

@@ -206,6 +206,7 @@ if {[lindex $factors 0] < 0.99 * $slow_factor || [lindex $factors end] > 1.01 * 
 
 # estimate against extraction, net by net and layer by layer
 set net_ratios {}
+set net_lines {}
 set layer_ratios [dict create]
 set layer_spans [dict create]
 set layer_cap [dict create]
@@ -260,6 +261,22 @@ foreach net $nets {
     }
     set all_cap [expr {$all_cap + $nominal_cap}]
     lappend net_ratios [expr {$estimate / $slow_cap}]
+    set routed 0.0
+    dict for {layer length} $lengths {
+        set routed [expr {$routed + $length}]
+    }
+    set via_count 0
+    dict for {cut_layer values} [dict get $record vias] {
+        incr via_count [llength $values]
+    }
+    lappend net_lines [list [expr {$estimate / $slow_cap}] $routed $estimate $slow_cap $name $via_count \
+        [llength [$net getITerms]]]
+}
+close $handle
+set handle [open [file join $work_dir rc_net_ratios.txt] w]
+puts $handle "ratio routed_um estimate_fF extracted_fF net vias pins"
+foreach line [lsort -real -index 0 $net_lines] {
+    puts $handle [format "%.4f %.3f %.4f %.4f %s %d %d" {*}$line]
 }
 close $handle
 if {[llength $mismatched]} {
@@ -413,9 +430,9 @@ say "extraction the ground and coupling capacitance that openrcx gives the net's
 say [format "vias and pins hold %.2f%% of the extracted capacitance, for which the estimate has no term" \
     [expr {100 * $other_cap / $all_cap}]]
 say "the extraction in this session, segment by segment, gives every compared net the nominal SPEF's total within 1%"
-say [format "judged: the mean ratio of estimate to extraction on each layer and over whole nets, within %.0f%%;" \
+say [format "judged: each compared net's estimate within %.0f%% of its extraction; the layers' mean ratios and" \
     [expr {100 * $cap_tolerance}]]
-say "the share of parts and nets within that tolerance is reported, not judged"
+say "shares of parts within that tolerance are reported, not judged"
 say ""
 say "the derived capacitance per um is nominal, as flow/tech/sg13g2_correlated.tcl holds it, and sets the mean"
 say "ratio on its layer to one; the length-weighted value beside it is the layer's nominal extracted capacitance"
@@ -452,12 +469,8 @@ foreach layer $layers {
     say [format "%-9s %9.4f %9.4f %9.4f %10.3f %10.3f %6d %7.3f %7.3f %6.2f %6.2f %6.1f%% %7.3f" $layer \
         [dict get $estimate_cap $layer] [dict get $derived_cap $layer] $weighted [dict get $estimate_res $layer] $res \
         $count $mean $spread $low $high $within [expr {[dict get $estimate_cap $layer] / ($weighted * $slow_factor)}]]
-    set verdict [expr {abs($mean - 1.0) <= $cap_tolerance ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-        set failed 1
-    }
-    lappend verdicts [format "layer %s: mean ratio %.3f, spread %.3f, %.1f%% of %d parts within %.0f%%: %s" \
-        $layer $mean $spread $within $count [expr {100 * $cap_tolerance}] $verdict]
+    lappend verdicts [format "layer %s: mean ratio %.3f, spread %.3f, %.1f%% of %d parts within %.0f%% (reported)" \
+        $layer $mean $spread $within $count [expr {100 * $cap_tolerance}]]
 }
 say ""
 foreach verdict $verdicts {
@@ -465,12 +478,19 @@ foreach verdict $verdicts {
 }
 
 lassign [statistics $net_ratios $cap_tolerance] count mean spread low high within
-set verdict [expr {abs($mean - 1.0) <= $cap_tolerance ? "PASS" : "FAIL"}]
+set outside [expr {$count - int(round($within * $count / 100.0))}]
+set verdict [expr {$outside == 0 ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} {
     set failed 1
 }
-say [format "nets: whole-net mean ratio %.3f, spread %.3f (%.2f to %.2f), %.1f%% of %d nets within %.0f%%: %s" \
-    $mean $spread $low $high $within $count [expr {100 * $cap_tolerance}] $verdict]
+say [format "nets: %.1f%% of %d nets within %.0f%%, %d outside, whole-net mean ratio %.3f, spread %.3f (%.2f to %.2f), judged on every net: %s" \
+    $within $count [expr {100 * $cap_tolerance}] $outside $mean $spread $low $high $verdict]
+say "the ten nets furthest apart (estimate and extraction at the slow corner, fF):"
+say [format "  %6s %9s %9s %9s  %s" ratio "routed um" estimate extracted net]
+foreach line [lrange [lsort -decreasing -command {apply {{a b} {
+        expr {abs([lindex $a 0] - 1.0) < abs([lindex $b 0] - 1.0) ? -1 : abs([lindex $a 0] - 1.0) > abs([lindex $b 0] - 1.0)}}}} $net_lines] 0 9] {
+    say [format "  %6.3f %9.1f %9.3f %9.3f  %s" {*}[lrange $line 0 4]]
+}
 
 # the estimator's length on each layer against the routed length, over the compared nets; the
 # factor is the routed length over the estimator's, which the global-route estimate takes on the

@@ -39,9 +39,10 @@ rc-correlate-write:
 	    || { tail -5 $(CORRELATION_DIR)/rc_correlate_write.log; exit 1; }
 	@head -1 $(CORRELATED_TECH)
 
-# the correlated values with Metal3's capacitance cut by a fifth must fail on Metal3 and pass Metal2.
-# The values skewed are those of CORRELATED_TECH, so that a level whose flow values already fail on
-# Metal3, as the top's do, is skewed from values of its own that pass.
+# the correlated values with Metal3's capacitance cut by a fifth must fail, with Metal3's mean ratio
+# reported outside 10% and Metal2's inside. The values skewed are those of CORRELATED_TECH, so that
+# a level whose flow values already miss on Metal3, as the top's do, is skewed from values of its
+# own that meet it.
 rc-correlation-bad:
 	@mkdir -p $(CORRELATION_DIR)
 	@rm -f $(BUILD_DIR)/reports/rc_correlation_broken.txt
@@ -51,8 +52,11 @@ rc-correlation-bad:
 	    > $(CORRELATION_DIR)/rc_correlation_broken.log 2>&1; \
 	    status=$$?; grep -E "^(Metal|layer|nets|paths|rc-correlation)" $(BUILD_DIR)/reports/rc_correlation_broken.txt; \
 	    test $$status -ne 0 \
-	    && grep -q "^layer Metal3: .*: FAIL" $(BUILD_DIR)/reports/rc_correlation_broken.txt \
-	    && grep -q "^layer Metal2: .*: PASS" $(BUILD_DIR)/reports/rc_correlation_broken.txt \
+	    && grep -q "^nets: .*: FAIL" $(BUILD_DIR)/reports/rc_correlation_broken.txt \
+	    && awk '$$1 == "layer" && $$2 == "Metal3:" && ($$5 + 0 < 0.9 || $$5 + 0 > 1.1) {found = 1} END {exit !found}' \
+	        $(BUILD_DIR)/reports/rc_correlation_broken.txt \
+	    && awk '$$1 == "layer" && $$2 == "Metal2:" && $$5 + 0 >= 0.9 && $$5 + 0 <= 1.1 {found = 1} END {exit !found}' \
+	        $(BUILD_DIR)/reports/rc_correlation_broken.txt \
 	    && echo "rc-correlation-bad: the check failed on the skewed Metal3 capacitance"
 
 # stage endpoint lists, then the extracted slack of the routed database in each mode
@@ -99,3 +103,22 @@ stage-margins-bad:
 	    test $$status -ne 0 \
 	    && grep -q "does not descend from $(BUILD_DIR)/10_detail_route.odb" $(CORRELATION_DIR)/margins/func-extracted_unlinked.log \
 	    && echo "stage-margins-bad: the check stopped on a routed database outside the listed run"
+
+# trials of the layout, not stages of the flow (ROUTE_ATTEMPT spacing or density, in
+# tests/correlation/route_attempt.tcl): the level routed again into a folder of its own, extracted,
+# and its nets' capacitance correlated with the flow's values; tests/correlation/net_fit.py then
+# finds the share within 10% that the best per-layer values reach on it
+ROUTE_ATTEMPT ?= density
+ATTEMPT_DIR := build/correlation/$(BLOCK)-$(ROUTE_ATTEMPT)
+.PHONY: rc-route-attempt
+rc-route-attempt:
+	@mkdir -p $(ATTEMPT_DIR)/logs
+	ROUTE_ATTEMPT=$(ROUTE_ATTEMPT) ATTEMPT_DIR=$(ATTEMPT_DIR) $(OPENROAD) tests/correlation/route_attempt.tcl \
+	    > $(ATTEMPT_DIR)/logs/route.log 2>&1 || { tail -20 $(ATTEMPT_DIR)/logs/route.log; exit 1; }
+	BUILD_DIR=$(ATTEMPT_DIR) EXTRACT_STAGE=10_detail_route EXTRACT_FAST=corrected $(OPENROAD) flow/lib/extract.tcl \
+	    > $(ATTEMPT_DIR)/logs/extract.log 2>&1 || { tail -20 $(ATTEMPT_DIR)/logs/extract.log; exit 1; }
+	@md5sum $(ATTEMPT_DIR)/10_detail_route.odb > $(ATTEMPT_DIR)/extract_10_detail_route.inputs
+	-BUILD_DIR=$(ATTEMPT_DIR) ROUTED_STAGE=10_detail_route CORRELATION_DIR=$(ATTEMPT_DIR)/correlation \
+	    $(OPENROAD) tests/correlation/rc_correlation.tcl > $(ATTEMPT_DIR)/logs/rc_correlation.log 2>&1
+	@grep -E "^(layer|nets|paths)" $(ATTEMPT_DIR)/reports/rc_correlation.txt
+	$(PYTHON_EXE) tests/correlation/net_fit.py $(ATTEMPT_DIR)/correlation
