@@ -81,7 +81,7 @@
       "+test=backpressure +seed=3",
       "+test=readback",
       "+test=clipped +ready=random +seed=4",
-      "+test=baseline +then=counters",
+      "+test=baseline +then=counters,threshold_load",
       "+test=limit +seed=9 +then=applies",
       "+test=noise +ready=random +seed=7",
       "+test=longperiod",

@@ -81,9 +81,9 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3",
-      "+test=readback +then=merge",
+      "+test=readback +then=merge,late_readback",
       "+test=clipped +ready=random +seed=4",
-      "+test=baseline +then=counters",
+      "+test=baseline +then=counters,threshold_load",
       "+test=limit +seed=9 +then=applies",
       "+test=noise +ready=random +seed=7",
       "+test=longperiod",

@@ -122,6 +122,7 @@ module mer_bench #(
     string test_name;
     string case_name;
     string then_name;
+    string step_name;
     string ready_name;
     real core_period = 7.5;
     int seed;
@@ -195,6 +196,8 @@ module mer_bench #(
     localparam int STIMULUS_CASE = 1;
     localparam int STIMULUS_PULSES = 2;
     localparam int STIMULUS_NOISE = 3;
+    localparam int STIMULUS_RAMP = 4;
+    localparam int STIMULUS_RETURN = 5;
 
     localparam int READY_ALWAYS = 0;
     localparam int READY_STALLS = 1;
@@ -213,6 +216,12 @@ module mer_bench #(
     longint       stimulus_change_cycle = 0;
     int           pulse_spacing = 0;
     int           pulse_amplitude = 0;
+
+    // one coded return on one channel, chip 0 at sample return_sample, one sample a chip
+    int           return_channel = 0;
+    longint       return_sample = -1;
+    int           return_amplitude = 0;
+    logic [15:0]  return_code = '0;
 
     int     ready_mode = 0;
     int     ready_count = 0;
@@ -278,9 +287,18 @@ module mer_bench #(
     int          kept_count[$];
     int          kept_number[$];
 
+    // a ramp that rises by one code a sample and starts 512 codes higher on each channel, so that no two pairs
+    // of a window are equal
+    function automatic logic [23:0] ramp_pair(int channel, longint cycle);
+        logic [11:0] low;
+        low = 12'(2 * cycle + 512 * channel);
+        return {low + 12'd1, low};
+    endfunction
+
     function automatic logic [24 * CHANNEL_COUNT - 1:0] stimulus_value(longint cycle);
         logic [24 * CHANNEL_COUNT - 1:0] value;
         longint index;
+        longint chip;
         int sample;
         value = stimulus_constant;
         if (stimulus_change_cycle >= 0 && cycle >= stimulus_change_cycle) begin
@@ -305,6 +323,19 @@ module mer_bench #(
                         if (sample == 3 * channel % pulse_spacing) begin
                             value[24 * channel + 12 * half +: 12] += 12'(pulse_amplitude);
                         end
+                    end
+                end
+            end
+            STIMULUS_RAMP: begin
+                for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+                    value[24 * channel +: 24] = ramp_pair(channel, cycle);
+                end
+            end
+            STIMULUS_RETURN: begin
+                for (int half = 0; half < 2; half++) begin
+                    chip = 2 * cycle + half - return_sample;
+                    if (return_sample >= 0 && chip >= 0 && chip < 16 && return_code[15 - chip]) begin
+                        value[24 * return_channel + 12 * half +: 12] += 12'(return_amplitude);
                     end
                 end
             end
@@ -1911,11 +1942,222 @@ module mer_bench #(
         limits_active = 1'b0;
     endtask
 
+    // waveform word of the ramp
+    function automatic logic [63:0] ramp_wave_word(int channel, longint window, int index);
+        return {2'b10, 3'(channel), 7'(index), 2'b00, ramp_pair(channel, window + 2 * index + 1), 2'b00,
+                ramp_pair(channel, window + 2 * index)};
+    endfunction
+
+    // waveform words of a kept shot, which must end the shot
+    function automatic void kept_waveform(int shot, output logic [63:0] words[$]);
+        int position;
+        int echoes;
+        logic [63:0] word;
+        words.delete();
+        position = kept_index(shot);
+        `CHECK(position >= 0, $sformatf("late readback: shot %0d not delivered", shot));
+        if (position < 0) begin
+            return;
+        end
+        echoes = 0;
+        for (int index = 1; index < kept_count[position]; index++) begin
+            word = kept_words[kept_first[position] + index];
+            if (word_type(word) == TYPE_WAVEFORM) begin
+                words.push_back(word);
+            end else begin
+                echoes++;
+            end
+        end
+        `CHECK(words.size() == 128 && word_type(word) == TYPE_WAVEFORM && word[58:52] == 7'd127,
+               $sformatf("late readback: shot %0d has %0d waveform words, and rpt_last on %s", shot, words.size(),
+                         describe_word(word)));
+        $display("late readback: shot %0d delivered with its header, %0d echoes and %0d waveform words", shot, echoes,
+                 words.size());
+    endfunction
+
+    // RL-2 with a readback channel that its partition changes at the next window's start
+    task automatic late_readback_meets(input int channel, input int next_channel, input logic [127:0] high_offset,
+                                       input logic [127:0] low_offset);
+        int shot;
+        longint cycle;
+        longint window;
+        logic [63:0] got[$];
+        logic [63:0] want[$];
+
+        // readback in shot n, the offset of 16 from shot n + 1
+        wait_strobe(2 * MINIMUM_PERIOD, cycle);
+        shot = strobe_cycles.size();
+        arm_readback(channel, shot);
+        wait_shot(shot, 2 * MINIMUM_PERIOD);
+        if (strobe_cycles.size() <= shot) begin
+            return;
+        end
+        apply_at(NODE_TOP, REGISTER_APPLY, strobe_cycles[shot] + 20,
+                 $sformatf("window offset of 16 from shot %0d", shot + 1));
+        if (next_channel >= 0) begin
+            arm_readback(next_channel, shot + 1);
+        end else begin
+            readback_expected[shot + 1] = -1;
+        end
+        wait_shot(shot + 1, MINIMUM_PERIOD);
+        sequencer_bank_expected = low_offset;
+        wait_delivered(shot + 2, 4 * MINIMUM_PERIOD);
+        $display("late readback: channel %0d in shot %0d, next window at T(n) + %0d, %0s armed for shot %0d",
+                 channel, shot, strobe_cycles[shot + 1] + 2 + offset_used(low_offset) - strobe_cycles[shot],
+                 next_channel < 0 ? "none" : $sformatf("channel %0d", next_channel), shot + 1);
+
+        // shot n: the window's pairs up to the next capture's first write, then the last pair read
+        kept_waveform(shot, got);
+        window = strobe_cycles[shot] + 2 + offset_used(high_offset);
+        for (int index = 0; index < 128; index++) begin
+            want.push_back(ramp_wave_word(channel, window, index));
+        end
+        check_late_readback(shot, got, want);
+
+        // shot n + 1: its window captured whole
+        if (next_channel < 0) begin
+            return;
+        end
+        kept_waveform(shot + 1, got);
+        window = strobe_cycles[shot + 1] + 2 + offset_used(low_offset);
+        foreach (got[index]) begin
+            `CHECK(got[index] == ramp_wave_word(next_channel, window, index),
+                   $sformatf("shot %0d waveform word %0d: got %s, expected %s", shot + 1, index,
+                             describe_word(got[index]), describe_word(ramp_wave_word(next_channel, window, index))));
+        end
+    endtask
+
+    // Every channel runs on the ramp. The channels read back hold their flags and detections off, so each
+    // of their waveform words is known from the input alone, and the others keep an enabled bank of the
+    // case before. With two channels, channel 1 is read back with none armed next, and channel 4 with
+    // channel 5 armed next.
+    task automatic play_late_readback();
+        logic [127:0] high_offset;
+        logic [127:0] low_offset;
+        logic [127:0] quiet_bank;
+        longint cycle;
+        bit read_back;
+        model_active = 1'b0;
+        limits_active = 1'b0;
+        allow_lost = 1'b0;
+        ready_mode = READY_ALWAYS;
+        stimulus_mode = STIMULUS_RAMP;
+        kept_words.delete();
+        kept_first.delete();
+        kept_count.delete();
+        kept_number.delete();
+        keep_shots = 1'b1;
+        quiet_bank = own_channel_bank(1'b1, 6, 4095, 100, 0, 65535);
+        for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+            read_back = channel == 1 || (LOCAL_CHANNELS == 2 && (channel == 4 || channel == 5));
+            if (read_back || !bank_model[node_of(channel)][local_of(channel)][0]) begin
+                write_bank(node_of(channel), local_of(channel), quiet_bank);
+            end
+        end
+        for (int node = 1; node < 5; node++) begin
+            apply(node);
+        end
+        high_offset = own_sequencer_bank(MINIMUM_PERIOD, 255, 16'h4C1D);
+        low_offset = high_offset;
+        low_offset[39:32] = 8'd16;
+        start_sequencer(high_offset);
+        write_bank(0, 0, low_offset);
+        late_readback_meets(1, -1, high_offset, low_offset);
+        if (LOCAL_CHANNELS == 2) begin
+            write_bank(0, 0, high_offset);
+            apply(0);
+            wait_strobe(2 * MINIMUM_PERIOD, cycle);
+            sequencer_bank_expected = high_offset;
+            write_bank(0, 0, low_offset);
+            late_readback_meets(4, 5, high_offset, low_offset);
+        end
+        keep_shots = 1'b0;
+        kept_words.delete();
+        kept_first.delete();
+        kept_count.delete();
+        kept_number.delete();
+    endtask
+
+    // counters after the last step, from zero at the core reset before the first
+    logic [23:0] threshold_counts[2];
+
+    // CFAR threshold across a shot-start load that changes alpha and offset together
+    // One return of amplitude a lies outside every window with chip 0 at sample 2 T(n) - 35, so that its
+    // peak is judged in the first cycle after the load. Its correlation is 8 a at the peak with a noise of
+    // (26 a) >> 4, and no other sample of it is a peak.
+    task automatic threshold_load_step(input int channel, input logic [127:0] bank, input int amplitude,
+                                       input int added_detections, input int added_rejected, input string what);
+        int shot;
+        logic [23:0] value;
+        logic [23:0] expected[2];
+        expected[0] = threshold_counts[0] + 24'(added_detections);
+        expected[1] = threshold_counts[1] + 24'(added_rejected);
+        shot = strobe_cycles.size();
+        return_amplitude = amplitude;
+        return_sample = 2 * (strobe_cycles[shot - 1] + period_used(sequencer_bank_expected)) - 35;
+        write_bank(node_of(channel), local_of(channel), bank);
+        apply_channel(channel);
+        `CHECK(strobe_cycles.size() == shot,
+               $sformatf("threshold load: %s: the apply ended after shot %0d started", what, shot));
+        wait_shot(shot, period_used(sequencer_bank_expected));
+        if (strobe_cycles.size() <= shot) begin
+            return;
+        end
+        wait_cycle(strobe_cycles[shot] + 200);
+        for (int kind = 0; kind < 2; kind++) begin
+            read_counter(channel, kind[0], value);
+            `CHECK(value == expected[kind],
+                   $sformatf("threshold load: %s: channel %0d %0s counter %0d, expected %0d", what, channel,
+                             kind ? "rejected" : "detection", value, expected[kind]));
+            threshold_counts[kind] = value;
+        end
+        $display("threshold load: %s at the start of shot %0d, return of %0d at sample 2 T(n) - 35", what, shot,
+                 amplitude);
+    endtask
+
+    task automatic play_threshold_load();
+        int channel;
+        logic [127:0] bank;
+        logic [127:0] next_bank;
+        model_active = 1'b0;
+        limits_active = 1'b0;
+        allow_lost = 1'b0;
+        keep_shots = 1'b0;
+        ready_mode = READY_ALWAYS;
+        channel = CHANNEL_COUNT - 1;
+        threshold_counts = '{default: '0};
+        stimulus_constant = {(2 * CHANNEL_COUNT){12'd1000}};
+        stimulus_change_cycle = -1;
+        return_channel = channel;
+        return_code = 16'h868F;
+        return_sample = -1;
+        stimulus_mode = STIMULUS_RETURN;
+        bank = channel_bank(1'b1, 4, 8, 100, 8, 4095, 4095, 0, 16, 0, 300);
+        write_bank(node_of(channel), local_of(channel), bank);
+        apply_channel(channel);
+        start_sequencer(sequencer_bank(1'b1, 3000, 255, 16'h868F, 16'h868F, 16'h868F, 16'h868F, 16'h0001));
+        wait_shot(0, 200);
+
+        // 8000 against thresholds of 1625 and 7999, a detection with either bank
+        next_bank = bank;
+        next_bank[79:72] = 8'd0;
+        next_bank[95:80] = 16'd7999;
+        threshold_load_step(channel, next_bank, 1000, 1, 0, "alpha 16 and offset 0 to alpha 0 and offset 7999");
+
+        // 7920 against thresholds of 7999 and 8040, a detection with neither, so its freeze interval is rejected
+        bank[79:72] = 8'd80;
+        threshold_load_step(channel, bank, 990, 0, 1, "alpha 0 and offset 7999 to alpha 80 and offset 0");
+    endtask
+
     task automatic play_case(input string name);
         if (name == "applies") begin
             play_applies();
         end else if (name == "merge") begin
             play_merge();
+        end else if (name == "late_readback") begin
+            play_late_readback();
+        end else if (name == "threshold_load") begin
+            play_threshold_load();
         end else begin
             run_case(name);
         end
@@ -3461,10 +3703,20 @@ module mer_bench #(
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
-        if (then_name != "") begin
-            $display("test %s: case %s after a core reset in mid-stream", test_name, then_name);
+        // each name of +then, in order, after a core reset in mid-stream
+        while (then_name != "") begin
+            step_name = then_name;
+            then_name = "";
+            for (int index = 0; index < step_name.len(); index++) begin
+                if (step_name[index] == ",") begin
+                    then_name = step_name.substr(index + 1, step_name.len() - 1);
+                    step_name = step_name.substr(0, index - 1);
+                    break;
+                end
+            end
+            $display("test %s: case %s after a core reset in mid-stream", test_name, step_name);
             core_reset_mid_stream();
-            play_case(then_name);
+            play_case(step_name);
         end
 
         core_cycles(10);
