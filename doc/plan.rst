@@ -513,7 +513,10 @@ rst_ring_n   160 ns (4 ring       every ring-domain register: banks, holding
 ============ ==================== ==========================================
 
 A core reset alone leaves the banks, the walk memories' contents and the
-ring working. Accesses that need the core are answered with the error bit
+ring working. The registers that hold a walk access's address and data, up
+to the walk memory's pins, have no reset, and the memory's enable and write
+are cleared at the first clock edge in reset, so a store that a core reset
+cuts writes at most its own entry. Accesses that need the core are answered with the error bit
 until the core is out of reset, and the host then applies the banks again.
 A ring reset alone leaves the core running on its shadow configuration, with
 its counters counting. A handshake under way is abandoned. An apply or walk

@@ -25,6 +25,37 @@ def read_nets(folder):
     return lengths, totals
 
 
+# each net's coupling capacitance over its total in a SPEF, by the names of the net records
+def coupling_shares(spef_path):
+    names = {}
+    totals = {}
+    coupling = collections.Counter()
+    section = None
+    net = None
+    with open(spef_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "*NAME_MAP":
+                section = "map"
+            elif fields[0] == "*D_NET":
+                net = names.get(fields[1], fields[1]).replace("\\", "")
+                totals[net] = float(fields[2])
+                section = None
+            elif fields[0] == "*CAP":
+                section = "cap"
+            elif fields[0] in ("*RES", "*CONN", "*END"):
+                section = None
+            elif section == "map" and fields[0].startswith("*") and len(fields) == 2:
+                names[fields[0]] = fields[1]
+            elif section == "cap" and len(fields) == 4:
+                coupling[net] += float(fields[3])
+    if not totals:
+        sys.exit(f"net_fit: no net in {spef_path}")
+    return {net: coupling[net] / total for net, total in totals.items() if total > 0}
+
+
 def within(estimates, extracted, tolerance):
     return float(numpy.mean(numpy.abs(estimates / extracted - 1.0) <= tolerance))
 
@@ -60,6 +91,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--tolerance", type=float, default=0.10)
+    parser.add_argument("--spef", help="the slow extraction, for each net's share of coupling capacitance")
     arguments = parser.parse_args()
 
     lengths, totals = read_nets(arguments.folder)
@@ -85,6 +117,20 @@ def main():
     print(f"per-layer values with a term per via and per pin: {100 * share:.1f}% within")
     for name, value in zip(layers + ["via", "pin"], values):
         print(f"  {name} {value:.4f}")
+
+    if arguments.spef:
+        shares = coupling_shares(arguments.spef)
+        missing = [net for net in nets if net.replace("\\", "") not in shares]
+        if missing:
+            sys.exit(f"net_fit: {len(missing)} nets are not in {arguments.spef}, such as {missing[0]}")
+        share = numpy.array([shares[net.replace("\\", "")] for net in nets])
+        ratio = estimate / extracted
+        print(f"coupling share against ratio: correlation {numpy.corrcoef(share, ratio)[0, 1]:.2f}")
+        for low, high in ((0.0, 0.3), (0.3, 0.5), (0.5, 0.6), (0.6, 1.01)):
+            selected = (share >= low) & (share < high)
+            if selected.any():
+                print(f"  coupling share {low:.1f} to {min(high, 1.0):.1f}: {int(selected.sum())} nets, mean ratio "
+                      f"{ratio[selected].mean():.3f}, {100 * within(estimate[selected], extracted[selected], arguments.tolerance):.1f}% within")
 
     long_nets = length_columns.sum(axis=1) >= 200.0
     if long_nets.any():

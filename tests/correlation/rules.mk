@@ -121,4 +121,10 @@ rc-route-attempt:
 	-BUILD_DIR=$(ATTEMPT_DIR) ROUTED_STAGE=10_detail_route CORRELATION_DIR=$(ATTEMPT_DIR)/correlation \
 	    $(OPENROAD) tests/correlation/rc_correlation.tcl > $(ATTEMPT_DIR)/logs/rc_correlation.log 2>&1
 	@grep -E "^(layer|nets|paths)" $(ATTEMPT_DIR)/reports/rc_correlation.txt
-	$(PYTHON_EXE) tests/correlation/net_fit.py $(ATTEMPT_DIR)/correlation
+	$(PYTHON_EXE) tests/correlation/net_fit.py $(ATTEMPT_DIR)/correlation --spef $(ATTEMPT_DIR)/10_detail_route_slow.spef
+
+# the best share of nets within 10% that per-layer values reach on a level's own routed database,
+# after make rc-correlation, with each net's share of coupling capacitance against its ratio
+.PHONY: rc-net-fit
+rc-net-fit:
+	$(PYTHON_EXE) tests/correlation/net_fit.py $(CORRELATION_DIR) --spef $(BUILD_DIR)/$(ROUTED_STAGE)_slow.spef
