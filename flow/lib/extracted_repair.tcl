@@ -30,10 +30,6 @@ set electrical [expr {[dict get $before slew] + [dict get $before capacitance] +
 set hold_missed [expr {[dict get $before hold] < 0.0}]
 set setup_missed [expr {[dict get $before setup] < 0.0}]
 if {$electrical || $hold_missed || $setup_missed} {
-    foreach cell $tech_hold_buffers {
-        unset_dont_use [get_lib_cells */$cell]
-    }
-
     # repair rebuffers along the global routes, which a database read from disk lacks
     foreach {layer adjustment} $route_layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -57,7 +53,12 @@ if {$electrical || $hold_missed || $setup_missed} {
         if {$setup_missed} {
             repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
         }
+        # the hold buffers are released for the hold repair alone: repair_design took a delay cell
+        # for a fanout split, a stage of 1.2 ns on a setup path (run r29)
         if {$hold_missed} {
+            foreach cell $tech_hold_buffers {
+                unset_dont_use [get_lib_cells */$cell]
+            }
             repair_timing -hold -hold_margin 0.02
         }
     }
