@@ -339,50 +339,46 @@ from r11's routed databases, and the correction was judged again on those
 databases. The per-layer figures do not depend on the factors and are the
 same under both estimates.
 
-The tables below hold run r11. The partition of run r12 B was built with
-the corrected estimate, and on its routed database ``make rc-correlation``
-gave mean ratios of 0.998, 0.995, 0.992 and 1.015 on Metal2 to Metal5 and
-0.992 over whole nets, and 200 of 200 paths within 5% with a mean ratio of
-1.001 and a range of 0.974 to 1.041. ``make stage-margins`` passed in both
-modes on the same run.
+The partition of run r12 B was built with the corrected estimate, and on
+its routed database ``make rc-correlation`` gave 200 of 200 paths within 5%
+with a mean ratio of 1.001 and a range of 0.974 to 1.041. ``make
+stage-margins`` passed in both modes on the same run.
 
-Capacitance by layer
-~~~~~~~~~~~~~~~~~~~~
+Capacitance of nets
+~~~~~~~~~~~~~~~~~~~
 
 The estimate is given at the slow corner. A ratio is estimate over
-extraction, the mean and spread over the layer's parts, and the
-length-weighted ratio is the estimate over the layer's whole extracted
-capacitance per routed um.
+extraction, the mean and spread over the layer's parts or over whole nets,
+and the length-weighted ratio is the estimate over the layer's whole
+extracted capacitance per routed um.
 
-``mer_part``, r11, ``build/mer_part/reports/rc_correlation.txt``:
-
-============ ======== =========== ====== ====== ======== ======== =======
-layer        parts    estimate    mean   spread within   length-  verdict
-                      (fF/um)     ratio         10%      weighted
-============ ======== =========== ====== ====== ======== ======== =======
-Metal2       4364     0.1583      1.000  0.132  55.8%    0.997    PASS
-Metal3       5298     0.1798      1.002  0.190  40.8%    0.989    PASS
-Metal4       1973     0.1370      0.996  0.223  27.0%    0.952    PASS
-Metal5       843      0.1304      1.011  0.282  19.0%    0.928    PASS
-whole nets   5892                 0.998  0.150  51.8%             PASS
-============ ======== =========== ====== ====== ======== ======== =======
-
-``mer_top``, r11, ``build/mer_top/reports/rc_correlation.txt``:
+``mer_part`` as release 1.0's chain builds it from commit ``59fb647``, run
+r29, ``build/mer_part_base/reports/rc_correlation.txt``:
 
 ============ ======== =========== ====== ====== ======== ======== =======
 layer        parts    estimate    mean   spread within   length-  verdict
-                      (fF/um)     ratio         10%      weighted
+             or nets  (fF/um)     ratio         10%      weighted
 ============ ======== =========== ====== ====== ======== ======== =======
-Metal2       3151     0.1605      0.997  0.159  51.5%    1.009    PASS
-Metal3       4183     0.1818      0.997  0.255  34.9%    1.038    PASS
-Metal4       1509     0.1588      0.991  0.203  41.1%    0.909    PASS
-Metal5       1528     0.2017      0.986  0.300  28.9%    0.934    PASS
-TopMetal1    14       0.1483      1.003  0.152  57.1%    0.992    PASS
-whole nets   5014                 0.986  0.216  42.6%             PASS
+Metal2       4428     0.1583      0.997  0.131  55.6%    0.999    --
+Metal3       5286     0.1798      0.993  0.182  41.0%    0.981    --
+Metal4       2091     0.1370      0.990  0.228  25.6%    0.958    --
+Metal5       821      0.1304      1.018  0.281  17.4%    0.941    --
+whole nets   5949                 0.991  0.144  51.8%             FAIL
 ============ ======== =========== ====== ====== ======== ======== =======
 
-Neither level routes signals on Metal1 or TopMetal2, and the partition routes
-none on TopMetal1.
+The nets' ratios run from 0.53 to 1.78. The layer means stay within 2% of
+one, and about half the nets lie outside 10% on every layer. A net's ratio
+follows its share of coupling capacitance, with a correlation of -0.85 over
+these nets: nets with less than 0.3 of their capacitance in coupling have a
+mean ratio of 1.111, and nets with 0.5 to 0.6 of it a mean ratio of 0.809.
+The best per-layer values for these nets put 53.6% of them within 10%
+(``make rc-net-fit``), so no choice of the set-up's values meets the target
+on this layout. The top of run r31, on the values that its stages read,
+puts 14.0% of its 5,297 nets within 10% with a whole-net mean ratio of
+0.832, and values fit to its nets would reach 65.9%; its ratios follow the
+coupling share in the same way (correlation -0.81). Run record r27 gives
+the three attempts. A following block
+should expect the same spread and size its stage margins from it.
 
 Global-route factors
 ~~~~~~~~~~~~~~~~~~~~
@@ -700,13 +696,14 @@ figure                              held values       r16's values
 =================================== ================= =================
 Metal3, Metal5 capacitance (fF/um,  0.1623, 0.1801    0.2038, 0.2084
 nominal)
-whole nets, per-layer estimate      0.832             0.989
-whole nets, global-route estimate   0.839             0.997
+whole-net mean, per-layer estimate  0.832             0.989
+whole-net mean, global-route        0.839             0.997
 paths within 5%                     77.5%             54.5%
 mean path ratio, spread             0.973, 0.051      1.030, 0.049
 =================================== ================= =================
 
-The whole nets would pass, and the paths would fail further. The 200 worst
+The whole-net mean ratio would move to 0.989, and the paths would fail
+further. The 200 worst
 paths of the new estimate are the report stream's paths from ``rpt_ready``,
 whose sparser nets it now reads up to 12% slow. The spread of about 5%
 between paths is the spread of track use in the strip, and no single value
@@ -742,8 +739,8 @@ Metal3 capacitance (fF/um, 0.1623     0.2038     0.1773     0.2038     0.2038
 nominal)
 Metal3, Metal5 global-     1.011,     0.998,     0.998,     0.808,     0.808,
 route factor               0.993      1.002      1.002      1.002      1.346
-layers within 10%          2 of 5     5 of 5     4 of 5     5 of 5     5 of 5
-whole nets                 0.832      0.989      0.904      0.989      0.989
+layer means within 10%     2 of 5     5 of 5     4 of 5     5 of 5     5 of 5
+whole-net mean             0.832      0.989      0.904      0.989      0.989
 paths within 5%            77.5%      54.5%      74.0%      79.0%      83.0%
 lowest and highest ratio   0.850,     0.926,     0.887,     0.858,     0.900,
                            1.040      1.124      1.068      1.048      1.073

@@ -1143,8 +1143,8 @@ target               check
 ``ir-shares``        static drop of each level with ``analyze_power_grid`` on the kit's
                      resistances, the partition fed at the top's TopVia2 cuts; each
                      level within 1.5% of the supply and the sum within 3%
-``rc-correlation``   the estimate's capacitance per layer against OpenRCX on the routed
-                     partition (mean ratio within 10%), and the 200 worst setup paths
+``rc-correlation``   the estimate's capacitance of each net over 50 um against OpenRCX on
+                     the routed partition (every net within 10%), and the 200 worst setup paths
                      on the global-route estimate against the slow extraction (each
                      within 5%)
 ``stage-margins``    every endpoint that met its stage's setup margin at placement,

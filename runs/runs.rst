@@ -51,6 +51,10 @@ r25    mer8_part detailed route         -1.137   -503.339  0.049  0         0   
 r26    mer8_part sign-off, extracted    -0.294   -1.437    0.045  --        0     --, 840,430
 r26    mer8_top  detailed route         -2.258   -554.786  0.100  0         0     13,227, 324,872
 r26    mer8_top  sign-off, extracted    -0.013   -0.013    0.007  --        0     --, 328,410
+r29    mer_part  detailed route         -0.393   -27.517   0.049  0         0     23,599, 436,849
+r29    mer_part  sign-off, extracted    -0.467   -4.744    0.042  --        0     --, 444,050
+r30    mer8_part detailed route         -0.317   -102.087  0.049  0         0     46,277, 844,322
+r31    mer_part  sign-off, extracted    -0.131   -0.886    0.042  --        0     --, 444,030
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -91,8 +95,13 @@ measured on r23's routed database, with a functional setup repair first at
 the tree and the global route. Run r26 is the derivative's build target
 from a clean checkout: it built r25's partition again byte for byte, the
 top on that partition's views, and both sign-offs; a dash in its cell
-count marks a count that the sign-off does not give. Each run has its
-record beside this table.
+count marks a count that the sign-off does not give. Runs r27 to r31 lay
+out the RTL repaired after release 1.3: r29 and r31 are release 1.3's
+chain of stages and ECOs from clean checkouts of ``59fb647`` and
+``c1a1bf3``, r31 on r29's partition stages up to its detailed route, and
+r30 is the derivative's partition; r27's partition, from ``5516919``, is
+the layout of the capacitance attempts. Each run has its record beside
+this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and

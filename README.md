@@ -11,7 +11,12 @@ hardened levels: the partition `mer_part`, placed four times, and the top
 stream and the register-ring master. The first synthesis set the channels
 per partition to one, so the chip has four channels and ten memories.
 
-Both levels are signed off on the die outline of the specification.
+Release 1.3 passes the sign-off command at both levels and is not signed
+off. Two targets are missed after three attempts each: the path delay of
+the top's 200 worst paths (83.0% within 5% at best, run r21), and the
+capacitance of each net over 50 um, of which about half lie within 10% of
+extraction at every level (53.2% of the released partition's nets, run
+r13, and 53.8% at best with any per-layer values, run r27).
 Release 1.1 added a report limit to each channel bank by a functional ECO
 on release 1.0's partition. Release 1.2 completes the partition's scan and
 adds spare cells to both levels by ECO stages on release 1.1's databases,
@@ -29,7 +34,8 @@ um. Both levels also pass `signoff run --release`. Release 1.0 is commit
 there on an RTL change needs a reason from a report, a review or a failing
 test. Commit `f4479bb` changes the RTL after the freeze for the change
 request of release 1.1, the report limit, and releases 1.2 and 1.3 change
-no RTL.
+no RTL. Commits `5516919`, `2c291c9` and `59fb647` change it to repair
+three faults found after release 1.3 (below).
 
 Release 1.3 corrects the set-up that implementation and sign-off share and
 signs both levels off again on it, with release 1.2's databases unchanged
@@ -54,12 +60,32 @@ release 1.2 in a copy of the release run's folder and release 1.1 in a copy
 of release 1.2's, and each database came out byte for byte as released but
 the global routes.
 
+After release 1.3 three faults of the RTL were repaired. The partition's
+report port took the next window's readback arm at that window's start, so
+a readback that met the next capture stopped the derivative's report stream
+for good. The CFAR threshold of the cycle after a shot-start load took one
+bank's alpha with the other bank's offset, so a detection there could meet
+neither bank's threshold. The registers on the walk memory's pins were
+cleared asynchronously, so a core reset during a store could write an entry
+that the host did not address. The bench's `late_readback` and
+`threshold_load` and the netlist check of the walk memories' pins fail on
+release 1.3's RTL and pass on the repaired one. The repaired RTL was laid
+out through release 1.3's chain of stages and ECOs in runs r29 and r31,
+each one `make signoff RELEASE=1` from a clean checkout
+(`runs/r29-rtl-repairs.rst`). Its partition fails the sign-off on setup,
+-0.131 ns on 8 endpoints of the undershoot unit after the extracted repair
+was mended in r31, and on the slew of one clock pin, 157.3 ps against 150
+ps at the typical corner. The top stops at its routed ECO on that setup
+miss. The repaired layout is therefore not signed off, and release 1.3 at
+commit `96112d7` stays the released design.
+
 Coupar-MER8 is the eight-channel derivative of the requirements, built in
 this repository from the same RTL and to be released as 2.0: four
 partitions `mer8_part` of two channels each under the top `mer8_top`, with
-18 memories. Its first full pass is under way and it is not signed off; the
-section on the derivative below says what stands and what is open. Release
-1.3 is unchanged by it.
+18 memories. It is not signed off. Its first full pass ran in r26, and its
+partition was built again from the repaired RTL in r30; the section on the
+derivative below says what stands and what is open. Release 1.3 is
+unchanged by it.
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
@@ -92,7 +118,7 @@ set-up, from that release run at commit `33521f0`.
 | channels between partitions | at most 30 um | 30 um | r12 |
 | static IR drop per rail | 1.5% a level, 3% in all | `mer_part` 0.088%, `mer_top` 0.077% on the worse rail (sign-off, workload); both levels together 0.166% on VDD on the workload's activity (`make ir-shares`), and 1.901% with OpenSTA's default activity, not judged; power 18.61 mW (18.43 mW) a partition, 82.70 mW (81.94 mW) at the top with its memories and partitions, on the kit's typical Liberty | r21 (r19, r20) |
 | designed skew of the report buffers | 0.4 to 0.9 ns, write setup margin at least 0.5 ns | 0.738 ns (0.738 ns), 1.858 ns (1.858 ns) (`make clock-report`); no spare cluster's registers more than that skew from their neighbours | r21 (r20) |
-| RC correlation, capacitance | 10% | partition: mean ratio 0.987 to 1.015 per layer on Metal2 to Metal5, whole nets 0.992; top, with values fit on the same database: 1.000 on every layer, whole nets 0.989 | r13, r21 |
+| RC correlation, capacitance | every net over 50 um within 10% of extraction | missed: 53.2% of the partition's 5,927 nets, ratios 0.51 to 1.61, and 53.8% at best with per-layer values fit to the nets after three attempts (open item); the released top is not measured by net | r13, r27 |
 | RC correlation, path delay | 5% on the 200 worst paths | partition 200 of 200 within 5%, mean 0.998; top 54.5% with the fitted values and 83.0% at best after three attempts, missed (open item) | r13, r21 |
 | stage margins against extracted timing | no negative extracted slack | none in either mode at either level | r13, r21 |
 | DRC, LVS, antennas | clean | clean at both levels on the sign-off's decks; the kit's six extra rule decks clean on the partition's GDS and on the top's (`make decks-top`); the strict antenna deck on the top's GDS clean, 0 violations over 31 rules (`make antenna-top`) | r19, r20, r21 |
@@ -118,15 +144,12 @@ timing, and `doc/interface.rst` its ports and registers. The limits
 `signoff/mer8_part.limits.toml` and `signoff/mer8_top.limits.toml` hold
 no die goal yet.
 
-Release 1.3 stays as released. Its three netlists, synthesized again after
-the derivative's RTL had landed, equal the release run's byte for byte
-(run r22), since the derivative's modules stand apart from `rtl/*.v` and
-the per-channel apply elaborates to release 1.3's logic with one channel.
-No file that a stage of release 1.3 reads has changed but
-`tests/timing/flat_design.tcl`, which now takes the levels by name; the
-top's routed ECO stage, the one stage that reads it, was built again on it
-from the release run's databases and gave the release run's database byte
-for byte (md5 `32eb6add`).
+Release 1.3 stays as released at commit `96112d7`. The derivative's
+modules stand apart from `rtl/*.v`, and the per-channel apply elaborates to
+release 1.3's logic with one channel (run r22). The RTL repairs and the
+change of the extracted-repair stage (`c1a1bf3`) are inputs of release
+1.3's stages too, so `make signoff` at a later commit builds the repaired
+layout of runs r29 and r31 and not release 1.3's databases.
 
 | item | figure | run |
 |---|---|---|
@@ -135,8 +158,11 @@ for byte (md5 `32eb6add`).
 | partition outline at 56.0% starting utilization | 1,186.56 x 1,345.68 um, 1,596,733 um2 | r23 |
 | die outline, three times as wide as high | 4,881.60 x 1,629.18 um, 7,953,002 um2 | r24 |
 | bench on `mer8_top` | 12 runs, 16 of 16 items; RL-10 with 68 words a shot, the header on `rpt_data` at T(n) + 618 against T(n) + 628; DV-2 cases pass and fail on broken RTL; workload burst 100%, 0 lost | r26 |
-| coverage, mutants | `mer8_top` 99.19% of lines, 98.42% of branches, mutants 26 of 30 and 20 of 20; `mer8_part` 99.26% and 98.24%, mutants 27 of 30 and 17 of 20 | r26 |
-| partition on its own wire values | capacitance within 10% on every layer (0.986 to 0.998) and over whole nets (0.989); paths 0.5% within 5%, all 200 of them `scan_en` crossings that sign-off holds constant | r25, r26 |
+| coverage, mutants | `mer8_top` 99.19% of lines, 98.43% of branches, mutants 26 of 30 and 20 of 20, on the repaired RTL; `mer8_part` 99.27% and 98.26% | `make ci` at `8e43918` |
+| coverage, mutants of the first pass | `mer8_part` 99.26% and 98.24%, mutants 27 of 30 and 17 of 20 | r26 |
+| bench on the repaired RTL | `late_readback` (a readback that meets the next capture, shot n whole with 128 words and the next shots delivered) and `threshold_load` (exact counts across a load that changes alpha and offset) pass on every level; both fail on release 1.3's RTL | `make ci` at `8e43918` |
+| partition from the repaired RTL | routed to GDS and views in 40 minutes, detailed route setup -0.317 ns on the flow's figure with `scan_en` free; its sign-off was stopped before it ended | r30 |
+| partition on its own wire values | 49.8% of 11,302 nets within 10% of extraction, 51.2% with per-layer values fit to them, missed; paths 200 of 200 within 5% | r30 |
 | partition sign-off | setup -0.294 ns at the slow corner on 11 endpoints, two memory pins over their slew and load limits, no figures recorded; the other 26 checks pass, DRC with the kit's extra decks, LVS, gate-level simulation and mutants among them | r26 |
 | top at placement (DV-1) | worst functional endpoint, the report stream's `capture1[11]`, +0.141 ns against the margin of 0.15 ns; the two failing endpoints are `scan_en` pins | r26 |
 | top at global route | no overflow, setup -2.252 ns (flow's figure, `scan_en` paths) | r26 |
@@ -241,7 +267,10 @@ the surviving mutants change no output, runs `signoff` on all four levels
 for the lock, the design description, the bench and its coverage, and on
 both tops for the mutant draw, places `mer_part` and `mer8_part` and holds
 each placement to the floorplan and scan targets, shows that check failing
-on a broken floorplan, and runs `signoff run --early` on each level. The
+on a broken floorplan, checks that no register on the walk memories' pins
+has an asynchronous clear in both partitions' netlists and fails on a copy
+with one (`make memory-pins-levels`), and runs `signoff run --early` on
+each level. The
 flow steps and the bench steps run in two lanes side by side. Its last
 line counts the steps that passed and failed.
 
@@ -300,18 +329,50 @@ The flow's set-up, correlation records and ECO stages are described in
 
 ## Open items
 
-Of release 1.3, one row stands in `signoff/pending`, a project row that the
-sign-off does not judge: the top's 200 worst paths are not within 5% of
-extraction. With
-values fit on its released routed database 54.5% are, and 83.0% at best
-after three attempts (run r21). Metal3 extracts 0.169 fF/um on the report
-stream's paths and 0.216 to 0.222 fF/um on the merge's and the sequencer's,
-and one value per layer cannot serve both within 5%. Wire capacitance of the
-top in `doc/flow.rst` gives the attempts and what a later block's set-up
-does instead. The derivative's rows follow it, those of the sign-off
-under the level's name and those of the project's checks under the check's
-name (run r26). Besides that:
+Of release 1.3, two targets stand in `signoff/pending` as project rows that
+the sign-off does not judge. The top's 200 worst paths are not within 5% of
+extraction: with values fit on its released routed database 54.5% are, and
+83.0% at best after three attempts (run r21). Metal3 extracts 0.169 fF/um on
+the report stream's paths and 0.216 to 0.222 fF/um on the merge's and the
+sequencer's, and one value per layer cannot serve both within 5%. Wire
+capacitance of the top in `doc/flow.rst` gives the attempts and what a later
+block's set-up does instead. About half of each level's nets over 50 um lie
+within 10% of extraction, where the target asks for every net. A net's ratio
+follows its share of coupling capacitance (correlation -0.85 on the
+partition), the best per-layer values reach 53.8% of the nets, and a layout
+with a third of the free tracks held back does no better
+(`runs/r27-net-capacitance.rst`). The rows of the repaired layout and of the
+derivative follow, those of the sign-off under the level's name and those of
+the project's checks under the check's name. Besides that:
 
+- The repaired layout's partition (run r31) misses setup on the undershoot
+  unit's addend registers, which stood at +0.18 ns on the global-route
+  estimate and end at -0.117 ns on the extraction. Its extracted-repair
+  stage spends its setup repair on `scan_en` crossings that sign-off holds
+  at 0, and a trial with `scan_en` held stopped with a crash in
+  `repair_timing`. Its ring tree leaves the core-reset copy of the ring
+  node about 900 um from its leaf buffer. The top of that layout was not
+  built past its routed ECO, and the derivative's next pass stopped at its
+  partition (`runs/r29-rtl-repairs.rst`).
+- The global-route stage releases the hold delay cells before its own
+  `repair_design`, as the extracted-repair stage did before `c1a1bf3`. No
+  delay cell was found among that stage's fanout buffers in r29, and the
+  stage was not changed.
+- The netlist check of the walk memories' pins judges the registers on the
+  pins alone. That the registers behind them cannot mix a store's address
+  on a reset rests on reasoning: the held walk registers and `lead_found`
+  have no reset, `valid_b` clears at a clock edge, and a reset near the
+  walk's start clears `walk_request` before the channel issues the walk.
+  The waveform memories and the report buffers keep an asynchronous clear
+  behind their pins, since a core reset discards their contents.
+- The shots of `late_readback` carry no echo words, since the channels that
+  it reads back see only a ramp, so echoes in a shot whose readback meets
+  the next capture are not exercised. `threshold_load` counts from the core
+  reset before it. The proof of the trail-window survivor takes both walk
+  memories to hold the same entries, and the proof of the request
+  synchronizer's survivor compares the walk outputs only while a walk
+  request stands; both are argued from the edge unit, which writes the
+  memory only on a ring issue.
 - The global route's database is not repeatable byte for byte at either
   level: two builds of the same stage differ in a few bytes of the router's
   stored gcell data, with the same guides. The detailed route and every
