@@ -107,6 +107,9 @@ power (mW)                     18.61        18.51        18.51
 synthesized cells              19,773       19,822       19,822
 ============================== ============ ============ ============
 
+``r31-mer_part-final.png`` shows r31's final partition, with the waveform
+and walk memories along the north edge and the ring ports on the west side.
+
 The top
 -------
 
