@@ -108,7 +108,7 @@ synthesized cells              19,773       19,822       19,822
 ============================== ============ ============ ============
 
 ``r31-mer_part-final.png`` shows r31's final partition, with the waveform
-and walk memories along the north edge and the ring ports on the west side.
+and walk memories along the north edge.
 
 The top
 -------
@@ -120,8 +120,9 @@ inside every copy::
     FAIL: u_part0/u_channel0/u_baseline/u_undershoot/addend_carry[21]$_DFF_PN0_/D at -0.117 ns: no buffer on its worst path is left to size
 
 Its streaming, its sign-off and every check that reads its final database
-failed for want of that database. r29 was stopped in the top's detailed
-route.
+failed for want of that database, and r31 ended with ``3 passed, 16 failed
+in 42 min`` (the partition's two build steps and the SPEF check passed). r29
+was stopped in the top's detailed route.
 
 The derivative
 --------------
