@@ -17,6 +17,7 @@ the top's 200 worst paths (83.0% within 5% at best, run r21), and the
 capacitance of each net over 50 um, of which about half lie within 10% of
 extraction at every level (53.2% of the released partition's nets, run
 r13, and 53.8% at best with any per-layer values, run r27).
+
 Release 1.1 added a report limit to each channel bank by a functional ECO
 on release 1.0's partition. Release 1.2 completes the partition's scan and
 adds spare cells to both levels by ECO stages on release 1.1's databases,
@@ -64,11 +65,12 @@ After release 1.3 three faults of the RTL were repaired. The partition's
 report port took the next window's readback arm at that window's start, so
 a readback that met the next capture stopped the derivative's report stream
 for good. The CFAR threshold of the cycle after a shot-start load took one
-bank's alpha with the other bank's offset, so a detection there could meet
-neither bank's threshold. The registers on the walk memory's pins were
+bank's alpha with the other bank's offset, so a detection there was judged
+against a threshold that neither bank gives. The registers on the walk memory's pins were
 cleared asynchronously, so a core reset during a store could write an entry
-that the host did not address. The bench's `late_readback` and
-`threshold_load` and the netlist check of the walk memories' pins fail on
+that the host did not address. The bench's `late_readback` (on the
+derivative, whose channel bit shows the fault) and `threshold_load` and the
+netlist check of the walk memories' pins fail on
 release 1.3's RTL and pass on the repaired one. The repaired RTL was laid
 out through release 1.3's chain of stages and ECOs in runs r29 and r31,
 each one `make signoff RELEASE=1` from a clean checkout
