@@ -77,12 +77,21 @@ crossings, which the flow times on its budget and sign-off holds at 0::
 
     0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.086 |       -0.1 |       -5.8 |    161 | u_ring_node/g_bank\[0\].u_bank/value\[119\]$_DFFE_PN0P_/SCE
 
-A trial on r31's ``10_detail_route`` with ``scan_en`` held at 0 gave a worst
-slack of -0.016 ns on the flow's extraction, at an echo-table slot gate, and
-its ``repair_timing -setup`` then stopped with a crash in
-``rsz::RepairSetup::repairEndpoint``. The undershoot paths read better on the
-flow's extraction than on the sign-off's, so a repair to the stage's margin
-of 0.05 ns would not have been enough either.
+``make stage-slack BLOCK=mer_part BUILD_DIR=build/mer_part_base`` on r31's
+databases shows where it happened. In the functional mode the partition
+stands at -0.016 ns on the extraction of ``10_detail_route``, at an
+echo-table slot gate, and at -0.117 ns after ``11_extracted_repair``, on
+the undershoot paths, which fill and the ECO stages then keep::
+
+    10_detail_route            extraction            -   -0.086   -0.016        -    0.042    0.042         1
+    11_extracted_repair        extraction            -   -0.118   -0.117        -    0.046    0.046         8
+
+The repair split the fanout of ``y0[10]``'s net, its one fanout violation,
+behind ``fanout3500``, which put a buffer stage on these paths, and its
+sizing went to the ``scan_en`` crossings. A trial on ``10_detail_route``
+with ``scan_en`` held at 0 and without the stage's new global route stopped
+in ``repair_timing -setup`` with a crash in
+``rsz::RepairSetup::repairEndpoint``.
 
 Both runs' partitions also fail the clock slew at the typical corner::
 
@@ -136,10 +145,10 @@ and 200 of 200 paths within 5%.
 What is open
 ------------
 
-- The partition's extracted-repair stage has to repair the functional paths
-  with ``scan_en`` held, as the derivative's tree and global-route stages do,
-  without the crash seen in the trial, and with room for the difference
-  between the flow's extraction and the sign-off's on the undershoot paths.
+- The partition's extracted-repair stage has to split the fanout of a net
+  without putting the buffer on its critical loads, and to repair setup
+  with ``scan_en`` held, as the derivative's tree and global-route stages
+  do; the trial's crash has to be understood first.
 - The ring node's core-reset copy needs a leaf of the ring tree near it.
 - The global-route stage releases the hold delay cells before its own
   ``repair_design`` in the same way. No delay cell was found among that

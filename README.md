@@ -348,11 +348,12 @@ derivative follow, those of the sign-off under the level's name and those of
 the project's checks under the check's name. Besides that:
 
 - The repaired layout's partition (run r31) misses setup on the undershoot
-  unit's addend registers, which stood at +0.18 ns on the global-route
-  estimate and end at -0.117 ns on the extraction. Its extracted-repair
-  stage spends its setup repair on `scan_en` crossings that sign-off holds
-  at 0, and a trial with `scan_en` held stopped with a crash in
-  `repair_timing`. Its ring tree leaves the core-reset copy of the ring
+  unit's addend registers. The partition stands at -0.016 ns in the
+  functional mode on the extraction of its detailed route and at -0.117 ns
+  after its extracted-repair stage, which split the fanout of `y0[10]`'s
+  net with a buffer on these paths and spent its sizing on `scan_en`
+  crossings that sign-off holds at 0. A trial with `scan_en` held stopped
+  with a crash in `repair_timing`. Its ring tree leaves the core-reset copy of the ring
   node about 900 um from its leaf buffer. The top of that layout was not
   built past its routed ECO, and the derivative's next pass stopped at its
   partition (`runs/r29-rtl-repairs.rst`).
