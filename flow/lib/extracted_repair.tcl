@@ -50,7 +50,14 @@ if {$electrical || $hold_missed || $setup_missed} {
             repair_design {*}$design_options
             unset_dont_use $weak_buffers
         }
+        # setup is sized first with scan_en held at 0, as sign-off's functional mode holds it, since
+        # its crossings, which the flow times on a budget, took all of r31's repair. The margin of
+        # 0.25 ns covers the round's reroute and the new extraction, which took 0.17 ns from the
+        # partition's functional paths that a margin of 0.05 ns had left at +0.055 ns.
         if {$setup_missed} {
+            set_case_analysis 0 [get_ports scan_en]
+            repair_timing -setup -setup_margin 0.25 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+            unset_case_analysis [get_ports scan_en]
             repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
         }
         # the hold buffers are released for the hold repair alone: repair_design took a delay cell
