@@ -326,6 +326,12 @@ against its extraction, and the data-path delay of the 200 worst setup paths
 on the global-route estimate against the same paths on the slow extraction.
 It reports each layer's mean ratio and the share of its parts within 10%,
 and writes each net's ratio to ``rc_net_ratios.txt`` beside its log.
+``make rc-net-fit`` then fits per-layer values to those nets and gives the
+share within 10% that they reach and each net's share of coupling
+capacitance against its ratio. ``make rc-route-attempt`` routes a level's
+database again into a folder of its own, with a third of each layer's free
+tracks held back (``ROUTE_ATTEMPT=density``) or with a spacing rule on every
+signal net (``ROUTE_ATTEMPT=spacing``), and makes the same comparison there.
 ``make stage-margins`` takes each endpoint's setup slack at placement, after
 the clock tree and at global route, and its slack on the slow extraction of
 the final database, in the functional mode (with ``scan_en`` at 0, as
