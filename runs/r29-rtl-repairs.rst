@@ -1,4 +1,4 @@
-r29 to r31 The repaired RTL laid out
+r29 to r32 The repaired RTL laid out
 =====================================
 
 Three faults of the RTL were repaired after release 1.3: the partition's
@@ -28,6 +28,9 @@ r30     59fb647   ``make signoff-mer8 THREADS=8``                               
                                                                                 beside its sign-off
 r31     c1a1bf3   ``make signoff THREADS=8 RELEASE=1``, on r29's partition      partition sign-off failed, the
                   stages up to its detailed route                               top stopped at its routed ECO
+r32     f36f6cf   as r31                                                        both sign-offs failed: a clock
+                                                                                pin of the partition, one setup
+                                                                                endpoint of the top
 ======= ========= ============================================================= ==============================
 
 Runs r27 and r28 were stopped because the walk memory's repair of
@@ -42,10 +45,10 @@ the staging as released and holds the walk's write bit, address and data in
 registers of their own without reset.
 
 Each run started from a clean clone beside the locked limits, with
-``build/`` linked to an empty folder, but r31, whose folder held r29's
-release 1.0 partition up to ``10_detail_route``. Every one of those stages
-has the same inputs at ``c1a1bf3`` as at ``59fb647``, so make kept them and
-started at ``11_extracted_repair``. The runs shared the machine with each
+``build/`` linked to an empty folder, but r31 and r32, whose folders held
+r29's release 1.0 partition up to ``10_detail_route``. Every one of those
+stages has the same inputs at ``c1a1bf3`` and ``f36f6cf`` as at
+``59fb647``, so make kept them and started at ``11_extracted_repair``. The runs shared the machine with each
 other, with bench and proof runs of two or three processes, and with one
 run of continuous integration.
 
@@ -91,7 +94,15 @@ behind ``fanout3500``, which put a buffer stage on these paths, and its
 sizing went to the ``scan_en`` crossings. A trial on ``10_detail_route``
 with ``scan_en`` held at 0 and without the stage's new global route stopped
 in ``repair_timing -setup`` with a crash in
-``rsz::RepairSetup::repairEndpoint``.
+``rsz::RepairSetup::repairEndpoint``. Trials of the whole stage with
+``scan_en`` held did not crash. With the stage's margin of 0.05 ns its
+sizing left the functional paths at +0.055 ns on the round's estimate, and
+its reroute and the new extraction took them to -0.12 ns. With 0.25 ns they
+end at +0.187 ns on the new extraction, with hold at +0.046 ns, and
+``f36f6cf`` sizes setup so, with ``scan_en`` held, before the stage's own
+repair. In r32 the partition meets setup::
+
+    setup_slack_ns=0.15803 hold_slack_ns=0.041954
 
 Both runs' partitions also fail the clock slew at the typical corner::
 
@@ -105,16 +116,20 @@ among them ``frozen``, DRC, LVS, gate-level simulation, coverage (99.27% of
 lines, 98.23% of branches) and mutants (27 of 30 and 20 of 20, the survivors
 13, 23 and 24 of release 1.0).
 
-============================== ============ ============ ============
-figure                         release 1.3  r29          r31
-============================== ============ ============ ============
-sign-off setup slack (ns)      +0.081       -0.467       -0.131
-endpoints under 0              0            19           8
-clock pins over 150 ps (typ)   0            1            1
-hold slack (ns)                +0.042       +0.042       +0.042
-power (mW)                     18.61        18.51        18.51
-synthesized cells              19,773       19,822       19,822
-============================== ============ ============ ============
+============================== ============ ============ ============ ============
+figure                         release 1.3  r29          r31          r32
+============================== ============ ============ ============ ============
+sign-off setup slack (ns)      +0.081       -0.467       -0.131       +0.158
+endpoints under 0              0            19           8            0
+clock pins over 150 ps (typ)   0            1            1            1
+hold slack (ns)                +0.042       +0.042       +0.042       +0.042
+power (mW)                     18.61        18.51        18.51        18.51
+synthesized cells              19,773       19,822       19,822       19,822
+============================== ============ ============ ============ ============
+
+In r32 the partition's stage margins pass in both modes, and its sign-off
+fails on the clock pin and on the record, whose count of excepted endpoints
+is 7,616 against release 1.3's 7,594.
 
 ``r31-mer_part-final.png`` shows r31's final partition, with the waveform
 and walk memories along the north edge.
@@ -133,6 +148,23 @@ failed for want of that database, and r31 ended with ``3 passed, 16 failed
 in 42 min`` (the partition's two build steps and the SPEF check passed). r29
 was stopped in the top's detailed route.
 
+r32's top was built, streamed and judged. Its sign-off fails on one setup
+endpoint, on the partition's failed sign-off (``levels``) and on the record
+(5,748 excepted endpoints against 5,752); its other 29 checks pass, DRC and
+LVS among them::
+
+    fail setup/func/slow_1p08V_125C: -0.025429 ns (at least 0), u_merge/g_link[3].u_link/count[0]$_DFF_PN0_/Q to u_merge/write_data[25]$_DFF_PN0_/D; 1 of 5536 endpoints miss, by 0.02543 ns in all
+
+The routed ECO's flat query found a worst slack of +0.142 ns on ``12_fill``,
+so the path lost its slack in the routed ECO or the spare stage after it.
+The endpoint met its stage margins at placement (+0.432 ns), the tree
+(+0.247 ns) and global route (+0.208 ns). Flat timing fails on the same
+endpoint alone; the fast corner (hold +0.048 ns) and the shift mode pass.
+The strict antenna deck, IR shares (both levels), scan and reset
+simulations, spare distances, the clock report (``core_clk`` from 2.191 to
+3.351 ns over 15,408 pins at the slow corner) and the ECO clock wiring
+pass.
+
 The derivative
 --------------
 
@@ -145,13 +177,13 @@ and 200 of 200 paths within 5%.
 What is open
 ------------
 
-- The partition's extracted-repair stage has to split the fanout of a net
-  without putting the buffer on its critical loads, and to repair setup
-  with ``scan_en`` held, as the derivative's tree and global-route stages
-  do; the trial's crash has to be understood first.
 - The ring node's core-reset copy needs a leaf of the ring tree near it.
+- The top's merge path to ``write_data[25]`` needs 0.025 ns, lost after
+  ``12_fill``.
+- The trial's crash of ``repair_timing`` with ``scan_en`` held outside the
+  stage was not followed up.
 - The global-route stage releases the hold delay cells before its own
   ``repair_design`` in the same way. No delay cell was found among that
   stage's fanout buffers in r29, and the stage was not changed.
-- The top's layout, sign-off and project checks on the repaired RTL, and the
-  derivative's next pass, were not run to their end.
+- The derivative's next pass was not run to its end, and its partition of
+  r30 predates both changes of the extracted-repair stage.

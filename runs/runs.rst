@@ -55,6 +55,8 @@ r29    mer_part  detailed route         -0.393   -27.517   0.049  0         0   
 r29    mer_part  sign-off, extracted    -0.467   -4.744    0.042  --        0     --, 444,050
 r30    mer8_part detailed route         -0.317   -102.087  0.049  0         0     46,277, 844,322
 r31    mer_part  sign-off, extracted    -0.131   -0.886    0.042  --        0     --, 444,030
+r32    mer_part  sign-off, extracted    0.158    0.000     0.042  --        0     --, 444,060
+r32    mer_top   sign-off, extracted    -0.025   -0.025    0.069  --        0     --, 284,880
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -95,10 +97,11 @@ measured on r23's routed database, with a functional setup repair first at
 the tree and the global route. Run r26 is the derivative's build target
 from a clean checkout: it built r25's partition again byte for byte, the
 top on that partition's views, and both sign-offs; a dash in its cell
-count marks a count that the sign-off does not give. Runs r27 to r31 lay
-out the RTL repaired after release 1.3: r29 and r31 are release 1.3's
-chain of stages and ECOs from clean checkouts of ``59fb647`` and
-``c1a1bf3``, r31 on r29's partition stages up to its detailed route, and
+count marks a count that the sign-off does not give. Runs r27 to r32 lay
+out the RTL repaired after release 1.3: r29, r31 and r32 are release 1.3's
+chain of stages and ECOs from clean checkouts of ``59fb647``, ``c1a1bf3``
+and ``f36f6cf``, r31 and r32 on r29's partition stages up to its detailed
+route, and
 r30 is the derivative's partition; r27's partition, from ``5516919``, is
 the layout of the capacitance attempts. Each run has its record beside
 this table.

@@ -72,14 +72,18 @@ that the host did not address. The bench's `late_readback` (on the
 derivative, whose channel bit shows the fault) and `threshold_load` and the
 netlist check of the walk memories' pins fail on
 release 1.3's RTL and pass on the repaired one. The repaired RTL was laid
-out through release 1.3's chain of stages and ECOs in runs r29 and r31,
-each one `make signoff RELEASE=1` from a clean checkout
-(`runs/r29-rtl-repairs.rst`). Its partition fails the sign-off on setup,
--0.131 ns on 8 endpoints of the undershoot unit after the extracted repair
-was mended in r31, and on the slew of one clock pin, 157.3 ps against 150
-ps at the typical corner. The top stops at its routed ECO on that setup
-miss. The repaired layout is therefore not signed off, and release 1.3 at
-commit `96112d7` stays the released design.
+out through release 1.3's chain of stages and ECOs in runs r29, r31 and
+r32, each one `make signoff RELEASE=1` from a clean checkout
+(`runs/r29-rtl-repairs.rst`). The partition's extracted-repair stage took a
+delay cell for a fanout split and sized the `scan_en` crossings before the
+functional paths, and both were mended (`c1a1bf3`, `f36f6cf`). In r32 the
+partition meets setup at +0.158 ns and hold at +0.042 ns, and its sign-off
+fails on the slew of one clock pin, 157.3 ps against 150 ps at the typical
+corner, and on its record. The top fails on one setup endpoint of the
+merge, -0.025 ns, on the partition's failed sign-off and on its record, and
+passes its other 29 checks, DRC and LVS among them. The repaired layout is
+therefore not signed off, and release 1.3 at commit `96112d7` stays the
+released design.
 
 Coupar-MER8 is the eight-channel derivative of the requirements, built in
 this repository from the same RTL and to be released as 2.0: four
@@ -149,9 +153,9 @@ no die goal yet.
 Release 1.3 stays as released at commit `96112d7`. The derivative's
 modules stand apart from `rtl/*.v`, and the per-channel apply elaborates to
 release 1.3's logic with one channel (run r22). The RTL repairs and the
-change of the extracted-repair stage (`c1a1bf3`) are inputs of release
-1.3's stages too, so `make signoff` at a later commit builds the repaired
-layout of runs r29 and r31 and not release 1.3's databases.
+changes of the extracted-repair stage (`c1a1bf3`, `f36f6cf`) are inputs
+of release 1.3's stages too, so `make signoff` at a later commit builds the
+repaired layout of run r32 and not release 1.3's databases.
 
 | item | figure | run |
 |---|---|---|
@@ -185,11 +189,11 @@ clocks.
 Open for the derivative, besides every row of `signoff/pending` that names
 a `mer8_` level:
 
-- The partition's repair after extraction works on `scan_en` crossings
+- The partition's repair after extraction worked on `scan_en` crossings
   first, which the flow times on a fifth of the core period and which
-  cannot be met across the derivative. The tree and global-route stages
-  repair setup with `scan_en` held, and that stage does not yet; 23
-  endpoints met a stage margin and end below zero (r26).
+  cannot be met across the derivative, and 23 endpoints met a stage margin
+  and end below zero (r26). The stage now sizes setup with `scan_en` held
+  first (`f36f6cf`), and the derivative has not been built with it.
 - The top's ring tap is balanced against the partitions' ring registers,
   and its delay buffers put the ring master at 6.5 ns against a mean of
   3.7 ns. The report stream's clock gates are clocked about 0.86 ns before
@@ -347,16 +351,15 @@ with a third of the free tracks held back does no better
 derivative follow, those of the sign-off under the level's name and those of
 the project's checks under the check's name. Besides that:
 
-- The repaired layout's partition (run r31) misses setup on the undershoot
-  unit's addend registers. The partition stands at -0.016 ns in the
-  functional mode on the extraction of its detailed route and at -0.117 ns
-  after its extracted-repair stage, which split the fanout of `y0[10]`'s
-  net with a buffer on these paths and spent its sizing on `scan_en`
-  crossings that sign-off holds at 0. A trial with `scan_en` held stopped
-  with a crash in `repair_timing`. Its ring tree leaves the core-reset copy of the ring
-  node about 900 um from its leaf buffer. The top of that layout was not
-  built past its routed ECO, and the derivative's next pass stopped at its
-  partition (`runs/r29-rtl-repairs.rst`).
+- The repaired layout (run r32) misses one item at each level besides its
+  record. The partition's ring tree leaves the core-reset copy of
+  the ring node about 900 um from its leaf buffer, at 157.3 ps of clock
+  slew against 150 ps at the typical corner. The top's merge path to
+  `u_merge/write_data[25]` stood at +0.142 ns on the routed ECO's flat
+  query at `12_fill` and ends at -0.025 ns, so it lost its slack in the
+  routed ECO or the spare stage. The derivative's next pass stopped at its
+  partition, which was built before both changes of the extracted-repair
+  stage (`runs/r29-rtl-repairs.rst`).
 - The global-route stage releases the hold delay cells before its own
   `repair_design`, as the extracted-repair stage did before `c1a1bf3`. No
   delay cell was found among that stage's fanout buffers in r29, and the
