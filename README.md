@@ -237,13 +237,6 @@ a `mer8_` level:
   node that answers the first core access after a reset with the error
   bit), each of which the ring-alone or core-alone runs also catch; no
   fault that only this case sees was found.
-- Continuous integration's aim of 20 minutes is not kept: `make ci` passed
-  13 of 13 steps on a clean clone of `477ef88` with an empty HOME in 34
-  minutes, with only flat timing and hand-off checks of one or two
-  processes beside it in its first quarter hour. Its two lanes end with
-  the derivative's top bench and mutant draw (952 s) and the four-channel
-  top's (627 s), and the derivative's partition through placement takes
-  429 s.
 
 ## Layout of the repository
 
@@ -276,7 +269,9 @@ each placement to the floorplan and scan targets, shows that check failing
 on a broken floorplan, checks that no register on the walk memories' pins
 has an asynchronous clear in both partitions' netlists and fails on a copy
 with one (`make memory-pins-levels`), and runs `signoff run --early` on
-each level. The
+each level. On a clean clone of `fd2a272` with an empty HOME it passed 14 of
+14 steps in 19 minutes, with trials of the extracted-repair stage and a
+stage-slack run of up to eight threads beside it. The
 flow steps and the bench steps run in two lanes side by side. Its last
 line counts the steps that passed and failed.
 
