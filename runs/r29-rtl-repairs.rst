@@ -162,8 +162,10 @@ The endpoint met its stage margins at placement (+0.432 ns), the tree
 endpoint alone; the fast corner (hold +0.048 ns) and the shift mode pass.
 The strict antenna deck, IR shares (both levels), scan and reset
 simulations, spare distances, the clock report (``core_clk`` from 2.191 to
-3.351 ns over 15,408 pins at the slow corner) and the ECO clock wiring
-pass.
+3.351 ns over 15,408 pins at the slow corner), the ECO clock wiring and the
+hand-off views with their check pass. r32 ended with ``14 passed, 5 failed
+in 47 min``: both sign-offs, flat timing, the partition's correlation (its
+nets, record r27) and the top's stage margins failed.
 
 The derivative
 --------------
