@@ -4,6 +4,49 @@ load_stage 7_detail_place {slow fast}
 read_constraints
 block_clock_tree
 
+# repeaters to far registers: the tree builder hangs a register that lies far from every cluster
+# on the nearest leaf, however far. The partition's ring reset synchronizers sit by their reset
+# ports, 900 to 1,020 um from their leaves, and one clock pin reached 157 ps against 150 ps at
+# the typical corner (r31, r32). A register beyond clock_sink_reach gets repeaters at even steps
+# on the line from its leaf buffer; the top's farthest register, 562 um out, meets the limit.
+set clock_sink_reach 600.0
+set clock_repeater sg13g2_buf_4
+set db_block [ord::get_db_block]
+set reach [expr {int($clock_sink_reach * 1000)}]
+set far_sinks {}
+foreach inst [$db_block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[buffer_pin $inst OUTPUT] getNet]
+    lassign [$inst getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![string match sg13g2_*df* [[$load getMaster] getName]]} continue
+        lassign [$load getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $reach} {
+            lappend far_sinks [list $iterm $net $driver_x $driver_y $x $y $distance]
+        }
+    }
+}
+set repeaters 0
+foreach sink $far_sinks {
+    lassign $sink iterm net driver_x driver_y x y distance
+    set steps [expr {int(ceil(double($distance) / $reach))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set repeater [odb::dbInst_create $db_block [[ord::get_db] findMaster $clock_repeater] clkbuf_reach_$repeaters]
+        $repeater setLocation [expr {$driver_x + ($x - $driver_x) * $step / $steps}] \
+            [expr {$driver_y + ($y - $driver_y) * $step / $steps}]
+        $repeater setPlacementStatus PLACED
+        [buffer_pin $repeater INPUT] connect $net
+        set net [clock_net clknet_reach_$repeaters]
+        [buffer_pin $repeater OUTPUT] connect $net
+        incr repeaters
+    }
+    $iterm disconnect
+    $iterm connect $net
+    utl::report "[[$iterm getInst] getName]: [expr {$distance / 1000.0}] um from its leaf, repeaters: [expr {$steps - 1}]"
+}
+
 # port budgets follow the built tree, so the constraints are read again with the clocks propagated
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
