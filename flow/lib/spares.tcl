@@ -81,6 +81,29 @@ proc tie_pins {prefix level pins x y} {
 # and clock gates perhaps, but no buffer, memory or partition, which a root reaches through
 # buffers alone. A net further
 # up would delay every register below it, as one of the top's buffer chains did by 0.09 ns.
+# The clusters' wires and buffers also delay the leaf's own registers, so a leaf whose registers
+# start a path with less than spare_launch_margin of setup slack takes none. Four clusters on a
+# leaf of the top's merge delayed its count register by 0.17 ns in r32, where the stage's estimate
+# gave that leaf 0.455 ns and the extraction 0.142 ns.
+set spare_launch_margin 0.5
+
+# worst setup slack of the paths that a register starts, on the stage's estimate
+proc launch_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "spares: no timing pin for [$inst getName]"
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
 proc ungated_leaves {} {
     set db_block [ord::get_db_block]
     set roots {}
@@ -97,6 +120,7 @@ proc ungated_leaves {} {
         set others 0
         set loads 0
         set places {}
+        set launch 1e30
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set load [$iterm getInst]
@@ -108,11 +132,12 @@ proc ungated_leaves {} {
                 incr others
             } elseif {[string match sg13g2_*df* $master]} {
                 incr registers
+                set launch [expr {min($launch, [launch_slack $load])}]
             }
         }
         set driver [driver $net]
         if {$registers && !$others && $driver ne "" && [buffer $driver]} {
-            dict set leaves [$net getName] [list $net $loads $places]
+            dict set leaves [$net getName] [list $net $loads $places $launch]
         }
     }
     return $leaves
@@ -124,8 +149,8 @@ proc hang_on_tree {iterm} {
     set best ""
     set best_distance 0
     dict for {name leaf} $::spare_tree_nets {
-        lassign $leaf net loads places
-        if {$loads >= $::spare_tree_fanout} continue
+        lassign $leaf net loads places launch
+        if {$loads >= $::spare_tree_fanout || $launch < $::spare_launch_margin} continue
         foreach place $places {
             set distance [manhattan $place [list $x $y]]
             if {$best eq "" || $distance < $best_distance} {
@@ -135,11 +160,11 @@ proc hang_on_tree {iterm} {
         }
     }
     if {$best eq ""} {
-        error "spares: no leaf below $::spare_clock_roots has room for [[$iterm getInst] getName]"
+        error "spares: no leaf below $::spare_clock_roots with room and $::spare_launch_margin ns of launch slack for [[$iterm getInst] getName]"
     }
-    lassign [dict get $::spare_tree_nets $best] net loads places
+    lassign [dict get $::spare_tree_nets $best] net loads places launch
     $iterm connect $net
-    dict set ::spare_tree_nets $best [list $net [expr {$loads + 1}] [concat $places [list [list $x $y]]]]
+    dict set ::spare_tree_nets $best [list $net [expr {$loads + 1}] [concat $places [list [list $x $y]]] $launch]
     dict set ::spare_joined_nets $best $net
     lappend ::spare_clock_distances [expr {$best_distance / 1000.0}]
 }
@@ -211,6 +236,7 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion
+estimate_parasitics -global_routing
 
 set spare_tree_nets [ungated_leaves]
 set spare_joined_nets [dict create]
@@ -254,7 +280,9 @@ dict for {name net} $spare_joined_nets {
             lappend fed [lindex [split [[$iterm getInst] getName] _] 1]
         }
     }
-    puts $handle "clock of clusters [join $fed {, }]: $name"
+    set launch [lindex [dict get $spare_tree_nets $name] 3]
+    set launch [expr {$launch < 1e6 ? [format "%.3f ns" $launch] : "none"}]
+    puts $handle "clock of clusters [join $fed {, }]: $name, worst launch slack before the stage $launch"
 }
 puts $handle "antenna rounds: $round"
 puts $handle "antenna violations after: $antennas"
