@@ -125,14 +125,17 @@ SPARES := $(wildcard flow/$(BLOCK)/spares.tcl)
 ifneq ($(SCAN_ECO_BASE),)
 FINAL_INPUT := 15_spares
 SPARES_INPUT := 14_scan_eco
+SPARES_EXTRACTION :=
 else ifeq ($(BLOCK),mer_top)
 FINAL_INPUT := 14_spares
 SPARES_INPUT := 13_routed_eco
+SPARES_EXTRACTION := $(BUILD_DIR)/12_fill
 else
 FINAL_INPUT := $(if $(ECO_BASE),13_functional_eco,$(if $(ROUTED_ECO),13_routed_eco,12_fill))
 SPARES_INPUT :=
+SPARES_EXTRACTION :=
 endif
-export FINAL_INPUT SPARES_INPUT
+export FINAL_INPUT SPARES_INPUT SPARES_EXTRACTION
 ROUTED_ECO_QUERY := flow/lib/routed_eco_query.tcl tests/timing/flat_design.tcl tests/common/stage_origin.tcl \
     $(BUILD_DIR)/12_fill_slow.spef
 $(eval $(call stage_inputs,extract_12_fill,$(FLOW_LIB) flow/lib/extract.tcl,$(BUILD_DIR)/12_fill.odb,$(call extract_fast,12_fill)))
@@ -165,7 +168,7 @@ endif
 
 # spare cells in clusters on a grid over the standard-cell area, on the routed database
 ifneq ($(SPARES_INPUT),)
-$(eval $(call stage_inputs,$(FINAL_INPUT),$(FLOW_LIB) flow/lib/spares.tcl flow/lib/spare_mix.tcl flow/lib/eco_cells.tcl $(SPARES),$(BUILD_DIR)/$(SPARES_INPUT).odb))
+$(eval $(call stage_inputs,$(FINAL_INPUT),$(FLOW_LIB) flow/lib/spares.tcl flow/lib/spare_mix.tcl flow/lib/eco_cells.tcl $(SPARES),$(BUILD_DIR)/$(SPARES_INPUT).odb $(if $(SPARES_EXTRACTION),$(SPARES_EXTRACTION)_slow.spef $(SPARES_EXTRACTION)_fast.spef)))
 endif
 
 # release 1.0's RTL, rewritten only where its content changes

@@ -1122,13 +1122,15 @@ whose input joins the leaf with room under the fanout limit, of the
 ungated trees below ``spare_clock_roots``, whose nearest pin lies nearest
 to the cluster. A leaf is a net that a buffer drives, that a root reaches
 through buffers alone, and that drives registers, and perhaps clock gates,
-but no buffer, memory or partition. The supplies are joined before the cells and their nets are
+but no buffer, memory or partition. The stage first times the level on its
+global routes, and a leaf whose registers start a path with less setup
+slack than ``spare_launch_margin`` takes no cluster. The supplies are joined before the cells and their nets are
 marked don't-touch, since ``global_connect`` passes over a don't-touch
 cell. One ECO round places and routes the clusters with every other cell
 locked, the clock nets that gained a buffer among them, and the stage
 writes ``spares.txt`` with the cluster count, the mix, the spares' share of
-the standard-cell area, the clock net of each cluster and each cluster's
-extent.
+the standard-cell area, the clock net of each cluster with the worst
+launch slack of its registers, and each cluster's extent.
 
 A metal-only change that uses a spare register needs no clock wire. It cuts
 the register's data pin from its tie and joins it to the logic, and joins
@@ -1151,6 +1153,8 @@ setting                         meaning
                                 drives
 ``spare_clock_buffer``          the cluster's clock buffer
 ``spare_tree_fanout``           loads of a leaf at most, 8 as the constraints set
+``spare_launch_margin``         least setup slack of the paths that a leaf's
+                                registers start, 0.5 ns
 ``spare_high_pins``             input pins tied high, all others tied low
 ``spare_tie_fanout``            pins on one tie cell at most
 ``spare_grid``                  columns and rows of the grid

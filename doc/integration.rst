@@ -299,6 +299,15 @@ its own, since synthesis maps all constants of a module to one tie cell.
 
 The clock tree uses the kit's clock buffers with leaves of at most eight
 sinks, for the fanout limit of 8, and a buffer every 100 um on the trunks.
+The tree builder hangs a register that lies far from every other sink of
+its clock on the nearest leaf, however far that is. The four stages of the
+ring domain's reset synchronizers (``u_ring_reset_sync`` and
+``u_ring_node/u_core_reset_copy``) sit by the reset ports, 900 to 1,020 um
+from their leaves, and one of their clock pins exceeded the clock slew
+limit at the typical corner in runs r31 and r32. Each register more than
+600 um from its leaf buffer therefore gets ``sg13g2_buf_4`` repeaters at
+even steps on the line between them, one for each of these four. The
+top's farthest register lies 562 um from its leaf and gets none.
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the built tree's mean arrival, and
 the rows kept for hold delay cells are released. Hold is repaired after the
@@ -760,8 +769,15 @@ register trees of the core and ring clocks with room under the fanout
 limit of 8. A leaf, and no net further up, takes it, since a branch on a
 net that drives buffers delays every register below it: on the top's
 buffer chain that carries the clock east, two cluster buffers delayed the
-merge's registers by 0.093 ns. At the top most leaves already drive eight
-sinks, so clusters share the 24 leaves with room. A metal-only change
+merge's registers by 0.093 ns. The clusters' wires delay the leaf's own
+registers too, so a leaf whose registers start a path with less than
+0.5 ns of setup slack, on the stage's timing of its global routes, takes
+no cluster. In run r32 four clusters on the leaf of the merge's
+``g_link[3].u_link/count[0]`` raised its load from 0.024 to 0.190 pF, and
+the path from that register to ``u_merge/write_data[25]`` lost 0.17 ns.
+The stage's estimate had given that leaf 0.455 ns, and the extraction
+0.142 ns. At the top most leaves already drive eight sinks, so clusters
+share the leaves with room. A metal-only change
 that uses a spare register therefore needs no clock wire: it cuts the data
 pin from its tie and joins it to the logic, and joins the reset pin to the
 nearest reset leaf with room, or leaves it tied high for a register

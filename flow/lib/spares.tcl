@@ -83,8 +83,7 @@ proc tie_pins {prefix level pins x y} {
 # up would delay every register below it, as one of the top's buffer chains did by 0.09 ns.
 # The clusters' wires and buffers also delay the leaf's own registers, so a leaf whose registers
 # start a path with less than spare_launch_margin of setup slack takes none. Four clusters on a
-# leaf of the top's merge delayed its count register by 0.17 ns in r32, where the stage's estimate
-# gave that leaf 0.455 ns and the extraction 0.142 ns.
+# leaf of the top's merge delayed its count register by 0.17 ns in r32.
 set spare_launch_margin 0.5
 
 # worst setup slack of the paths that a register starts, on the stage's estimate
@@ -236,7 +235,17 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion
-estimate_parasitics -global_routing
+
+# the leaves are timed on the extraction that SPARES_EXTRACTION names, where a level has one, and
+# else on the global routes. The top names its fill stage's, which the routed ECO changes only by
+# diodes: on the global routes the merge's leaf read 0.531 ns in r33, and 0.209 ns extracted.
+if {[info exists ::env(SPARES_EXTRACTION)] && $::env(SPARES_EXTRACTION) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPARES_EXTRACTION)_$corner.spef
+    }
+} else {
+    estimate_parasitics -global_routing
+}
 
 set spare_tree_nets [ungated_leaves]
 set spare_joined_nets [dict create]
