@@ -4,19 +4,19 @@ mer_part,bench_lost_reports,0
 mer_part,bench_report_burst_pct,100
 mer_part,bench_traffic_end_ns,433538
 mer_part,bench_traffic_start_ns,376223
-mer_part,cell_area_um2,438765
-mer_part,core_area_um2,801965
-mer_part,die_area_um2,829544
-mer_part,excepted_endpoints,7594
+mer_part,cell_area_um2,444078
+mer_part,core_area_um2,805594
+mer_part,die_area_um2,833231
+mer_part,excepted_endpoints,7610
 mer_part,exceptions,19
-mer_part,hold_slack_ns,0.041804
+mer_part,hold_slack_ns,0.046304
 mer_part,max_delays_ns,47.5
 mer_part,period_ns,7.5
-mer_part,power_mw,18.6066
-mer_part,setup_slack_ns,0.081331
-mer_part,synth_cells,19773
-mer_part,timed_endpoints,20926
-mer_part,wire_length_um,1.04089e+06
+mer_part,power_mw,18.5191
+mer_part,setup_slack_ns,0.084234
+mer_part,synth_cells,19822
+mer_part,timed_endpoints,21165
+mer_part,wire_length_um,1.04672e+06
 mer_top,bench_cycles,59761
 mer_top,bench_lost_reports,0
 mer_top,bench_report_burst_pct,100
