@@ -22,16 +22,16 @@ mer_top,bench_lost_reports,0
 mer_top,bench_report_burst_pct,100
 mer_top,bench_traffic_end_ns,433538
 mer_top,bench_traffic_start_ns,376223
-mer_top,cell_area_um2,284971
-mer_top,core_area_um2,4.31504e+06
-mer_top,die_area_um2,4.38824e+06
-mer_top,excepted_endpoints,5752
+mer_top,cell_area_um2,284848
+mer_top,core_area_um2,4.31274e+06
+mer_top,die_area_um2,4.38591e+06
+mer_top,excepted_endpoints,5770
 mer_top,exceptions,23
-mer_top,hold_slack_ns,0.050739
+mer_top,hold_slack_ns,0.071096
 mer_top,max_delays_ns,47.5
 mer_top,period_ns,7.5
-mer_top,power_mw,82.7014
-mer_top,setup_slack_ns,0.064451
+mer_top,power_mw,82.4125
+mer_top,setup_slack_ns,0.185436
 mer_top,synth_cells,5809
-mer_top,timed_endpoints,16436
-mer_top,wire_length_um,1.41246e+06
+mer_top,timed_endpoints,16445
+mer_top,wire_length_um,1.41752e+06
