@@ -189,3 +189,6 @@ What is open
   stage's fanout buffers in r29, and the stage was not changed.
 - The derivative's next pass was not run to its end, and its partition of
   r30 predates both changes of the extracted-repair stage.
+
+Runs r33 to r35 close the first two items, and run r34 is the derivative's next
+pass (``runs/r33-clock-and-spares.rst``).

@@ -57,6 +57,13 @@ r30    mer8_part detailed route         -0.317   -102.087  0.049  0         0   
 r31    mer_part  sign-off, extracted    -0.131   -0.886    0.042  --        0     --, 444,030
 r32    mer_part  sign-off, extracted    0.158    0.000     0.042  --        0     --, 444,060
 r32    mer_top   sign-off, extracted    -0.025   -0.025    0.069  --        0     --, 284,880
+r33    mer_part  sign-off, extracted    0.084    0.000     0.046  --        0     --, 444,078
+r33    mer_top   sign-off, extracted    0.003    0.000     0.059  --        0     --, 284,848
+r34    mer8_part sign-off, extracted    0.019    0.000     0.038  --        0     --, 844,536
+r34    mer8_top  sign-off, extracted    0.182    0.000     0.029  --        0     --, 328,446
+r35    mer_top   sign-off, extracted    0.185    0.000     0.071  --        0     --, 284,848
+r36    mer_part  sign-off, extracted    0.084    0.000     0.046  --        0     --, 444,078
+r36    mer_top   sign-off, extracted    0.185    0.000     0.071  --        0     --, 284,848
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -103,8 +110,11 @@ chain of stages and ECOs from clean checkouts of ``59fb647``, ``c1a1bf3``
 and ``f36f6cf``, r31 and r32 on r29's partition stages up to its detailed
 route, and
 r30 is the derivative's partition; r27's partition, from ``5516919``, is
-the layout of the capacitance attempts. Each run has its record beside
-this table.
+the layout of the capacitance attempts. Runs r33 and r35 add the clock
+tree's repeaters to far registers and the spare stage's leaf rule, r35 on
+r33's partition, and r34 is the derivative's second pass on the same
+stages. Run r36 builds the same layout from an empty folder. Each run has
+its record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and

@@ -11,12 +11,14 @@ hardened levels: the partition `mer_part`, placed four times, and the top
 stream and the register-ring master. The first synthesis set the channels
 per partition to one, so the chip has four channels and ten memories.
 
-Release 1.3 passes the sign-off command at both levels and is not signed
-off. Two targets are missed after three attempts each: the path delay of
-the top's 200 worst paths (83.0% within 5% at best, run r21), and the
-capacitance of each net over 50 um, of which about half lie within 10% of
-extraction at every level (53.2% of the released partition's nets, run
-r13, and 53.8% at best with any per-layer values, run r27).
+Release 1.3, and the layout of the RTL repaired after it (run r36), pass
+the sign-off command at both levels and are not signed off. Two targets
+are missed after three attempts each: the path delay of the top's 200
+worst paths (83.0% within 5% at best, run r21), and the capacitance of
+each net over 50 um, of which about half lie within 10% of extraction at
+every level (53.2% of the released partition's nets, run r13, 52.7% of the
+repaired partition's, run r36, and 53.8% at best with any per-layer
+values, run r27).
 
 Release 1.1 added a report limit to each channel bank by a functional ECO
 on release 1.0's partition. Release 1.2 completes the partition's scan and
@@ -72,25 +74,40 @@ that the host did not address. The bench's `late_readback` (on the
 derivative, whose channel bit shows the fault) and `threshold_load` and the
 netlist check of the walk memories' pins fail on
 release 1.3's RTL and pass on the repaired one. The repaired RTL was laid
-out through release 1.3's chain of stages and ECOs in runs r29, r31 and
-r32, each one `make signoff RELEASE=1` from a clean checkout
-(`runs/r29-rtl-repairs.rst`). The partition's extracted-repair stage took a
-delay cell for a fanout split and sized the `scan_en` crossings before the
-functional paths, and both were mended (`c1a1bf3`, `f36f6cf`). In r32 the
-partition meets setup at +0.158 ns and hold at +0.042 ns, and its sign-off
-fails on the slew of one clock pin, 157.3 ps against 150 ps at the typical
-corner, and on its record. The top fails on one setup endpoint of the
-merge, -0.025 ns, on the partition's failed sign-off and on its record, and
-passes its other 29 checks, DRC and LVS among them. The repaired layout is
-therefore not signed off, and release 1.3 at commit `96112d7` stays the
-released design.
+out through release 1.3's chain of stages and ECOs in runs r29, r31 to
+r33, r35 and r36, each one `make signoff RELEASE=1` (`runs/r29-rtl-repairs.rst`,
+`runs/r33-clock-and-spares.rst`). The partition's extracted-repair stage
+took a delay cell for a fanout split and sized the `scan_en` crossings
+before the functional paths, and both were mended (`c1a1bf3`, `f36f6cf`).
+The clock tree now gives repeaters to registers more than 600 um from their
+leaf, which the ring domain's reset synchronizers were (`e24206a`), and the
+spare stage keeps the clusters' clocks off leaves whose registers start a
+path with less than 0.5 ns of setup slack, timed at the top on the fill
+stage's extraction (`6b427cc`, `4a4cb1c`). In run r35 both levels give
+SIGNOFF PASS, the partition with 30 checks passed and the top with 31, in
+the runs that recorded their figures with `--record`, and every project
+check passes but the correlation targets below. The partition meets setup
+at +0.084 ns and hold at +0.046 ns, the top at +0.185 ns and +0.071 ns, and
+flat timing across the hierarchy at +0.084 ns and +0.050 ns. Run r36, one
+`make signoff RELEASE=1` from a clean clone of `e094f56` with an empty
+build folder, took the records (`19aeb14`, `eda1b4a`) by a pull before its
+first sign-off step and passed 18 of its 19 steps in 89 minutes. Both
+levels give SIGNOFF PASS with the release bars, the partition with 31
+checks passed and the top with 32, and its final databases are r35's byte
+for byte. The step that failed is the partition's correlation, whose two
+targets stand in `signoff/pending`, so the repaired layout is not signed
+off.
+
+The repaired layout is built by the same chain as release 1.3, with release
+1.1's functional ECO, release 1.2's scan and spare ECO stages and the top's
+routed ECO, so every ECO script and patch in the tree is still in use. The release 1.3 databases of commit `96112d7` stay as released.
 
 Coupar-MER8 is the eight-channel derivative of the requirements, built in
 this repository from the same RTL and to be released as 2.0: four
 partitions `mer8_part` of two channels each under the top `mer8_top`, with
-18 memories. It is not signed off. Its first full pass ran in r26, and its
-partition was built again from the repaired RTL in r30; the section on the
-derivative below says what stands and what is open. Release 1.3 is
+18 memories. It is not signed off. Its first full pass ran in r26 and its
+second in r34, on the repaired RTL, in which its partition closed; the
+section on the derivative below says what stands and what is open. Release 1.3 is
 unchanged by it.
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
@@ -137,6 +154,32 @@ them in run r21 with the same figures. The top's values are fit and judged
 on the same routed database, and the released top's stages were built with
 the earlier values and were not run again with the new ones.
 
+### The repaired layout
+
+The figures below come from run r35 and its two record runs, on the
+layout that the current commit builds from the repaired RTL. Run r36 built
+the same final databases byte for byte and gave the same timing and
+correlation figures. Targets that
+the table above gives and this one leaves out were not measured again.
+
+| target | measured on the repaired layout | run |
+|---|---|---|
+| die area | `mer_part` 867.84 x 960.12 um, 833,231 um2; die 3,625.92 x 1,209.60 um, 4,385,913 um2 | r35 |
+| core clock, slow corner | setup slack at sign-off `mer_part` +0.084 ns, `mer_top` +0.185 ns; flat +0.084 ns | r35 |
+| hold, fast corner | at sign-off `mer_part` +0.046 ns, `mer_top` +0.071 ns; flat +0.050 ns | r35 |
+| clock slew | worst clock pin of the partition 91.5 ps against 150 ps at the typical corner | r35 |
+| coverage of the RTL | `mer_part` 99.3% of lines and 98.2% of branches, `mer_top` 99.2% and 98.4% | r35 |
+| mutants | `mer_part` 27 of 30 and 20 of 20, `mer_top` 28 of 30 and 20 of 20 | r35 |
+| full scan | shift simulation passes through the partition's 8 chains and the top's 36 with the partitions | r35 |
+| spare cells | `mer_part` 21 clusters, 1.33%, farthest register 165.5 um (limit 220 um); `mer_top` 18 clusters, 1.78%, farthest register 237.5 um (limit 300 um) | r35 |
+| partition cells | 19,822 synthesized, 24,037 placed | r35 |
+| top's own cells | 5,809 synthesized, 11,358 placed | r35 |
+| static IR drop per rail | `mer_part` 0.198% on VSS, `mer_top` 0.084% (sign-off, workload); both levels together 0.280% on VSS (`make ir-shares`); power 18.52 mW a partition, 82.41 mW at the top | r35 |
+| RC correlation | partition nets 52.7% of 5,960 within 10%, paths 196 of 200 within 5%, missed (open items) | r35 |
+| stage margins against extracted timing | none in either mode at either level | r35 |
+| DRC, LVS, antennas | clean at both levels; the kit's extra rule decks clean on the partition's GDS; the strict antenna deck clean on the top's GDS | r35 |
+| slew, capacitance, fanout | within limits at both levels | r35 |
+
 ## The eight-channel derivative
 
 Coupar-MER8 keeps the function, clocks, modes, port prefixes and port
@@ -153,9 +196,9 @@ no die goal yet.
 Release 1.3 stays as released at commit `96112d7`. The derivative's
 modules stand apart from `rtl/*.v`, and the per-channel apply elaborates to
 release 1.3's logic with one channel (run r22). The RTL repairs and the
-changes of the extracted-repair stage (`c1a1bf3`, `f36f6cf`) are inputs
-of release 1.3's stages too, so `make signoff` at a later commit builds the
-repaired layout of run r32 and not release 1.3's databases.
+changes of the later stages are inputs of release 1.3's stages too, so
+`make signoff` at a later commit builds the repaired layout of runs r35 and
+r36 and not release 1.3's databases.
 
 | item | figure | run |
 |---|---|---|
@@ -167,13 +210,15 @@ repaired layout of run r32 and not release 1.3's databases.
 | coverage, mutants | `mer8_top` 99.19% of lines, 98.43% of branches, mutants 26 of 30 and 20 of 20, on the repaired RTL; `mer8_part` 99.27% and 98.26% | `make ci` at `8e43918` |
 | coverage, mutants of the first pass | `mer8_part` 99.26% and 98.24%, mutants 27 of 30 and 17 of 20 | r26 |
 | bench on the repaired RTL | `late_readback` (a readback that meets the next capture, shot n whole with 128 words and the next shots delivered) and `threshold_load` (exact counts across a load that changes alpha and offset) pass on every level; both fail on release 1.3's RTL | `make ci` at `8e43918` |
-| partition from the repaired RTL | routed to GDS and views in 40 minutes, detailed route setup -0.317 ns on the flow's figure with `scan_en` free; its sign-off was stopped before it ended | r30 |
-| partition on its own wire values | 49.8% of 11,302 nets within 10% of extraction, 51.2% with per-layer values fit to them, missed; paths 200 of 200 within 5% | r30 |
-| partition sign-off | setup -0.294 ns at the slow corner on 11 endpoints, two memory pins over their slew and load limits, no figures recorded; the other 26 checks pass, DRC with the kit's extra decks, LVS, gate-level simulation and mutants among them | r26 |
+| partition on its own wire values | 49.8% of 11,302 nets within 10% of extraction, 51.2% with per-layer values fit to them, missed; paths 200 of 200 within 5% | r30, r34 |
+| partition sign-off, second pass | setup +0.019 ns at the slow corner, hold +0.038 ns, every slew, load and fanout limit met, stage margins pass; the sign-off failed only on the pending rows that the run closed and on its record | r34 |
+| partition sign-off, first pass | setup -0.294 ns at the slow corner on 11 endpoints, two memory pins over their slew and load limits, no figures recorded; the other 26 checks pass, DRC with the kit's extra decks, LVS, gate-level simulation and mutants among them | r26 |
 | top at placement (DV-1) | worst functional endpoint, the report stream's `capture1[11]`, +0.141 ns against the margin of 0.15 ns; the two failing endpoints are `scan_en` pins | r26 |
 | top at global route | no overflow, setup -2.252 ns (flow's figure, `scan_en` paths) | r26 |
-| top sign-off | one endpoint misses setup by 0.013 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 2.78 ns against 1.2 ns, one clock-slew, one slew and one fanout miss, the partition not signed off, no figures recorded; DRC and LVS pass with the partition taken as a black box on its own passed run; the other checks pass | r26 |
-| flat timing on the routed die (DV-1) | slow corner -0.294 ns on 36 endpoints, all the partitions' echo-table gates; `rpt_ready` +0.173 ns, the report buffers' inputs +1.888 ns; fast corner hold +0.007 ns | r26 |
+| top sign-off, second pass | setup +0.182 ns, hold +0.029 ns; the ring clock's port skew is 2.311 ns against 1.2 ns, the ring tap's copy drives 21 loads with 2.325 ns of slew at its input, one memory output carries 68.69 fF against 64 fF, the partition not signed off in the same run, no figures recorded; DRC and LVS pass; the other checks pass | r34 |
+| flat timing on the routed die (DV-1), second pass | slow corner setup +0.019 ns, fast corner hold +0.029 ns, both modes | r34 |
+| top sign-off, first pass | one endpoint misses setup by 0.013 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 2.78 ns against 1.2 ns, one clock-slew, one slew and one fanout miss, the partition not signed off, no figures recorded | r26 |
+| flat timing on the routed die (DV-1), first pass | slow corner -0.294 ns on 36 endpoints, all the partitions' echo-table gates; fast corner hold +0.007 ns | r26 |
 
 The derivative has its own build target, `make signoff-mer8`, which builds
 both levels from a clean checkout and runs both sign-offs and the project's
@@ -184,20 +229,23 @@ failed steps (flat timing, the clock report and the hand-off) stopped on
 faults of the project's checks, which `477ef88` mends. They ran again on
 the run's databases after it: the hand-off passed, flat timing fails on the
 partition's setup miss alone, and the clock report on the spare clusters'
-clocks.
+clocks. The second pass, run r34, built both levels from the repaired RTL
+with the current stages in 95 minutes, on r30's partition stages up to its
+detailed placement: 10 steps passed and 6 failed
+(`runs/r33-clock-and-spares.rst`). The partition closed: its sign-off
+then gave SIGNOFF PASS with 28 checks passed on r34's databases, in the run
+that recorded its figures with `--record`. The top fails on the items
+below.
 
 Open for the derivative, besides every row of `signoff/pending` that names
 a `mer8_` level:
 
-- The partition's repair after extraction worked on `scan_en` crossings
-  first, which the flow times on a fifth of the core period and which
-  cannot be met across the derivative, and 23 endpoints met a stage margin
-  and end below zero (r26). The stage now sizes setup with `scan_en` held
-  first (`f36f6cf`), and the derivative has not been built with it.
 - The top's ring tap is balanced against the partitions' ring registers,
-  and its delay buffers put the ring master at 6.5 ns against a mean of
-  3.7 ns. The report stream's clock gates are clocked about 0.86 ns before
-  the top's mean. Both need a change of the top's clock tree (r24, r26).
+  and its delay buffers put the ring master's `frame_addr[6]` at 6.19 ns
+  against a mean of 3.88 ns (r34). Timing repair made a copy of the ring
+  tap that drives 21 loads. Both need a change of the top's clock tree.
+- The strict antenna deck finds 20 violations on the top's GDS (r34); the
+  derivative's top has no routed ECO stage with an antenna margin.
 - The partitions' source latency in `constraints/mer8_part.*.sdc` is
   `mer_part`'s 1.2 ns, where the built tree gives 1.52 ns at the slow
   corner, and the report buffers lead the top's registers by 0.44 ns
@@ -207,8 +255,8 @@ a `mer8_` level:
   paths fail the correlation on the `scan_en` crossings alone.
 - The top's IR pass stops on pins that do not hold the workload's toggle
   density (5.7% against the check's 5%); the cause is not found.
-- `runs/signoff.csv` has no figures of either derivative level; they are
-  to be recorded once the levels close.
+- `runs/signoff.csv` has no figures of the derivative's top; they are to
+  be recorded once the level closes.
 - `rtl/mer8/mer8_top.v` repeats `rtl/mer_top.v` with the partition module
   and the channel count changed, so that release 1.3's netlist stays as it
   is; `flow/lib/global_place_timing.tcl` repeats the stock placement stage
@@ -269,9 +317,9 @@ each placement to the floorplan and scan targets, shows that check failing
 on a broken floorplan, checks that no register on the walk memories' pins
 has an asynchronous clear in both partitions' netlists and fails on a copy
 with one (`make memory-pins-levels`), and runs `signoff run --early` on
-each level. On a clean clone of `fd2a272` with an empty HOME it passed 14 of
-14 steps in 19 minutes, with trials of the extracted-repair stage and a
-stage-slack run of up to eight threads beside it. The
+each level. On a clean clone of `065cc7c` with an empty HOME it passed 14 of
+14 steps in 20 minutes, with the release run r36 on eight threads beside
+it. The
 flow steps and the bench steps run in two lanes side by side. Its last
 line counts the steps that passed and failed.
 
@@ -310,8 +358,10 @@ release run does.
 `mer8_part` from its RTL to GDS and views, then `mer8_top` on those views
 beside the partition's sign-off, its correlation and stage margins, and
 then the top's sign-off, IR shares and hand-off beside the strict antenna
-deck and the other checks, each on the derivative's levels. Its one run
-took 251 minutes on eight threads (run r26).
+deck and the other checks, each on the derivative's levels. Its first run
+took 251 minutes on eight threads (run r26); the second took 95 minutes on
+four threads, with r30's partition stages up to detailed placement kept
+(run r34).
 
 `make decks-top` runs the kit's extra rule decks on the top's GDS with the
 sign-off command's drc check alone, since `make signoff` leaves them out at
@@ -346,15 +396,18 @@ with a third of the free tracks held back does no better
 derivative follow, those of the sign-off under the level's name and those of
 the project's checks under the check's name. Besides that:
 
-- The repaired layout (run r32) misses one item at each level besides its
-  record. The partition's ring tree leaves the core-reset copy of
-  the ring node about 900 um from its leaf buffer, at 157.3 ps of clock
-  slew against 150 ps at the typical corner. The top's merge path to
-  `u_merge/write_data[25]` stood at +0.142 ns on the routed ECO's flat
-  query at `12_fill` and ends at -0.025 ns, so it lost its slack in the
-  routed ECO or the spare stage. The derivative's next pass stopped at its
-  partition, which was built before both changes of the extracted-repair
-  stage (`runs/r29-rtl-repairs.rst`).
+- The repaired layout's records were written from run r35 with
+  `--record`, in sign-off runs of their own after that run's make target
+  had failed on the rows it closed. Its excepted endpoints moved with the
+  layout (7,616 in r32 and 7,610 in r33 and r35 at the partition, 5,748 in
+  r32 and 5,770 in r33 and r35 at the top), and which endpoints are new
+  against release 1.3 was not listed.
+- The spare stage's leaf rule reads the partition's leaves on the global
+  routes' estimate, which read the top's merge leaf 0.32 ns above its
+  extraction in r33; the partition has no extraction of its scan ECO's
+  database to read instead. The kit's extra rule decks ran clean on the
+  repaired partition's GDS in its record run of r35, and were not run on
+  the repaired top's (`make decks-top`).
 - The global-route stage releases the hold delay cells before its own
   `repair_design`, as the extracted-repair stage did before `c1a1bf3`. No
   delay cell was found among that stage's fanout buffers in r29, and the
@@ -380,8 +433,9 @@ the project's checks under the check's name. Besides that:
   stage after it came out byte for byte in each rebuild so far
   (`runs/release-1.3.rst`).
 - The top's spare registers hang on leaves that already had other sinks,
-  and the farthest cluster buffer lies 368.3 um from its leaf, since the
-  top's register trees had only 24 leaves with room. The spare registers of
+  since the top's register trees have few leaves with room: in r35 the 18
+  clusters share 9 leaves, and the farthest cluster buffer lies 638.2 um
+  from its leaf's nearest pin. On release 1.3's top the spare registers of
   seven clusters are clocked more than 0.2 ns after their neighbours at the
   slow corner (`make clock-report`, run r21). No metal-only change on the
   spares has been tried at either level.
