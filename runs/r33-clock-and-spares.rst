@@ -155,7 +155,11 @@ Its final databases of both levels are r35's byte for byte, and its
 sign-off figures, flat timing and correlation are r35's. The failed step is
 the partition's correlation (52.7% of 5,960 nets, 196 of 200 paths), whose
 targets stand in ``signoff/pending``, so the repaired layout passes the
-sign-off command and is not signed off.
+sign-off command and is not signed off. ``make decks-top`` then ran the
+kit's extra rule decks on r36's top GDS, the partition taken as a black box
+on its passed run::
+
+    PASS  drc          3 of 3 items passed, 1619 s
 
 What failed or was not checked
 ------------------------------
@@ -171,6 +175,5 @@ What failed or was not checked
   a leaf at 0.003 ns.
 - Which endpoints the excepted-endpoint counts gained against release 1.3
   was not listed.
-- The kit's extra rule decks were not run on the top's GDS.
 - r33 and r35 each shared the machine with r34, and the load reached 20
   on 15 cores for some minutes; no figure here depends on the load.

@@ -177,7 +177,7 @@ the table above gives and this one leaves out were not measured again.
 | static IR drop per rail | `mer_part` 0.198% on VSS, `mer_top` 0.084% (sign-off, workload); both levels together 0.280% on VSS (`make ir-shares`); power 18.52 mW a partition, 82.41 mW at the top | r35 |
 | RC correlation | partition nets 52.7% of 5,960 within 10%, paths 196 of 200 within 5%, missed (open items) | r35 |
 | stage margins against extracted timing | none in either mode at either level | r35 |
-| DRC, LVS, antennas | clean at both levels; the kit's extra rule decks clean on the partition's GDS; the strict antenna deck clean on the top's GDS | r35 |
+| DRC, LVS, antennas | clean at both levels; the kit's extra rule decks clean on the partition's GDS (r35's record run) and on the top's (`make decks-top` on r36's GDS, 27 minutes); the strict antenna deck clean on the top's GDS | r35, r36 |
 | slew, capacitance, fanout | within limits at both levels | r35 |
 
 ## The eight-channel derivative
@@ -405,9 +405,7 @@ the project's checks under the check's name. Besides that:
 - The spare stage's leaf rule reads the partition's leaves on the global
   routes' estimate, which read the top's merge leaf 0.32 ns above its
   extraction in r33; the partition has no extraction of its scan ECO's
-  database to read instead. The kit's extra rule decks ran clean on the
-  repaired partition's GDS in its record run of r35, and were not run on
-  the repaired top's (`make decks-top`).
+  database to read instead.
 - The global-route stage releases the hold delay cells before its own
   `repair_design`, as the extracted-repair stage did before `c1a1bf3`. No
   delay cell was found among that stage's fanout buffers in r29, and the
