@@ -101,7 +101,7 @@ $(eval $(call stage_inputs,3_floorplan,$(FLOW_LIB) $(SDC) flow/lib/floorplan.tcl
 $(eval $(call stage_inputs,4_macros_pins,$(FLOW_LIB) flow/lib/macros_pins.tcl,$(BUILD_DIR)/3_floorplan.odb))
 $(eval $(call stage_inputs,5_power_grid,$(FLOW_LIB) flow/lib/power_grid.tcl,$(BUILD_DIR)/4_macros_pins.odb))
 $(eval $(call stage_inputs,6_global_place,$(FLOW_LIB) $(SDC) flow/lib/global_place.tcl,$(BUILD_DIR)/5_power_grid.odb))
-$(eval $(call stage_inputs,7_detail_place,$(FLOW_LIB) $(SDC) flow/lib/detail_place.tcl,$(BUILD_DIR)/6_global_place.odb))
+$(eval $(call stage_inputs,7_detail_place,$(FLOW_LIB) $(SDC) flow/lib/detail_place.tcl flow/lib/test_controls.tcl,$(BUILD_DIR)/6_global_place.odb))
 
 $(eval $(call stage_inputs,8_clock_tree,$(FLOW_LIB) $(SDC) flow/lib/clock_tree.tcl,$(BUILD_DIR)/7_detail_place.odb))
 $(eval $(call stage_inputs,9_global_route,$(FLOW_LIB) $(SDC) flow/lib/global_route.tcl,$(BUILD_DIR)/8_clock_tree.odb))

@@ -15,6 +15,39 @@ foreach tie [list $tech_tie_high $tech_tie_low] {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 repair_design
+
+# buffers of a test control's tree that drive long wires take a stronger cell, so that their
+# stage delays rest on the drive and not on the wire's estimated capacitance
+if {[info exists place_control_drive]} {
+    source flow/lib/test_controls.tcl
+    dict for {port_name steps} $place_control_drive {
+        lassign [control_loads $port_name] pins buffers
+        set sized 0
+        foreach name $buffers {
+            set inst [[ord::get_db_block] findInst $name]
+            set xs {}
+            set ys {}
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set extent [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+            set target ""
+            foreach {length cell} $steps {
+                if {$extent >= $length} {
+                    set target $cell
+                }
+            }
+            if {$target ne "" && [[$inst getMaster] getName] ne $target} {
+                replace_cell $name $target
+                incr sized
+            }
+        }
+        utl::report "$port_name: $sized of [llength $buffers] buffers sized for their wire"
+    }
+}
 if {$place_repair_timing} {
     repair_timing -setup -setup_margin [dict get $stage_setup_margins placement] -repair_tns 100 -max_passes 5
 }

@@ -62,6 +62,11 @@ set place_density 0.62
 set place_port_buffer sg13g2_buf_4
 set place_repair_timing 1
 
+# placement sizes scan_en's buffers by the wire that they drive: 150 um or more takes sg13g2_buf_8,
+# and 400 um or more sg13g2_buf_16. Behind buffers of one to four that drove up to 870 um, the
+# global-route estimate put scan_en's crossings to the ring synchronizers 5.5% above extraction.
+set place_control_drive {scan_en {150 sg13g2_buf_8 400 sg13g2_buf_16}}
+
 # global routing: capacity kept free on each layer for the detailed router, most on Metal2,
 # which the cells' pins crowd, and least on Metal4 and Metal5
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
