@@ -297,6 +297,16 @@ the memories' views at both, so that slew, load, setup and hold are repaired
 at both corners. Placement first gives every constant input a tie cell of
 its own, since synthesis maps all constants of a module to one tie cell.
 
+After electrical repair, placement sizes the buffers of ``scan_en``'s tree
+by the wire that each drives, measured as the half-perimeter of its net. A
+buffer that drives 150 um or more takes ``sg13g2_buf_8``, and one that
+drives 400 um or more takes ``sg13g2_buf_16``. Repair alone left buffers of
+drive one to four on nets of up to 870 um by the west edge, where the
+global-route estimate of the wire runs 10 to 26% above extraction. Behind
+those buffers the crossings from ``scan_en`` to the scan enables of the ring
+domain's reset synchronizers read 5.5% long against extraction, outside the
+path-delay target. The derivative's partition reads the same setting.
+
 The clock tree uses the kit's clock buffers with leaves of at most eight
 sinks, for the fanout limit of 8, and a buffer every 100 um on the trunks.
 The tree builder hangs a register that lies far from every other sink of
