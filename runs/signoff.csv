@@ -4,19 +4,19 @@ mer8_part,bench_lost_reports,0
 mer8_part,bench_report_burst_pct,100
 mer8_part,bench_traffic_end_ns,539978
 mer8_part,bench_traffic_start_ns,482663
-mer8_part,cell_area_um2,844536
+mer8_part,cell_area_um2,845215
 mer8_part,core_area_um2,1.57106e+06
 mer8_part,die_area_um2,1.6096e+06
 mer8_part,excepted_endpoints,14214
 mer8_part,exceptions,19
-mer8_part,hold_slack_ns,0.038436
+mer8_part,hold_slack_ns,0.035431
 mer8_part,max_delays_ns,47.5
 mer8_part,period_ns,7.5
-mer8_part,power_mw,34.8876
-mer8_part,setup_slack_ns,0.019034
+mer8_part,power_mw,34.8853
+mer8_part,setup_slack_ns,0.096048
 mer8_part,synth_cells,38752
 mer8_part,timed_endpoints,40024
-mer8_part,wire_length_um,1.92953e+06
+mer8_part,wire_length_um,1.92944e+06
 mer_part,bench_cycles,59761
 mer_part,bench_lost_reports,0
 mer_part,bench_report_burst_pct,100
