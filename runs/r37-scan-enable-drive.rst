@@ -124,6 +124,11 @@ top setup, hold at sign-off              +0.185, +0.071 ns     +0.024, +0.072 ns
 flat setup, hold                         +0.084, +0.050 ns     +0.024, +0.049 ns
 ======================================== ===================== =====================
 
+The runs that recorded r37's figures with ``--record`` (``2d58e17``) give
+SIGNOFF PASS at both levels, with 30 and 31 checks passed. After a pull of
+those records, ``make signoff-part`` and ``make signoff-top`` with
+``RELEASE=1`` on r37's databases give SIGNOFF PASS with 31 and 32.
+
 The top is built again on the partition's new views and lands closer: its
 worst setup path, ``u_merge/g_link[3].u_link/count[0]`` to
 ``u_merge/write_data[25]``, reads +0.025 ns in the routed ECO's flat timing
@@ -154,7 +159,8 @@ strict antenna violations at the top     20                    16
 flat hold, slow corner                   met                   -0.018 ns
 ======================================== ===================== =====================
 
-``mer8_part`` gives SIGNOFF PASS with 29 checks passed. The top fails on
+``mer8_part`` gives SIGNOFF PASS with 29 checks passed, and with 28 in the
+run that recorded its figures with ``--record`` (``c3d393f``). The top fails on
 the rows that ``signoff/pending`` holds for it, with r38's figures, and on
 the row ``mer8_top:levels``, which nothing failed under any more and which
 went. Flat timing misses hold on three of the top's port registers,
@@ -168,6 +174,12 @@ What failed or went unchecked
 * r37's two failed steps are the top's sign-off, on its record alone
   (setup +0.024 ns against the recorded +0.185 ns), and the partition's
   correlation, on the net target that ``signoff/pending`` holds.
+* The first ``make decks-top`` on r37's GDS ran while the partition's
+  record run was rewriting its sign-off folder. With no passed partition
+  beside it, the deck read the partition's memories inside and failed on
+  3,072 markers of ``metal1_pin_Offgrid`` in the partitions' memory
+  corners, the off-grid memory pins of run r24. Run again beside the partition's passed release run, it
+  passes 862 rules in 31 minutes, with the partition as a black box.
 * The tree of trial A is not in the repository, and its figures rest on
   that one trial.
 * r38's six failed steps are the partition's correlation (nets), the top's

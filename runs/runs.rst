@@ -64,6 +64,10 @@ r34    mer8_top  sign-off, extracted    0.182    0.000     0.029  --        0   
 r35    mer_top   sign-off, extracted    0.185    0.000     0.071  --        0     --, 284,848
 r36    mer_part  sign-off, extracted    0.084    0.000     0.046  --        0     --, 444,078
 r36    mer_top   sign-off, extracted    0.185    0.000     0.071  --        0     --, 284,848
+r37    mer_part  sign-off, extracted    0.104    0.000     0.044  --        0     --, 443,472
+r37    mer_top   sign-off, extracted    0.024    0.000     0.072  --        0     --, 285,236
+r38    mer8_part sign-off, extracted    0.096    0.000     0.035  --        0     --, 845,215
+r38    mer8_top  sign-off, extracted    0.182    0.000     0.020  --        0     --, 327,031
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -113,7 +117,9 @@ r30 is the derivative's partition; r27's partition, from ``5516919``, is
 the layout of the capacitance attempts. Runs r33 and r35 add the clock
 tree's repeaters to far registers and the spare stage's leaf rule, r35 on
 r33's partition, and r34 is the derivative's second pass on the same
-stages. Run r36 builds the same layout from an empty folder. Each run has
+stages. Run r36 builds the same layout from an empty folder. Run r37
+builds the layout with ``scan_en``'s buffers sized at placement from an
+empty folder, and r38 is the derivative's third pass on it. Each run has
 its record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The

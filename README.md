@@ -11,13 +11,13 @@ hardened levels: the partition `mer_part`, placed four times, and the top
 stream and the register-ring master. The first synthesis set the channels
 per partition to one, so the chip has four channels and ten memories.
 
-Release 1.3, and the layout of the RTL repaired after it (run r36), pass
+Release 1.3, and the layout of the RTL repaired after it (run r37), pass
 the sign-off command at both levels and are not signed off. Two targets
 are missed after three attempts each: the path delay of the top's 200
 worst paths (83.0% within 5% at best, run r21), and the capacitance of
 each net over 50 um, of which about half lie within 10% of extraction at
-every level (53.2% of the released partition's nets, run r13, 52.7% of the
-repaired partition's, run r36, and 53.8% at best with any per-layer
+every level (53.2% of the released partition's nets, run r13, 53.1% of the
+repaired partition's, run r37, and 53.8% at best with any per-layer
 values, run r27).
 
 Release 1.1 added a report limit to each channel bank by a functional ECO
@@ -75,28 +75,32 @@ derivative, whose channel bit shows the fault) and `threshold_load` and the
 netlist check of the walk memories' pins fail on
 release 1.3's RTL and pass on the repaired one. The repaired RTL was laid
 out through release 1.3's chain of stages and ECOs in runs r29, r31 to
-r33, r35 and r36, each one `make signoff RELEASE=1` (`runs/r29-rtl-repairs.rst`,
-`runs/r33-clock-and-spares.rst`). The partition's extracted-repair stage
+r33 and r35 to r37, each one `make signoff RELEASE=1`
+(`runs/r29-rtl-repairs.rst`, `runs/r33-clock-and-spares.rst`,
+`runs/r37-scan-enable-drive.rst`). The partition's extracted-repair stage
 took a delay cell for a fanout split and sized the `scan_en` crossings
 before the functional paths, and both were mended (`c1a1bf3`, `f36f6cf`).
 The clock tree now gives repeaters to registers more than 600 um from their
 leaf, which the ring domain's reset synchronizers were (`e24206a`), and the
 spare stage keeps the clusters' clocks off leaves whose registers start a
 path with less than 0.5 ns of setup slack, timed at the top on the fill
-stage's extraction (`6b427cc`, `4a4cb1c`). In run r35 both levels give
-SIGNOFF PASS, the partition with 30 checks passed and the top with 31, in
-the runs that recorded their figures with `--record`, and every project
-check passes but the correlation targets below. The partition meets setup
-at +0.084 ns and hold at +0.046 ns, the top at +0.185 ns and +0.071 ns, and
-flat timing across the hierarchy at +0.084 ns and +0.050 ns. Run r36, one
-`make signoff RELEASE=1` from a clean clone of `e094f56` with an empty
-build folder, took the records (`19aeb14`, `eda1b4a`) by a pull before its
-first sign-off step and passed 18 of its 19 steps in 89 minutes. Both
-levels give SIGNOFF PASS with the release bars, the partition with 31
-checks passed and the top with 32, and its final databases are r35's byte
-for byte. The step that failed is the partition's correlation, whose two
-targets stand in `signoff/pending`, so the repaired layout is not signed
-off.
+stage's extraction (`6b427cc`, `4a4cb1c`). Placement sizes the buffers of
+`scan_en`'s tree by the wire that they drive, since weak buffers on long
+nets put the partition's crossings into the ring domain 5.5% above
+extraction on the global-route estimate (`5ba99b0`). Run r37, one `make
+signoff RELEASE=1` from a clean clone of `5ba99b0` with an empty build
+folder, passed 17 of its 19 steps in 75 minutes. The partition meets setup
+at +0.104 ns and hold at +0.044 ns, the top at +0.024 ns and +0.072 ns, and
+flat timing across the hierarchy at +0.024 ns and +0.049 ns. One failed
+step is the top's sign-off, on its record alone, which still held the
+figures of the layout before. The other is the partition's correlation,
+whose net target stands in `signoff/pending`, while its path target passes
+with 200 of 200 paths within 5%. In the runs that recorded r37's figures
+with `--record` (`2d58e17`), both levels give SIGNOFF PASS, the partition
+with 30 checks passed and the top with 31, and with the release bars on
+r37's databases, after a pull of those records, the partition with 31 and
+the top with 32. Since the net target is missed, the repaired layout is not
+signed off.
 
 The repaired layout is built by the same chain as release 1.3, with release
 1.1's functional ECO, release 1.2's scan and spare ECO stages and the top's
@@ -105,10 +109,10 @@ routed ECO, so every ECO script and patch in the tree is still in use. The relea
 Coupar-MER8 is the eight-channel derivative of the requirements, built in
 this repository from the same RTL and to be released as 2.0: four
 partitions `mer8_part` of two channels each under the top `mer8_top`, with
-18 memories. It is not signed off. Its first full pass ran in r26 and its
-second in r34, on the repaired RTL, in which its partition closed; the
-section on the derivative below says what stands and what is open. Release 1.3 is
-unchanged by it.
+18 memories. It is not signed off. Its first full pass ran in r26, its
+second in r34, on the repaired RTL, in which its partition closed, and its
+third in r38; the section on the derivative below says what stands and what
+is open. Release 1.3 is unchanged by it.
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
@@ -156,29 +160,28 @@ the earlier values and were not run again with the new ones.
 
 ### The repaired layout
 
-The figures below come from run r35 and its two record runs, on the
-layout that the current commit builds from the repaired RTL. Run r36 built
-the same final databases byte for byte and gave the same timing and
-correlation figures. Targets that
-the table above gives and this one leaves out were not measured again.
+The figures below come from run r37, its two record runs and its two runs
+with the release bars, on the layout that the current commit builds from
+the repaired RTL. Targets that the table above gives and this one leaves
+out were not measured again.
 
 | target | measured on the repaired layout | run |
 |---|---|---|
-| die area | `mer_part` 867.84 x 960.12 um, 833,231 um2; die 3,625.92 x 1,209.60 um, 4,385,913 um2 | r35 |
-| core clock, slow corner | setup slack at sign-off `mer_part` +0.084 ns, `mer_top` +0.185 ns; flat +0.084 ns | r35 |
-| hold, fast corner | at sign-off `mer_part` +0.046 ns, `mer_top` +0.071 ns; flat +0.050 ns | r35 |
-| clock slew | worst clock pin of the partition 91.5 ps against 150 ps at the typical corner | r35 |
-| coverage of the RTL | `mer_part` 99.3% of lines and 98.2% of branches, `mer_top` 99.2% and 98.4% | r35 |
-| mutants | `mer_part` 27 of 30 and 20 of 20, `mer_top` 28 of 30 and 20 of 20 | r35 |
-| full scan | shift simulation passes through the partition's 8 chains and the top's 36 with the partitions | r35 |
-| spare cells | `mer_part` 21 clusters, 1.33%, farthest register 165.5 um (limit 220 um); `mer_top` 18 clusters, 1.78%, farthest register 237.5 um (limit 300 um) | r35 |
-| partition cells | 19,822 synthesized, 24,037 placed | r35 |
-| top's own cells | 5,809 synthesized, 11,358 placed | r35 |
-| static IR drop per rail | `mer_part` 0.198% on VSS, `mer_top` 0.084% (sign-off, workload); both levels together 0.280% on VSS (`make ir-shares`); power 18.52 mW a partition, 82.41 mW at the top | r35 |
-| RC correlation | partition nets 52.7% of 5,960 within 10%, paths 196 of 200 within 5%, missed (open items) | r35 |
-| stage margins against extracted timing | none in either mode at either level | r35 |
-| DRC, LVS, antennas | clean at both levels; the kit's extra rule decks clean on the partition's GDS (r35's record run) and on the top's (`make decks-top` on r36's GDS, 27 minutes); the strict antenna deck clean on the top's GDS | r35, r36 |
-| slew, capacitance, fanout | within limits at both levels | r35 |
+| die area | `mer_part` 867.84 x 960.12 um, 833,231 um2; die 3,625.92 x 1,209.60 um, 4,385,913 um2 | r37 |
+| core clock, slow corner | setup slack at sign-off `mer_part` +0.104 ns, `mer_top` +0.024 ns; flat +0.024 ns | r37 |
+| hold, fast corner | at sign-off `mer_part` +0.044 ns, `mer_top` +0.072 ns; flat +0.049 ns | r37 |
+| clock slew | worst clock pin of the partition 95.0 ps, of the top 102.0 ps, against 150 ps at the typical corner | r37 |
+| coverage of the RTL | `mer_part` 99.3% of lines and 98.2% of branches, `mer_top` 99.2% and 98.4% | r37 |
+| mutants | `mer_part` 27 of 30 and 20 of 20, `mer_top` 28 of 30 and 20 of 20 | r37 |
+| full scan | shift simulation passes through the partition's 8 chains and the top's 36 with the partitions | r37 |
+| spare cells | `mer_part` 21 clusters, 1.33%, farthest register 165.5 um (limit 220 um); `mer_top` 18 clusters, 1.77%, farthest register 237.5 um (limit 300 um) | r37 |
+| partition cells | 19,822 synthesized, 23,982 placed | r37 |
+| top's own cells | 5,809 synthesized, 11,377 placed | r37 |
+| static IR drop per rail | `mer_part` 0.198% on VSS, `mer_top` 0.080% on VDD (sign-off, workload); both levels together 0.275% on VSS (`make ir-shares`); power 18.51 mW a partition, 82.36 mW at the top | r37 |
+| RC correlation | partition paths 200 of 200 within 5% (ratios 0.983 to 1.031); partition nets 53.1% of 5,969 within 10%, missed (open item) | r37 |
+| stage margins against extracted timing | none in either mode at either level | r37 |
+| DRC, LVS, antennas | clean at both levels; the kit's extra rule decks clean on the partition's GDS (r37's record run) and on the top's (`make decks-top` on r37's GDS, 862 rules, 31 minutes); the strict antenna deck clean on the top's GDS | r37 |
+| slew, capacitance, fanout | within limits at both levels | r37 |
 
 ## The eight-channel derivative
 
@@ -197,8 +200,8 @@ Release 1.3 stays as released at commit `96112d7`. The derivative's
 modules stand apart from `rtl/*.v`, and the per-channel apply elaborates to
 release 1.3's logic with one channel (run r22). The RTL repairs and the
 changes of the later stages are inputs of release 1.3's stages too, so
-`make signoff` at a later commit builds the repaired layout of runs r35 and
-r36 and not release 1.3's databases.
+`make signoff` at a later commit builds the repaired layout of run r37
+and not release 1.3's databases.
 
 | item | figure | run |
 |---|---|---|
@@ -210,13 +213,13 @@ r36 and not release 1.3's databases.
 | coverage, mutants | `mer8_top` 99.19% of lines, 98.43% of branches, mutants 26 of 30 and 20 of 20, on the repaired RTL; `mer8_part` 99.27% and 98.26% | `make ci` at `8e43918` |
 | coverage, mutants of the first pass | `mer8_part` 99.26% and 98.24%, mutants 27 of 30 and 17 of 20 | r26 |
 | bench on the repaired RTL | `late_readback` (a readback that meets the next capture, shot n whole with 128 words and the next shots delivered) and `threshold_load` (exact counts across a load that changes alpha and offset) pass on every level; both fail on release 1.3's RTL | `make ci` at `8e43918` |
-| partition on its own wire values | 49.8% of 11,302 nets within 10% of extraction, 51.2% with per-layer values fit to them, missed; paths 200 of 200 within 5% | r30, r34 |
-| partition sign-off, second pass | setup +0.019 ns at the slow corner, hold +0.038 ns, every slew, load and fanout limit met, stage margins pass; the sign-off failed only on the pending rows that the run closed and on its record | r34 |
+| partition on its own wire values | 50.0% of 11,292 nets within 10% of extraction (r38), 51.2% of r34's with per-layer values fit to them, missed; paths 200 of 200 within 5%, ratios 1.019 to 1.044 | r34, r38 |
+| partition sign-off, third pass | SIGNOFF PASS with 29 checks passed; setup +0.096 ns at the slow corner, hold +0.035 ns, every slew, load and fanout limit met, stage margins pass; mutants 27 of 30 and 17 of 20 | r38 |
 | partition sign-off, first pass | setup -0.294 ns at the slow corner on 11 endpoints, two memory pins over their slew and load limits, no figures recorded; the other 26 checks pass, DRC with the kit's extra decks, LVS, gate-level simulation and mutants among them | r26 |
 | top at placement (DV-1) | worst functional endpoint, the report stream's `capture1[11]`, +0.141 ns against the margin of 0.15 ns; the two failing endpoints are `scan_en` pins | r26 |
 | top at global route | no overflow, setup -2.252 ns (flow's figure, `scan_en` paths) | r26 |
-| top sign-off, second pass | setup +0.182 ns, hold +0.029 ns; the ring clock's port skew is 2.311 ns against 1.2 ns, the ring tap's copy drives 21 loads with 2.325 ns of slew at its input, one memory output carries 68.69 fF against 64 fF, the partition not signed off in the same run, no figures recorded; DRC and LVS pass; the other checks pass | r34 |
-| flat timing on the routed die (DV-1), second pass | slow corner setup +0.019 ns, fast corner hold +0.029 ns, both modes | r34 |
+| top sign-off, third pass | setup +0.182 ns, hold +0.020 ns; the ring clock's port skew is 2.239 ns against 1.2 ns, the ring tap's copy drives 21 loads with 2.251 ns of slew at its input, no figures recorded; DRC and LVS pass; the other checks pass | r38 |
+| flat timing on the routed die (DV-1), third pass | slow corner setup +0.096 ns; hold -0.018 ns at the slow corner on three of the top's port registers behind the second partition's report port, both modes; fast corner hold +0.022 ns | r38 |
 | top sign-off, first pass | one endpoint misses setup by 0.013 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 2.78 ns against 1.2 ns, one clock-slew, one slew and one fanout miss, the partition not signed off, no figures recorded | r26 |
 | flat timing on the routed die (DV-1), first pass | slow corner -0.294 ns on 36 endpoints, all the partitions' echo-table gates; fast corner hold +0.007 ns | r26 |
 
@@ -232,27 +235,35 @@ partition's setup miss alone, and the clock report on the spare clusters'
 clocks. The second pass, run r34, built both levels from the repaired RTL
 with the current stages in 95 minutes, on r30's partition stages up to its
 detailed placement: 10 steps passed and 6 failed
-(`runs/r33-clock-and-spares.rst`). The partition closed: its sign-off
-then gave SIGNOFF PASS with 28 checks passed on r34's databases, in the run
-that recorded its figures with `--record`. The top fails on the items
-below.
+(`runs/r33-clock-and-spares.rst`), and its partition closed. The third
+pass, run r38, is the same target from a clean clone of `5ba99b0` with an
+empty build folder, with `scan_en`'s buffers sized at placement, on six
+threads beside the release run r37. It took 140 minutes, and 10 steps
+passed and 6 failed (`runs/r37-scan-enable-drive.rst`). The partition gives
+SIGNOFF PASS with 29 checks passed, and the run that recorded r38's
+figures with `--record` (`c3d393f`) gave SIGNOFF PASS with 28. The top fails on the items below, and flat timing now misses
+hold by 0.018 ns.
 
 Open for the derivative, besides every row of `signoff/pending` that names
 a `mer8_` level:
 
 - The top's ring tap is balanced against the partitions' ring registers,
-  and its delay buffers put the ring master's `frame_addr[6]` at 6.19 ns
-  against a mean of 3.88 ns (r34). Timing repair made a copy of the ring
+  and its delay buffers put the ring master's `frame_addr[6]` at 6.03 ns
+  against a mean of 3.79 ns (r38). Timing repair made a copy of the ring
   tap that drives 21 loads. Both need a change of the top's clock tree.
-- The strict antenna deck finds 20 violations on the top's GDS (r34); the
+- The strict antenna deck finds 16 violations on the top's GDS (r38); the
   derivative's top has no routed ECO stage with an antenna margin.
+- Flat timing misses hold by 0.018 ns at the slow corner on the top's
+  `u_port1/link_data[57]`, `[7]` and `[55]`, launched by the second
+  partition's report port at 3.214 ns and captured at 3.944 ns (r38). The
+  top's own sign-off reads hold +0.020 ns on the partition's timing views.
+  The cause was not looked into.
 - The partitions' source latency in `constraints/mer8_part.*.sdc` is
   `mer_part`'s 1.2 ns, where the built tree gives 1.52 ns at the slow
   corner, and the report buffers lead the top's registers by 0.44 ns
   (r26). Both are to be set from the routed tree. The derivative's
   constraints are whole copies of the four-channel files until then.
-- The top's wire values and correlation are not measured. The partition's
-  paths fail the correlation on the `scan_en` crossings alone.
+- The top's wire values and correlation are not measured.
 - The top's IR pass stops on pins that do not hold the workload's toggle
   density (5.7% against the check's 5%); the cause is not found.
 - `runs/signoff.csv` has no figures of the derivative's top; they are to
@@ -317,10 +328,9 @@ each placement to the floorplan and scan targets, shows that check failing
 on a broken floorplan, checks that no register on the walk memories' pins
 has an asynchronous clear in both partitions' netlists and fails on a copy
 with one (`make memory-pins-levels`), and runs `signoff run --early` on
-each level. On a clean clone of `065cc7c` with an empty HOME it passed 14 of
-14 steps in 20 minutes, with the release run r36 on eight threads beside
-it. The
-flow steps and the bench steps run in two lanes side by side. Its last
+each level. On a clean clone of `d878ced` with an empty HOME it passed 14 of
+14 steps in 24 minutes, beside sign-off runs on r37's and r38's databases.
+The flow steps and the bench steps run in two lanes side by side. Its last
 line counts the steps that passed and failed.
 
 `make final BLOCK=mer_part BUILD_DIR=build/mer_part_base` runs the flow
@@ -396,12 +406,19 @@ with a third of the free tracks held back does no better
 derivative follow, those of the sign-off under the level's name and those of
 the project's checks under the check's name. Besides that:
 
-- The repaired layout's records were written from run r35 with
+- The repaired layout's records were written from run r37 with
   `--record`, in sign-off runs of their own after that run's make target
-  had failed on the rows it closed. Its excepted endpoints moved with the
-  layout (7,616 in r32 and 7,610 in r33 and r35 at the partition, 5,748 in
-  r32 and 5,770 in r33 and r35 at the top), and which endpoints are new
-  against release 1.3 was not listed.
+  had failed on the top's record. Its excepted endpoints moved with the
+  layout (7,610 at the partition and 5,760 at the top in r37), and which
+  endpoints are new against release 1.3 was not listed.
+- The top meets setup by +0.024 ns (r37), on `u_merge/g_link[3].u_link/count[0]`
+  to `u_merge/write_data[25]`, which read +0.025 ns already in the routed
+  ECO's flat timing of the fill stage. The routed ECO sizes only paths
+  within 0.02 ns of zero, so it left the path as it was.
+- The sizing of `scan_en`'s buffers takes out the error of weak buffers on
+  long nets. It leaves the estimate's error on the strong buffers' long
+  nets, which holds the derivative's partition at ratios of 1.019 to 1.044
+  on its 200 worst paths (r38), 0.6% inside the limit.
 - The spare stage's leaf rule reads the partition's leaves on the global
   routes' estimate, which read the top's merge leaf 0.32 ns above its
   extraction in r33; the partition has no extraction of its scan ECO's
@@ -431,8 +448,8 @@ the project's checks under the check's name. Besides that:
   stage after it came out byte for byte in each rebuild so far
   (`runs/release-1.3.rst`).
 - The top's spare registers hang on leaves that already had other sinks,
-  since the top's register trees have few leaves with room: in r35 the 18
-  clusters share 9 leaves, and the farthest cluster buffer lies 638.2 um
+  since the top's register trees have few leaves with room: in r37 the 18
+  clusters share 9 leaves, and the farthest cluster buffer lies 1,119.1 um
   from its leaf's nearest pin. On release 1.3's top the spare registers of
   seven clusters are clocked more than 0.2 ns after their neighbours at the
   slow corner (`make clock-report`, run r21). No metal-only change on the
