@@ -161,6 +161,152 @@ proc model_merge_checks {plain derated out} {
     return $checks
 }
 
+# the late less the early arrival at each output, by the output's transition and the source port of
+# the clock that launches it, on paths from registers: {port {clock_port {rise ns fall ns}}}
+proc model_early_offsets {} {
+    set offsets {}
+    foreach port [get_ports * -filter "direction == output"] {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            set late {}
+            set early {}
+            foreach side {max min} {
+                foreach end [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 100 \
+                    -endpoint_path_count 100] {
+                    if {[$end is_unconstrained]} continue
+                    if {[[[[$end path] start_path] pin] is_top_level_port]} continue
+                    set clock [sta::get_property $end startpoint_clock]
+                    if {$clock in {"" NULL}} continue
+                    set arrival [expr {[$end data_arrival_time] * 1e9}]
+                    foreach source [get_property $clock sources] {
+                        set key [get_full_name $source]
+                        if {$side eq "max"} {
+                            if {![dict exists $late $key] || $arrival > [dict get $late $key]} {
+                                dict set late $key $arrival
+                            }
+                        } elseif {![dict exists $early $key] || $arrival < [dict get $early $key]} {
+                            dict set early $key $arrival
+                        }
+                    }
+                }
+            }
+            dict for {key arrival} $late {
+                if {![dict exists $early $key]} {
+                    error "timing model: $name has no early $rf arrival from $key"
+                }
+                set offset [expr {$arrival - [dict get $early $key]}]
+                if {$offset < -1e-6} {
+                    error "timing model: $name reads its early $rf arrival from $key after its late one"
+                }
+                dict set offsets $name $key $rf [expr {max($offset, 0.0)}]
+            }
+        }
+    }
+    return $offsets
+}
+
+# a table's numbers less the offset, where the lines are those of one cell_rise or cell_fall group
+proc model_shift_table {lines offset} {
+    set number {-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?}
+    set shifted {}
+    set inside 0
+    foreach line $lines {
+        if {[regexp {^\s*values\(} $line]} {
+            set inside 1
+        }
+        if {$inside} {
+            set parts [regexp -all -inline -indices -- $number $line]
+            foreach range [lreverse $parts] {
+                lassign $range first last
+                set value [format %.5f [expr {[string range $line $first $last] - $offset}]]
+                set line [string replace $line $first $last $value]
+            }
+            if {[string match *)* $line]} {
+                set inside 0
+            }
+        }
+        lappend shifted $line
+    }
+    return $shifted
+}
+
+# two groups beside a clock-to-output group: its rising arc and its falling arc, each earlier by the
+# offset of its transition. OpenSTA keeps one of two groups with the same arcs, so each early group
+# carries one transition, and it takes the earlier of the parallel arcs for hold and the later for
+# setup.
+proc model_early_groups {group offsets} {
+    set head {}
+    set tables {}
+    set name ""
+    set depth 0
+    foreach line [lrange $group 1 end-1] {
+        if {$depth == 0 && [regexp {^\s*(\w+)\(.*\{\s*$} $line -> name]} {
+            dict set tables $name [list $line]
+            incr depth
+            continue
+        }
+        if {$depth == 0} {
+            lappend head $line
+            continue
+        }
+        dict lappend tables $name $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    }
+    set early {}
+    foreach rf {rise fall} {
+        if {![dict exists $tables cell_$rf]} continue
+        if {![dict exists $offsets $rf]} {
+            error "timing model: no early $rf arrival for [string trim [join $head]]"
+        }
+        lappend early [lindex $group 0] {*}$head
+        lappend early {*}[model_shift_table [dict get $tables cell_$rf] [dict get $offsets $rf]]
+        if {[dict exists $tables ${rf}_transition]} {
+            lappend early {*}[dict get $tables ${rf}_transition]
+        }
+        lappend early [lindex $group end]
+    }
+    return $early
+}
+
+# the model at path with early clock-to-output groups added after each rising or falling edge group
+proc model_add_early_groups {path offsets} {
+    set lines {}
+    set pin ""
+    set added 0
+    set shifts {}
+    foreach item [model_liberty_groups $path] {
+        lassign $item kind group
+        lappend lines {*}$group
+        if {$kind eq "line"} {
+            regexp {^\s*pin\("?([^")]+)"?\)\s*\{} [lindex $group 0] -> pin
+            continue
+        }
+        set type ""
+        set related ""
+        foreach line $group {
+            regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type
+            regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related
+        }
+        if {$type ni {rising_edge falling_edge}} continue
+        if {![dict exists $offsets $pin $related]} {
+            error "timing model: no early arrival at $pin from $related"
+        }
+        set offset [dict get $offsets $pin $related]
+        lappend lines {*}[model_early_groups $group $offset]
+        lappend shifts {*}[dict values $offset]
+        incr added
+    }
+    set handle [open $path w]
+    puts $handle [join $lines \n]
+    close $handle
+    if {$added} {
+        set shifts [lsort -real $shifts]
+        puts [format "timing model: %d clock-to-output groups with early arcs, %.1f to %.1f ps earlier" \
+            $added [expr {[lindex $shifts 0] * 1e3}] [expr {[lindex $shifts end] * 1e3}]]
+    }
+    return $added
+}
+
 proc model_worst_slacks {} {
     return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 }
@@ -170,6 +316,9 @@ proc model_worst_slacks {} {
 # where the model is used a cell-delay derate reaches its delay arcs but not its checks, so a plain
 # model reads setup and hold up to 162 ps better than the extracted block (run r11). A second model
 # is written from delays annotated with the derate, and only its check groups are taken.
+# write_timing_model gives each output one clock-to-output delay, that of its latest path, which
+# reads hold at the top later than flat timing (0.038 ns on mer8_part in run r38); early groups
+# beside each give the earliest path, measured without derate before the annotation.
 proc write_derated_timing_model {library cell path} {
     set work [file join [file dirname $path] [file rootname [file tail $path]].work]
     file delete -force $work
@@ -180,6 +329,13 @@ proc write_derated_timing_model {library cell path} {
 
     set derates [model_delay_derates $work]
     puts "timing model: delay derates $derates"
+    unset_timing_derate
+    set offsets [model_early_offsets]
+    dict for {side types} $derates {
+        dict for {type value} $types {
+            set_timing_derate -$side -${type}_delay $value
+        }
+    }
     set derated_slacks [model_worst_slacks]
     puts "timing model: [model_annotate_derated $derates] delay arcs annotated with derate"
     # without the SDC's derate, the annotated delays must time the block as the derate did
@@ -193,6 +349,7 @@ proc write_derated_timing_model {library cell path} {
     write_timing_model -library_name $library -cell_name $cell $derated
 
     puts "timing model: [model_merge_checks $plain $derated $path.new] setup and hold groups with derate"
+    model_add_early_groups $path.new $offsets
     file rename -force $path.new $path
     file delete -force $work
 }

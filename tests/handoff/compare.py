@@ -3,11 +3,12 @@ import sys
 
 routed_file, view_file, level, corner = sys.argv[1:5]
 
-# 20 ps on setup and hold, whose values enter the top's slack as they are. On clock-to-output 5% of
-# the delay where that is larger, the late derate of the SDC, which the top applies to these arcs too.
+# 20 ps on setup, hold and the early clock-to-output, whose values enter the top's slack as they are.
+# On the late clock-to-output 5% of the delay where that is larger, the late derate of the SDC, which
+# the top applies to these arcs too.
 floor_ns = 0.020
 share = 0.05
-judged = ("setup", "hold", "late")
+judged = ("setup", "hold", "late", "early")
 
 
 def load(path):
@@ -31,7 +32,6 @@ view = load(view_file)
 failures = []
 failed_kinds = {kind: 0 for kind in judged}
 worst = (0.0, "none")
-early = (0.0, "none")
 skipped = 0
 for key in sorted(set(routed) | set(view)):
     kind, port, clock, rf = key
@@ -46,10 +46,6 @@ for key in sorted(set(routed) | set(view)):
             failed_kinds[kind] += 1
         continue
     difference = view[key][0] - routed[key][0]
-    if kind == "early":
-        if abs(difference) > abs(early[0]):
-            early = (difference, f"{port} {clock} {rf}")
-        continue
     tolerance = max(floor_ns, share * routed[key][0]) if kind == "late" else floor_ns
     if abs(difference) > abs(worst[0]):
         worst = (difference, f"{name} at {routed[key][1]}")
@@ -65,6 +61,5 @@ if len(failures) > 15:
 print(f"handoff-check: {level} {corner}: {'FAIL' if failures else 'PASS'}, {len(failures)} of "
       f"{sum(1 for key in set(routed) | set(view) if key[0] in judged)} arcs out of tolerance "
       f"({', '.join(f'{kind} {count}' for kind, count in failed_kinds.items())}), worst difference "
-      f"{worst[0] * 1000:+.0f} ps ({worst[1]}); not judged: {skipped} rows timed under set_max_delay, "
-      f"early clock-to-output (the view has one delay for both) worst {early[0] * 1000:+.0f} ps ({early[1]})")
+      f"{worst[0] * 1000:+.0f} ps ({worst[1]}); not judged: {skipped} rows timed under set_max_delay")
 sys.exit(1 if failures else 0)
