@@ -57,6 +57,9 @@ HARDENED_STREAM := flow/lib/hardened_layout.py
 # the routed ECO times the top flat, with the partition's final netlist and parasitics
 HARDENED_TIMING := $(RELEASE_PART_DIR)/final.v $(RELEASE_PART_DIR)/final_slow.spef
 export HARDENED_DIR := $(RELEASE_PART_DIR)
+# every stage reads the partition's views, and scan replacement gives the same database on new timing
+# views, so each stage takes the views among its inputs
+BLOCK_SETUP += $(HARDENED_VIEWS)
 endif
 
 # the derivative's top is implemented on its own partition's views, from its placement or its
