@@ -271,6 +271,10 @@ timing, because there the constraints' ``sg13g2_buf_4`` drives
 The difference binds no path, and the constraints keep 1.2 ns. Every port
 budget of the partition counts from the mean arrival at its own registers,
 which holds the source latency, so the latency cancels from the budgets.
+The timing views leave it out too, since ``write_timing_model`` sets clock
+insertion aside. In ``mer8_part``'s slow view of run r38 the late
+clock-to-output of ``rpt_data[57]`` at its modelled load (2.249 ns) is its
+late arrival less 1.2 ns.
 Flat timing with the built tree gives the paths across the partitions'
 pins the worst slacks below, over the four copies, setup at the slow corner
 and hold at the fast corner. In the shift mode the same paths keep at least
@@ -406,13 +410,58 @@ derates otherwise sets these values on the block's instance
 values reproduce sign-off only with them. The chip's wires to the block's
 pins take the chip's net derate as any other net.
 
-A view has one clock-to-output delay, the latest, which the early derate
-scales for hold. Its earliest clock to output therefore reads later than the
-extraction, by up to 208 ps at the slow corner and 80 ps at the fast corner
-in the partition (``rpt_valid``) and 72 ps and 42 ps at the top, so hold on
-paths launched inside the block is optimistic in the views and is judged on
-flat timing, with the block's netlist and extraction that the hand-off
-carries.
+``write_timing_model`` gives each output one clock-to-output delay, that
+of its latest path, which the top would scale by the early derate for hold
+too. Each such group of a view therefore has two groups beside it, one for
+each output transition, whose tables are the latest path's less the
+difference between the late and the early arrival at the output, measured
+without derate in the same session. The early groups are split by
+transition because OpenSTA keeps only one of two groups with the same arcs.
+With both in place it reads the earlier of the parallel arcs for hold and
+the later for setup. ``make handoff-check`` judges the early clock to
+output at 20 ps, as it does setup and hold.
+
+================================ ============= =============== =================
+partition of run r37             slow corner   typical corner  fast corner
+================================ ============= =============== =================
+early groups, earlier by         25.5-58.0 ps  20.0-45.3 ps    17.3-35.8 ps
+hand-off check, one group        184 of 678    165 of 678      138 of 678
+arcs out of tolerance            (+55 ps)      (+43 ps)        (+34 ps)
+hand-off check, early groups     0 of 678      0 of 678        0 of 678
+arcs out of tolerance            (1 ps)        (1 ps)          (1 ps)
+================================ ============= =============== =================
+
+The worst difference is given in parentheses. A view is written with an
+ideal clock at its clock port and the SDC's load on its outputs, while the
+top's tree brings a slew of about 0.06 ns to the pin and the top's wires
+load the outputs more. Each top was timed on its partition's views and
+then flat with both levels' netlists and extractions, the derivative's top
+of run r38 and the four-channel top of run r39, whose layout is r37's. The
+table gives the largest difference of the hold slack through a partition
+pin on the views less the flat slack, over the four copies, so a positive
+figure means that the views read hold better than flat timing. Both modes
+give the same figures on the derivative. Pins joined to the top's own ports
+(``adc_data``, ``scan_in`` and ``scan_out``) are left out, since their port
+delays count from a register of the top on the views and from a
+partition's register in flat timing.
+
+===================== =========== =========== =========== ===========
+views                 ``mer8_top``            ``mer_top``
+--------------------- ----------------------- -----------------------
+pins                  slow corner fast corner slow corner fast corner
+===================== =========== =========== =========== ===========
+one group, inputs     +22 ps      +20 ps      +15 ps      +19 ps
+one group, outputs    +45 ps      +33 ps      +40 ps      +28 ps
+early groups, inputs  -3 ps       -3 ps       -7 ps       0 ps
+early groups, outputs +10 ps      -4 ps       -10 ps      -2 ps
+===================== =========== =========== =========== ===========
+
+The remaining 10 ps of the derivative lie on six ``ring_out_data`` pins of
+``u_part3``, whose paths end at the top's ring node with at least 0.98 ns
+of hold. Their cause was not looked into. Setup on the derivative's views
+reads up to 0.26 ns better than flat timing on the ring inputs and up to
+30 ps better on the report outputs, where flat timing leaves more than
+1.8 ns. That difference was measured but not examined.
 
 The views of ``make views``, which the top's flow and sign-off read, are
 written in the same way from run r13 on. Timed in the functional mode on the

@@ -68,6 +68,10 @@ r37    mer_part  sign-off, extracted    0.104    0.000     0.044  --        0   
 r37    mer_top   sign-off, extracted    0.024    0.000     0.072  --        0     --, 285,236
 r38    mer8_part sign-off, extracted    0.096    0.000     0.035  --        0     --, 845,215
 r38    mer8_top  sign-off, extracted    0.182    0.000     0.020  --        0     --, 327,031
+r40    mer8_part sign-off, extracted    0.096    0.000     0.035  --        0     --, 845,215
+r40    mer8_top  sign-off, extracted    0.225    0.000     0.024  --        0     --, 327,793
+r41    mer_part  sign-off, extracted    0.104    0.000     0.044  --        0     --, 443,472
+r41    mer_top   sign-off, extracted    0.024    0.000     0.072  --        0     --, 285,236
 ====== ========= ====================== ======== ========= ====== ========= ===== =================
 
 Timing is at the slow corner with 5% derates and 0.2 ns of setup
@@ -119,8 +123,12 @@ tree's repeaters to far registers and the spare stage's leaf rule, r35 on
 r33's partition, and r34 is the derivative's second pass on the same
 stages. Run r36 builds the same layout from an empty folder. Run r37
 builds the layout with ``scan_en``'s buffers sized at placement from an
-empty folder, and r38 is the derivative's third pass on it. Each run has
-its record beside this table.
+empty folder, and r38 is the derivative's third pass on it. Runs r39 to r41
+write the partitions' views with early clock-to-output arcs on copies of
+r37's and r38's folders: r40 is the derivative's fourth pass, and r41
+builds the four-channel top again on the new views, which gives r37's
+layout byte for byte (r39 kept it without building it). Each run has its
+record beside this table.
 
 The flow's figures above time ``scan_en`` free with a port delay. The
 table below gives the functional setup slack in ns, with ``scan_en`` and

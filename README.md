@@ -102,6 +102,17 @@ r37's databases, after a pull of those records, the partition with 31 and
 the top with 32. Since the net target is missed, the repaired layout is not
 signed off.
 
+The partitions' timing views now carry the earliest clock to output of each
+output beside the latest (`6ab1994`), since with the latest alone the
+derivative's top read hold 0.038 ns better on the views than flat. Every
+stage of the top takes the views among its inputs (`efb2aa9`). Run r41,
+`make signoff RELEASE=1` at that commit on the build folder that r39, a
+copy of r37's, left, built the top again on the new views and gave r37's
+layout byte for byte. It passed 18 of its 19 steps in 58 minutes, both
+levels giving SIGNOFF PASS with the release bars and 31 and 32 checks
+passed. The failed step is the partition's correlation, on its net target
+(`runs/r39-early-clock-to-output.rst`).
+
 The repaired layout is built by the same chain as release 1.3, with release
 1.1's functional ECO, release 1.2's scan and spare ECO stages and the top's
 routed ECO, so every ECO script and patch in the tree is still in use. The release 1.3 databases of commit `96112d7` stay as released.
@@ -110,9 +121,9 @@ Coupar-MER8 is the eight-channel derivative of the requirements, built in
 this repository from the same RTL and to be released as 2.0: four
 partitions `mer8_part` of two channels each under the top `mer8_top`, with
 18 memories. It is not signed off. Its first full pass ran in r26, its
-second in r34, on the repaired RTL, in which its partition closed, and its
-third in r38; the section on the derivative below says what stands and what
-is open. Release 1.3 is unchanged by it.
+second in r34, on the repaired RTL, in which its partition closed, its
+third in r38 and its fourth in r40; the section on the derivative below
+says what stands and what is open. Release 1.3 is unchanged by it.
 
 <img src="runs/r20-mer_top-routed.png" width="620" alt="mer_top routed on the outline of the specification, with its four partitions">
 
@@ -218,8 +229,10 @@ and not release 1.3's databases.
 | partition sign-off, first pass | setup -0.294 ns at the slow corner on 11 endpoints, two memory pins over their slew and load limits, no figures recorded; the other 26 checks pass, DRC with the kit's extra decks, LVS, gate-level simulation and mutants among them | r26 |
 | top at placement (DV-1) | worst functional endpoint, the report stream's `capture1[11]`, +0.141 ns against the margin of 0.15 ns; the two failing endpoints are `scan_en` pins | r26 |
 | top at global route | no overflow, setup -2.252 ns (flow's figure, `scan_en` paths) | r26 |
-| top sign-off, third pass | setup +0.182 ns, hold +0.020 ns; the ring clock's port skew is 2.239 ns against 1.2 ns, the ring tap's copy drives 21 loads with 2.251 ns of slew at its input, no figures recorded; DRC and LVS pass; the other checks pass | r38 |
-| flat timing on the routed die (DV-1), third pass | slow corner setup +0.096 ns; hold -0.018 ns at the slow corner on three of the top's port registers behind the second partition's report port, both modes; fast corner hold +0.022 ns | r38 |
+| top sign-off, fourth pass | setup +0.225 ns, hold +0.024 ns; the ring clock's port skew is 2.321 ns against 1.2 ns (1.209 ns at the typical corner), the ring tap's copy drives 21 loads with 1.988 ns of slew at its input, no figures recorded; DRC and LVS pass; the other checks pass | r40 |
+| flat timing on the routed die (DV-1), fourth pass | slow corner setup +0.096 ns, hold +0.218 ns; fast corner hold +0.024 ns; both modes | r40 |
+| top sign-off, third pass | setup +0.182 ns, hold +0.020 ns; port skew 2.239 ns; the ring tap's copy with 2.251 ns of slew | r38 |
+| flat timing on the routed die (DV-1), third pass | hold -0.018 ns at the slow corner on three of the top's port registers behind the second partition's report port, both modes, while the top's sign-off on the partition's views read +0.020 ns | r38 |
 | top sign-off, first pass | one endpoint misses setup by 0.013 ns (`rpt_ready` to a report stream clock gate), the ring clock's port skew is 2.78 ns against 1.2 ns, one clock-slew, one slew and one fanout miss, the partition not signed off, no figures recorded | r26 |
 | flat timing on the routed die (DV-1), first pass | slow corner -0.294 ns on 36 endpoints, all the partitions' echo-table gates; fast corner hold +0.007 ns | r26 |
 
@@ -241,8 +254,15 @@ empty build folder, with `scan_en`'s buffers sized at placement, on six
 threads beside the release run r37. It took 140 minutes, and 10 steps
 passed and 6 failed (`runs/r37-scan-enable-drive.rst`). The partition gives
 SIGNOFF PASS with 29 checks passed, and the run that recorded r38's
-figures with `--record` (`c3d393f`) gave SIGNOFF PASS with 28. The top fails on the items below, and flat timing now misses
-hold by 0.018 ns.
+figures with `--record` (`c3d393f`) gave SIGNOFF PASS with 28. Flat
+timing missed hold by 0.018 ns there, because the partition's timing views
+gave each output only the clock to output of its latest path. The views
+now carry the earliest beside it (`6ab1994`). The fourth pass, run r40,
+is the same target on a copy of r38's folder at that commit: the partition
+keeps its databases and passes again with the same figures, and the top is
+built again from scan replacement on. The run took 108 minutes
+(`runs/r39-early-clock-to-output.rst`). Flat timing passes in both modes
+at both corners. The top fails on the items below.
 
 Open for the derivative, besides every row of `signoff/pending` that names
 a `mer8_` level:
@@ -253,15 +273,19 @@ a `mer8_` level:
   tap that drives 21 loads. Both need a change of the top's clock tree.
 - The strict antenna deck finds 16 violations on the top's GDS (r38); the
   derivative's top has no routed ECO stage with an antenna margin.
-- Flat timing misses hold by 0.018 ns at the slow corner on the top's
-  `u_port1/link_data[57]`, `[7]` and `[55]`, launched by the second
-  partition's report port at 3.214 ns and captured at 3.944 ns (r38). The
-  top's own sign-off reads hold +0.020 ns on the partition's timing views.
-  The cause was not looked into.
+- Three figures of the top's pending rows read worse in r40 than in r38,
+  its layout having been built again on the corrected views: the ring
+  clock's port skew (2.321 ns against 2.239 ns, and 1.209 ns at the
+  typical corner, which was within the limit), the strict antenna deck (18
+  violations against 16) and the pins that do not hold the workload's
+  toggle density (5.8% against 5.6%). The last two sit on the 44 further
+  hold buffers behind the partitions' report outputs that the views now
+  call for. None of the three was mended.
 - The partitions' source latency in `constraints/mer8_part.*.sdc` is
   `mer_part`'s 1.2 ns, where the built tree gives 1.52 ns at the slow
   corner, and the report buffers lead the top's registers by 0.44 ns
-  (r26). Both are to be set from the routed tree. The derivative's
+  (r26). Both are to be set from the routed tree. The latency enters
+  neither the port budgets nor the timing views. The derivative's
   constraints are whole copies of the four-channel files until then.
 - The top's wire values and correlation are not measured.
 - The top's IR pass stops on pins that do not hold the workload's toggle
